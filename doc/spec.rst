@@ -1,0 +1,379 @@
+===========================
+Kermanshah-TPG specification
+===========================
+
+Kermanshah-TPG is the trigger-primitive generator of a hadron calorimeter
+readout ASIC. It serves one readout module of 96 channels, that is 24 towers
+of four depth segments. Twelve links bring raw samples in on the west edge,
+each link is deskewed in its own two-port SRAM, four identical tiles of six
+lanes linearize, calibrate, time-correct and sum the samples, and the top
+finishes each tower and sends six 32-bit streams out of the east edge.
+Everything runs on ``clk_tp`` (150 MHz) except the APB4 slave, which runs on
+``pclk`` (50 MHz, asynchronous).
+
+This document fixes every bit. The ports and the register map are in the
+interface description, the floorplan and clocking in the physical plan, and
+the reference model (``model/tpg_model_pkg.sv``) follows this text exactly.
+
+Samples and links
+=================
+
+Link ``i`` (0 to 11) carries towers ``2i`` and ``2i+1``. In the 32-bit link
+word, bits 15:0 are tower ``2i`` and bits 31:16 tower ``2i+1``. A 16-bit
+sample holds:
+
+========  ===========  ==========================================
+bits      field        meaning
+========  ===========  ==========================================
+7:0       ``qie``      QIE code, range in 7:6, mantissa in 5:0
+13:8      ``tdc``      rising-edge time in 0.5 ns bins
+15:14     ``capid``    capacitor ID
+========  ===========  ==========================================
+
+A frame is four consecutive words of one link, depth 0 to 3.
+``link_frame`` is high with depth 0. In normal operation every link is
+valid in every cycle (four depths at the digitizers' 37.5 MHz fill the
+150 MHz clock), so there is no spare slot and no idle word inside a run.
+
+Tower and channel numbering
+---------------------------
+
+Tower ``t`` (0 to 23) is processed by tile ``t / 6``, lane ``t % 6``. Its
+channel of depth ``d`` is channel ``4t + d``. Each channel has its own
+constants (pedestals, gain, threshold, slew table).
+
+Lane arithmetic
+===============
+
+Every step below is exact integer arithmetic on unsigned values unless it
+says signed. The reference model implements the same steps.
+
+Hit
+---
+
+A sample is a hit when its QIE code is strictly greater than its channel's
+threshold code (unsigned 8-bit compare). A sample that is not a hit
+contributes nothing to any sum. A threshold of 255 therefore masks a
+channel.
+
+Linearization
+-------------
+
+The QIE code ``{r, m}`` (range ``r`` = 0 to 3, mantissa ``m`` = 0 to 63) is
+mapped to a 16-bit charge ``q = base[r] + (m << shift[r])``:
+
+=====  ======  =======  ==============
+range  base    shift    charge range
+=====  ======  =======  ==============
+0      0       0        0 to 63
+1      64      3        64 to 568
+2      576     6        576 to 4,608
+3      4,672   9        4,672 to 36,928
+=====  ======  =======  ==============
+
+Pedestal and gain
+-----------------
+
+``q2 = max(q - ped[capid], 0)``, with the channel's 8-bit pedestal for the
+sample's capacitor ID.
+
+``e = min((q2 * gain) >> 8, 65535)``, with the channel's 10-bit unsigned
+gain in Q2.8 (0x100 is 1.0). The product is truncated, then saturated to
+16 bits. The largest product (36,928 x 1,023 >> 8 = 147,566) saturates.
+
+Slew correction
+---------------
+
+The slew table of a channel has eight 8-bit unsigned entries ``T[0]`` to
+``T[7]`` in TDC bins. The index comes from the pedestal-subtracted charge
+``q2`` (not from ``e``):
+
+* ``p`` is the position of the leading one of ``q2`` (0 to 15),
+* ``f`` is the three bits below it, ``(q2 << 3 >> p) & 7`` (zero-padded
+  below bit 0),
+* ``i = p - 5``.
+
+The slew ``s`` is then:
+
+* ``T[0]`` when ``q2`` is 0 or ``i < 0``,
+* ``T[7]`` when ``i >= 7``,
+* otherwise ``T[i] + (((T[i+1] - T[i]) * f + 4) >>> 3)``, where the
+  difference is signed and ``>>>`` is an arithmetic shift (floor), so the
+  interpolation rounds half up. ``s`` always lies between ``T[i]`` and
+  ``T[i+1]``, so it fits 8 bits.
+
+For example, with ``T[3] = 20`` and ``T[4] = 12``, a charge ``q2 = 0x1A0``
+has ``p = 8``, ``i = 3``, ``f = 5``, and ``s = 20 + ((-8 * 5 + 4) >>> 3) =
+20 + (-36 >>> 3) = 20 - 5 = 15``.
+
+Time steering
+-------------
+
+TDC codes 62 and 63 mean that no rising edge was found in the sample. Such
+a hit is prompt, whatever its slew.
+
+Otherwise the corrected time is the signed value ``t = tdc - s`` (-255 to
+63). Each depth ``d`` has a prompt window ``[lo[d], hi[d]]`` of signed 9-bit
+bounds, shared by all towers. A hit with ``lo[d] <= t <= hi[d]`` is prompt.
+A hit outside the window is late; that includes an early hit
+(``t < lo[d]``), which is out of time just as a late one is. A window with
+``lo > hi`` makes every timed hit of that depth late.
+
+Tower sums
+----------
+
+For each tower and frame, with 16-bit saturating additions
+(``min(a + b, 65535)``):
+
+* ``prompt`` is the sum of ``e`` over the prompt hits of depths 0 to 3,
+* ``late`` is the sum of ``e`` over the late hits of depths 0 to 3,
+* ``deep`` is the sum of ``e`` over the prompt hits of depths 2 and 3.
+
+A frame without hits gives zero sums.
+
+Tower finishing
+---------------
+
+With the global settings ``pshift`` and ``dshift`` (0 to 15) and the late
+fraction ``frac`` (8-bit, Q0.8):
+
+* ``et = min(prompt >> pshift, 1023)``, and ``sat`` is 1 when the minimum
+  took 1023 from a larger value,
+* ``deep_et = min(deep >> dshift, 255)``,
+* ``late_flag = (late * 256 > frac * prompt)``, compared at 24 bits. A tower
+  with late energy and no prompt energy is always flagged, and one without
+  late energy never is.
+
+Stream words
+============
+
+Stream ``s`` (0 to 5) carries towers ``4s`` to ``4s+3``. An output frame is
+four consecutive words, tower ``4s+k`` in word ``k``, with ``stream_frame``
+high on word 0 and ``stream_valid`` high on all four. All six streams move
+together.
+
+=======  =============  ===================================================
+bits     field          meaning
+=======  =============  ===================================================
+9:0      ``et``         prompt Et
+17:10    ``deep_et``    deep-segment Et
+18       ``late``       late-energy flag
+19       ``lost``       the tower's link is disabled or lost (sums are 0)
+21:20    ``word``       word index k, 0 to 3
+22       ``gap``        frames were dropped just before this frame
+23       ``sat``        prompt Et saturated at 1023
+31:24    ``frame``      frame number, low 8 bits, counted from the start
+=======  =============  ===================================================
+
+Frame numbers count from 0 at the common start (below) and go up by one
+for each frame of the links, read or dropped, so a receiver can label every
+frame with its sample time even after frames were dropped. ``gap`` marks the
+first output frame after a drop.
+
+While ``stream_valid`` is low, ``stream_data`` and ``stream_frame`` are 0.
+
+Alignment
+=========
+
+Each link writes its own SRAM (256 words of 32 bits) at address
+``{depth, frame[5:0]}``, so the SRAM holds 64 frames. One read controller
+reads depth ``d`` of frame ``R`` from all twelve SRAMs at one address, one
+depth per cycle, in the cycle after the latest enabled link has written it.
+The tiles therefore see each tower's four depths on four consecutive
+cycles.
+
+Common start
+------------
+
+Links carry no frame number, so all links start counting together. After
+``rst_tp_n`` is released, and after software sets ``CONTROL.RESYNC``, every
+enabled link (``CONTROL.LINK_ENABLE``, sampled at that moment) waits for a
+quiet gap, at least 8 consecutive cycles with ``link_valid`` low, and then
+starts at its first word that is valid with ``link_frame`` high. That word
+is depth 0 of frame 0. A valid word without the marker after the gap
+cancels the gap, so the link waits for a new one. The sources restart all
+links together after a resync, so the first marked words of all links
+belong to one sample time.
+
+The read controller starts once every enabled link has started, and the
+streams stay invalid until then. Frame numbers restart at 0.
+
+Rules for a started link
+------------------------
+
+Once a link has started, it must be valid in every cycle, with
+``link_frame`` high on every fourth word (depth 0) and low on the others.
+Any cycle with ``link_valid`` low, and any misplaced or missing marker,
+marks the link lost. This catches a link that loses whole frames: at the
+full rate there is no slot to resend a frame in, so a valid gap means that
+samples are gone.
+
+A link is also lost when it falls more than 256 cycles behind the earliest
+enabled link, counting from the common start (a link that has not started
+counts as not having delivered any word). Skews of up to 256 cycles are
+absorbed without loss.
+
+A lost link leaves the enable set. Its towers read as zero (as if every
+sample were 0, so never a hit) and carry the ``lost`` bit, it writes no
+more, and it returns only with the next resync or reset. ``STATUS`` shows
+it.
+
+Skew and the holding register
+-----------------------------
+
+The SRAM slot of word ``W`` may be written only after word ``W - 256`` has
+been read from it, and a write and a read never use the same address in one
+cycle. A leading link keeps up to two words in a holding register in front
+of port A while their slots are still unread. A skew of up to 254 cycles
+needs no holding, 255 holds one word and 256 holds two. Unread data are
+never overwritten.
+
+Loss of the latest link
+-----------------------
+
+Once links are lost, the remaining links may be far ahead of the read
+position, and reading at the write rate would never catch up. The read
+controller therefore finishes the frame that it is reading and then drops
+every frame that all remaining enabled links have completely written, one
+frame a cycle, until it reaches the frame that the latest remaining link is
+writing or will write next. It reads that frame as usual, so the latency
+bound holds again from it. Each dropped frame is counted in ``DROPPED`` and
+advances the frame number; the next output frame has ``gap`` set.
+
+When no link is lost, the latest link is never more than one word ahead of
+the read position, so no frame is dropped.
+
+Latency
+=======
+
+Cycle 0 is the cycle in which the latest link's frame marker is on the west
+ports. Word 0 of the frame's output is on the east ports in cycle 18 and
+word 3 in cycle 21, for every frame after the start, against the bound of
+24 cycles.
+
+================================================  =========
+event                                             cycle
+================================================  =========
+link input register, depth 0 / depth 3            1 / 4
+SRAM write of depth 3                             5
+SRAM read of depth 3 (port B address)             6
+read data register                                7
+tile L0                                           8
+tile L7, tower sums final                         15
+capture, compression, late compare               16, 17, 18
+stream word 0 / word 3 on the east ports          18 / 21
+================================================  =========
+
+Lane pipeline
+=============
+
+Each lane is one tower: four channels, one per depth, with the constants of
+all four. Each stage is one ``clk_tp`` cycle.
+
+=====  ===================================================================
+stage  work
+=====  ===================================================================
+L0     tile input register; hit decoded from the input pins with the
+       channel's threshold and registered with the sample
+L1     linearize; select the depth's channel constants
+L2     subtract the pedestal of the sample's capacitor ID, clamp at 0
+L3     gain multiply, first half; leading one ``p`` and fraction ``f``
+L4     multiply done, truncate, saturate; slew table read ``T[i]``,
+       ``T[i+1]``
+L5     interpolation
+L6     corrected time, window compare, prompt or late
+L7     prompt, late and deep accumulators
+=====  ===================================================================
+
+Valid, depth and hit travel in ungated tag registers. The data registers of
+each stage load only when the stage before holds a hit. Each lane keeps an
+ungated frame-hit flag that restarts at depth 0 and is set by any hit of the
+frame. The accumulators load on the frame's first hit and add on later
+hits, and a lane's sums read as zero while its flag is clear. The sums stand
+for one cycle, after depth 3 has left L7, together with the flag.
+
+Configuration
+=============
+
+The register map is in the interface description. Per-channel constants and
+the depth windows live in flop arrays inside the tiles and are written over
+a registered ``clk_tp`` configuration bus. Global settings (link enable,
+finishing) live at the top.
+
+APB transfers cross to ``clk_tp`` through a four-phase request and
+acknowledge handshake with two-flop synchronizers both ways. The address,
+the write data and the read data are held in registers that change only
+while no request is open, so they are stable whenever the other side
+samples them.
+
+Writes while traffic runs
+-------------------------
+
+A write takes effect in the cycle after it reaches the tile. Each constant
+is read at its own lane stage, so the frames whose samples are inside the
+lane at that moment can mix old and new values of the written word. The
+outputs of the written channel's tower, or of every tower for a window or
+finishing write, are therefore undefined in value (but well formed) for the
+two output frames around the write's completion, and exact from the third
+output frame after ``PREADY``. A link enable write takes effect only at the
+next resync.
+
+Resets
+======
+
+``rst_tp_n`` and ``presetn`` are active low. Each is asserted
+asynchronously in its own domain and released through a two-flop
+synchronizer there. Under ``scan_mode`` each synchronizer is bypassed by
+its port, so that shifting never resets a flop.
+
+Minimum length
+--------------
+
+Each reset must stay low for at least 8 ``pclk`` cycles (160 ns, which is
+24 ``clk_tp`` cycles), alone or together. That covers both reset
+synchronizers, the two-flop synchronizers of the handshake in both
+directions and the return of an open request. Both clocks run during reset.
+
+``rst_tp_n`` alone
+------------------
+
+* Every ``clk_tp`` register returns to its reset value, the channel
+  constants and windows to their defaults, global settings to theirs.
+* Links are ignored while in reset. After release, each enabled link
+  starts again at its first marker after a quiet gap.
+* The streams are invalid (all zero) from the first cycle of the reset
+  until the common start has completed again.
+* The APB slave sees the reset through a synchronizer and, from then until
+  two ``pclk`` cycles after it has seen the release, answers every access
+  at once with ``PSLVERR`` and does nothing else. An access that was
+  waiting for the acknowledge is ended the same way. A write that had
+  already reached ``clk_tp`` was performed before the reset and is then
+  cleared by it. Because the slave acts on the synchronized reset,
+  ``PREADY`` and ``PSLVERR`` change only on ``pclk`` edges.
+
+``presetn`` alone
+-----------------
+
+* The APB slave returns to idle, ``PREADY`` and ``PSLVERR`` are low and
+  ``PRDATA`` is 0. No access is taken while in reset.
+* An open request is withdrawn. If ``clk_tp`` had already seen it, the
+  write is performed completely with the held address and data, which
+  ``presetn`` does not clear; otherwise it is not performed. No write is
+  ever performed with a partial address or data.
+* After release, the slave starts no request until it has seen the
+  acknowledge low, so a transfer is never replayed or lost.
+* Traffic on ``clk_tp`` is not disturbed.
+
+Both resets together behave as each alone.
+
+Scan and test
+=============
+
+Full scan, with the flops swapped for scan flops after the floorplan.
+``scan_en`` selects shift, and is the test enable of every clock gate.
+``scan_mode`` bypasses the reset synchronizers and holds every SRAM's memory
+enable low. Each tile has four chains on its ``scan_in[3:0]`` and
+``scan_out[3:0]``; the top brings tile ``t`` chain ``c`` to ``scan_in[4t+c]``
+and ``scan_out[4t+c]``, and has four ``clk_tp`` chains (16 to 19) and one
+``pclk`` chain (20) of its own. No chain mixes clocks, and no chain ends on
+a synchronizer's first stage.
