@@ -1,0 +1,92 @@
+// Alignment of the twelve links: one input, SRAM and read data path per link
+// and one read controller that reads all SRAMs at a shared address.
+module tpg_align (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+    input  logic         scan_mode,
+    input  logic [383:0] link_data,
+    input  logic [11:0]  link_valid,
+    input  logic [11:0]  link_frame,
+    input  logic [11:0]  link_enable,
+    input  logic         resync,
+    output logic         rd_valid,
+    output logic [1:0]   rd_depth,
+    output logic [383:0] rd_data,
+    output logic [11:0]  rd_lost,
+    output logic [7:0]   rd_frame,
+    output logic         rd_gap,
+    output logic [11:0]  status_started,
+    output logic [11:0]  status_lost,
+    output logic         status_running,
+    output logic [15:0]  status_dropped
+);
+
+    logic [11:0] enabled;
+    logic        lag_loss;
+    logic        drop;
+    logic        read_issued;
+    logic [7:0]  read_address;
+    logic [8:0]  freed_count;
+    logic        sram_valid;
+    logic [11:0] reach;
+    logic [11:0] running;
+    logic [11:0] waiting_alone;
+    logic [11:0] drop_blocked;
+
+    for (genvar i = 0; i < 12; i++) begin : g_link
+        tpg_link_in u_link (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .scan_en     (scan_en),
+            .scan_mode   (scan_mode),
+            .link_data   (link_data[32*i+:32]),
+            .link_valid  (link_valid[i]),
+            .link_frame  (link_frame[i]),
+            .enable      (enabled[i]),
+            .resync      (resync),
+            .lag_loss    (lag_loss),
+            .read_issued (read_issued),
+            .read_address(read_address),
+            .freed_count (freed_count),
+            .drop        (drop),
+            .sram_valid  (sram_valid),
+            .reach       (reach[i]),
+            .running      (running[i]),
+            .waiting_alone(waiting_alone[i]),
+            .drop_blocked (drop_blocked[i]),
+            .started     (status_started[i]),
+            .lost        (status_lost[i]),
+            .rd_data     (rd_data[32*i+:32]),
+            .rd_lost     (rd_lost[i])
+        );
+    end
+
+    tpg_read_ctrl u_read_ctrl (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .link_enable   (link_enable),
+        .resync        (resync),
+        .reach         (reach),
+        .running       (running),
+        .waiting_alone (waiting_alone),
+        .drop_blocked  (drop_blocked),
+        .started       (status_started),
+        .lost          (status_lost),
+        .enabled       (enabled),
+        .lag_loss      (lag_loss),
+        .drop          (drop),
+        .read_issued   (read_issued),
+        .read_address  (read_address),
+        .freed_count   (freed_count),
+        .sram_valid    (sram_valid),
+        .rd_valid      (rd_valid),
+        .rd_depth      (rd_depth),
+        .rd_frame      (rd_frame),
+        .rd_gap        (rd_gap),
+        .status_running(status_running),
+        .status_dropped(status_dropped)
+    );
+
+endmodule

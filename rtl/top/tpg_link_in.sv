@@ -1,0 +1,284 @@
+// One link from its west port to its read data register. The input register
+// feeds the start and marker checks and then SRAM port A, either directly or
+// through a two-word holding register while the head word's slot is still
+// unread. The unread count is the link's written count minus the freed count
+// of the read controller (slots read or dropped), so a write may go ahead
+// while it is below 256. Port B reads at the shared read address, and the
+// read data register takes the SRAM output directly; the lost mask is
+// applied behind it.
+module tpg_link_in (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        scan_mode,
+    input  logic [31:0] link_data,
+    input  logic        link_valid,
+    input  logic        link_frame,
+    input  logic        enable,
+    input  logic        resync,
+    input  logic        lag_loss,
+    input  logic        read_issued,
+    input  logic [7:0]  read_address,
+    input  logic [8:0]  freed_count,
+    input  logic        drop,
+    input  logic        sram_valid,
+    output logic        reach,
+    output logic        running,
+    output logic        waiting_alone,
+    output logic        drop_blocked,
+    output logic        started,
+    output logic        lost,
+    output logic [31:0] rd_data,
+    output logic        rd_lost
+);
+
+    logic        input_clock;
+    logic        input_valid;
+    logic        input_frame;
+    logic [31:0] input_data;
+    logic [3:0]  quiet_count;
+    logic [1:0]  expect_depth;
+    logic        quiet_done;
+    logic        marker_right;
+    logic        waiting;
+    logic        start_word;
+    logic        checked;
+    logic        word_right;
+    logic        fail;
+    logic        good_word;
+    logic        losing;
+    logic        lost_next;
+    logic        active;
+    logic [1:0]  hold_count;
+    logic [31:0] hold_first;
+    logic [31:0] hold_second;
+    logic        hold_empty;
+    logic        hold_full;
+    logic        hold_first_load;
+    logic        hold_second_load;
+    logic        hold_first_clock;
+    logic        hold_second_clock;
+    logic [31:0] hold_first_next;
+    logic [8:0]  unread_count;
+    logic        unread_high;
+    logic        unread_3;
+    logic        unread_4;
+    logic        ready_drop;
+    logic        write_count_clock;
+    logic        slot_free;
+    logic        write_ready;
+    logic        write_now;
+    logic [8:0]  write_count;
+    logic [7:0]  write_address;
+    logic [31:0] write_data;
+    logic        masked;
+    logic        read_enable;
+    logic [31:0] sram_data;
+    logic        sram_masked;
+    logic        read_data_clock;
+    logic [31:0] read_word;
+
+    // input register
+    tpg_clock_gate u_input_gate (
+        .clk        (clk),
+        .enable     (link_valid),
+        .test_enable(scan_en),
+        .gated_clk  (input_clock)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid <= 1'b0;
+        end else begin
+            input_valid <= link_valid;
+        end
+    end
+
+    always_ff @(posedge input_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            input_frame <= 1'b0;
+            input_data  <= 32'd0;
+        end else begin
+            input_frame <= link_frame;
+            input_data  <= link_data;
+        end
+    end
+
+    // start and marker checks
+    assign quiet_done   = quiet_count[3];
+    assign marker_right = input_frame == (expect_depth == 2'd0);
+    assign waiting      = enable & ~started & ~lost;
+    assign start_word   = waiting & input_valid & input_frame & quiet_done;
+    assign checked      = started & ~lost;
+    assign word_right   = input_valid & marker_right;
+    assign fail         = checked & ~word_right;
+    assign good_word    = start_word | (checked & word_right);
+
+    // A link that has not started while another holds its word 256 is more
+    // than 256 cycles behind. The read side sees the loss in this cycle already,
+    // so that the leading link's holding register never overflows. A link that
+    // waits for its start and a link whose input word is good are reported
+    // apart, so that the read controller builds the lag and drop trees side
+    // by side.
+    assign waiting_alone = waiting & ~start_word;
+    assign running       = good_word;
+    assign losing        = fail | (waiting_alone & lag_loss);
+    assign lost_next     = lost | losing;
+    assign active        = enable & ~lost;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quiet_count  <= 4'd0;
+            expect_depth <= 2'd0;
+            started      <= 1'b0;
+            lost         <= 1'b0;
+        end else if (resync) begin
+            quiet_count  <= 4'd0;
+            expect_depth <= 2'd0;
+            started      <= 1'b0;
+            lost         <= 1'b0;
+        end else begin
+            quiet_count  <= input_valid ? 4'd0 : quiet_count + {3'd0, ~quiet_done};
+            expect_depth <= expect_depth + {1'b0, good_word};
+            started      <= started | start_word;
+            lost         <= lost_next;
+        end
+    end
+
+    // slot and read readiness
+    assign unread_count = write_count - freed_count;
+    assign unread_high  = |unread_count[8:3];
+    assign unread_3     = unread_high | (unread_count[2:0] >= 3'd3);
+    assign unread_4     = unread_high | (unread_count[2:0] >= 3'd4);
+    assign slot_free    = ~unread_count[8];
+    assign write_ready  = active & (~hold_empty | good_word);
+    assign reach        = unread_count[8] & good_word;
+
+    // A slot whose frame is dropped at this edge is never read, so the head
+    // word may go into it at the same edge. This keeps the leading links out
+    // of the holding register when a link is lost for lag before the start.
+    // With a read in the address register, the head slot is the one being
+    // read and the dropped frame is the next one, so the slot stays busy.
+    assign write_now = write_ready & (slot_free | (drop & ~read_issued));
+
+    // A running link writes a word every cycle unless all 256 slots are
+    // unread, so it never holds up a read. A frame can be dropped when four
+    // words are written and not yet read by the next edge; the word in the
+    // read address register is still unread.
+    assign ready_drop   = read_issued ? unread_4 : unread_3;
+    assign drop_blocked = running & ~ready_drop;
+
+    // holding register
+    assign hold_empty       = hold_count == 2'd0;
+    assign hold_full        = hold_count == 2'd2;
+    assign hold_first_load  = (hold_empty & good_word & ~write_now) | (~hold_empty & write_now & (good_word | hold_full));
+    assign hold_second_load = good_word & (hold_full ? write_now : (~hold_empty & ~write_now));
+    assign hold_first_next  = hold_full ? hold_second : input_data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_count <= 2'd0;
+        end else if (resync | lost_next) begin
+            hold_count <= 2'd0;
+        end else begin
+            hold_count <= hold_count + {1'b0, good_word} - {1'b0, write_now};
+        end
+    end
+
+    tpg_clock_gate u_hold_first_gate (
+        .clk        (clk),
+        .enable     (hold_first_load),
+        .test_enable(scan_en),
+        .gated_clk  (hold_first_clock)
+    );
+
+    always_ff @(posedge hold_first_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_first <= 32'd0;
+        end else begin
+            hold_first <= hold_first_next;
+        end
+    end
+
+    tpg_clock_gate u_hold_second_gate (
+        .clk        (clk),
+        .enable     (hold_second_load),
+        .test_enable(scan_en),
+        .gated_clk  (hold_second_clock)
+    );
+
+    always_ff @(posedge hold_second_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_second <= 32'd0;
+        end else begin
+            hold_second <= input_data;
+        end
+    end
+
+    // write port
+    assign write_address = {write_count[1:0], write_count[7:2]};
+    assign write_data    = hold_empty ? input_data : hold_first;
+
+    // The written count runs modulo 512, one bit above the address, so that
+    // the unread count reaches 256.
+    tpg_clock_gate u_write_count_gate (
+        .clk        (clk),
+        .enable     (write_now | resync),
+        .test_enable(scan_en),
+        .gated_clk  (write_count_clock)
+    );
+
+    always_ff @(posedge write_count_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            write_count <= 9'd0;
+        end else begin
+            write_count <= resync ? 9'd0 : write_count + 9'd1;
+        end
+    end
+
+    // SRAM
+    assign masked      = ~enable | lost;
+    assign read_enable = read_issued & ~masked;
+
+    tpg_sram_2p u_sram (
+        .clk         (clk),
+        .scan_mode   (scan_mode),
+        .write_enable(write_now),
+        .write_addr  (write_address),
+        .write_data  (write_data),
+        .read_enable (read_enable),
+        .read_addr   (read_address),
+        .read_data   (sram_data)
+    );
+
+    // read data register
+    // The SRAM output arrives late in the cycle, so it goes straight into the
+    // register and the lost mask is applied at its output.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sram_masked <= 1'b1;
+            rd_lost     <= 1'b1;
+        end else begin
+            sram_masked <= masked;
+            rd_lost     <= sram_masked;
+        end
+    end
+
+    tpg_clock_gate u_read_data_gate (
+        .clk        (clk),
+        .enable     (sram_valid & ~sram_masked),
+        .test_enable(scan_en),
+        .gated_clk  (read_data_clock)
+    );
+
+    always_ff @(posedge read_data_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            read_word <= 32'd0;
+        end else begin
+            read_word <= sram_data;
+        end
+    end
+
+    assign rd_data = read_word & {32{~rd_lost}};
+
+endmodule
