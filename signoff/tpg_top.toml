@@ -1,0 +1,74 @@
+include = "signoff/tpg_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/tpg_top/tpg_top.v"
+def = "build/top/tpg_top.def"
+gds = "build/top/tpg_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tpg_top_drivers.sdc", "constraints/tpg_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpg_top_drivers.sdc", "constraints/tpg_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "tpg_tile"
+lef = "build/tile/tpg_tile.lef"
+gds = "build/tile/tpg_tile.gds"
+lib = { slow = "build/tile/tpg_tile_slow.lib", typical = "build/tile/tpg_tile_typ.lib", fast = "build/tile/tpg_tile_fast.lib" }
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_tp_n", "presetn"]
+modes = ["func"]
+reason = "each reset port reaches only the reset synchronizers of both domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_tp_n", "presetn"]
+modes = ["shift"]
+reason = "under scan_mode each reset port drives its reset tree directly and is held inactive while shifting"
+
+# Configuration handshake between pclk and clk_tp
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "the APB request toggles into the clk_tp configuration side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge"]
+reason = "the acknowledge returns to the APB slave"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync_tp.stage2"]
+reason = "the APB slave sees the clk_tp side in reset and answers with PSLVERR"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_write", "u_apb.held_error", "u_apb.held_address", "u_apb.held_write_data"]
+reason = "held in pclk registers while the request is open, and read on clk_tp only after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.read_data"]
+reason = "held on clk_tp until the acknowledge, and loaded into PRDATA only after the acknowledge synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the specification ignores the APB4 protection bits"
