@@ -19,7 +19,13 @@ module tpg_reset_sync (
         end
     end
 
-    // Under scan the port drives the reset tree directly, so shifting never resets a flop
-    assign rst_out_n = scan_mode ? rst_in_n : stage2;
+    // Under scan the port drives the reset tree directly, so shifting never resets a flop.
+    // A library mux keeps the bypass one glitch-free cell rather than gates chosen by synthesis.
+    sg13g2_mux2_1 u_bypass (
+        .A0(stage2),
+        .A1(rst_in_n),
+        .S (scan_mode),
+        .X (rst_out_n)
+    );
 
 endmodule

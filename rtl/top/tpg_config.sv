@@ -19,7 +19,8 @@ module tpg_config (
     input  logic         status_running,
     input  logic [15:0]  status_dropped,
     output logic [11:0]  link_enable,
-    output logic         resync,
+    output logic         resync_align,
+    output logic         resync_finish,
     output logic [3:0]   prompt_shift,
     output logic [3:0]   deep_shift,
     output logic [7:0]   late_fraction,
@@ -117,11 +118,15 @@ module tpg_config (
         end
     end
 
+    // One resync register for the link side and one for the east strip, so that
+    // neither copy drives a wire across the whole die. Both load the same value.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            resync <= 1'b0;
+            resync_align  <= 1'b0;
+            resync_finish <= 1'b0;
         end else begin
-            resync <= control_write & held_write_data[16];
+            resync_align  <= control_write & held_write_data[16];
+            resync_finish <= control_write & held_write_data[16];
         end
     end
 

@@ -44,7 +44,8 @@ module tpg_top (
     logic [10:0]  held_address;
     logic [31:0]  held_write_data;
     logic [11:0]  link_enable;
-    logic         resync;
+    logic         resync_align;
+    logic         resync_finish;
     logic [3:0]   prompt_shift;
     logic [3:0]   deep_shift;
     logic [7:0]   late_fraction;
@@ -125,7 +126,8 @@ module tpg_top (
         .status_running (status_running),
         .status_dropped (status_dropped),
         .link_enable    (link_enable),
-        .resync         (resync),
+        .resync_align   (resync_align),
+        .resync_finish  (resync_finish),
         .prompt_shift   (prompt_shift),
         .deep_shift     (deep_shift),
         .late_fraction  (late_fraction),
@@ -147,7 +149,7 @@ module tpg_top (
         .link_valid    (link_valid),
         .link_frame    (link_frame),
         .link_enable   (link_enable),
-        .resync        (resync),
+        .resync        (resync_align),
         .rd_valid      (rd_valid),
         .rd_depth      (rd_depth),
         .rd_data       (rd_data),
@@ -257,7 +259,7 @@ module tpg_top (
         .clk          (clk_tp),
         .rst_n        (tp_rst_n),
         .scan_en      (scan_en),
-        .resync       (resync),
+        .resync       (resync_finish),
         .prompt_shift (prompt_shift),
         .deep_shift   (deep_shift),
         .late_fraction(late_fraction),
