@@ -1,0 +1,32 @@
+source flow/tile/settings.tcl
+
+define_corners {*}$repair(corners)
+foreach corner $repair(corners) { read_liberty -corner $corner $liberty($corner) }
+read_db $build/7_route.odb
+set ::clock_tree_built 1
+foreach file $sdc { read_sdc $file }
+source $wire_rc
+set_extraction_rules_file $extraction_rules
+
+filler_placement $fill(cells)
+global_connect
+check_placement
+
+# Final views, written before extraction, which drops the router's patches
+write_db $build/$design.odb
+write_def $build/$design.def
+write_verilog $build/$design.v
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/$design.spef
+read_spef $build/$design.spef
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} > $reports/final_checks.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 > $reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

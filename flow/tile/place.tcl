@@ -1,0 +1,36 @@
+source flow/tile/settings.tcl
+
+read_liberty $liberty(slow)
+read_db $build/3_global_place.odb
+foreach file $sdc { read_sdc $file }
+source $wire_rc
+set_extraction_rules_file $extraction_rules
+set_routing_layers -signal $routing(signal_layers) -clock $routing(signal_layers)
+
+# Port buffers, so that the top sees one cell at each pin
+buffer_ports
+
+# Electrical repair
+# The scan enable is held by case analysis in the functional constraints, and
+# only -case_ports gives its four thousand loads a buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Timing repair at the real clock
+repair_timing -setup -setup_margin $repair(setup_margin)
+
+detailed_placement
+improve_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} > $reports/place_checks.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1 -format end > $reports/place_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+write_db $build/4_place.odb
+write_def $build/4_place.def

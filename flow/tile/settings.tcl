@@ -1,0 +1,125 @@
+# Inputs
+set design tpg_tile
+set netlist $::env(TILE_NETLIST)
+set sdc $::env(TILE_SDC)
+set build $::env(TILE_BUILD)
+set reports $build/reports
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set tech_lef $kit/lef/sg13g2_tech.lef
+set cell_lef $kit/lef/sg13g2_stdcell.lef
+set liberty(slow) $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set liberty(typ) $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set liberty(fast) $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Wire values of the kit, read where they lie (OpenROAD flow platform and PDK)
+set wire_rc $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Runs must repeat, so the thread count is pinned
+set_thread_count 4
+
+# Floorplan
+# The outline comes from the final area: synthesis area, 15 um2 a flop for the
+# scan swap and 9% for the clock tree, repair and diodes, all at 71% of the
+# core. The netlist of 20,521 cells measures 374,204 um2 with 4,468 flops,
+# which gives (374,204 + 67,020) x 1.09 = 480,934 um2 and a core of
+# 677,372 um2. The first outline allowed 18% at 70% and ended at 64% after
+# the tree, since the tree added about 4% and timing repair sized as many
+# cells down as up; with this one the routed tile is at 70 to 72%.
+# Four tiles stack beside the SRAM column, so the height is held at 128 rows
+# (483.8 um core, 491.4 um die) and the width follows the area, here 2,917
+# sites (1,400.2 um core, 1,408.8 um die). The margin is one row and nine
+# sites, so that die, rows and tracks share one origin.
+set floorplan(utilization) 0.71
+set floorplan(scan_area_per_flop) 15.0
+set floorplan(growth) 0.09
+set floorplan(rows) 128
+set floorplan(site) CoreSite
+set floorplan(margin_rows) 1
+set floorplan(margin_sites) 9
+
+# Tracks on the cells' grid on every signal layer
+set tracks(layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
+set tracks(x_pitch) 0.48
+set tracks(y_pitch) 0.42
+
+# Signals stay below the grid on Metal5, and Metal1 serves only pin access
+set routing(signal_layers) Metal2-Metal4
+
+# Pins
+# Each edge is cut into six lane slots, lane 0 at the north, with a middle
+# slot between lanes 2 and 3 for the signals that every lane shares.
+set pins(layer) Metal3
+set pins(middle_height) 120.0
+set pins(lanes) 6
+set pins(lane_width) 16
+set pins(control_span) 12.0
+
+# Power grid
+# Each Metal4 strap takes vertical tracks, and its via stacks take Metal2 and
+# Metal3 at every rail, so the straps are narrow and 140 sites apart. At 210
+# sites the static drop estimated at placement was 1.0%, two thirds of the
+# tile's 1.5% share; at 140 sites it is 0.6%.
+set grid(rail_width) 0.44
+set grid(metal4_width) 1.8
+set grid(metal4_pitch) 67.2
+set grid(metal4_offset) 20.0
+set grid(metal5_width) 2.2
+set grid(metal5_pitch) 75.6
+set grid(metal5_offset) 18.9
+
+# Scan
+set scan(enable_port) scan_en
+set scan(in_port) scan_in
+set scan(out_port) scan_out
+set scan(chains) {clk_tp clk_tp clk_tp clk_tp}
+set scan(avoid_last) {}
+set scan(twins) {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan(chain_file) $reports/scan_chains.txt
+
+# Abstract
+set abstract(blocked_layers) {Metal1 Metal2 Metal3 Metal4}
+
+# Global placement
+# Horizontal signals have Metal3 alone, so the cells are spread a little beyond
+# the 68% that placement fills. On the present outline 0.70 routed three seeds
+# without overflow, and 0.75 overflowed one of them.
+set place(density) 0.70
+
+# Repair
+# Setup is repaired at the slow corner and hold at the fast one, in one session.
+set repair(corners) {slow fast}
+set repair(setup_margin) 0.0
+set repair(hold_margin) 0.04
+
+# Clock tree
+# Leaves take eight sinks at most, the kit's fanout limit. Buffers closer than
+# about 400 um apart made the tree twice as deep for no gain in skew, so the
+# distance is a third of the tile's width.
+set cts(cluster_size) 8
+set cts(buffer_distance) 500
+set cts(max_skew) 0.15
+
+# Global route
+# Metal2 is the crowded pin layer, so it gets the largest cut to spare the
+# detailed router. Metal3 stays at 0.15 since there is no Metal5 to share.
+set groute(adjustments) {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+
+# Antennas
+# The margin leaves room for the wires that detailed routing adds.
+set antenna(diode) sg13g2_antennanp
+set antenna(ratio_margin) 10
+
+# Detailed route
+set route(threads) 8
+set route(layers) {Metal2 Metal4}
+
+# Fill
+# Plain fill only, since the kit's decap cells can break M1.b.
+set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

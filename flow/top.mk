@@ -1,0 +1,70 @@
+# Top layout stages, run from the project root. PNR and OPENROAD come from the
+# tool make include.
+
+TOP_BUILD ?= build/top
+TOP_NETLIST ?= build/synth/tpg_top/tpg_top.v
+TOP_SDC ?= constraints/tpg_top_drivers.sdc constraints/tpg_top_func.sdc
+TOP_TILE_LEF ?= build/tile/tpg_tile.lef
+TOP_TILE_LIB ?= build/tile/tpg_tile_slow.lib
+TOP_PLACED_DEF ?= $(TOP_BUILD)/2_place.def
+TILE_PLACED_DEF ?= build/tile/4_place.def
+
+TOP_ENV = TOP_NETLIST=$(TOP_NETLIST) TOP_SDC="$(TOP_SDC)" TOP_BUILD=$(TOP_BUILD) \
+	TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB)
+TOP_SCRIPTS = flow/top/settings.tcl flow/top/read_design.tcl
+
+# Runs one stage script and keeps its log; on failure the end of the log is shown
+define top_stage
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "top: $(1)"
+	@$(TOP_ENV) $(PNR) flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || \
+	    { tail -n 30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: top-floorplan top-place top-groute top-image top-early check-floorplan check-floorplan-faults
+
+FLOW_CI_TARGETS += top-groute check-floorplan check-floorplan-faults
+
+top-floorplan: $(TOP_BUILD)/1_floorplan.def
+top-place: $(TOP_BUILD)/2_place.def
+top-groute: $(TOP_BUILD)/3_groute.def
+
+$(TOP_BUILD)/1_floorplan.def: $(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/blockages.tcl \
+		flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+	$(call top_stage,floorplan)
+
+$(TOP_BUILD)/2_place.def: $(TOP_SCRIPTS) flow/top/place.tcl flow/top/read_registers.tcl flow/top/scan_stitch.tcl \
+		$(TOP_BUILD)/1_floorplan.def
+	$(call top_stage,place)
+
+$(TOP_BUILD)/3_groute.def: $(TOP_SCRIPTS) flow/top/groute.tcl $(TOP_BUILD)/2_place.def
+	$(call top_stage,groute)
+
+# Picture of the placed top, drawn by OpenROAD since the layout tool draws none
+top-image: $(TOP_BUILD)/2_place.def
+	mkdir -p runs
+	$(TOP_ENV) TOP_PICTURE=runs/top_placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/top/picture.tcl \
+		> $(TOP_BUILD)/logs/picture.log 2>&1
+
+top-early: $(TOP_BUILD)/2_place.def
+	signoff run signoff/tpg_top.toml --early $(TOP_BUILD)/2_place.def --out build/signoff_early_top_placed
+
+# Floorplan and scan targets on both placed levels
+CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
+
+check-floorplan: $(TOP_PLACED_DEF) $(TILE_PLACED_DEF)
+	@mkdir -p $(TOP_BUILD)/logs
+	CHECK_LEVEL=tile CHECK_DEF=$(TILE_PLACED_DEF) $(TOP_ENV) $(CHECK_FLOORPLAN) 2>&1 | tee $(TOP_BUILD)/logs/check_floorplan_tile.log
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_PLACED_DEF) $(TOP_ENV) $(CHECK_FLOORPLAN) 2>&1 | tee $(TOP_BUILD)/logs/check_floorplan_top.log
+
+# The check must reject a top with known faults, and name each of them
+check-floorplan-faults: $(TOP_PLACED_DEF)
+	@mkdir -p $(TOP_BUILD)/logs
+	@if CHECK_LEVEL=top CHECK_DEF=$(TOP_PLACED_DEF) CHECK_EDITS=tests/cases/top_floorplan_faults.tcl $(TOP_ENV) \
+		$(CHECK_FLOORPLAN) > $(TOP_BUILD)/logs/check_floorplan_faults.log 2>&1; then \
+	    echo "check-floorplan passed a top with planted faults"; exit 1; fi
+	@for fault in $$(sed -n 's/^# expect: //p' tests/cases/top_floorplan_faults.tcl); do \
+	    grep -q "FAIL $$fault" $(TOP_BUILD)/logs/check_floorplan_faults.log || \
+	        { echo "check-floorplan missed the planted fault $$fault"; exit 1; }; \
+	done
+	@echo "check-floorplan rejected every planted fault"

@@ -1,0 +1,116 @@
+# Inputs
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set design tpg_top
+set netlist [setting TOP_NETLIST build/synth/tpg_top/tpg_top.v]
+set sdc [setting TOP_SDC {constraints/tpg_top_drivers.sdc constraints/tpg_top_func.sdc}]
+set build [setting TOP_BUILD build/top]
+set reports $build/reports
+
+# Technology and cell views of the flow platform, which sign-off reads as well. The kit's own technology
+# LEF names its TopMetal via rules otherwise, and a DEF made with it does not load there.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
+set sram_lib $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib
+set tile_cell tpg_tile
+set tile_lef [setting TOP_TILE_LEF build/tile/tpg_tile.lef]
+set tile_lib [setting TOP_TILE_LIB build/tile/tpg_tile_slow.lib]
+
+# Wire values of the kit, read where they lie
+set wire_rc $platform/setRC.tcl
+
+set_thread_count 4
+
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Floorplan: outline
+# The top's own cells plus the SRAMs, at their final area (synthesis area, 15 um2 a flop for the scan swap,
+# 17.5% for the clock tree and repair), fill 62% of the core outside the tiles. The SRAM column sets the
+# height and this area the width, held under 7 mm2 of die. A width in sites given here freezes the outline.
+set floorplan(utilization) 0.62
+set floorplan(scan_area_per_flop) 15.0
+set floorplan(growth) 0.175
+set floorplan(max_die_area) 7.0e6
+set floorplan(sites) [setting TOP_CORE_SITES ""]
+set floorplan(site) CoreSite
+set floorplan(margin_rows) 3
+set floorplan(margin_sites) 21
+
+# Floorplan: SRAM column
+# Six facing pairs down the west edge. In each pair the upper SRAM is R0 and the lower one MX, so both pin
+# rows face one shared channel. Neighbouring pairs stand back to back across a narrow gap, chosen so that
+# the pair pitch is a whole number of rows (93) and every channel meets the rows and rails alike.
+set sram(pairs) 6
+set sram(channel) 70.0
+set sram(gap) 7.6
+
+# Floorplan: spine and tiles
+# Tile t stands beside SRAMs 3t to 3t+2, and the tiles stack from the north edge. The spine between the
+# SRAM column and the tiles is 100 um wide, because at 50 um its vertical tracks overflowed at global route
+# where read data and link status turn north and south. The outline does not grow, the east strip narrows.
+set tiles(count) 4
+set tiles(spine) 100.0
+set tiles(channel) 25.0
+
+# Floorplan: halo around every macro
+set floorplan(halo) 4.0
+
+# Tracks on the cells' grid on every signal layer
+set tracks(layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
+set tracks(x_pitch) 0.48
+set tracks(y_pitch) 0.42
+
+# Routing layers
+set routing(signal_layers) Metal2-Metal5
+set routing(clock_layers) Metal3-Metal5
+set routing(supply_layers) {TopMetal1 TopMetal2}
+
+# Pins
+set pins(horizontal_layer) Metal3
+set pins(vertical_layer) Metal2
+set pins(spacing_tracks) 2
+set pins(stream_span) 40.0
+
+# Power grid
+# TopMetal2 straps stay under 5 um wide, so the kit's wide-line spacing rule never applies to them.
+set grid(rail_width) 0.44
+set grid(topmetal1_width) 4.0
+set grid(topmetal1_pitch) 60.0
+set grid(topmetal1_offset) 20.0
+set grid(topmetal2_width) 4.0
+set grid(topmetal2_pitch) 60.0
+set grid(topmetal2_offset) 20.0
+set grid(sram_strap_width) 2.2
+set grid(sram_strap_pitch) 20.0
+set grid(sram_strap_offset) 4.0
+
+# Scan
+set scan(enable_port) scan_en
+set scan(in_port) scan_in
+set scan(out_port) scan_out
+set scan(chains) {16 clk_tp 17 clk_tp 18 clk_tp 19 clk_tp 20 pclk}
+set scan(tile_chains) 4
+set scan(twins) {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan(chain_file) $reports/scan_chains.txt
+
+# Global placement
+set place(density) 0.62
+
+# Global route
+# Metal2 carries the cells' pins and gets the largest cut to spare the detailed router.
+set groute(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
