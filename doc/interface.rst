@@ -177,4 +177,7 @@ is to lane ``cfg_addr[6:4]`` (0 to 5), depth ``cfg_addr[3:2]``, word
 ``cfg_addr[1:0]``, and is taken only with ``cfg_select``. With
 ``cfg_addr[7]`` = 1 it is window ``cfg_addr[1:0]``, written by every tile
 whatever ``cfg_select`` says, and read from whichever tile is selected.
-``cfg_rdata`` is 0 for a read without ``cfg_select``.
+With ``cfg_addr[7]`` = 1, bits 6:2 are ignored. Lanes at or above the
+tile's lane count ignore writes and read 0. Every tile loads ``cfg_rdata``
+on every ``cfg_read`` (with 0 without ``cfg_select``) and holds it until the
+next one, so the top sends ``cfg_read`` to all four tiles.

@@ -241,7 +241,9 @@ bound holds again from it. Each dropped frame is counted in ``DROPPED`` and
 advances the frame number; the next output frame has ``gap`` set.
 
 When no link is lost, the latest link is never more than one word ahead of
-the read position, so no frame is dropped.
+the read position, so no frame is dropped. A link that is lost in the
+middle of a frame reads as zero for that whole frame, and its towers carry
+the ``lost`` bit from that frame on.
 
 Latency
 =======
@@ -250,6 +252,16 @@ Cycle 0 is the cycle in which the latest link's frame marker is on the west
 ports. Word 0 of the frame's output is on the east ports in cycle 18 and
 word 3 in cycle 21, for every frame after the start, against the bound of
 24 cycles.
+
+After a loss the read position can stay up to two words behind the new
+latest link, so word 3 leaves by cycle 23. One case exceeds the bound: a
+link that led by 255 or 256 cycles keeps one or two words in its holding
+register for the rest of the run, because one word arrives and one is
+written in every cycle. If the late link is then lost and this link becomes
+the latest remaining one, word 3 leaves in cycle 24 or 25 until the next
+resync. Neither rule can give way here (a held word is never dropped, and
+only complete frames are dropped), so the case is listed as a known miss
+of the latency bound and a resync restores 21 cycles.
 
 ================================================  =========
 event                                             cycle

@@ -1,0 +1,127 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it. A second
+set of cases came later from reading the plan against the requirements. The
+table keeps every finding, what was done about it, and the test or run that
+covers it. Bench runs are named by their plusargs (see the verification
+section of the README); records under ``runs/`` by their title.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Data registers gated by the previous stage's hit never clock L7 at
+       depth 0 of an empty frame, so F+1 (one depth-1 hit of 120) reported
+       420 after F (depth-0 hit of 300). A hit bit held by its own gate
+       sticks at 1.
+     - high
+     - Ungated valid, depth and hit tags; ungated frame-hit flag per lane
+       that restarts at depth 0; accumulators load on the first hit; sums
+       read zero while the flag is clear.
+     - bench ``test=directed`` (hit frame then empty frame, non-hit depth 0
+       then hit depth 1, depth-0 hit steered late, idle after hits)
+   * - R2
+     - A reset of one domain alone put the toggle handshake out of step, so
+       a write was replayed or lost.
+     - high
+     - Four-phase handshake. The pclk side acts on a synchronized copy of
+       the clk_tp reset and answers PSLVERR while it lasts. After presetn
+       it waits for the acknowledge to fall before a new request.
+     - bench ``test=resets`` (each reset alone and both, in each pclk
+       cycle of a transfer, access in the first cycle after each reset)
+   * - R3
+     - After the latest link stopped 30 frames behind, reads went on at
+       the write rate and never caught up (latency 197 cycles).
+     - high
+     - The read controller finishes the frame in progress, drops the frames
+       that all remaining links have completed, counts them in
+       ``DROPPED`` and restarts at the latest remaining link's frame.
+     - bench ``test=links`` (latest link lost 30 frames behind)
+   * - R4
+     - Marker counting since reset did not align links, and one spurious
+       or missing marker shifted a link for good.
+     - high
+     - Common start after a quiet gap of 8 cycles, streams invalid until
+       every enabled link started, marker checked on every fourth word,
+       a bad marker marks the link lost.
+     - bench ``test=links`` (reset in mid-traffic with skew, spurious
+       marker, missing marker)
+   * - R5
+     - Reading one cycle after the latest write absorbed only 254 cycles of
+       skew, and at 255 a write and a read met on one address.
+     - medium
+     - Two-word holding register per link, address ``{depth, frame}``,
+       loss only above 256 cycles.
+     - bench ``test=skew`` (0, 254, 255, 256 exact, 257 lost)
+   * - R6
+     - Outlines sized from synthesis area at 70% would end at 88 to 92%
+       after scan, tree and repair.
+     - high
+     - Outline from the final-area rule, utilizations as floors.
+     - trial synthesis record and placed utilization in ``runs/``
+   * - R7
+     - A 46 um pair channel was about 75% full of tracks before local
+       wiring.
+     - high
+     - Pair channels of about 70 um; one pair globally routed with its real
+       logic at trial placement.
+     - ``runs/`` record of the SRAM pair global route
+   * - R8
+     - The idle budget left out registers that run every frame and the
+       clock pins of config gates, giving 22 to 36% idle.
+     - high
+     - Two-level config gating, capture and compression only for towers
+       with hits, constant selects from a depth register that moves only on
+       hits, idle share estimated from the synthesized netlist.
+     - trial synthesis record; power on three workloads (open until the
+       routed netlist exists)
+   * - R9
+     - Only 83.7% of flops were behind gates on the plan's numbers.
+     - medium
+     - Front-end registers gated by valid, finishing by the hit flags.
+     - gated-flop share from the synthesized netlist in ``runs/``
+   * - R10
+     - The slew index ran off the table for large charges, and a clamped
+       hit had no leading one.
+     - medium
+     - ``i = p - 5``, zero charge or ``i < 0`` gives ``T[0]``, ``i >= 7``
+       gives ``T[7]``, no interpolation at either end.
+     - bench ``test=directed`` (charge 0, every leading-one position,
+       largest gain, TDC codes 62 and 63)
+   * - R11
+     - The ``cells`` value in the limits is twice the planned count.
+     - low
+     - No change: the ceiling is deliberate. The planned counts stand in
+       the specification and the cell report holds the design to them.
+     - cell report of every synthesis
+   * - C1
+     - A link that drops valid for one whole frame keeps its marker rhythm,
+       so its later frames were read with the wrong frame of the others.
+     - high
+     - A started link must be valid in every cycle; any gap marks it lost.
+     - bench ``test=links`` (valid gap of four cycles)
+   * - C2
+     - The other domain's reset, asserted asynchronously, could change
+       PREADY and PSLVERR between pclk edges, or clear the address while
+       clk_tp samples it.
+     - high
+     - No reset crosses asynchronously. The pclk side sees the clk_tp reset
+       only through a synchronizer, presetn never reaches clk_tp logic, and
+       the held address and data are not reset by presetn.
+     - bench ``test=resets``; crossing check of the sign-off
+   * - C3
+     - After a drop the streams skipped frames without a frame number, so
+       a receiver labelled every later frame wrongly.
+     - medium
+     - Stream words carry the low 8 bits of the frame number and a gap
+       bit on the first frame after a drop.
+     - bench ``test=links`` (frame numbers across a drop)

@@ -1,0 +1,107 @@
+==========================
+Physical plan and clocking
+==========================
+
+Kermanshah-TPG is built as two levels. ``tpg_tile`` is a hardened partition
+of six lanes and is placed four times (``u_tile_0`` to ``u_tile_3``).
+``tpg_top`` holds the link inputs, the twelve SRAMs, the read controller,
+the configuration path, tower finishing and the streams, and places the four
+tiles as macros. This page gives the floorplan, the power grid and the
+clocking, with the sizes derived from the trial synthesis.
+
+Clocks and modes
+================
+
+==========  ===========  ===========  ==========================================
+clock       func         shift        contents
+==========  ===========  ===========  ==========================================
+``clk_tp``  6.666 ns     40 ns        everything but the APB slave
+``pclk``    20 ns        40 ns        APB slave and the pclk half of the
+                                      configuration handshake
+==========  ===========  ===========  ==========================================
+
+The two clocks are asynchronous. In ``shift`` mode ``scan_en`` and
+``scan_mode`` are 1, in ``func`` both are 0. Setup uncertainty is 3% of the
+period and hold uncertainty 50 ps in every mode. Timing is signed off at the
+kit's slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners with 5%
+OCV.
+
+Each clock enters on the south edge. A trunk along the south margin feeds
+two vertical spines, one in the channel between the SRAM column and the
+tiles, and one in the east strip. The tile clock pins sit at the middle of
+each tile's west edge, on the first spine. The top's tree is balanced to the
+tiles' insertion delay from their timing views, and the SRAM clock pins are
+clocked early against their read data registers, because the SRAM's
+slow-corner clock-to-output (5.32 ns) leaves little of the period.
+
+Only crossing between the clocks is the configuration handshake. Its
+synchronizers and held registers are listed in the sign-off configuration.
+
+Size
+====
+
+``LANES_PER_TILE`` stays at 6, its largest value, which comes nearest the
+planned 135,000 cells. The trial synthesis (record in ``runs/``) gave 20,521
+cells for a tile and 27,933 for the top's own logic, 110,017 for the whole
+block with four tiles, so the planned size is corrected to those figures and
+the function is kept as it is. The lanes need fewer cells than first
+estimated because each constant is muxed at the stage that uses it, with no
+copies in the pipeline. The ``cells`` ceilings of the sign-off limits
+(54,000 and 56,000) are unchanged.
+
+Floorplan
+=========
+
+Sizes follow the final-area rule: synthesis area, plus 15 um2 a flop for the
+scan swap, plus 15 to 20% for the clock tree and repair, at 70% utilization
+for a tile and 62% for the top's own cells and SRAMs over the area outside
+the tiles. The figures come from the trial synthesis record in ``runs/``.
+
+The SRAM (RM_IHPSG13_2P_256x32_c2_bm_bist) measures 702.83 x 136.97 um by
+its LEF, 0.096 mm2, so the twelve take 1.155 mm2.
+
+::
+
+   west                                                                east
+   +-------------------------------------------------------------------+
+   | SRAM 0  (R0)   |s | tile 0 (links 0-2)                   | east   |
+   | pair channel   |p |                                      | strip  |
+   | SRAM 1  (MX)   |i | - - - - - - - - - - - - - - - - - - -| tower  |
+   | ...            |n | tile 1 (links 3-5)                   | finish |
+   |                |e | - - - - - - - - - - - - - - - - - - -| streams|
+   | SRAM 10, 11    |  | tile 2, tile 3                       | APB    |
+   +---------- south: clk_tp, resets, APB, scan -----------------------+
+
+The SRAMs stand along the west edge in six facing pairs: SRAM 2p in R0 above
+SRAM 2p+1 in MX, so that both pin rows (all on the macro's long bottom edge)
+face one shared channel of about 70 um. Links 2p and 2p+1 enter the west
+edge at the mouth of that channel, and their input and read data registers
+sit in it, each read data register under its DOUT pins. So the 384-bit west
+bus never crosses the die. A spine channel of about 50 um between the SRAM
+column and the tiles carries the read address broadcast, the read
+controller and the clock spine. The four tiles stack north to south with
+25 um channels, each beside the three SRAMs that it reads. The east strip
+holds tower finishing, the stream registers with their pins beside the
+tiles that feed them, and the APB slave and handshake near the south edge.
+
+Power grid and layers
+=====================
+
+Tiles route signals on Metal1 to Metal4. Their grid is Metal1 rails,
+Metal4 straps and Metal5 straps, with the power pins on Metal5. The top
+routes signals up to Metal5 and may cross the SRAMs and tiles on Metal5
+between their straps. Its grid is TopMetal1 and TopMetal2, and a Metal5
+macro grid joins the SRAMs' Metal4 power pins. TopMetal2 lines wider than
+5 um keep 5 um apart where they run side by side for more than 50 um. The
+static IR drop budget of 2.5% per rail is shared out as 1.5% in the tile
+and 1.0% at the top, because the drops of the two levels add.
+
+Scan
+====
+
+Flops are swapped for scan flops after the floorplan and the chains are
+stitched by location after global placement. Each tile has four chains on
+its own ports. The top has four ``clk_tp`` chains and one ``pclk`` chain,
+and passes the tiles' chains through to ``scan_in``/``scan_out``. No chain
+mixes clocks, so no lockup latch is needed, and no chain ends on a
+synchronizer's first stage.
