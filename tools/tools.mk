@@ -24,6 +24,8 @@ SYNTH_VERSION = gatesyn --version
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 PNR_EXE = /usr/local/bin/laypnr
 PNR_VERSION = laypnr --version
+# The layout tool's tree builder spends skew on timing unless bounded
+export PNR_CTS_ARGS = -max_skew 0.15
 
 # Simulation, with the kit's models of the cells and SRAMs that the RTL places
 SIM = poppy sim
