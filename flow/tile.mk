@@ -1,13 +1,14 @@
-# Tile layout stages, run from the project root. PNR and OPENROAD come from the
-# tool make include.
+# Tile layout stages, run from the project root. PNR, OPENROAD and KLAYOUT come
+# from the tool make include.
 
 TILE_BUILD ?= build/tile
 TILE_NETLIST ?= build/synth/tpg_tile/tpg_tile.v
 TILE_SDC ?= constraints/tpg_tile_drivers.sdc constraints/tpg_tile_func.sdc
+TILE_SHIFT_SDC ?= constraints/tpg_tile_drivers.sdc constraints/tpg_tile_shift.sdc
 TILE_VIEW_SDC ?= constraints/tpg_tile_func.sdc
 FLOW_HOME ?= /opt/orfs/flow
 
-TILE_ENV = TILE_NETLIST=$(TILE_NETLIST) TILE_SDC="$(TILE_SDC)" TILE_BUILD=$(TILE_BUILD) FLOW_HOME=$(FLOW_HOME)
+TILE_ENV = TILE_NETLIST=$(TILE_NETLIST) TILE_SDC="$(TILE_SDC)" TILE_SHIFT_SDC="$(TILE_SHIFT_SDC)" TILE_BUILD=$(TILE_BUILD) FLOW_HOME=$(FLOW_HOME)
 TILE_SETTINGS = flow/tile/settings.tcl
 
 # Runs one stage script and keeps its log; on failure the end of the log is shown
@@ -41,7 +42,7 @@ $(TILE_BUILD)/3_global_place.odb: flow/tile/global_place.tcl flow/common/scan_st
 $(TILE_BUILD)/4_place.def: flow/tile/place.tcl $(TILE_BUILD)/3_global_place.odb
 	$(call tile_stage,place)
 
-$(TILE_BUILD)/5_clock_tree.odb: flow/tile/clock_tree.tcl $(TILE_BUILD)/4_place.def
+$(TILE_BUILD)/5_clock_tree.odb: flow/tile/clock_tree.tcl flow/tile/scenes.tcl $(TILE_SHIFT_SDC) $(TILE_BUILD)/4_place.def
 	$(call tile_stage,clock_tree)
 
 $(TILE_BUILD)/6_global_route.odb: flow/tile/global_route.tcl $(TILE_BUILD)/5_clock_tree.odb

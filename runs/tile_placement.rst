@@ -33,6 +33,10 @@ is a quarter smaller, so the tile is narrower (aspect 3.1 instead of 4.2)
 and the die width shrinks with it, while the height still matches the
 SRAM column.
 
+The outline was later narrowed to 2,917 sites, once the clock tree had
+shown that 18% was too much (see the record of the tile's clock tree and
+route).
+
 Results
 -------
 

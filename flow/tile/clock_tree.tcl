@@ -1,21 +1,19 @@
 source flow/tile/settings.tcl
 
-define_corners {*}$repair(corners)
-foreach corner $repair(corners) { read_liberty -corner $corner $liberty($corner) }
+foreach corner $repair(corners) { read_liberty $liberty($corner) }
 read_db $build/4_place.odb
-foreach file $sdc { read_sdc $file }
-source $wire_rc
-set_extraction_rules_file $extraction_rules
-set_routing_layers -signal $routing(signal_layers) -clock $routing(signal_layers)
+source flow/tile/scenes.tcl
 
 clock_tree_synthesis -sink_clustering_size $cts(cluster_size) -distance_between_buffers $cts(buffer_distance) \
-    -max_skew $cts(max_skew)
+    {*}$cts(tool_args)
 
 # Port budgets follow the tree
 # The constraints place each port delay against the mean register clock
 # arrival once the tree exists, so they are read again before any repair.
 set ::clock_tree_built 1
-foreach file $sdc { read_sdc $file }
+dict for {mode files} $modes {
+    foreach file $files { read_sdc -mode $mode $file }
+}
 
 estimate_parasitics -placement
 report_clock_skew
@@ -23,7 +21,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Timing repair on the propagated clock
-repair_timing -setup -setup_margin $repair(setup_margin)
+repair_timing -setup -setup_margin $repair(tree_setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin)
 
 detailed_placement

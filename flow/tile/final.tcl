@@ -1,12 +1,9 @@
 source flow/tile/settings.tcl
 
-define_corners {*}$repair(corners)
-foreach corner $repair(corners) { read_liberty -corner $corner $liberty($corner) }
+foreach corner $repair(corners) { read_liberty $liberty($corner) }
 read_db $build/7_route.odb
 set ::clock_tree_built 1
-foreach file $sdc { read_sdc $file }
-source $wire_rc
-set_extraction_rules_file $extraction_rules
+source flow/tile/scenes.tcl
 
 filler_placement $fill(cells)
 global_connect

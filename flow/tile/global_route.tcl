@@ -1,13 +1,9 @@
 source flow/tile/settings.tcl
 
-define_corners {*}$repair(corners)
-foreach corner $repair(corners) { read_liberty -corner $corner $liberty($corner) }
+foreach corner $repair(corners) { read_liberty $liberty($corner) }
 read_db $build/5_clock_tree.odb
 set ::clock_tree_built 1
-foreach file $sdc { read_sdc $file }
-source $wire_rc
-set_extraction_rules_file $extraction_rules
-set_routing_layers -signal $routing(signal_layers) -clock $routing(signal_layers)
+source flow/tile/scenes.tcl
 
 # Diodes at the input ports
 # The abstract that the top routes against has no antenna areas, so the top's

@@ -1,18 +1,20 @@
 source flow/tile/settings.tcl
 set_thread_count $route(threads)
 
-define_corners {*}$repair(corners)
-foreach corner $repair(corners) { read_liberty -corner $corner $liberty($corner) }
+foreach corner $repair(corners) { read_liberty $liberty($corner) }
 read_db $build/6_global_route.odb
 set ::clock_tree_built 1
-foreach file $sdc { read_sdc $file }
-source $wire_rc
-set_extraction_rules_file $extraction_rules
-set_routing_layers -signal $routing(signal_layers) -clock $routing(signal_layers)
+source flow/tile/scenes.tcl
 
 lassign $route(layers) bottom top
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 
-check_antennas -report_file $reports/route_antennas.rpt
+# A route with violations stops the flow, and is kept under another name
+set antenna_violations [check_antennas -report_file $reports/route_antennas.rpt]
+set router_clean [expr {[file size $reports/route_drc.rpt] == 0}]
+if {!$router_clean || $antenna_violations} {
+    write_db $build/7_route_failed.odb
+    error "Route: router violations in $reports/route_drc.rpt, $antenna_violations antenna violations"
+}
 
 write_db $build/7_route.odb

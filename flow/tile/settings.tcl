@@ -94,17 +94,21 @@ set place(density) 0.70
 
 # Repair
 # Setup is repaired at the slow corner and hold at the fast one, in one session.
+# After the tree, setup is repaired to 0.2 ns, since sign-off's extraction at
+# the slow corner read 0.2 ns less slack than the flow's estimate.
 set repair(corners) {slow fast}
 set repair(setup_margin) 0.0
+set repair(tree_setup_margin) 0.2
 set repair(hold_margin) 0.04
 
 # Clock tree
-# Leaves take eight sinks at most, the kit's fanout limit. Buffers closer than
-# about 400 um apart made the tree twice as deep for no gain in skew, so the
-# distance is a third of the tile's width.
+# Leaves take eight sinks at most, the kit's fanout limit. With buffers 300 um
+# apart or closer the tree grew by two to nine levels and up to 0.5 ns of
+# latency, with no less skew, so the distance is a third of the tile's width.
 set cts(cluster_size) 8
 set cts(buffer_distance) 500
-set cts(max_skew) 0.15
+# The tree builder's own skew bound comes from the tool settings, if it has one
+set cts(tool_args) [expr {[info exists ::env(PNR_CTS_ARGS)] ? $::env(PNR_CTS_ARGS) : ""}]
 
 # Global route
 # Metal2 is the crowded pin layer, so it gets the largest cut to spare the
