@@ -1,0 +1,1550 @@
+// Kermanshah-TPG top-level testbench
+//
+// Link sources, an APB4 master and a stream monitor surround the design. Every
+// stream word is compared with the reference model on the words that the links
+// actually sent, and frame numbers and drops are followed across link losses.
+`timescale 1ns / 1ps
+
+module tpg_tb;
+
+    import tpg_model_pkg::*;
+
+    localparam int MAX_ERRORS     = 20;
+    localparam int LATENCY        = 21;
+    localparam int LATENCY_AFTER_LOSS = 23;
+    localparam int NEVER          = 32'h7FFF_FFFF;
+    localparam int APB_MIN_WAITS  = 4;
+    localparam int APB_MAX_WAITS  = 16;
+    localparam int APB_HANG_WAITS = 60;
+
+    typedef enum int {
+        TRAFFIC_FULL,
+        TRAFFIC_IDLE,
+        TRAFFIC_PARTIAL,
+        TRAFFIC_ACCUMULATE,
+        TRAFFIC_SLEW
+    } traffic_t;
+
+    typedef enum int {
+        FAULT_NONE,
+        FAULT_STOP,
+        FAULT_GAP,
+        FAULT_SPURIOUS,
+        FAULT_MISSING
+    } fault_t;
+
+    typedef struct {
+        logic [31:0] rdata;
+        bit          error;
+        bit          aborted;
+        int          waits;
+        realtime     start;
+        realtime     finish;
+    } apb_result_t;
+
+    string test_name;
+    int    seed;
+    int    errors;
+    real   watchdog_us;
+
+    // Clocks and resets
+
+    real    clk_period_ns  = 6.666;
+    real    pclk_period_ns = 20.0;
+    real    pclk_phase_ns  = 4.37;
+    logic   clk_tp   = 1'b0;
+    logic   pclk     = 1'b0;
+    logic   rst_tp_n = 1'b1;
+    logic   presetn  = 1'b1;
+    longint cycle;
+    realtime pclk_rise_time;
+    realtime presetn_fall_time;
+    realtime tp_assert_time  = -1.0;
+    realtime tp_release_time = -1.0;
+    bit     checks_enabled;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", clk_period_ns));
+        forever #(clk_period_ns / 2.0) clk_tp = ~clk_tp;
+    end
+
+    initial begin
+        #(pclk_phase_ns);
+        forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+    end
+
+    always @(posedge clk_tp)
+        cycle <= cycle + 1;
+
+    always @(posedge pclk)
+        pclk_rise_time = $realtime;
+
+    // Design
+
+    logic [383:0] link_data;
+    logic [11:0]  link_valid;
+    logic [11:0]  link_frame;
+    logic [191:0] stream_data;
+    logic [5:0]   stream_valid;
+    logic [5:0]   stream_frame;
+    logic         apb_psel;
+    logic         apb_penable;
+    logic         apb_pwrite;
+    logic [15:0]  apb_paddr;
+    logic [31:0]  apb_pwdata;
+    logic [3:0]   apb_pstrb;
+    logic [2:0]   apb_pprot;
+    logic [31:0]  apb_prdata;
+    logic         apb_pready;
+    logic         apb_pslverr;
+    logic         scan_en   = 1'b0;
+    logic         scan_mode = 1'b0;
+    logic [20:0]  scan_in   = '0;
+    logic [20:0]  scan_out;
+
+    tpg_top dut (
+        .clk_tp      (clk_tp),
+        .rst_tp_n    (rst_tp_n),
+        .pclk        (pclk),
+        .presetn     (presetn),
+        .link_data   (link_data),
+        .link_valid  (link_valid),
+        .link_frame  (link_frame),
+        .stream_data (stream_data),
+        .stream_valid(stream_valid),
+        .stream_frame(stream_frame),
+        .apb_psel    (apb_psel),
+        .apb_penable (apb_penable),
+        .apb_pwrite  (apb_pwrite),
+        .apb_paddr   (apb_paddr),
+        .apb_pwdata  (apb_pwdata),
+        .apb_pstrb   (apb_pstrb),
+        .apb_pprot   (apb_pprot),
+        .apb_prdata  (apb_prdata),
+        .apb_pready  (apb_pready),
+        .apb_pslverr (apb_pslverr),
+        .scan_en     (scan_en),
+        .scan_mode   (scan_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // Reporting
+
+    bit finished;
+
+    function automatic void finish_run();
+        if (finished)
+            return;
+        finished = 1;
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d errors in test %s", errors, test_name);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endfunction
+
+    function automatic void fail(string message);
+        if (finished)
+            return;
+        errors++;
+        $display("ERROR at %0t cycle %0d: %s", $realtime, cycle, message);
+        if (errors >= MAX_ERRORS)
+            finish_run();
+    endfunction
+
+    initial begin
+        watchdog_us = 400.0;
+        void'($value$plusargs("watchdog_us=%f", watchdog_us));
+        #(watchdog_us * 1000.0);
+        fail("watchdog expired");
+        finish_run();
+    end
+
+    // Register state as the bench believes it
+
+    config_t cfg_model;
+
+    // A write during traffic may leave two undefined output frames on the towers that it touches
+    bit          window_open;
+    bit          window_ready;
+    bit          window_towers [TOWERS];
+    int          window_undefined [TOWERS];
+    int          window_frames_after;
+    longint      window_ready_cycle;
+    config_t     window_old_cfg;
+    config_t     window_new_cfg;
+
+    // Link sources
+
+    traffic_t    traffic = TRAFFIC_FULL;
+    int          hit_percent = 100;
+    bit          garbage_when_quiet;
+    bit          recording;
+    longint      link_start [LINKS];
+    int          link_word [LINKS];
+    fault_t      fault_kind [LINKS];
+    int          fault_word [LINKS];
+    int          fault_length [LINKS];
+    longint      fault_cycle [LINKS];
+    int          good_words [LINKS];
+    int          sent_count [LINKS];
+    logic [31:0] sent_word [int];
+    longint      sent_cycle [int];
+    logic [7:0]  position_codes [16][256];
+    int          position_count [16];
+    bit          position_seen [17];
+    longint      false_start [LINKS];
+    bit          false_start_cancel [LINKS];
+
+    function automatic int sent_key(int l, int w);
+        return (l << 24) | w;
+    endfunction
+
+    function automatic logic [7:0] random_code_above(logic [7:0] threshold);
+        logic [7:0] code;
+        code = {2'($urandom_range(0, 3)), 6'($urandom_range(0, 63))};
+        if (code <= threshold)
+            code = 8'($urandom_range(int'(threshold) + 1, 255));
+        return code;
+    endfunction
+
+    function automatic logic [5:0] random_tdc();
+        int pick = $urandom_range(0, 99);
+        if (pick < 3)
+            return 6'd62;
+        if (pick < 6)
+            return 6'd63;
+        return 6'($urandom_range(0, 61));
+    endfunction
+
+    // Pick a TDC code that puts the hit inside or outside its window, using the model's slew
+    function automatic logic [5:0] steered_tdc(logic [31:0] constants [4], logic [31:0] window, logic [15:0] sample,
+                                               bit want_prompt);
+        sample_result_t result;
+        for (int attempt = 0; attempt < 16; attempt++) begin
+            logic [5:0] tdc = 6'($urandom_range(0, 61));
+            sample[13:8] = tdc;
+            result = process_sample(sample, constants, window);
+            if (result.prompt == want_prompt)
+                return tdc;
+        end
+        return want_prompt ? 6'd62 : 6'($urandom_range(0, 61));
+    endfunction
+
+    // A hit on a window edge, or one bin outside it, so that a slew off by one shows
+    function automatic logic [5:0] edge_tdc(logic [31:0] constants [4], logic [31:0] window, logic [15:0] sample);
+        sample_result_t result;
+        int low  = signed_9(window[8:0]);
+        int high = signed_9(window[24:16]);
+        int target;
+        sample[13:8] = 6'd0;
+        result = process_sample(sample, constants, window);
+        case ($urandom_range(0, 4))
+            0:       target = int'(result.slew) + low - 1;
+            1:       target = int'(result.slew) + low;
+            2:       target = int'(result.slew) + high;
+            3:       target = int'(result.slew) + high + 1;
+            default: return random_tdc();
+        endcase
+        if (target < 0 || target > 61)
+            return random_tdc();
+        return 6'(target);
+    endfunction
+
+    function automatic logic [15:0] make_sample(int tower, int frame, int depth);
+        logic [31:0] constants [4];
+        logic [7:0]  threshold;
+        logic [1:0]  capid = 2'($urandom_range(0, 3));
+        logic [7:0]  code;
+        logic [15:0] sample;
+        bit          hit;
+        int          position;
+
+        constants = cfg_model.channel[4*tower + depth];
+        threshold = constants[WORD_GAIN][23:16];
+
+        case (traffic)
+            TRAFFIC_FULL:    hit = 1;
+            TRAFFIC_IDLE:    hit = 0;
+            TRAFFIC_PARTIAL: hit = $urandom_range(0, 99) < hit_percent;
+            TRAFFIC_ACCUMULATE:
+                case (frame % 8)
+                    0:       hit = 1;
+                    2:       hit = depth == 1;
+                    3:       hit = depth == 0;
+                    4:       hit = depth == 0;
+                    5:       hit = depth == 3;
+                    7:       hit = $urandom_range(0, 1);
+                    default: hit = 0;
+                endcase
+            default:         hit = 1;
+        endcase
+        if (threshold == 8'hFF)
+            hit = 0;
+
+        code = hit ? random_code_above(threshold) : 8'($urandom_range(0, int'(threshold)));
+        sample = {capid, random_tdc(), code};
+
+        if (traffic == TRAFFIC_ACCUMULATE && hit && frame % 8 inside {3, 4})
+            sample[13:8] = steered_tdc(constants, cfg_model.window[depth], sample, frame % 8 == 4);
+
+        // Slew run: capid 0 has no pedestal and capid 1 the largest, so charges reach zero and
+        // every leading-one position
+        if (traffic == TRAFFIC_SLEW && hit) begin
+            position = $urandom_range(0, 15);
+            if (capid == 2'd0 && threshold == 8'd0)
+                sample[7:0] = position_codes[position][$urandom_range(0, position_count[position] - 1)];
+            sample[13:8] = edge_tdc(constants, cfg_model.window[depth], sample);
+            position = leading_one(subtract_pedestal(linearize(sample[7:0]), constants[WORD_PEDESTAL][8*capid +: 8]));
+            position_seen[position < 0 ? 16 : position] = 1;
+        end
+        return sample;
+    endfunction
+
+    function automatic void drive_links();
+        logic [383:0] data  = '0;
+        logic [11:0]  valid = '0;
+        logic [11:0]  frame = '0;
+
+        for (int l = 0; l < LINKS; l++) begin
+            if (false_start[l] >= 0 && cycle >= false_start[l] && cycle < false_start[l] + 12) begin
+                int w = int'(cycle - false_start[l]);
+                valid[l] = 1'b1;
+                frame[l] = false_start_cancel[l] ? w % 4 == 1 : w % 4 == 0;
+                data[32*l +: 32] = $urandom;
+            end else if (link_start[l] >= 0 && cycle >= link_start[l]) begin
+                int   w = link_word[l];
+                bit   on = 1;
+                bit   marker = (w % 4 == 0);
+                bit   advance = 1;
+                logic [31:0] word = '0;
+
+                case (fault_kind[l])
+                    FAULT_STOP: if (w >= fault_word[l]) begin
+                        on = 0;
+                        advance = 0;
+                    end
+                    FAULT_GAP: if (w >= fault_word[l] && w < fault_word[l] + fault_length[l])
+                        on = 0;
+                    FAULT_SPURIOUS: if (w == fault_word[l])
+                        marker = 1;
+                    FAULT_MISSING: if (w == fault_word[l])
+                        marker = 0;
+                    default: ;
+                endcase
+                if (fault_kind[l] != FAULT_NONE && w == fault_word[l] && fault_cycle[l] == NEVER)
+                    fault_cycle[l] = cycle;
+
+                if (on)
+                    word = {make_sample(2*l + 1, w / 4, w % 4), make_sample(2*l, w / 4, w % 4)};
+                if (advance) begin
+                    if (recording) begin
+                        sent_word[sent_key(l, w)]  = word;
+                        sent_cycle[sent_key(l, w)] = cycle;
+                        sent_count[l] = w + 1;
+                    end
+                    link_word[l]++;
+                end
+                valid[l] = on;
+                frame[l] = on & marker;
+                data[32*l +: 32] = on ? word : '0;
+            end else if (garbage_when_quiet) begin
+                frame[l] = 1'($urandom);
+                data[32*l +: 32] = $urandom;
+            end
+        end
+        link_data  = data;
+        link_valid = valid;
+        link_frame = frame;
+    endfunction
+
+    // Stream monitor and scoreboard
+
+    bit          epoch_open;
+    bit          epoch_enable [LINKS];
+    bit          may_lose [LINKS];
+    bit          lost_seen [LINKS];
+    bit          loss_seen;
+    bit          cut_allowed;
+    longint      next_frame;
+    int          frames_out;
+    int          frames_total;
+    int          dropped_total;
+    int          word_position;
+    logic [31:0] frame_buffer [STREAMS][4];
+    longint      word0_cycle;
+
+    bit          idle_run;
+    bit          measuring;
+    longint      measure_first_word0;
+    longint      measure_last_word0;
+    int          measure_frames;
+    int          worst_latency;
+
+    function automatic bit any_may_lose();
+        for (int l = 0; l < LINKS; l++)
+            if (may_lose[l])
+                return 1;
+        return 0;
+    endfunction
+
+    function automatic bit frame_delivered(int l, longint number);
+        longint last = 4*number + 3;
+        return last < longint'(good_words[l]) && last < longint'(sent_count[l]);
+    endfunction
+
+    // Inside a write window a tower may follow the old or the new constants, or be undefined in
+    // value for two frames
+    function automatic logic [31:0] tower_expected(frame_in_t in, int tower, logic [31:0] observed);
+        logic [31:0] expected = tower_word(in, cfg_model, tower);
+        if (observed == expected || !window_open || !window_towers[tower])
+            return expected;
+        if (observed == tower_word(in, window_old_cfg, tower) || observed == tower_word(in, window_new_cfg, tower))
+            return observed;
+        if (window_undefined[tower] < 2 && observed[31:24] == expected[31:24] && observed[22:19] == expected[22:19]) begin
+            window_undefined[tower]++;
+            return observed;
+        end
+        return expected;
+    endfunction
+
+    function automatic void check_frame();
+        logic [7:0] number = frame_buffer[0][0][31:24];
+        bit         gap = frame_buffer[0][0][22];
+        longint     full_number;
+        int         jump;
+        longint     latest_marker = -1;
+        int         latency;
+        frame_in_t  in;
+
+        frames_total++;
+        for (int s = 0; s < STREAMS; s++)
+            for (int k = 0; k < 4; k++) begin
+                if (frame_buffer[s][k][31:24] != number || frame_buffer[s][k][22] != gap)
+                    fail($sformatf("stream %0d word %0d has frame %0d gap %0d, word 0 of stream 0 has %0d %0d", s, k,
+                                   frame_buffer[s][k][31:24], frame_buffer[s][k][22], number, gap));
+                if (frame_buffer[s][k][21:20] != 2'(k))
+                    fail($sformatf("stream %0d word %0d carries word index %0d", s, k, frame_buffer[s][k][21:20]));
+            end
+
+        jump = int'(8'(number - next_frame[7:0]));
+        full_number = next_frame + jump;
+        if (jump != 0) begin
+            loss_seen = 1;
+            if (!any_may_lose())
+                fail($sformatf("frame %0d follows frame %0d with no link lost", full_number, next_frame - 1));
+        end
+        if (gap != (jump != 0))
+            fail($sformatf("frame %0d has gap %0d after %0d dropped frames", full_number, gap, jump));
+        dropped_total += jump;
+        next_frame = full_number + 1;
+        frames_out++;
+
+        // Write windows close with the third output frame after PREADY
+        if (window_open && window_ready && word0_cycle > window_ready_cycle) begin
+            window_frames_after++;
+            if (window_frames_after >= 3)
+                window_open = 0;
+        end
+
+        in.frame = number;
+        in.gap = gap;
+        for (int l = 0; l < LINKS; l++) begin
+            bit observed_lost = frame_buffer[l / 2][2*(l % 2)][19];
+            bit delivered = frame_delivered(l, full_number);
+
+            if (frame_buffer[l / 2][2*(l % 2) + 1][19] != observed_lost)
+                fail($sformatf("frame %0d: towers %0d and %0d of link %0d disagree on lost", full_number,
+                               2*l, 2*l + 1, l));
+            if (!epoch_enable[l]) begin
+                if (!observed_lost)
+                    fail($sformatf("frame %0d: disabled link %0d not marked lost", full_number, l));
+                observed_lost = 1;
+            end else if (observed_lost) begin
+                // Complete frames read after the loss may read as lost too, but not frames sent before it
+                if (!may_lose[l])
+                    fail($sformatf("frame %0d: link %0d marked lost", full_number, l));
+                else if (fault_cycle[l] == NEVER || word0_cycle <= fault_cycle[l])
+                    fail($sformatf("frame %0d: link %0d marked lost before its fault", full_number, l));
+                lost_seen[l] = 1;
+                loss_seen = 1;
+            end else begin
+                if (lost_seen[l])
+                    fail($sformatf("frame %0d: link %0d back from lost", full_number, l));
+                if (!delivered) begin
+                    fail($sformatf("frame %0d: link %0d sent as valid without its words", full_number, l));
+                    observed_lost = 1;
+                end
+            end
+
+            for (int d = 0; d < DEPTHS; d++) begin
+                logic [31:0] word = '0;
+                int          index = int'(4*full_number) + d;
+                if (delivered)
+                    word = sent_word[sent_key(l, index)];
+                in.sample[2*l][d]     = word[15:0];
+                in.sample[2*l + 1][d] = word[31:16];
+            end
+            in.lost[2*l]     = observed_lost;
+            in.lost[2*l + 1] = observed_lost;
+
+            if (epoch_enable[l] && 4*full_number < longint'(good_words[l]) && 4*full_number < longint'(sent_count[l])) begin
+                int marker_key = sent_key(l, int'(4*full_number));
+                if (sent_cycle[marker_key] > latest_marker)
+                    latest_marker = sent_cycle[marker_key];
+            end
+        end
+
+        for (int t = 0; t < TOWERS; t++) begin
+            logic [31:0] observed = frame_buffer[t / 4][t % 4];
+            logic [31:0] expected = tower_expected(in, t, observed);
+            if (observed != expected)
+                fail($sformatf("frame %0d tower %0d: got %08h, expected %08h", full_number, t, observed, expected));
+            if (idle_run && (observed[18:0] != '0 || observed[23]))
+                fail($sformatf("frame %0d tower %0d: idle traffic gave %08h", full_number, t, observed));
+        end
+
+        if (latest_marker < 0) begin
+            fail($sformatf("frame %0d sent before any link delivered its marker", full_number));
+        end else begin
+            latency = int'(word0_cycle + 3 - latest_marker);
+            if (latency > worst_latency)
+                worst_latency = latency;
+            if (latency > LATENCY_AFTER_LOSS || latency < 4)
+                fail($sformatf("frame %0d: latency %0d cycles", full_number, latency));
+            else if (!loss_seen && latency != LATENCY)
+                fail($sformatf("frame %0d: latency %0d cycles, not %0d", full_number, latency, LATENCY));
+        end
+
+        if (measuring) begin
+            if (measure_frames == 0)
+                measure_first_word0 = word0_cycle;
+            measure_last_word0 = word0_cycle;
+            measure_frames++;
+        end
+    endfunction
+
+    function automatic void monitor_streams();
+        logic valid = stream_valid[0];
+        logic start = stream_frame[0];
+
+        if (stream_valid != {STREAMS{valid}} || stream_frame != {STREAMS{start}})
+            fail($sformatf("streams out of step: valid %b frame %b", stream_valid, stream_frame));
+
+        if (!rst_tp_n && $realtime > tp_assert_time + 0.5 && valid)
+            fail("streams valid during rst_tp_n");
+
+        if (!valid) begin
+            if (stream_data != '0 || stream_frame != '0)
+                fail("stream data or frame not zero while invalid");
+            if (word_position != 0) begin
+                if (!cut_allowed)
+                    fail($sformatf("output frame cut after %0d words", word_position));
+                word_position = 0;
+            end
+            if (epoch_open && frames_out > 0 && !any_may_lose() && !cut_allowed)
+                fail("gap between output frames");
+            return;
+        end
+
+        if (!epoch_open) begin
+            fail("streams valid before the links restarted");
+            return;
+        end
+
+        if (start) begin
+            if (word_position != 0 && !cut_allowed)
+                fail($sformatf("new output frame after %0d words", word_position));
+            word_position = 0;
+            word0_cycle = cycle;
+        end else if (word_position == 0) begin
+            fail("valid word without stream_frame at the start of an output frame");
+            return;
+        end
+
+        for (int s = 0; s < STREAMS; s++)
+            frame_buffer[s][word_position] = stream_data[32*s +: 32];
+        word_position++;
+        if (word_position == 4) begin
+            word_position = 0;
+            check_frame();
+        end
+    endfunction
+
+    always @(negedge clk_tp) begin
+        if (checks_enabled)
+            monitor_streams();
+        drive_links();
+    end
+
+    // Epochs: each common start begins one
+
+    function automatic void open_epoch(logic [11:0] enable, int skew [LINKS], bit false_starts = 0);
+        int quiet = $urandom_range(9, 14);
+        for (int l = 0; l < LINKS; l++) begin
+            false_start[l]  = -1;
+            link_start[l]   = cycle + 1 + quiet + skew[l];
+
+            // A burst after a gap too short to count, or after a gap but led by an unmarked word,
+            // must not start the link
+            if (false_starts) begin
+                false_start_cancel[l] = $urandom_range(0, 1);
+                false_start[l] = cycle + 1 + (false_start_cancel[l] ? 9 + $urandom_range(0, 3) : $urandom_range(0, 6));
+                link_start[l] = cycle + 1 + 24 + quiet + skew[l];
+            end
+            link_word[l]    = 0;
+            fault_kind[l]   = FAULT_NONE;
+            fault_cycle[l]  = NEVER;
+            good_words[l]   = NEVER;
+            may_lose[l]     = 0;
+            lost_seen[l]    = 0;
+            epoch_enable[l] = enable[l];
+            sent_count[l]   = 0;
+        end
+        sent_word.delete();
+        sent_cycle.delete();
+        recording     = 1;
+        epoch_open    = 1;
+        loss_seen     = 0;
+        next_frame    = 0;
+        frames_out    = 0;
+        dropped_total = 0;
+        word_position = 0;
+    endfunction
+
+    function automatic void close_epoch();
+        epoch_open    = 0;
+        recording     = 0;
+        cut_allowed   = 1;
+        window_open   = 0;
+        dropped_total = 0;
+    endfunction
+
+    function automatic void random_skews(output int skew [LINKS], input int largest);
+        for (int l = 0; l < LINKS; l++)
+            skew[l] = $urandom_range(0, largest);
+    endfunction
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(negedge clk_tp);
+    endtask
+
+    task automatic wait_pclk(int count);
+        repeat (count) @(negedge pclk);
+    endtask
+
+    task automatic wait_frames(int count, int limit = 0);
+        int     target = frames_total + count;
+        longint deadline = cycle + (limit > 0 ? limit : 4*count + 600);
+        while (frames_total < target) begin
+            @(negedge clk_tp);
+            if (cycle > deadline) begin
+                fail($sformatf("no output: %0d of %0d frames came", count - (target - frames_total), count));
+                return;
+            end
+        end
+    endtask
+
+    // Waits for the first frame of a new epoch, which also ends the allowance for cut frames
+    task automatic wait_first_frame(int limit = 700);
+        wait_frames(1, limit);
+        cut_allowed = 0;
+    endtask
+
+    function automatic void inject_fault(int l, fault_t kind, int at_word, int length = 0);
+        fault_kind[l]   = kind;
+        fault_word[l]   = at_word;
+        fault_length[l] = length;
+        fault_cycle[l]  = NEVER;
+        good_words[l]   = at_word;
+        may_lose[l]     = 1;
+    endfunction
+
+    // APB master, driven and sampled on the falling edge of pclk
+
+    always @(apb_pready, apb_pslverr) begin
+        if (checks_enabled && $realtime != pclk_rise_time && !(!presetn && $realtime == presetn_fall_time))
+            fail("PREADY or PSLVERR changed away from a pclk edge");
+    end
+
+    always @(negedge pclk) begin
+        if (checks_enabled && !presetn && $realtime > presetn_fall_time + pclk_period_ns
+            && (apb_pready || apb_pslverr || apb_prdata != '0))
+            fail("APB outputs not idle during presetn");
+    end
+
+    task automatic apb_idle();
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b0;
+        apb_paddr   = '0;
+        apb_pwdata  = '0;
+        apb_pstrb   = '0;
+        apb_pprot   = '0;
+    endtask
+
+    // 2: the access lies inside rst_tp_n as the slave sees it, 1: near it, 0: clear of it
+    function automatic int tp_reset_overlap(realtime start, realtime finish);
+        realtime release_seen = tp_release_time + 6.0 * pclk_period_ns;
+        if (tp_assert_time < 0.0)
+            return 0;
+        if (rst_tp_n == 1'b0 || tp_release_time < tp_assert_time) begin
+            if (start > tp_assert_time + pclk_period_ns)
+                return 2;
+            return finish >= tp_assert_time ? 1 : 0;
+        end
+        if (start > tp_assert_time + pclk_period_ns && finish <= tp_release_time)
+            return 2;
+        if (finish >= tp_assert_time && start <= release_seen)
+            return 1;
+        return 0;
+    endfunction
+
+    function automatic bit affects_output(logic [15:0] addr);
+        return is_channel_address(addr) || is_window_address(addr) || addr == ADDR_FINISH;
+    endfunction
+
+    function automatic void open_write_window(logic [15:0] addr, logic [31:0] data);
+        window_old_cfg = cfg_model;
+        window_new_cfg = cfg_model;
+        register_write(window_new_cfg, addr, data);
+        for (int t = 0; t < TOWERS; t++) begin
+            window_towers[t] = is_channel_address(addr) ? channel_of(addr) / 4 == t : 1'b1;
+            window_undefined[t] = 0;
+        end
+        window_ready = 0;
+        window_frames_after = 0;
+        window_open = 1;
+    endfunction
+
+    task automatic wait_window_closed();
+        longint deadline = cycle + 400;
+        while (window_open && epoch_open) begin
+            @(negedge clk_tp);
+            if (cycle > deadline) begin
+                fail("write window did not close");
+                window_open = 0;
+            end
+        end
+    endtask
+
+    // The master runs in a process of its own and takes one request at a time, so that its
+    // checks are compiled once rather than at every call
+    bit          request_write;
+    logic [15:0] request_addr;
+    logic [31:0] request_data;
+    logic [3:0]  request_strobe;
+    bit          request_checked;
+    bit          request_compare;
+    int          requests_made;
+    int          requests_served;
+    apb_result_t served;
+
+    task automatic apb_call(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                            input logic [3:0] strobe, input bit checked, input bit compare,
+                            output apb_result_t result);
+        wait (requests_served == requests_made);
+        request_write   = write;
+        request_addr    = addr;
+        request_data    = data;
+        request_strobe  = strobe;
+        request_checked = checked;
+        request_compare = compare;
+        requests_made++;
+        wait (requests_served == requests_made);
+        result = served;
+    endtask
+
+    task automatic write_register(logic [15:0] addr, logic [31:0] data, logic [3:0] strobe = 4'b1111);
+        apb_result_t result;
+        apb_call(1, addr, data, strobe, 1, 0, result);
+    endtask
+
+    task automatic read_register(input logic [15:0] addr, output logic [31:0] value);
+        apb_result_t result;
+        apb_call(0, addr, '0, '0, 1, 0, result);
+        value = result.rdata;
+    endtask
+
+    task automatic check_register(logic [15:0] addr);
+        apb_result_t result;
+        apb_call(0, addr, '0, '0, 1, 1, result);
+    endtask
+
+    // Checks of one access against the register map, or against a reset near it
+    function automatic void judge_access(apb_result_t result, bit expect_error, bit output_window);
+        int overlap = tp_reset_overlap(result.start, result.finish);
+        logic [31:0] expected;
+
+        if (overlap == 2 && (!result.error || result.waits > 1))
+            fail($sformatf("access to %04h in rst_tp_n: error %0d after %0d waits", request_addr, result.error,
+                           result.waits));
+        if (overlap == 0 && result.error != expect_error)
+            fail($sformatf("%s %04h strobe %b: PSLVERR %0d", request_write ? "write" : "read", request_addr,
+                           request_strobe, result.error));
+        if (overlap == 0 && !result.error && (result.waits < APB_MIN_WAITS || result.waits > APB_MAX_WAITS))
+            fail($sformatf("access to %04h ended after %0d wait cycles", request_addr, result.waits));
+        if (result.error && !request_write && result.rdata != '0)
+            fail($sformatf("erroring read of %04h returned %08h", request_addr, result.rdata));
+
+        if (request_compare && !result.error) begin
+            expected = is_mapped(request_addr) ? register_value(cfg_model, request_addr) : '0;
+            if (result.rdata !== expected)
+                fail($sformatf("register %04h reads %08h, expected %08h", request_addr, result.rdata, expected));
+        end
+        if (request_compare && overlap == 0 && expect_error != result.error)
+            fail($sformatf("read of %04h: PSLVERR %0d", request_addr, result.error));
+
+        // A write that ended before a reset of clk_tp was cleared by it
+        if (request_write && !result.error) begin
+            if (expect_error)
+                fail($sformatf("write to %04h taken", request_addr));
+            else if (!(tp_assert_time > result.finish))
+                register_write(cfg_model, request_addr, request_data);
+        end
+        if (output_window) begin
+            if (result.error) begin
+                window_open = 0;
+            end else begin
+                window_ready = 1;
+                window_ready_cycle = cycle;
+            end
+        end
+    endfunction
+
+    initial begin : apb_master
+        apb_result_t result;
+        bit          expect_error;
+        bit          output_window;
+        longint      deadline;
+
+        forever begin
+            wait (requests_made != requests_served);
+            result = '{rdata: '0, error: 0, aborted: 0, waits: 0, start: 0.0, finish: 0.0};
+            expect_error = request_write ? !is_writable(request_addr) || request_strobe != 4'b1111
+                                         : !is_mapped(request_addr);
+            output_window = request_checked && request_write && !expect_error && affects_output(request_addr)
+                            && epoch_open;
+
+            if (output_window) begin
+                deadline = cycle + 400;
+                while (window_open && epoch_open) begin
+                    @(negedge clk_tp);
+                    if (cycle > deadline) begin
+                        fail("write window did not close");
+                        window_open = 0;
+                    end
+                end
+                open_write_window(request_addr, request_data);
+            end
+
+            // Setup, then access until PREADY; presetn makes the master give up at once
+            @(negedge pclk);
+            if (!presetn) begin
+                result.aborted = 1;
+            end else begin
+                result.start = $realtime;
+                apb_psel    = 1'b1;
+                apb_penable = 1'b0;
+                apb_pwrite  = request_write;
+                apb_paddr   = request_addr;
+                apb_pwdata  = request_write ? request_data : 32'($urandom);
+                apb_pstrb   = request_write ? request_strobe : 4'b0000;
+                apb_pprot   = 3'($urandom);
+                @(negedge pclk);
+                if (!presetn) begin
+                    result.aborted = 1;
+                end else begin
+                    apb_penable = 1'b1;
+                    while (!apb_pready && !result.aborted) begin
+                        result.waits++;
+                        @(negedge pclk);
+                        if (!presetn) begin
+                            result.aborted = 1;
+                        end else if (result.waits > APB_HANG_WAITS) begin
+                            fail($sformatf("APB access to %04h never ended", request_addr));
+                            result.aborted = 1;
+                        end
+                    end
+                    if (!result.aborted) begin
+                        result.rdata  = apb_prdata;
+                        result.error  = apb_pslverr;
+                        result.finish = $realtime;
+                        @(negedge pclk);
+                    end
+                end
+                apb_idle();
+            end
+
+            if (result.aborted && output_window)
+                window_open = 0;
+            if (request_checked && !result.aborted)
+                judge_access(result, expect_error, output_window);
+            served = result;
+            requests_served++;
+        end
+    end
+
+    // Resync takes the enable written just before it, so the sampled set is never in question
+    task automatic resync(logic [11:0] enable, int skew [LINKS], bit false_starts = 0);
+        apb_result_t result;
+        write_register(ADDR_CONTROL, {20'd0, enable});
+        cut_allowed = 1;
+        apb_call(1, ADDR_CONTROL, CONTROL_RESYNC | {20'd0, enable}, 4'b1111, 0, 0, result);
+        if (result.error || result.aborted)
+            fail("resync write refused");
+        close_epoch();
+        open_epoch(enable, skew, false_starts);
+    endtask
+
+    task automatic check_status(logic [11:0] lost_expected, bit running_expected);
+        logic [31:0] status;
+        logic [31:0] dropped;
+        read_register(ADDR_STATUS, status);
+        for (int l = 0; l < LINKS; l++) begin
+            if (!epoch_enable[l] && status[l])
+                fail($sformatf("STATUS %08h: disabled link %0d started", status, l));
+            if (epoch_enable[l] && !lost_expected[l] && running_expected && !status[l])
+                fail($sformatf("STATUS %08h: link %0d not started", status, l));
+        end
+        if (status[27:16] != lost_expected)
+            fail($sformatf("STATUS %08h: lost links %03h, expected %03h", status, status[27:16], lost_expected));
+        if (status[31] != running_expected)
+            fail($sformatf("STATUS %08h: running %0d, expected %0d", status, status[31], running_expected));
+        if (status[30:28] != '0 || status[15:12] != '0)
+            fail($sformatf("STATUS %08h: unlisted bits set", status));
+        read_register(ADDR_DROPPED, dropped);
+        if (dropped != 32'(dropped_total))
+            fail($sformatf("DROPPED reads %0d, %0d frames were dropped", dropped, dropped_total));
+    endtask
+
+    // Resets, asserted and released away from clock edges
+
+    task automatic assert_resets(bit tp, bit p);
+        if (tp) begin
+            rst_tp_n = 1'b0;
+            tp_assert_time = $realtime;
+            close_epoch();
+            cfg_model = default_config();
+        end
+        if (p) begin
+            presetn = 1'b0;
+            presetn_fall_time = $realtime;
+            apb_idle();
+        end
+    endtask
+
+    task automatic release_resets(bit tp, bit p);
+        if (tp) begin
+            rst_tp_n = 1'b1;
+            tp_release_time = $realtime;
+        end
+        if (p)
+            presetn = 1'b1;
+    endtask
+
+    task automatic pulse_resets(bit tp, bit p, int pclk_cycles);
+        assert_resets(tp, p);
+        #(pclk_cycles * pclk_period_ns);
+        release_resets(tp, p);
+    endtask
+
+    // Constants
+
+    task automatic write_channel(int tower, int depth, int word, logic [31:0] value);
+        write_register(channel_address(tower, depth, word), value);
+    endtask
+
+    function automatic logic [31:0] random_window(int narrowest_low, int widest_high);
+        int low  = $urandom_range(0, widest_high - narrowest_low) + narrowest_low;
+        int high = low + $urandom_range(0, 40);
+        if ($urandom_range(0, 9) == 0)
+            high = low - 1;
+        return {7'd0, 9'(high), 7'd0, 9'(low)};
+    endfunction
+
+    task automatic randomize_constants(bit all_words, int high_threshold);
+        for (int t = 0; t < TOWERS; t++)
+            for (int d = 0; d < DEPTHS; d++) begin
+                logic [9:0] gain = $urandom_range(0, 3) == 0 ? 10'h3FF : 10'($urandom_range(0, 1023));
+                logic [7:0] threshold = 8'($urandom_range(0, high_threshold));
+                write_channel(t, d, WORD_GAIN, {8'd0, threshold, 6'd0, gain});
+                if (all_words || (t + d) % 3 == 0) begin
+                    write_channel(t, d, WORD_PEDESTAL, $urandom);
+                    write_channel(t, d, WORD_SLEW_LO, $urandom);
+                    write_channel(t, d, WORD_SLEW_HI, $urandom);
+                end
+            end
+        for (int d = 0; d < DEPTHS; d++)
+            write_register(ADDR_WINDOW0 + 16'(4*d), random_window(-255, 40));
+        write_register(ADDR_FINISH, {16'd0, 8'($urandom), 4'($urandom_range(0, 6)), 4'($urandom_range(0, 6))});
+    endtask
+
+    task automatic start_traffic(traffic_t kind, int largest_skew);
+        int skew [LINKS];
+        traffic = kind;
+        random_skews(skew, largest_skew);
+        resync(12'hFFF, skew);
+        wait_first_frame();
+    endtask
+
+    // Tests
+
+    task automatic test_workload();
+        randomize_constants(1, 40);
+        start_traffic(TRAFFIC_FULL, 6);
+        wait_frames(20);
+        $display("FIGURE workload_start_ns %0d", longint'($realtime));
+        measuring = 1;
+        wait_frames(1000);
+        measuring = 0;
+        $display("FIGURE workload_end_ns %0d", longint'($realtime));
+        if (measure_frames > 1)
+            $display("FIGURE frame_cycles %0.3f", real'(measure_last_word0 - measure_first_word0) / real'(measure_frames - 1));
+        $display("FIGURE latency_cycles %0d", worst_latency);
+        if (measure_frames < 1000)
+            fail("too few frames in the workload");
+        else if (measure_last_word0 - measure_first_word0 != 4 * longint'(measure_frames - 1))
+            fail("output frames did not come every four cycles");
+        check_status(12'h000, 1);
+    endtask
+
+    task automatic test_idle();
+        for (int n = 0; n < 24; n++)
+            write_channel($urandom_range(0, TOWERS - 1), $urandom_range(0, 3), WORD_GAIN,
+                          {8'd0, 8'($urandom_range(0, 40)), 6'd0, 10'($urandom)});
+        idle_run = 1;
+        start_traffic(TRAFFIC_IDLE, 6);
+        $display("FIGURE idle_start_ns %0d", longint'($realtime));
+        wait_frames(600);
+        $display("FIGURE idle_end_ns %0d", longint'($realtime));
+        check_status(12'h000, 1);
+    endtask
+
+    task automatic test_partial();
+        randomize_constants(1, 40);
+        hit_percent = 25;
+        start_traffic(TRAFFIC_PARTIAL, 6);
+        $display("FIGURE partial_start_ns %0d", longint'($realtime));
+        wait_frames(600);
+        $display("FIGURE partial_end_ns %0d", longint'($realtime));
+        check_status(12'h000, 1);
+    endtask
+
+    // Skews of 0, 254, 255 and 256 cycles are absorbed; at 257 the late link is lost
+    task automatic test_skew();
+        int sizes [5] = '{0, 254, 255, 256, 257};
+        randomize_constants(0, 60);
+        garbage_when_quiet = 1;
+        traffic = TRAFFIC_FULL;
+        foreach (sizes[n]) begin
+            int skew [LINKS];
+            int early = $urandom_range(0, LINKS - 1);
+            int late = (early + $urandom_range(1, LINKS - 1)) % LINKS;
+            random_skews(skew, sizes[n] > 256 ? 200 : sizes[n]);
+            skew[early] = 0;
+            skew[late] = sizes[n];
+            $display("skew %0d: link %0d first, link %0d last", sizes[n], early, late);
+            resync(12'hFFF, skew, n > 0);
+            if (sizes[n] > 256) begin
+                may_lose[late]    = 1;
+                good_words[late]  = 0;
+                fault_cycle[late] = link_start[early] + 256;
+            end
+            wait_first_frame(sizes[n] + 700);
+            wait_frames(140);
+            check_status(sizes[n] > 256 ? 12'(1 << late) : 12'h000, 1);
+            if (sizes[n] > 256 && !lost_seen[late])
+                fail("the late link's towers were not marked lost");
+        end
+    endtask
+
+    task automatic test_loss();
+        int skew [LINKS];
+        int target;
+        randomize_constants(0, 60);
+        traffic = TRAFFIC_FULL;
+        garbage_when_quiet = 1;
+
+        // Latest link stops 30 frames behind the others
+        random_skews(skew, 3);
+        skew[11] = 120;
+        resync(12'hFFF, skew);
+        wait_first_frame();
+        wait_frames(40);
+        inject_fault(11, FAULT_STOP, link_word[11] + $urandom_range(1, 7));
+        wait_frames(60);
+        check_status(12'h800, 1);
+        if (dropped_total < 25)
+            fail($sformatf("only %0d frames dropped after the latest link stopped", dropped_total));
+        $display("latest link stopped: %0d frames dropped", dropped_total);
+
+        // Spurious marker on a link that is not the latest
+        random_skews(skew, 40);
+        skew[3] = 0;
+        resync(12'hFFF, skew);
+        wait_first_frame();
+        wait_frames(10);
+        target = (link_word[3] / 4 + 3) * 4 + $urandom_range(1, 3);
+        inject_fault(3, FAULT_SPURIOUS, target);
+        wait_frames(40);
+        check_status(12'h008, 1);
+
+        // Missing marker on the latest link
+        random_skews(skew, 20);
+        skew[7] = 60;
+        resync(12'hFFF, skew);
+        wait_first_frame();
+        wait_frames(10);
+        target = (link_word[7] / 4 + 3) * 4;
+        inject_fault(7, FAULT_MISSING, target);
+        wait_frames(40);
+        check_status(12'h080, 1);
+
+        // A frame's worth of valid gap on a started link
+        random_skews(skew, 20);
+        resync(12'hFFF, skew);
+        wait_first_frame();
+        wait_frames(10);
+        target = (link_word[0] / 4 + 3) * 4;
+        inject_fault(0, FAULT_GAP, target, 4);
+        wait_frames(40);
+        check_status(12'h001, 1);
+
+        // Gap in the middle of a frame of the latest link, far behind the others
+        random_skews(skew, 4);
+        skew[5] = 200;
+        resync(12'hFFF, skew);
+        wait_first_frame(900);
+        wait_frames(10);
+        target = (link_word[5] / 4 + 2) * 4 + 2;
+        inject_fault(5, FAULT_GAP, target, 4);
+        wait_frames(60);
+        check_status(12'h020, 1);
+
+        // Everything back after a resync
+        start_traffic(TRAFFIC_FULL, 30);
+        wait_frames(30);
+        check_status(12'h000, 1);
+    endtask
+
+    task automatic test_lanes();
+        logic [15:0] addr;
+
+        // Accumulators: hits then empty frames, a late depth-0 hit, a lone depth-1 hit
+        for (int t = 0; t < TOWERS; t++)
+            for (int d = 0; d < DEPTHS; d++)
+                write_channel(t, d, WORD_GAIN, {8'd0, 8'($urandom_range(0, 20)), 6'd0, 10'($urandom_range(64, 1023))});
+        write_register(ADDR_FINISH, 32'h0000_8032);
+        start_traffic(TRAFFIC_ACCUMULATE, 8);
+        wait_frames(120);
+        traffic = TRAFFIC_IDLE;
+        wait_frames(30);
+        traffic = TRAFFIC_ACCUMULATE;
+        wait_frames(40);
+
+        // Slew table edges, the largest gain and no-edge TDC codes
+        for (int t = 0; t < TOWERS; t++)
+            for (int d = 0; d < DEPTHS; d++) begin
+                logic [9:0] gain = $urandom_range(0, 1) ? 10'h3FF : 10'($urandom);
+                write_channel(t, d, WORD_PEDESTAL, {8'($urandom), 8'($urandom), 8'hFF, 8'h00});
+                write_channel(t, d, WORD_GAIN, {8'd0, 8'd0, 6'd0, gain});
+                write_channel(t, d, WORD_SLEW_LO, $urandom);
+                write_channel(t, d, WORD_SLEW_HI, $urandom);
+            end
+        for (int d = 0; d < DEPTHS; d++) begin
+            int low = $urandom_range(0, 60) - 40;
+            write_register(ADDR_WINDOW0 + 16'(4*d), {7'd0, 9'(low + $urandom_range(0, 6)), 7'd0, 9'(low)});
+        end
+        write_register(ADDR_FINISH, {16'd0, 8'($urandom), 4'($urandom_range(0, 15)), 4'($urandom_range(0, 15))});
+        start_traffic(TRAFFIC_SLEW, 8);
+        wait_frames(250);
+        for (int position = 0; position < 17; position++)
+            if (!position_seen[position])
+                fail($sformatf("slew run never reached leading-one position %0d", position));
+
+        // Writes while traffic runs
+        traffic = TRAFFIC_FULL;
+        for (int n = 0; n < 24; n++) begin
+            case ($urandom_range(0, 5))
+                0: addr = ADDR_FINISH;
+                1: addr = ADDR_WINDOW0 + 16'(4 * $urandom_range(0, 3));
+                default: addr = channel_address($urandom_range(0, TOWERS - 1), $urandom_range(0, 3), $urandom_range(0, 3));
+            endcase
+            if (addr == ADDR_FINISH)
+                write_register(addr, {16'd0, 8'($urandom), 4'($urandom_range(0, 8)), 4'($urandom_range(0, 8))});
+            else if (is_window_address(addr))
+                write_register(addr, random_window(-100, 40));
+            else if (addr[3:2] == 2'(WORD_GAIN))
+                write_register(addr, {8'd0, 8'($urandom_range(0, 30)), 6'd0, 10'($urandom)});
+            else
+                write_register(addr, $urandom);
+            wait_frames($urandom_range(0, 4));
+        end
+        wait_window_closed();
+
+        // A link enable written without resync changes nothing until the next resync
+        write_register(ADDR_CONTROL, 32'h0000_0F0F);
+        wait_frames(20);
+        check_status(12'h000, 1);
+        check_register(ADDR_CONTROL);
+    endtask
+
+    // Reset of one domain or both in the middle of traffic
+    task automatic reset_in_traffic(bit tp, bit p, int pclk_cycles);
+        int skew [LINKS];
+        apb_result_t result;
+        logic [31:0] value;
+
+        wait_cycles($urandom_range(1, 40));
+        #(clk_period_ns * $urandom_range(5, 95) / 100.0);
+        pulse_resets(tp, p, pclk_cycles);
+
+        // Access in the first pclk cycle after the release
+        apb_call(0, ADDR_ID, '0, '0, 0, 0, result);
+        if (result.aborted)
+            fail("access after reset aborted");
+        else if (!result.error && result.rdata != ID_VALUE)
+            fail($sformatf("ID reads %08h after reset", result.rdata));
+        else if (result.error && !tp)
+            fail("access after presetn refused");
+        else if (result.error && result.waits > 1)
+            fail("access refused after wait states");
+
+        if (tp) begin
+            // Links carry on without a quiet gap, so nothing may start
+            wait_cycles(60);
+            read_register(ADDR_STATUS, value);
+            if (value != '0)
+                fail($sformatf("STATUS reads %08h with no quiet gap since reset", value));
+            read_register(ADDR_DROPPED, value);
+            if (value != '0)
+                fail($sformatf("DROPPED reads %08h after reset", value));
+            random_skews(skew, 30);
+            skew[$urandom_range(0, LINKS - 1)] = 40;
+            open_epoch(12'hFFF, skew);
+            wait_first_frame();
+        end
+        wait_frames(20);
+        read_register(ADDR_FINISH, value);
+        if (value != cfg_model.finish)
+            fail($sformatf("FINISH reads %08h after reset, expected %08h", value, cfg_model.finish));
+    endtask
+
+    // Reset in pclk cycle `offset` of a write, then a check that it was neither split, lost nor replayed
+    task automatic reset_in_transfer(bit tp, bit p, int offset, output bit reached);
+        logic [15:0] target = channel_address($urandom_range(0, TOWERS - 1), $urandom_range(0, 3), WORD_SLEW_LO);
+        logic [15:0] other = channel_address($urandom_range(0, TOWERS - 1), $urandom_range(0, 3), WORD_SLEW_HI);
+        logic [31:0] old_value = cfg_model.channel[channel_of(target)][WORD_SLEW_LO];
+        logic [31:0] new_value = $urandom;
+        logic [31:0] value;
+        logic [31:0] first_value;
+        apb_result_t result;
+        apb_result_t after;
+        bit          fired;
+
+        while (new_value == old_value || new_value == SLEW_RESET)
+            new_value = $urandom;
+
+        // A negative offset asserts the reset before the setup cycle, so that the slave
+        // sees it while it takes the access
+        fork
+            begin
+                repeat (-offset) @(negedge pclk);
+                apb_call(1, target, new_value, 4'b1111, 0, 0, result);
+            end
+            begin
+                if (offset >= 0) begin
+                    wait (apb_psel);
+                    repeat (offset) @(negedge pclk);
+                end else begin
+                    @(negedge pclk);
+                end
+                #0.01;
+                if (apb_psel || offset < 0) begin
+                    #(pclk_period_ns * $urandom_range(10, 90) / 100.0);
+                    fired = 1;
+                    pulse_resets(tp, p, 8);
+                end
+            end
+        join
+        reached = fired;
+        if (!fired) begin
+            if (result.error)
+                fail("write refused");
+            else
+                register_write(cfg_model, target, new_value);
+            return;
+        end
+
+        // Release was mid-cycle, so this access starts in the first cycle after it
+        apb_call(0, other, '0, '0, 0, 0, after);
+        $display("reset rst_tp_n %0d presetn %0d in cycle %0d of a write: error %0d, aborted %0d; next access error %0d",
+                 tp, p, offset, result.error, result.aborted, after.error);
+
+        // The slave sees rst_tp_n through a synchronizer, and from then on ends the access with an error
+        if (tp && !result.aborted && !result.error && result.finish > tp_assert_time + 3.5 * pclk_period_ns)
+            fail($sformatf("write ended without error %0.1f ns after rst_tp_n", result.finish - tp_assert_time));
+        if (after.aborted || (!tp && after.error))
+            fail($sformatf("read in the first cycle after reset: error %0d aborted %0d", after.error, after.aborted));
+        else if (!after.error && after.rdata != cfg_model.channel[channel_of(other)][WORD_SLEW_HI])
+            fail($sformatf("read of %04h after reset returned %08h", other, after.rdata));
+
+        wait_pclk(12);
+        read_register(target, first_value);
+        if (tp) begin
+            if (first_value != SLEW_RESET)
+                fail($sformatf("%04h reads %08h after rst_tp_n", target, first_value));
+        end else if (!result.aborted && !result.error) begin
+            if (first_value != new_value)
+                fail($sformatf("completed write to %04h reads back %08h", target, first_value));
+        end else if (first_value != old_value && first_value != new_value) begin
+            fail($sformatf("%04h reads %08h after presetn, written %08h over %08h", target, first_value,
+                           new_value, old_value));
+        end
+        cfg_model.channel[channel_of(target)][WORD_SLEW_LO] = first_value;
+
+        // A replayed request would land now
+        wait_pclk(20);
+        check_register(target);
+        write_register(other, new_value ^ 32'hFFFF_FFFF);
+        check_register(other);
+        check_register(target);
+    endtask
+
+    task automatic test_resets();
+        int  skew [LINKS];
+        bit  reached;
+        int  kinds [3][2] = '{'{1, 0}, '{0, 1}, '{1, 1}};
+
+        randomize_constants(0, 40);
+
+        // rst_tp_n with link 11 ten frames late, links left running
+        random_skews(skew, 6);
+        skew[11] = 40;
+        traffic = TRAFFIC_FULL;
+        resync(12'hFFF, skew);
+        wait_first_frame();
+        wait_frames(30);
+        reset_in_traffic(1, 0, 8);
+
+        // Each reset alone and both, at the shortest length and longer
+        randomize_constants(0, 40);
+        start_traffic(TRAFFIC_FULL, 20);
+        wait_frames(10);
+        reset_in_traffic(0, 1, 8);
+        reset_in_traffic(0, 1, $urandom_range(9, 30));
+        randomize_constants(0, 40);
+        reset_in_traffic(1, 1, 8);
+        reset_in_traffic(1, 0, $urandom_range(9, 30));
+        reset_in_traffic(1, 1, $urandom_range(9, 30));
+
+        // Each pclk cycle of a write, under idle traffic so that constants do not move the outputs
+        traffic = TRAFFIC_IDLE;
+        foreach (kinds[k]) begin
+            for (int offset = -3; offset < 24; offset++) begin
+                if (!epoch_open) begin
+                    random_skews(skew, 10);
+                    open_epoch(12'hFFF, skew);
+                    wait_first_frame();
+                end
+                reset_in_transfer(kinds[k][0], kinds[k][1], offset, reached);
+                if (!reached)
+                    break;
+            end
+        end
+        if (!epoch_open) begin
+            random_skews(skew, 10);
+            open_epoch(12'hFFF, skew);
+            wait_first_frame();
+        end
+        wait_frames(10);
+        check_status(12'h000, 1);
+    endtask
+
+    task automatic test_registers();
+        logic [15:0] unmapped [14] = '{16'h0014, 16'h0018, 16'h001C, 16'h0030, 16'h003C, 16'h0100, 16'h0FFC,
+                                      16'h1600, 16'h1604, 16'h17F0, 16'h1FFC, 16'h2000, 16'h8000, 16'hFFFC};
+        logic [15:0] misaligned [7] = '{16'h0001, 16'h0006, 16'h0013, 16'h0023, 16'h1001, 16'h1002, 16'h15FF};
+        logic [3:0]  strobes [6] = '{4'b0000, 4'b0111, 4'b1110, 4'b1000, 4'b0001, 4'b1011};
+        logic [31:0] value;
+        int          skew [LINKS];
+        int          order [$];
+        apb_result_t result;
+
+        garbage_when_quiet = 1;
+
+        // Reset values
+        check_register(ADDR_ID);
+        check_register(ADDR_CONTROL);
+        check_register(ADDR_FINISH);
+        for (int d = 0; d < DEPTHS; d++)
+            check_register(ADDR_WINDOW0 + 16'(4*d));
+        read_register(ADDR_STATUS, value);
+        if (value != '0)
+            fail($sformatf("STATUS reads %08h before any link started", value));
+        read_register(ADDR_DROPPED, value);
+        if (value != '0)
+            fail($sformatf("DROPPED reads %08h after reset", value));
+        for (int n = 0; n < 48; n++)
+            check_register(channel_address($urandom_range(0, TOWERS - 1), $urandom_range(0, 3), $urandom_range(0, 3)));
+
+        // Every channel word, written with its own value and read back in another order
+        for (int c = 0; c < CHANNELS; c++)
+            for (int w = 0; w < 4; w++) begin
+                write_channel(c / 4, c % 4, w, $urandom);
+                order.push_back(4*c + w);
+            end
+        order.shuffle();
+        foreach (order[i])
+            check_register(channel_address(order[i] / 16, (order[i] / 4) % 4, order[i] % 4));
+
+        // Global registers and their unused bits
+        write_register(ADDR_FINISH, 32'hFFFF_FFFF);
+        check_register(ADDR_FINISH);
+        write_register(ADDR_FINISH, $urandom);
+        check_register(ADDR_FINISH);
+        for (int d = 0; d < DEPTHS; d++) begin
+            write_register(ADDR_WINDOW0 + 16'(4*d), $urandom);
+            check_register(ADDR_WINDOW0 + 16'(4*d));
+        end
+        write_register(ADDR_CONTROL, 32'hFFFE_FFFF);
+        check_register(ADDR_CONTROL);
+
+        // Errors: unmapped, misaligned, read-only, strobes
+        foreach (unmapped[i]) begin
+            write_register(unmapped[i], $urandom, 4'b1111);
+            check_register(unmapped[i]);
+        end
+        foreach (misaligned[i]) begin
+            write_register(misaligned[i], $urandom, 4'b1111);
+            check_register(misaligned[i]);
+            check_register(misaligned[i] & 16'hFFFC);
+        end
+        write_register(ADDR_ID, $urandom, 4'b1111);
+        write_register(ADDR_STATUS, $urandom, 4'b1111);
+        write_register(ADDR_DROPPED, $urandom, 4'b1111);
+        check_register(ADDR_ID);
+        foreach (strobes[i]) begin
+            logic [15:0] addr = channel_address($urandom_range(0, TOWERS - 1), $urandom_range(0, 3), $urandom_range(0, 3));
+            write_register(ADDR_FINISH, $urandom, strobes[i]);
+            write_register(addr, $urandom, strobes[i]);
+            check_register(ADDR_FINISH);
+            check_register(addr);
+        end
+        check_register(16'h1000);
+        check_register(16'h15FC);
+
+        // Accesses while rst_tp_n holds the clk_tp side
+        fork
+            pulse_resets(1, 0, 30);
+            begin
+                wait_pclk(3);
+                check_register(ADDR_ID);
+                write_register(ADDR_FINISH, 32'h0000_1234, 4'b1111);
+                write_register(channel_address(5, 2, WORD_GAIN), 32'h0000_0155, 4'b1111);
+                check_register(channel_address(5, 2, WORD_GAIN));
+            end
+        join
+        wait_pclk(10);
+        check_register(ADDR_FINISH);
+        check_register(channel_address(5, 2, WORD_GAIN));
+        check_register(ADDR_CONTROL);
+
+        // A read cut by presetn, then a read in the first cycle after it
+        fork
+            apb_call(0, ADDR_WINDOW0, '0, '0, 0, 0, result);
+            begin
+                @(negedge pclk);
+                #(pclk_period_ns / 3.0);
+                pulse_resets(0, 1, 8);
+            end
+        join
+        check_register(ADDR_WINDOW0);
+
+        // Link enable takes effect at resync; disabled links send whatever they like
+        randomize_constants(0, 40);
+        traffic = TRAFFIC_FULL;
+        random_skews(skew, 12);
+        resync(12'hB3D, skew);
+        for (int l = 0; l < LINKS; l++)
+            if (!epoch_enable[l]) begin
+                link_start[l] += $urandom_range(0, 3);
+                inject_fault(l, FAULT_SPURIOUS, 4 * $urandom_range(2, 8) + 1);
+            end
+        wait_first_frame();
+        wait_frames(30);
+        check_status(12'h000, 1);
+        write_register(ADDR_CONTROL, 32'h0000_0FFF);
+        wait_frames(20);
+        check_status(12'h000, 1);
+        random_skews(skew, 12);
+        resync(12'h7F1, skew);
+        wait_first_frame();
+        wait_frames(30);
+        check_status(12'h000, 1);
+        start_traffic(TRAFFIC_FULL, 12);
+        wait_frames(20);
+        check_status(12'h000, 1);
+    endtask
+
+    // Codes by the leading-one position of their charge
+    function automatic void index_codes();
+        for (int code = 1; code < 256; code++) begin
+            int position = leading_one(linearize(8'(code)));
+            position_codes[position][position_count[position]] = 8'(code);
+            position_count[position]++;
+        end
+    endfunction
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if ($value$plusargs("seed=%d", seed))
+            void'($urandom(seed));
+
+        if (tpg_model_check_pkg::check_model() != 0)
+            fail("reference model fails its own cases");
+        index_codes();
+
+        cfg_model = default_config();
+        apb_idle();
+        for (int l = 0; l < LINKS; l++) begin
+            link_start[l]  = -1;
+            false_start[l] = -1;
+        end
+        link_data  = '0;
+        link_valid = '0;
+        link_frame = '0;
+
+        // Both resets at the shortest length from whatever state the design starts in. They
+        // start released for a few cycles so that the synchronizers give a falling edge to every
+        // flop, including those behind closed clock gates.
+        #(4 * pclk_period_ns);
+        assert_resets(1, 1);
+        cut_allowed = 1;
+        #(8 * pclk_period_ns);
+        release_resets(1, 1);
+        checks_enabled = 1;
+        wait_pclk(4);
+
+        case (test_name)
+            "workload":  test_workload();
+            "idle":      test_idle();
+            "partial":   test_partial();
+            "skew":      test_skew();
+            "loss":      test_loss();
+            "lanes":     test_lanes();
+            "resets":    test_resets();
+            "registers": test_registers();
+            default:     fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        wait_cycles(40);
+        finish_run();
+    end
+
+endmodule
