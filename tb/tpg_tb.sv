@@ -1044,7 +1044,8 @@ module tpg_tb;
             int skew [LINKS];
             int early = $urandom_range(0, LINKS - 1);
             int late = (early + $urandom_range(1, LINKS - 1)) % LINKS;
-            random_skews(skew, sizes[n] > 256 ? 200 : sizes[n]);
+            // At 255 and 256 every other link leads far enough to use its holding register
+            random_skews(skew, sizes[n] > 256 ? 200 : sizes[n] >= 255 ? 1 : sizes[n]);
             skew[early] = 0;
             skew[late] = sizes[n];
             $display("skew %0d: link %0d first, link %0d last", sizes[n], early, late);
@@ -1065,6 +1066,7 @@ module tpg_tb;
     task automatic test_loss();
         int skew [LINKS];
         int target;
+        logic [31:0] status;
         randomize_constants(0, 60);
         traffic = TRAFFIC_FULL;
         garbage_when_quiet = 1;
@@ -1124,6 +1126,26 @@ module tpg_tb;
         inject_fault(5, FAULT_GAP, target, 4);
         wait_frames(60);
         check_status(12'h020, 1);
+
+        // Each link in turn is the latest one left after a loss, so its own write count stops the drops
+        for (int l = 0; l < LINKS; l++) begin
+            int gone = (l + 5) % LINKS;
+            random_skews(skew, 2);
+            skew[gone] = 120;
+            skew[l] = 40;
+            resync(12'hFFF, skew);
+            wait_cycles(60);
+            read_register(ADDR_STATUS, status);
+            if (status[31] || status[gone] || status[27:16] != '0)
+                fail($sformatf("STATUS %08h while link %0d has not started", status, gone));
+            wait_first_frame();
+            wait_frames(12);
+            inject_fault(gone, FAULT_STOP, link_word[gone] + $urandom_range(1, 7));
+            wait_frames(36);
+            check_status(12'(1 << gone), 1);
+            if (dropped_total == 0)
+                fail($sformatf("no frame dropped after link %0d stopped", gone));
+        end
 
         // Everything back after a resync
         start_traffic(TRAFFIC_FULL, 30);
