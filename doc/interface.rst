@@ -74,7 +74,10 @@ An access ends with ``PSLVERR`` high and does nothing when:
 * it writes with ``pstrb`` other than ``4'b1111``,
 * ``clk_tp`` logic is in reset (see the specification's Resets section).
 
-An erroring read returns ``PRDATA`` of 0. ``pprot`` is ignored. Only one
+An access refused for its address, direction or strobes takes the same
+handshake as any other, so its wait states are those of a normal access.
+Only an access refused because ``clk_tp`` is in reset ends at once, in its
+first access cycle. An erroring read returns ``PRDATA`` of 0. ``pprot`` is ignored. Only one
 access is ever open, so accesses to one register take effect in the order
 in which they complete.
 
@@ -131,8 +134,11 @@ Where requests meet
   which a write changes between samples. The outcome for the frames around
   a write is given in the specification's section on writes while traffic
   runs.
-* ``CONTROL.RESYNC`` during traffic stops the streams at once (the frames
-  inside the pipeline are not sent) and starts the common start again.
+* ``CONTROL.RESYNC`` during traffic stops the streams in the cycle after
+  the write reaches ``clk_tp``, before ``PREADY`` (the frames inside the
+  pipeline are not sent), and starts the common start again. The link
+  enable is sampled in that cycle, so a new ``LINK_ENABLE`` is written
+  before the resync.
 * ``DROPPED`` and ``STATUS`` are read as they stand when the read reaches
   ``clk_tp``. ``DROPPED`` and ``STATUS.LOST`` clear at a resync and reset.
 * In one SRAM a write and a read never use one address in one cycle, by

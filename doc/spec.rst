@@ -241,9 +241,12 @@ bound holds again from it. Each dropped frame is counted in ``DROPPED`` and
 advances the frame number; the next output frame has ``gap`` set.
 
 When no link is lost, the latest link is never more than one word ahead of
-the read position, so no frame is dropped. A link that is lost in the
-middle of a frame reads as zero for that whole frame, and its towers carry
-the ``lost`` bit from that frame on.
+the read position, so no frame is dropped. The mask is applied when a word is read,
+so a lost link reads as zero, with the ``lost`` bit, in the frame in which
+it was lost and in every frame read after that, including frames that it
+had completed before the loss. Frames dropped before the first output (a
+link lost for lag before it started) count in ``DROPPED`` as well, and the
+first output frame then has ``gap`` set.
 
 Latency
 =======
@@ -360,7 +363,9 @@ directions and the return of an open request. Both clocks run during reset.
   at once with ``PSLVERR`` and does nothing else. An access that was
   waiting for the acknowledge is ended the same way. A write that had
   already reached ``clk_tp`` was performed before the reset and is then
-  cleared by it. Because the slave acts on the synchronized reset,
+  cleared by it. The slave needs up to three ``pclk`` cycles to see the
+  reset, so an access that completes without error in that time was
+  performed before the reset. Because the slave acts on the synchronized reset,
   ``PREADY`` and ``PSLVERR`` change only on ``pclk`` edges.
 
 ``presetn`` alone
