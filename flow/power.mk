@@ -1,0 +1,123 @@
+# Power of three workloads, share of gated flops, four-state reset check, and the cases that each must fail
+
+include tools/power.mk
+
+.PHONY: power-estimate power-routed gating-share xcheck negative-tests negative-power negative-gating negative-xcheck
+
+FLOW_CI_TARGETS += power-estimate gating-share xcheck negative-tests
+
+power_sources = $(filter %_pkg.sv,$(wildcard $(1)/*.sv)) $(filter-out %_pkg.sv,$(wildcard $(1)/*.sv))
+POWER_RTL := $(foreach folder,rtl/common rtl/tile rtl/top,$(call power_sources,$(folder)))
+POWER_BENCH := model/tpg_model_pkg.sv $(call power_sources,tb)
+
+# Inputs by stage: synthesized netlists with wire and clock tree estimates, or routed netlists with parasitics
+POWER_STAGE ?= synth
+ifeq ($(POWER_STAGE),routed)
+POWER_TILE_NETLIST ?= build/tile/tpg_tile.v
+POWER_TOP_NETLIST ?= build/top/tpg_top.v
+POWER_SPEF ?= build/top/tpg_top.spef $(foreach tile,0 1 2 3,u_tile_$(tile)=build/tile/tpg_tile.spef)
+else
+POWER_TILE_NETLIST ?= build/synth/tpg_tile/tpg_tile.v
+POWER_TOP_NETLIST ?= build/synth/tpg_top/tpg_top.v
+POWER_SPEF ?=
+endif
+POWER_LIBERTY ?= $(STDCELL_LIB_TYP) $(SRAM_LIB_TYP)
+POWER_SDC ?= constraints/tpg_top_drivers.sdc constraints/tpg_top_func.sdc
+POWER_TREE_BUFFER ?= sg13g2_buf_8
+POWER_TREE_FANOUT ?= 20
+POWER_WIRE_PER_SINK_FF ?= 2.1
+
+POWER_DIR := build/power/$(POWER_STAGE)
+ACTIVITY_DIR := build/power/activity
+POWER_NETLISTS := $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST)
+POWER_SPEF_FILES := $(foreach entry,$(POWER_SPEF),$(lastword $(subst =, ,$(entry))))
+ifeq ($(POWER_SPEF),)
+POWER_REPORT_NETLISTS := $(POWER_DIR)/netlists/tpg_tile.v $(POWER_DIR)/netlists/tpg_top.v
+else
+POWER_REPORT_NETLISTS := $(POWER_NETLISTS)
+endif
+
+.SECONDARY: $(foreach workload,full partial idle,$(ACTIVITY_DIR)/$(workload).vcd $(POWER_DIR)/$(workload).saif)
+
+power_test_full = workload
+power_test_partial = partial
+power_test_idle = idle
+
+# Activity of the register transfer level over a steady window of each testbench run
+$(ACTIVITY_DIR)/%.vcd: $(POWER_RTL) $(POWER_BENCH) scripts/power_ratio_window.sv
+	mkdir -p $(@D)
+	$(call power_sim) $(POWER_RTL) $(POWER_BENCH) scripts/power_ratio_window.sv \
+		+test=$(power_test_$*) +period_ns=6.666 +power_vcd=$@ > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	grep -h "^POWER\|^BENCH" $(@D)/$*.log
+	grep -q "^BENCH PASS" $(@D)/$*.log || echo "$*: the testbench run did not pass; its activity is used as it stands"
+
+# Activity on the netlist's register outputs, clock gates and ports
+$(POWER_DIR)/%.saif: $(ACTIVITY_DIR)/%.vcd $(POWER_NETLISTS) scripts/power_ratio.py
+	mkdir -p $(@D)
+	python3 scripts/power_ratio.py activity --vcd $< --top tpg_top \
+		$(foreach netlist,$(POWER_NETLISTS),--netlist $(netlist)) -o $@ | tee $(@:.saif=.annotation)
+
+# Netlist copies with an estimated clock tree, while no tree is built
+$(POWER_DIR)/netlists/tpg_tile.v $(POWER_DIR)/netlists/tpg_top.v &: $(POWER_NETLISTS) scripts/power_ratio.py
+	mkdir -p $(@D)
+	python3 scripts/power_ratio.py tree --buffer $(POWER_TREE_BUFFER) --fanout $(POWER_TREE_FANOUT) \
+		$(foreach netlist,$(POWER_NETLISTS),--netlist $(netlist)) -o $(@D) | tee $(@D)/tree.txt
+
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif $(POWER_REPORT_NETLISTS) $(POWER_SPEF_FILES) $(POWER_SDC) scripts/power_ratio.tcl
+	POWER_LIBERTY="$(POWER_LIBERTY)" POWER_NETLISTS="$(POWER_REPORT_NETLISTS)" POWER_SDC="$(POWER_SDC)" \
+	POWER_SPEF="$(POWER_SPEF)" POWER_WIRE_PER_SINK_FF=$(POWER_WIRE_PER_SINK_FF) POWER_SAIF=$< POWER_REPORT=$@ \
+		$(PNR) scripts/power_ratio.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); rm -f $@; exit 1; }
+
+power-estimate: $(POWER_DIR)/full.rpt $(POWER_DIR)/partial.rpt $(POWER_DIR)/idle.rpt
+	python3 scripts/power_ratio.py check --full $(POWER_DIR)/full.rpt --partial $(POWER_DIR)/partial.rpt \
+		--idle $(POWER_DIR)/idle.rpt > $(POWER_DIR)/ratios.txt || { cat $(POWER_DIR)/ratios.txt; exit 1; }
+	cat $(POWER_DIR)/ratios.txt
+
+power-routed:
+	$(MAKE) power-estimate POWER_STAGE=routed
+
+# Share of flops behind clock gates, four tiles and the top
+gating-share: $(POWER_NETLISTS)
+	mkdir -p $(POWER_DIR)
+	python3 scripts/gating_share.py --lib $(STDCELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) --count tpg_tile=4 \
+		$(POWER_NETLISTS) | tee $(POWER_DIR)/gating_share.txt
+
+# Four-state reset check
+xcheck: $(POWER_RTL) scripts/xcheck.sv
+	mkdir -p build/xcheck
+	$(XCHECK_SIM) $(POWER_RTL) scripts/xcheck.sv > build/xcheck/xcheck.log 2>&1 || { tail -20 build/xcheck/xcheck.log; exit 1; }
+	tail -1 build/xcheck/xcheck.log
+
+# Cases that each check must fail
+negative-tests: negative-power negative-gating negative-xcheck
+
+negative-power: $(POWER_DIR)/full.rpt $(POWER_DIR)/partial.rpt $(POWER_REPORT_NETLISTS)
+	mkdir -p build/power/negative
+	$(call power_sim,power_idle_toggling) $(POWER_RTL) $(POWER_BENCH) scripts/power_ratio_window.sv \
+		tests/cases/power_idle_toggling.sv +test=idle +period_ns=6.666 +power_vcd=build/power/negative/idle.vcd \
+		> build/power/negative/idle.log 2>&1 || true
+	python3 scripts/power_ratio.py activity --vcd build/power/negative/idle.vcd --top tpg_top \
+		$(foreach netlist,$(POWER_NETLISTS),--netlist $(netlist)) -o build/power/negative/idle.saif
+	POWER_LIBERTY="$(POWER_LIBERTY)" POWER_NETLISTS="$(POWER_REPORT_NETLISTS)" POWER_SDC="$(POWER_SDC)" \
+	POWER_SPEF="$(POWER_SPEF)" POWER_WIRE_PER_SINK_FF=$(POWER_WIRE_PER_SINK_FF) \
+	POWER_SAIF=build/power/negative/idle.saif POWER_REPORT=build/power/negative/idle.rpt \
+		$(PNR) scripts/power_ratio.tcl > build/power/negative/idle.power.log 2>&1
+	! python3 scripts/power_ratio.py check --full $(POWER_DIR)/full.rpt --partial $(POWER_DIR)/partial.rpt \
+		--idle build/power/negative/idle.rpt > build/power/negative/ratios.txt
+	grep "^idle.*FAIL" build/power/negative/ratios.txt
+	@echo "negative-power: failed as it must"
+
+negative-gating:
+	mkdir -p build/power/negative
+	! python3 scripts/gating_share.py --lib $(STDCELL_LIB_SLOW) tests/cases/gating_ungated.v > build/power/negative/gating.txt
+	grep "gating share: FAIL" build/power/negative/gating.txt
+	@echo "negative-gating: failed as it must"
+
+negative-xcheck: $(POWER_RTL) scripts/xcheck.sv tests/cases/xcheck_reset_removed.patch
+	rm -rf build/xcheck/reset_removed
+	mkdir -p build/xcheck/reset_removed
+	cp -r rtl build/xcheck/reset_removed/
+	patch -s -p1 -d build/xcheck/reset_removed < tests/cases/xcheck_reset_removed.patch
+	! $(XCHECK_SIM) $(subst rtl/,build/xcheck/reset_removed/rtl/,$(POWER_RTL)) scripts/xcheck.sv > build/xcheck/reset_removed.log 2>&1
+	grep "^XCHECK FAIL" build/xcheck/reset_removed.log
+	@echo "negative-xcheck: failed as it must"
