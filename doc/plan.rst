@@ -74,15 +74,47 @@ its LEF, 0.096 mm2, so the twelve take 1.155 mm2.
 
 The SRAMs stand along the west edge in six facing pairs: SRAM 2p in R0 above
 SRAM 2p+1 in MX, so that both pin rows (all on the macro's long bottom edge)
-face one shared channel of about 70 um. Links 2p and 2p+1 enter the west
+face one shared channel of 55 um. Links 2p and 2p+1 enter the west
 edge at the mouth of that channel, and their input and read data registers
 sit in it, each read data register under its DOUT pins. So the 384-bit west
-bus never crosses the die. A spine channel of about 50 um between the SRAM
+bus never crosses the die. A spine channel of 100 um between the SRAM
 column and the tiles carries the read address broadcast, the read
-controller and the clock spine. The four tiles stack north to south with
-25 um channels, each beside the three SRAMs that it reads. The east strip
+controller and the clock trunk. The four tiles stack north to south with
+channels of three rows (11.34 um), each beside the three SRAMs that it
+reads. The east strip
 holds tower finishing, the stream registers with their pins beside the
 tiles that feed them, and the APB slave and handshake near the south edge.
+
+Outline
+-------
+
+The measured areas moved the outline from the first estimate. The tile
+netlist has 20,521 cells (374,204 um2, 4,468 flops); with 15 um2 a flop for
+scan and 9% for tree, repair and diodes it fills 70.9% of a core of 2,917
+sites by 128 rows (1,400.2 x 483.8 um), a die of 1,408.8 x 491.4 um. The tile keeps the height
+that fits beside three SRAMs and takes its width from its area.
+
+The SRAM column sets the height. A pair is two SRAMs of 136.97 um and a
+55 um channel, with the smallest gap of at least 3 um that puts the pair
+pitch on the row grid::
+
+    pair pitch  ceil((2 x 136.97 + 55 + 3) / 3.78) rows = 88 rows = 332.64 um
+    column      6 x 332.64 - 3.70 = 1,992.14 um
+    tile stack  4 x 491.4 + 3 x 11.34 = 1,999.62 um = 529 rows
+    die height  1,999.62 + 2 x 3 rows x 3.78 = 2,022.30 um
+
+The top's own cells and the SRAMs, at their final area, fill 63% of the
+core outside the tiles, one point above the 62% floor, and that sets the
+width. The routed top measures 2,808.48 x 2,022.30 um, 5.680 mm2 (under
+the 7 mm2 limit), with 63.5% utilization outside the tiles (record "Top:
+clock tree, repair, routing and GDS merge").
+
+The aspect is 1.39, short of the 1.5 that the requirements name. A die
+held at 1.5 (3,033.6 x 2,022.3 um) routes as well, but its top would sit at
+54% against the 62% floor, and a lower SRAM column is not possible without
+channels narrower than the 55 um that already route with little spare
+(record "Top: outline with 55 um SRAM pair channels"). The utilization
+floor sets die cost, so it was kept and the aspect was not.
 
 Power grid and layers
 =====================
