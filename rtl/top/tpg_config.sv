@@ -172,10 +172,10 @@ module tpg_config (
         .gated_clk  (read_data_clock)
     );
 
-    always_ff @(posedge read_data_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            read_data <= 32'd0;
-        end else if (read_wait2) begin
+    // No reset here: pclk may still be sampling this register when rst_tp_n
+    // falls, and a clear at that moment could return a wrong or metastable word.
+    always_ff @(posedge read_data_clock) begin
+        if (read_wait2) begin
             read_data <= tile_value;
         end else begin
             read_data <= global_value;
