@@ -3,8 +3,11 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, each working concrete cases through it. A second
-set of cases came later from reading the plan against the requirements. The
+requirements and the plan, each working concrete cases through it (R rows).
+A second set of cases came from reading the plan against the requirements
+(C rows). After the trial layout changed the floorplan and the
+specification settled the alignment and reset rules, the changed documents
+were reviewed again in the same way (A and D rows). The
 table keeps every finding, what was done about it, and the test or run that
 covers it. Bench runs are named by their plusargs (see the verification
 section of the README); records under ``runs/`` by their title.
@@ -73,8 +76,10 @@ section of the README); records under ``runs/`` by their title.
        wiring.
      - high
      - Pair channels of about 70 um; one pair globally routed with its real
-       logic at trial placement.
-     - ``runs/`` record of the SRAM pair global route
+       logic at trial placement. The outline later moved to 55 um channels
+       (row A1), which route with no gcell over raw capacity.
+     - records "SRAM pair global route" and "Top: outline with 55 um SRAM
+       pair channels"
    * - R8
      - The idle budget left out registers that run every frame and the
        clock pins of config gates, giving 22 to 36% idle.
@@ -125,3 +130,73 @@ section of the README); records under ``runs/`` by their title.
      - Stream words carry the low 8 bits of the frame number and a gap
        bit on the first frame after a drop.
      - bench ``test=links`` (frame numbers across a drop)
+   * - C4
+     - A link that led by 256 cycles holds two words for good; if the late
+       link is then lost, the new latest link's word 3 leaves in cycle 25.
+     - medium
+     - None taken: draining the held words through port B during dropped
+       cycles needs a write path into every SRAM's port B. Listed as a
+       known miss of the latency bound; a resync restores 21 cycles.
+     - not exercised by the bench (the skew run loses the 257-cycle link
+       before any link holds two words)
+   * - A1
+     - The trial layout changed the floorplan: spine 100 um (50 overflowed
+       by 2,079 gcell edges), pair channels 55 um, tiles 1,408.8 x 491.4 um
+       with 11.34 um channels, aspect 1.39.
+     - medium
+     - Kept: at aspect 1.5 the top falls to 54% against its 62% floor. The
+       55 um channels route with no gcell over raw capacity.
+     - records "Top: outline with 55 um SRAM pair channels" and "Top: clock
+       tree, repair, routing and GDS merge"
+   * - D1
+     - A link lost in mid-frame has some depths read before the loss, so
+       the frame of the loss could not read as zero as written.
+     - medium
+     - Already so in the design: finishing zeroes the sums of a tower whose
+       link is lost at depth 3. The specification now says so.
+     - bench ``test=loss`` (gap in mid-frame)
+   * - D2
+     - After a lag loss before the start, the leading link needs the slots
+       of dropped frames; "written only after it has been read" forbade it.
+     - medium
+     - Already so in the design: a dropped slot may be written in the cycle
+       it is dropped. Specification corrected.
+     - bench ``test=skew`` (257 cycles)
+   * - D3
+     - With no enabled link left, "every enabled link started" is vacuously
+       true and the drop rule has no latest link.
+     - medium
+     - The read controller stops, ``RUNNING`` is 0, streams stay invalid.
+       Specification now states it.
+     - not yet a bench case (listed in the pending list)
+   * - D4
+     - ``rst_tp_n`` cleared the held read data while pclk could still be
+       sampling it, so a read could end without error and return 0.
+     - medium
+     - The held read data register has no reset.
+     - not yet a bench case (listed in the pending list)
+   * - D5
+     - The latency exception of C4 was stated for leads of 255 and 256, but
+       255 gives cycle 24, within the bound.
+     - low
+     - Specification narrowed to the 256 case.
+     - \-
+   * - D6
+     - A resync during traffic cuts the frame on the ports short, against
+       "four consecutive valid words".
+     - low
+     - Documented: the frame on the ports at a resync may be cut short.
+     - \-
+   * - D7
+     - One ``CONTROL`` write with a new enable and ``RESYNC`` had no stated
+       outcome.
+     - low
+     - The resync uses the value written with it (as built).
+     - not yet a bench case (listed in the pending list)
+   * - D8
+     - Tile growth was 9% against the plan's 15 to 20% rule; the gain
+       example was off by one; the SRAM's fast view is at -55 C; the reset
+       crossing and its reset value were not stated.
+     - low
+     - Plan and specification corrected; no design change.
+     - \-

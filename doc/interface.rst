@@ -135,10 +135,11 @@ Where requests meet
   a write is given in the specification's section on writes while traffic
   runs.
 * ``CONTROL.RESYNC`` during traffic stops the streams in the cycle after
-  the write reaches ``clk_tp``, before ``PREADY`` (the frames inside the
-  pipeline are not sent), and starts the common start again. The link
-  enable is sampled in that cycle, so a new ``LINK_ENABLE`` is written
-  before the resync.
+  the write reaches ``clk_tp``, before ``PREADY``, and starts the common
+  start again. The frames inside the pipeline are not sent, and the frame
+  on the ports at that moment is cut short (fewer than four words), so a
+  receiver drops an output frame without its four words. The resync uses
+  the ``LINK_ENABLE`` value written with it.
 * ``DROPPED`` and ``STATUS`` are read as they stand when the read reaches
   ``clk_tp``. ``DROPPED`` and ``STATUS.LOST`` clear at a resync and reset.
 * In one SRAM a write and a read never use one address in one cycle, by

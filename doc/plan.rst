@@ -34,8 +34,15 @@ tiles' insertion delay from their timing views, and the SRAM clock pins are
 clocked early against their read data registers, because the SRAM's
 slow-corner clock-to-output (5.32 ns) leaves little of the period.
 
-Only crossing between the clocks is the configuration handshake. Its
-synchronizers and held registers are listed in the sign-off configuration.
+Two things cross between the clocks: the configuration handshake
+(request, acknowledge, held address and data, held read data) and the
+``clk_tp`` reset state, which the APB slave sees through a synchronizer.
+``presetn`` never reaches ``clk_tp`` logic. All are listed in the sign-off
+configuration.
+
+The SRAM's fast timing view is characterized at 1.32 V and -55 C, the
+standard cells' at 1.32 V and -40 C. The fast corner uses both as they are,
+so SRAM hold at the fast corner is timed 15 C colder than the cells.
 
 Size
 ====
@@ -53,7 +60,8 @@ Floorplan
 =========
 
 Sizes follow the final-area rule: synthesis area, plus 15 um2 a flop for the
-scan swap, plus 15 to 20% for the clock tree and repair, at 70% utilization
+scan swap, plus the growth from the clock tree and repair (first taken as
+15 to 20%, then measured: 9% in the tile, 17.5% at the top), at 70% utilization
 for a tile and 62% for the top's own cells and SRAMs over the area outside
 the tiles. The figures come from the trial synthesis record in ``runs/``.
 

@@ -79,7 +79,7 @@ sample's capacitor ID.
 
 ``e = min((q2 * gain) >> 8, 65535)``, with the channel's 10-bit unsigned
 gain in Q2.8 (0x100 is 1.0). The product is truncated, then saturated to
-16 bits. The largest product (36,928 x 1,023 >> 8 = 147,566) saturates.
+16 bits. The largest product (36,928 x 1,023 >> 8 = 147,567) saturates.
 
 Slew correction
 ---------------
@@ -222,7 +222,8 @@ Skew and the holding register
 -----------------------------
 
 The SRAM slot of word ``W`` may be written only after word ``W - 256`` has
-been read from it, and a write and a read never use the same address in one
+been read from it or dropped (a dropped slot may be written in the cycle in
+which it is dropped), and a write and a read never use the same address in one
 cycle. A leading link keeps up to two words in a holding register in front
 of port A while their slots are still unread. A skew of up to 254 cycles
 needs no holding, 255 holds one word and 256 holds two. Unread data are
@@ -241,10 +242,15 @@ bound holds again from it. Each dropped frame is counted in ``DROPPED`` and
 advances the frame number; the next output frame has ``gap`` set.
 
 When no link is lost, the latest link is never more than one word ahead of
-the read position, so no frame is dropped. The mask is applied when a word is read,
-so a lost link reads as zero, with the ``lost`` bit, in the frame in which
-it was lost and in every frame read after that, including frames that it
-had completed before the loss. Frames dropped before the first output (a
+the read position, so no frame is dropped. When no enabled link remains
+(none enabled, or all lost), the read controller stops: nothing is read or
+dropped, ``DROPPED`` keeps its value, ``STATUS.RUNNING`` is 0 and the
+streams are invalid until the next resync. The mask is applied when a word is read,
+and tower finishing forces to zero the sums of every tower whose link is
+marked lost when depth 3 of the frame is read. A lost link therefore reads
+as zero, with the ``lost`` bit, in the frame in which it was lost (even if
+some of its depths were read before the loss) and in every frame read
+after that, including frames that it had completed before the loss. Frames dropped before the first output (a
 link lost for lag before it started) count in ``DROPPED`` as well, and the
 first output frame then has ``gap`` set.
 
@@ -258,13 +264,15 @@ word 3 in cycle 21, for every frame after the start, against the bound of
 
 After a loss the read position can stay up to two words behind the new
 latest link, so word 3 leaves by cycle 23. One case exceeds the bound: a
-link that led by 255 or 256 cycles keeps one or two words in its holding
-register for the rest of the run, because one word arrives and one is
-written in every cycle. If the late link is then lost and this link becomes
-the latest remaining one, word 3 leaves in cycle 24 or 25 until the next
-resync. Neither rule can give way here (a held word is never dropped, and
-only complete frames are dropped), so the case is listed as a known miss
-of the latency bound and a resync restores 21 cycles.
+link that led by 256 cycles keeps two words in its holding register for the
+rest of the run, because one word arrives and one is written in every
+cycle. If the late link is then lost and this link becomes the latest
+remaining one, word 3 leaves in cycle 25 until the next resync (a lead of
+255 gives cycle 24, within the bound). The held words could be drained
+through the idle port B during the dropped cycles, at the cost of a 32-bit
+write path into every SRAM's port B in the pair channels. That was not
+done, so the case is a known miss of the latency bound, and a resync
+restores 21 cycles.
 
 ================================================  =========
 event                                             cycle
@@ -360,7 +368,10 @@ directions and the return of an open request. Both clocks run during reset.
   until the common start has completed again.
 * The APB slave sees the reset through a synchronizer and, from then until
   two ``pclk`` cycles after it has seen the release, answers every access
-  at once with ``PSLVERR`` and does nothing else. An access that was
+  at once with ``PSLVERR`` and does nothing else. After ``presetn`` the
+  synchronizer starts from "running", so an access in the first three
+  ``pclk`` cycles after ``presetn`` is released, while ``rst_tp_n`` is
+  still low, waits for the synchronizer and then ends with ``PSLVERR``. An access that was
   waiting for the acknowledge is ended the same way. A write that had
   already reached ``clk_tp`` was performed before the reset and is then
   cleared by it. The slave needs up to three ``pclk`` cycles to see the

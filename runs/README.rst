@@ -1,0 +1,92 @@
+====
+Runs
+====
+
+One row per run that decided something. Slacks are at the slow corner for
+setup and the fast corner for hold, in ns. "Flow" figures come from the
+layout tool's own extraction, "sign-off" figures from the sign-off command.
+The record named in the last column holds the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - router DRC
+     - area
+     - record
+   * - both
+     - trial synthesis, six lanes
+     - synthesis
+     - tile -0.735, top -0.536 (path report, ideal clocks)
+     - tile -203.2, top -18.0
+     - \-
+     - \-
+     - \-
+     - tile 374,053 um2, top 1,609,046 um2 with SRAMs
+     - Trial synthesis
+   * - tile
+     - first placement, density 0.70
+     - global route
+     - +0.63 (flow)
+     - 0
+     - \-
+     - 0
+     - \-
+     - 1,546.1 x 491.4 um, 61.9%
+     - Tile placement
+   * - tile
+     - narrowed core, tree, route
+     - GDS
+     - +0.51 (flow), +0.403 (sign-off)
+     - 0
+     - +0.04 (flow), +0.051 (sign-off)
+     - 0
+     - 0
+     - 1,408.8 x 491.4 um, 70.9%
+     - Tile routing
+   * - tile
+     - first whole sign-off
+     - sign-off
+     - +0.403
+     - 0
+     - +0.051
+     - \-
+     - 0 (DRC and LVS clean)
+     - 70.9%
+     - ``runs/signoff/tpg_tile_first_run.txt``
+   * - top
+     - first placement, 70 um pair channels
+     - global route
+     - -0.49 (flow, placed)
+     - -2.77
+     - \-
+     - 398 edges over adjusted capacity, 0 over raw
+     - \-
+     - 2,824.3 x 2,124.4 um, 63.4%
+     - Top placement; SRAM pair global route
+   * - top
+     - 55 um pair channels, resync copied per side
+     - global route
+     - +0.46 (flow, placed)
+     - 0
+     - \-
+     - 69 edges over adjusted, 0 over raw
+     - \-
+     - 2,831.0 x 2,022.3 um, 62.0% (estimate)
+     - Top outline
+   * - top
+     - tree, repair, route, GDS merge (round 5)
+     - GDS
+     - +0.55 (flow), +0.22 (sign-off subset)
+     - 0
+     - +0.12 (flow), +0.06 (sign-off subset)
+     - 0 over raw capacity
+     - 0
+     - 2,808.48 x 2,022.30 um, 63.5%
+     - Top clock tree and routing
