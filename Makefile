@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
--include flow/*.mk
+-include $(filter-out flow/checks.mk,$(wildcard flow/*.mk)) flow/checks.mk
 
 # Sources, packages first in each folder
 sources = $(filter %_pkg.sv,$(wildcard $(1)/*.sv)) $(filter-out %_pkg.sv,$(wildcard $(1)/*.sv))
@@ -80,9 +80,8 @@ early-tile: $(TILE_NETLIST)
 	input=$$(ls $(TILE_PLACED_DEF) 2>/dev/null || echo $(TILE_NETLIST)); \
 	signoff run signoff/tpg_tile.toml --early $$input --out build/signoff/tpg_tile.early -j $(THREADS)
 
-early-top: $(TOP_NETLIST)
-	input=$$(ls $(TOP_PLACED_DEF) 2>/dev/null || echo $(TOP_NETLIST)); \
-	signoff run signoff/tpg_top.toml --early $$input --out build/signoff/tpg_top.early -j $(THREADS)
+early-top: $(TOP_PLACED_DEF)
+	signoff run signoff/tpg_top.toml --early $(TOP_PLACED_DEF) --out build/signoff/tpg_top.early -j $(THREADS)
 
 # Full sign-off, tile first since the top reads its views
 signoff: synth
