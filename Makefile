@@ -87,3 +87,4 @@ early-top: $(TOP_PLACED_DEF)
 signoff: synth
 	signoff run signoff/tpg_tile.toml --out build/signoff/tpg_tile -j $(THREADS)
 	signoff run signoff/tpg_top.toml --out build/signoff/tpg_top -j $(THREADS)
+	$(MAKE) $(SIGNOFF_CHECKS)
