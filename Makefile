@@ -65,10 +65,10 @@ bench:
 check: check-tile check-top
 
 check-tile:
-	signoff run signoff/tpg_tile.toml --only lock,design,bench --out build/signoff/tpg_tile.check -j $(THREADS)
+	signoff run signoff/tpg_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/tpg_tile.check -j $(THREADS)
 
 check-top:
-	signoff run signoff/tpg_top.toml --only lock,design,bench --out build/signoff/tpg_top.check -j $(THREADS)
+	signoff run signoff/tpg_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/tpg_top.check -j $(THREADS)
 
 # Constraints against the placed design, or the netlist while no layout exists
 TILE_PLACED_DEF ?= build/tile/4_place.def
