@@ -23,6 +23,7 @@ proc box_um {box} {
 set target(utilization,top) 0.62
 set target(utilization,tile) 0.70
 set target(tile_channel) 25.0
+set target(pair_channel) {50.0 80.0}
 set target(max_die_area) 7.0e6
 set target(signal_top,top) Metal5
 set target(signal_top,tile) Metal4
@@ -126,7 +127,7 @@ if {$level eq "top"} {
         lassign $upper upper_inst upper_x0 upper_y0 upper_x1 upper_y1
         lassign $lower lower_inst lower_x0 lower_y0 lower_x1 lower_y1
         set channel [expr {$upper_y0 - $lower_y1}]
-        set ok [expr {[$upper_inst getOrient] eq "R0" && [$lower_inst getOrient] eq "MX" && $channel >= 60.0 && $channel <= 80.0
+        set ok [expr {[$upper_inst getOrient] eq "R0" && [$lower_inst getOrient] eq "MX" && $channel >= [lindex $target(pair_channel) 0] && $channel <= [lindex $target(pair_channel) 1]
             && $upper_x0 - [lindex $core 0] < 1.0 && $lower_x0 - [lindex $core 0] < 1.0}]
         verdict $ok macros/sram_pair [format "%s %s above %s %s, pin rows facing a %.1f um channel at the west edge" \
             [$upper_inst getName] [$upper_inst getOrient] [$lower_inst getName] [$lower_inst getOrient] $channel]

@@ -6,6 +6,8 @@ TOP_NETLIST ?= build/synth/tpg_top/tpg_top.v
 TOP_SDC ?= constraints/tpg_top_drivers.sdc constraints/tpg_top_func.sdc
 TOP_TILE_LEF ?= build/tile/tpg_tile.lef
 TOP_TILE_LIB ?= build/tile/tpg_tile_slow.lib
+TOP_TILE_VIEWS ?= $(TOP_TILE_LIB) build/tile/tpg_tile_fast.lib
+TOP_TILE_GDS ?= build/tile/tpg_tile.gds
 TOP_PLACED_DEF ?= $(TOP_BUILD)/2_place.def
 TILE_PLACED_DEF ?= build/tile/4_place.def
 
@@ -21,13 +23,17 @@ define top_stage
 	    { tail -n 30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: top-floorplan top-place top-groute top-image top-early check-floorplan check-floorplan-faults
+.PHONY: top-floorplan top-place top-cts top-groute top-route top-final top-image top-routed-image \
+	check-floorplan check-floorplan-faults
 
-FLOW_CI_TARGETS += top-groute check-floorplan check-floorplan-faults
+FLOW_CI_TARGETS += top-route check-floorplan check-floorplan-faults
 
 top-floorplan: $(TOP_BUILD)/1_floorplan.def
 top-place: $(TOP_BUILD)/2_place.def
-top-groute: $(TOP_BUILD)/3_groute.def
+top-cts: $(TOP_BUILD)/3_clock_tree.odb
+top-groute: $(TOP_BUILD)/4_groute.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/tpg_top.gds
 
 $(TOP_BUILD)/1_floorplan.def: $(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/blockages.tcl \
 		flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
@@ -37,17 +43,43 @@ $(TOP_BUILD)/2_place.def: $(TOP_SCRIPTS) flow/top/place.tcl flow/top/read_regist
 		$(TOP_BUILD)/1_floorplan.def
 	$(call top_stage,place)
 
-$(TOP_BUILD)/3_groute.def: $(TOP_SCRIPTS) flow/top/groute.tcl $(TOP_BUILD)/2_place.def
+$(TOP_BUILD)/3_1_clock_tree.odb: $(TOP_SCRIPTS) flow/top/clock_tree.tcl flow/top/sram_clocks.tcl flow/top/hold_margins.tcl $(TOP_TILE_VIEWS) \
+		$(TOP_BUILD)/2_place.def
+	$(call top_stage,clock_tree)
+
+$(TOP_BUILD)/3_clock_tree.odb: $(TOP_SCRIPTS) flow/top/shift_hold.tcl flow/top/hold_margins.tcl constraints/tpg_top_shift.sdc $(TOP_BUILD)/3_1_clock_tree.odb
+	$(call top_stage,shift_hold)
+
+$(TOP_BUILD)/4_groute.odb: $(TOP_SCRIPTS) flow/top/groute.tcl $(TOP_BUILD)/3_clock_tree.odb
 	$(call top_stage,groute)
 
-# Picture of the placed top, drawn by OpenROAD since the layout tool draws none
+$(TOP_BUILD)/5_route.odb: $(TOP_SCRIPTS) flow/top/route.tcl $(TOP_BUILD)/4_groute.odb
+	$(call top_stage,route)
+
+# Fill, final database, DEF and netlist, and the timing on extracted wires
+$(TOP_BUILD)/tpg_top.def: $(TOP_SCRIPTS) flow/top/final.tcl $(TOP_BUILD)/5_route.odb
+	$(call top_stage,final)
+
+# GDS with the kit's cells, the SRAMs and the tile merged in
+TOP_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+$(TOP_BUILD)/tpg_top.gds: flow/top/merge_gds.py $(TOP_BUILD)/tpg_top.def $(TOP_TILE_GDS)
+	@echo "top: gds"
+	@$(KLAYOUT) -zz -rd design=tpg_top -rd def_file=$(TOP_BUILD)/tpg_top.def \
+	    -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEF) $(TOP_TILE_LEF)" \
+	    -rd cells="$(TOP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd block=$(TOP_TILE_GDS) \
+	    -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd out=$@ -r flow/top/merge_gds.py \
+	    > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/gds.log; exit 1; }
+
+# Pictures of the placed and the routed top, drawn by OpenROAD since the layout tool draws none
 top-image: $(TOP_BUILD)/2_place.def
 	mkdir -p runs
 	$(TOP_ENV) TOP_PICTURE=runs/top_placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/top/picture.tcl \
 		> $(TOP_BUILD)/logs/picture.log 2>&1
 
-top-early: $(TOP_BUILD)/2_place.def
-	signoff run signoff/tpg_top.toml --early $(TOP_BUILD)/2_place.def --out build/signoff_early_top_placed
+top-routed-image: $(TOP_BUILD)/tpg_top.def
+	mkdir -p runs
+	$(TOP_ENV) TOP_PICTURE=runs/top_routed.png TOP_PICTURE_DEF=$(TOP_BUILD)/tpg_top.def QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init flow/top/picture.tcl > $(TOP_BUILD)/logs/picture_routed.log 2>&1
 
 # Floorplan and scan targets on both placed levels
 CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init flow/check_floorplan.tcl

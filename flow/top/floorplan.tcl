@@ -31,9 +31,12 @@ set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_cell] getWidth]]
 set sram_height [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_cell] getHeight]]
-set pair_pitch [expr {2 * $sram_height + $sram(channel) + $sram(gap)}]
+set pair_rows [expr {int(ceil((2 * $sram_height + $sram(channel) + $sram(min_gap)) / $row_height))}]
+set pair_pitch [expr {$pair_rows * $row_height}]
+set sram(gap) [expr {$pair_pitch - 2 * $sram_height - $sram(channel)}]
 set column_height [expr {$sram(pairs) * $pair_pitch - $sram(gap)}]
-set rows [expr {int(ceil($column_height / $row_height))}]
+set stack_height [expr {$tiles(count) * $tile_height + ($tiles(count) - 1) * $tiles(channel)}]
+set rows [expr {int(ceil(max($column_height, $stack_height) / $row_height - 1e-6))}]
 set margin_x [expr {$floorplan(margin_sites) * $site_width}]
 set margin_y [expr {$floorplan(margin_rows) * $row_height}]
 set core_height [expr {$rows * $row_height}]
@@ -54,6 +57,8 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 set outside_tiles [expr {$core_width * $core_height - $tiles_area}]
 puts [format "Outline: own cells %.0f um2 with %d flops, final %.0f um2, SRAMs %.0f um2, tiles %.0f um2" \
     $own_area $flops $final_area $sram_area $tiles_area]
+puts [format "Outline: pair pitch %.2f um with a %.2f um gap, SRAM column %.2f um, tile stack %.2f um" \
+    $pair_pitch $sram(gap) $column_height $stack_height]
 puts [format "Outline: die %.2f x %.2f um = %.3f mm2, aspect %.2f, %d rows of %d sites, final utilization outside the tiles %.1f%%" \
     $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}] $rows $sites \
     [expr {100.0 * ($final_area + $sram_area) / $outside_tiles}]]

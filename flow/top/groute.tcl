@@ -1,20 +1,71 @@
 source flow/top/settings.tcl
-set stage_input $build/2_place.odb
+set corners $repair(corners)
+set stage_input $build/3_clock_tree.odb
+set tree_built 1
 source flow/top/read_design.tcl
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
+set_extraction_rules_file $extraction_rules
+
+# Diodes at the tiles' edges
+# The tile abstract has no antenna areas, so a top wire into a tile input is checked against nothing, and a
+# gate that a tile output drives sees only the top's part of its wire. Each gets a diode beside it.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $antenna(diode)]
+set diodes 0
+proc add_diode {net x y} {
+    global block diode diodes
+    set inst [odb::dbInst_create $block $diode "tile_diode_$diodes"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr diodes
+}
+foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ne $tile_cell} {
+        continue
+    }
+    foreach iterm [$tile getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            add_diode $net [$box xMin] [$box yMin]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $tile} {
+                    add_diode $net {*}[[$load getInst] getLocation]
+                }
+            }
+        }
+    }
+}
+puts "Diodes at the tiles' edges: $diodes"
+detailed_placement
+check_placement
+global_connect
+
+# Global route
 foreach {layer adjustment} $groute(adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -congestion_report_file $reports/4_groute_congestion.rpt -verbose
 
-# Global route
-global_route -allow_congestion -congestion_report_file $reports/3_groute_congestion.rpt \
-    -guide_file $build/3_groute.guide
+# Antenna repair
+repair_antennas $antenna(diode) -ratio_margin $antenna(ratio_margin)
+check_placement
+global_connect
+check_antennas -report_file $reports/4_groute_antennas.rpt
 
-# Timing on the routes
+# Reports
 estimate_parasitics -global_routing
+report_design_area
 report_worst_slack -max
-report_tns
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $reports/3_groute_paths.rpt
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} > $reports/4_groute_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 > $reports/4_groute_hold.rpt
 
-write_db $build/3_groute.odb
-write_def $build/3_groute.def
+write_db $build/4_groute.odb

@@ -18,4 +18,4 @@ foreach {control visible} {
 } {
     lappend options -display_option [list $control $visible]
 }
-save_image -width 1400 {*}$options [setting TOP_PICTURE runs/top_placed.png]
+save_image -width 900 {*}$options [setting TOP_PICTURE runs/top_placed.png]

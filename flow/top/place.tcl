@@ -15,6 +15,9 @@ global_placement -timing_driven -routability_driven -density $place(density)
 # Scan chains by location
 source flow/top/scan_stitch.tcl
 
+# A buffer at every port, after the chains are joined to theirs
+buffer_ports -inputs -outputs
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design

@@ -1,7 +1,16 @@
-# Libraries
-read_liberty $cell_lib
-read_liberty $sram_lib
-read_liberty $tile_lib
+# Libraries, at the slow corner alone or at each corner that the stage repairs
+if {[info exists corners]} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file $liberty($corner) {
+            read_liberty -corner $corner $file
+        }
+    }
+} else {
+    read_liberty $cell_lib
+    read_liberty $sram_lib
+    read_liberty $tile_lib
+}
 
 # Netlist, or the last stage's database
 if {[info exists stage_input]} {
@@ -16,6 +25,10 @@ if {[info exists stage_input]} {
 }
 
 # Constraints and wire values
+# Behind the clock tree the port delays count from the mean register arrival, so the flag comes first.
+if {[info exists tree_built]} {
+    set ::clock_tree_built 1
+}
 foreach file $sdc {
     read_sdc $file
 }

@@ -9,6 +9,7 @@ proc setting {name default} {
 set design tpg_top
 set netlist [setting TOP_NETLIST build/synth/tpg_top/tpg_top.v]
 set sdc [setting TOP_SDC {constraints/tpg_top_drivers.sdc constraints/tpg_top_func.sdc}]
+set shift_sdc {constraints/tpg_top_drivers.sdc constraints/tpg_top_shift.sdc}
 set build [setting TOP_BUILD build/top]
 set reports $build/reports
 
@@ -26,6 +27,12 @@ set tile_cell tpg_tile
 set tile_lef [setting TOP_TILE_LEF build/tile/tpg_tile.lef]
 set tile_lib [setting TOP_TILE_LIB build/tile/tpg_tile_slow.lib]
 
+# Views by corner, from the clock tree on
+set liberty(slow) [list $cell_lib $sram_lib $tile_lib]
+set liberty(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib [string map {_slow.lib _fast.lib} $tile_lib]]
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
 # Wire values of the kit, read where they lie
 set wire_rc $platform/setRC.tcl
 
@@ -35,9 +42,11 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Floorplan: outline
 # The top's own cells plus the SRAMs, at their final area (synthesis area, 15 um2 a flop for the scan swap,
-# 17.5% for the clock tree and repair), fill 62% of the core outside the tiles. The SRAM column sets the
-# height and this area the width, held under 7 mm2 of die. A width in sites given here freezes the outline.
-set floorplan(utilization) 0.62
+# 17.5% for the clock tree and repair), fill 63% of the core outside the tiles. That estimate came out exact
+# after the tree, so the outline is sized one point above the 62% floor. The SRAM column and the tile stack
+# set the height and this area the width, held under 7 mm2 of die. A width in sites given here freezes the
+# outline.
+set floorplan(utilization) 0.63
 set floorplan(scan_area_per_flop) 15.0
 set floorplan(growth) 0.175
 set floorplan(max_die_area) 7.0e6
@@ -48,19 +57,20 @@ set floorplan(margin_sites) 21
 
 # Floorplan: SRAM column
 # Six facing pairs down the west edge. In each pair the upper SRAM is R0 and the lower one MX, so both pin
-# rows face one shared channel. Neighbouring pairs stand back to back across a narrow gap, chosen so that
-# the pair pitch is a whole number of rows (93) and every channel meets the rows and rails alike.
+# rows face one shared channel. Neighbouring pairs stand back to back across a narrow gap, the smallest above
+# min_gap that makes the pair pitch a whole number of rows, so that every channel meets the rows and rails alike.
 set sram(pairs) 6
-set sram(channel) 70.0
-set sram(gap) 7.6
+set sram(channel) 55.0
+set sram(min_gap) 3.0
 
 # Floorplan: spine and tiles
 # Tile t stands beside SRAMs 3t to 3t+2, and the tiles stack from the north edge. The spine between the
 # SRAM column and the tiles is 100 um wide, because at 50 um its vertical tracks overflowed at global route
-# where read data and link status turn north and south. The outline does not grow, the east strip narrows.
+# where read data and link status turn north and south. The channels between tiles are three rows, so that
+# the stack of four tiles fits the SRAM column's height.
 set tiles(count) 4
 set tiles(spine) 100.0
-set tiles(channel) 25.0
+set tiles(channel) 11.34
 
 # Floorplan: halo around every macro
 set floorplan(halo) 4.0
@@ -76,9 +86,10 @@ set routing(clock_layers) Metal3-Metal5
 set routing(supply_layers) {TopMetal1 TopMetal2}
 
 # Pins
+# A link's 34 pins share half of its pair channel's mouth, about 26 um, so they take every Metal3 track.
 set pins(horizontal_layer) Metal3
 set pins(vertical_layer) Metal2
-set pins(spacing_tracks) 2
+set pins(spacing_tracks) 1
 set pins(stream_span) 40.0
 
 # Power grid
@@ -114,3 +125,43 @@ set place(density) 0.62
 # Global route
 # Metal2 carries the cells' pins and gets the largest cut to spare the detailed router.
 set groute(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree
+# Leaves take eight sinks at most, the kit's fanout limit. The tree is balanced against the tiles' own
+# insertion delay, which their timing views give, so the top's registers end about 1.4 ns behind the tiles'
+# clock pins at the slow corner.
+set cts(cluster_size) 8
+# The tree builder's own skew bound comes from the tool settings, if it has one
+set cts(tool_args) [expr {[info exists ::env(PNR_CTS_ARGS)] ? $::env(PNR_CTS_ARGS) : ""}]
+set cts(clock_ports) {clk_tp pclk}
+set cts(port_buffer) sg13g2_buf_8
+
+# Each SRAM's clock pins are moved up the tree until they arrive this much ahead of their read data
+# registers, which gives the read path and the hold into the SRAM the same amount.
+set cts(sram_early) 0.3
+
+# Repair
+# Setup is repaired at the slow corner and hold at the fast one, in one session. Hold keeps 0.1 ns in hand,
+# since a margin of 0.03 ns has been seen to leave nothing at sign-off on this kit.
+set repair(corners) {slow fast}
+set repair(setup_margin) 0.05
+set repair(hold_margin) 0.1
+
+# Hold into the SRAMs came out 0.09 ns worse at sign-off than on the flow's wires, and into the registers
+# behind the input ports 0.08 ns worse, so their clock pins carry more hold uncertainty while hold is
+# repaired. At the ports 0.05 ns more took about 950 more delay cells, and 0.1 ns more took 4,200.
+set repair(sram_hold_uncertainty) 0.15
+set repair(port_hold_uncertainty) 0.1
+
+# Antennas
+# The margin leaves room for the wires that detailed routing adds.
+set antenna(diode) sg13g2_antennanp
+set antenna(ratio_margin) 30
+
+# Detailed route
+set route(threads) 8
+set route(layers) {Metal2 Metal5}
+
+# Fill
+# Plain fill only, since the kit's decap cells can break M1.b.
+set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

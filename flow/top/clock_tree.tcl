@@ -1,0 +1,66 @@
+source flow/top/settings.tcl
+set corners $repair(corners)
+set stage_input $build/2_place.odb
+source flow/top/read_design.tcl
+set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
+set_extraction_rules_file $extraction_rules
+
+# Clock trees of clk_tp and pclk
+clock_tree_synthesis -sink_clustering_size $cts(cluster_size) {*}$cts(tool_args)
+
+# A buffer at each clock port
+# The tree can leave a clock gate right on its port, where sign-off wants a buffer.
+foreach port $cts(clock_ports) {
+    set loads {}
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $loads]} {
+        insert_buffer -buffer_cell $cts(port_buffer) -load_pins $loads -buffer_name ${port}_port_buffer -net_name ${port}_port
+    }
+}
+
+# SRAM clock pins early
+source flow/top/sram_clocks.tcl
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+foreach file $sdc {
+    read_sdc $file
+}
+
+# The functional constraints hold scan_en at 0, so it is freed here to give the shift paths hold repair too.
+unset_case_analysis [get_ports $scan(enable_port)]
+
+# More hold at the SRAMs and the port registers
+source flow/top/hold_margins.tcl
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on the propagated clocks
+repair_design
+repair_timing -setup -setup_margin $repair(setup_margin)
+repair_timing -hold -hold_margin $repair(hold_margin)
+detailed_placement
+check_placement -verbose
+
+# Reports, functional mode
+set_case_analysis 0 [get_ports $scan(enable_port)]
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_clock_latency > $reports/3_clock_tree_latency.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} > $reports/3_clock_tree_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 > $reports/3_clock_tree_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_clock_tree_electrical.rpt
+
+write_db $build/3_1_clock_tree.odb

@@ -1,0 +1,31 @@
+source flow/top/settings.tcl
+set corners $repair(corners)
+set stage_input $build/5_route.odb
+set tree_built 1
+source flow/top/read_design.tcl
+set_extraction_rules_file $extraction_rules
+
+filler_placement $fill(cells)
+global_connect
+check_placement
+
+# Final views, written before extraction, which drops the router's patches
+write_db $build/$design.odb
+write_def $build/$design.def
+write_verilog $build/$design.v
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/$design.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/$design.spef
+}
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} > $reports/final_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 > $reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

@@ -1,0 +1,14 @@
+source flow/top/settings.tcl
+set_thread_count $route(threads)
+set corners $repair(corners)
+set stage_input $build/4_groute.odb
+set tree_built 1
+source flow/top/read_design.tcl
+set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
+
+lassign $route(layers) bottom top
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+
+check_antennas -report_file $reports/5_route_antennas.rpt
+
+write_db $build/5_route.odb

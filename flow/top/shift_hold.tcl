@@ -1,0 +1,28 @@
+source flow/top/settings.tcl
+set corners $repair(corners)
+set stage_input $build/3_1_clock_tree.odb
+set tree_built 1
+set sdc $shift_sdc
+source flow/top/read_design.tcl
+set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
+set_extraction_rules_file $extraction_rules
+
+# More hold at the SRAMs and the port registers
+source flow/top/hold_margins.tcl
+
+# Hold in shift mode
+# The functional constraints leave the scan ports without a hold check, so their paths are repaired here,
+# on the shift constraints in a session of their own.
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin $repair(hold_margin)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 > $reports/3_shift_hold.rpt
+
+write_db $build/3_clock_tree.odb
+write_def $build/3_clock_tree.def
