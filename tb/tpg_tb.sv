@@ -369,6 +369,7 @@ module tpg_tb;
     bit          lost_seen [LINKS];
     bit          loss_seen;
     bit          cut_allowed;
+    bit          output_stopped;
     longint      next_frame;
     int          frames_out;
     int          frames_total;
@@ -554,6 +555,10 @@ module tpg_tb;
             fail("streams valid before the links restarted");
             return;
         end
+        if (output_stopped) begin
+            fail("streams valid with no enabled link left");
+            return;
+        end
 
         if (start) begin
             if (word_position != 0 && !cut_allowed)
@@ -606,9 +611,10 @@ module tpg_tb;
         end
         sent_word.delete();
         sent_cycle.delete();
-        recording     = 1;
-        epoch_open    = 1;
-        loss_seen     = 0;
+        recording      = 1;
+        epoch_open     = 1;
+        output_stopped = enable == '0;
+        loss_seen      = 0;
         next_frame    = 0;
         frames_out    = 0;
         dropped_total = 0;
@@ -888,14 +894,18 @@ module tpg_tb;
         end
     end
 
-    // Resync takes the enable written just before it, so the sampled set is never in question
-    task automatic resync(logic [11:0] enable, int skew [LINKS], bit false_starts = 0);
+    // Resync takes the enable written just before it, so the sampled set is never in question, or
+    // with one_write the enable written together with RESYNC
+    task automatic resync(logic [11:0] enable, int skew [LINKS], bit false_starts = 0, bit one_write = 0);
         apb_result_t result;
-        write_register(ADDR_CONTROL, {20'd0, enable});
+        if (!one_write)
+            write_register(ADDR_CONTROL, {20'd0, enable});
         cut_allowed = 1;
         apb_call(1, ADDR_CONTROL, CONTROL_RESYNC | {20'd0, enable}, 4'b1111, 0, 0, result);
         if (result.error || result.aborted)
             fail("resync write refused");
+        else
+            register_write(cfg_model, ADDR_CONTROL, CONTROL_RESYNC | {20'd0, enable});
         close_epoch();
         open_epoch(enable, skew, false_starts);
     endtask
@@ -1147,6 +1157,42 @@ module tpg_tb;
                 fail($sformatf("no frame dropped after link %0d stopped", gone));
         end
 
+        // Both enabled links lost, the latest first: the read controller stops and DROPPED holds
+        random_skews(skew, 2);
+        skew[9] = 120;
+        resync(12'h204, skew);
+        wait_first_frame();
+        wait_frames(12);
+        inject_fault(9, FAULT_STOP, link_word[9] + $urandom_range(1, 7));
+        wait_frames(40);
+        check_status(12'h200, 1);
+        if (dropped_total == 0)
+            fail("no frame dropped after link 9 stopped");
+        inject_fault(2, FAULT_STOP, link_word[2] + $urandom_range(1, 7));
+        while (fault_cycle[2] == NEVER)
+            wait_cycles(1);
+        wait_cycles(40);
+        output_stopped = 1;
+        check_status(12'h204, 0);
+        wait_cycles(300);
+        check_status(12'h204, 0);
+        $display("both enabled links lost: stopped with %0d frames dropped", dropped_total);
+
+        // Resync with no enabled link, while every link sends
+        random_skews(skew, 10);
+        resync(12'h000, skew);
+        wait_cycles(300);
+        check_status(12'h000, 0);
+        wait_cycles(300);
+        check_status(12'h000, 0);
+
+        // The same two links restarting give exact output again
+        random_skews(skew, 10);
+        resync(12'h204, skew);
+        wait_first_frame();
+        wait_frames(30);
+        check_status(12'h000, 1);
+
         // Everything back after a resync
         start_traffic(TRAFFIC_FULL, 30);
         wait_frames(30);
@@ -1337,6 +1383,74 @@ module tpg_tb;
         check_register(target);
     endtask
 
+    // rst_tp_n in pclk cycle `offset` of a read of a written register, whose reset value differs
+    task automatic reset_in_read(int offset, output bit reached);
+        logic [15:0] target = offset % 2 == 0 ? ADDR_FINISH
+                                : channel_address($urandom_range(0, TOWERS - 1), $urandom_range(0, 3), WORD_PEDESTAL);
+        logic [31:0] held = $urandom;
+        apb_result_t result;
+        apb_result_t after;
+        bit          fired;
+
+        while ((held & stored_bits(target)) == '0
+               || (held & stored_bits(target)) == register_value(default_config(), target))
+            held = $urandom;
+        write_register(target, held);
+        held = register_value(cfg_model, target);
+
+        fork
+            begin
+                repeat (-offset) @(negedge pclk);
+                apb_call(0, target, '0, '0, 0, 0, result);
+            end
+            begin
+                if (offset >= 0) begin
+                    wait (apb_psel);
+                    repeat (offset) @(negedge pclk);
+                end else begin
+                    @(negedge pclk);
+                end
+                #0.01;
+                if (apb_psel || offset < 0) begin
+                    #(pclk_period_ns * $urandom_range(10, 90) / 100.0);
+                    fired = 1;
+                    pulse_resets(1, 0, 8);
+                end
+            end
+        join
+        reached = fired;
+
+        // Release was mid-cycle, so this access starts in the first cycle after it
+        if (fired) begin
+            apb_call(0, ADDR_ID, '0, '0, 0, 0, after);
+            $display("reset rst_tp_n in cycle %0d of a read of %04h: error %0d, %0d waits; next access error %0d",
+                     offset, target, result.error, result.waits, after.error);
+        end
+
+        // A read that completes without error was performed before the reset
+        if (result.aborted)
+            fail($sformatf("read of %04h aborted by rst_tp_n", target));
+        else if (result.error && result.rdata != '0)
+            fail($sformatf("erroring read of %04h returned %08h", target, result.rdata));
+        else if (!result.error && result.rdata != held)
+            fail($sformatf("read of %04h ended without error and returned %08h, the register held %08h", target,
+                           result.rdata, held));
+        if (fired && !result.error && result.finish > tp_assert_time + 3.5 * pclk_period_ns)
+            fail($sformatf("read ended without error %0.1f ns after rst_tp_n", result.finish - tp_assert_time));
+        if (fired && result.error && result.start > tp_assert_time + 2.0 * pclk_period_ns && result.waits > 1)
+            fail($sformatf("read refused after %0d wait cycles in rst_tp_n", result.waits));
+        if (!fired && result.error)
+            fail($sformatf("read of %04h refused with no reset", target));
+
+        // From the reset until two pclk cycles after the slave has seen its release, every access is refused
+        if (fired && (after.aborted || !after.error || after.waits > 1 || after.rdata != '0))
+            fail($sformatf("access in the first cycle after rst_tp_n: error %0d after %0d waits, data %08h",
+                           after.error, after.waits, after.rdata));
+
+        wait_pclk(12);
+        check_register(target);
+    endtask
+
     task automatic test_resets();
         int  skew [LINKS];
         bit  reached;
@@ -1377,6 +1491,13 @@ module tpg_tb;
                 if (!reached)
                     break;
             end
+        end
+
+        // Each pclk cycle of a read, from before its setup to after its completion
+        for (int offset = -3; offset < 24; offset++) begin
+            reset_in_read(offset, reached);
+            if (!reached)
+                break;
         end
         if (!epoch_open) begin
             random_skews(skew, 10);
@@ -1511,6 +1632,14 @@ module tpg_tb;
         start_traffic(TRAFFIC_FULL, 12);
         wait_frames(20);
         check_status(12'h000, 1);
+
+        // New enable and RESYNC in one CONTROL write: only links 0 and 1 start
+        random_skews(skew, 12);
+        resync(12'h003, skew, 0, 1);
+        wait_first_frame();
+        wait_frames(30);
+        check_status(12'h000, 1);
+        check_register(ADDR_CONTROL);
     endtask
 
     // Codes by the leading-one position of their charge
