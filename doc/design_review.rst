@@ -168,13 +168,14 @@ section of the README); records under ``runs/`` by their title.
      - medium
      - The read controller stops, ``RUNNING`` is 0, streams stay invalid.
        Specification now states it.
-     - not yet a bench case (listed in the pending list)
+     - bench ``test=loss`` (last enabled link lost; resync with no link
+       enabled)
    * - D4
      - ``rst_tp_n`` cleared the held read data while pclk could still be
        sampling it, so a read could end without error and return 0.
      - medium
      - The held read data register has no reset.
-     - not yet a bench case (listed in the pending list)
+     - bench ``test=resets`` (``rst_tp_n`` in each pclk cycle of a read)
    * - D5
      - The latency exception of C4 was stated for leads of 255 and 256, but
        255 gives cycle 24, within the bound.
@@ -192,7 +193,7 @@ section of the README); records under ``runs/`` by their title.
        outcome.
      - low
      - The resync uses the value written with it (as built).
-     - not yet a bench case (listed in the pending list)
+     - bench ``test=registers`` (enable and resync in one write)
    * - D8
      - Tile growth was 9% against the plan's 15 to 20% rule; the gain
        example was off by one; the SRAM's fast view is at -55 C; the reset
