@@ -24,7 +24,7 @@ port                   dir    clock      meaning
 ``stream_valid[5:0]``  out    clk_tp     word valid, one per stream
 ``stream_frame[5:0]``  out    clk_tp     word 0 of an output frame
 ``apb_psel``           in     pclk       APB4 select
-``apb_penable``        in     pclk       APB4 enable
+``apb_penable``        in     pclk       APB4 enable (not used)
 ``apb_pwrite``         in     pclk       APB4 write
 ``apb_paddr[15:0]``    in     pclk       byte address
 ``apb_pwdata[31:0]``   in     pclk       write data
@@ -77,7 +77,9 @@ An access ends with ``PSLVERR`` high and does nothing when:
 An access refused for its address, direction or strobes takes the same
 handshake as any other, so its wait states are those of a normal access.
 Only an access refused because ``clk_tp`` is in reset ends at once, in its
-first access cycle. An erroring read returns ``PRDATA`` of 0. ``pprot`` is ignored. Only one
+first access cycle. An erroring read returns ``PRDATA`` of 0. ``pprot`` is ignored. The slave takes every access from its setup phase
+and raises ``PREADY`` only in the access phase that follows, so it needs no
+``penable``. Only one
 access is ever open, so accesses to one register take effect in the order
 in which they complete.
 

@@ -38,9 +38,16 @@ reason = "under scan_mode each reset port drives its reset tree directly and is 
 
 # Configuration handshake between pclk and clk_tp
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "scan data into the tiles' chains, read only while scan_en is 1, which the functional mode holds at 0"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request"]
-reason = "the APB request toggles into the clk_tp configuration side"
+reason = "the four-phase APB request into the clk_tp configuration side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -72,3 +79,8 @@ reason = "the scan flops are swapped in and the chains stitched after the floorp
 what = "unread_input"
 names = ["apb_pprot"]
 reason = "the specification ignores the APB4 protection bits"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "every access is taken from its setup phase and the registered PREADY can rise only in the access phase of an APB4 master, so PENABLE carries nothing that the slave needs"
