@@ -1,31 +1,36 @@
-// Reset synchronizer: asynchronous assertion, two-flop release
-module tpg_reset_sync (
-    input  logic clk,
-    input  logic rst_in_n,
-    input  logic scan_mode,
-    output logic rst_out_n
+// Reset synchronizer: asynchronous assertion, two-flop release, one second
+// stage for each region that the reset feeds
+module tpg_reset_sync #(
+    parameter int COPIES = 1
+) (
+    input  logic              clk,
+    input  logic              rst_in_n,
+    input  logic              scan_mode,
+    output logic [COPIES-1:0] rst_out_n
 );
 
-    logic stage1;
-    logic stage2;
+    logic              stage1;
+    logic [COPIES-1:0] stage2;
 
     always_ff @(posedge clk or negedge rst_in_n) begin
         if (!rst_in_n) begin
             stage1 <= 1'b0;
-            stage2 <= 1'b0;
+            stage2 <= '0;
         end else begin
             stage1 <= 1'b1;
-            stage2 <= stage1;
+            stage2 <= {COPIES{stage1}};
         end
     end
 
     // Under scan the port drives the reset tree directly, so shifting never resets a flop.
-    // A library mux keeps the bypass one glitch-free cell rather than gates chosen by synthesis.
-    sg13g2_mux2_1 u_bypass (
-        .A0(stage2),
-        .A1(rst_in_n),
-        .S (scan_mode),
-        .X (rst_out_n)
-    );
+    // A library mux keeps each bypass one glitch-free cell rather than gates chosen by synthesis.
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+        sg13g2_mux2_1 u_bypass (
+            .A0(stage2[copy]),
+            .A1(rst_in_n),
+            .S (scan_mode),
+            .X (rst_out_n[copy])
+        );
+    end
 
 endmodule

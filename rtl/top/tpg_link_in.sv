@@ -56,6 +56,8 @@ module tpg_link_in (
     logic        hold_full;
     logic        hold_first_load;
     logic        hold_second_load;
+    logic        hold_first_open;
+    logic        hold_second_open;
     logic        hold_first_clock;
     logic        hold_second_clock;
     logic [31:0] hold_first_next;
@@ -185,9 +187,16 @@ module tpg_link_in (
         end
     end
 
+    // The gates open on a superset of the loads, built from this link's own
+    // registers, and the exact load selects the data. The exact load depends
+    // on the drop decision of all twelve links, which is too late for a gate
+    // enable, since a gate is clocked ahead of its registers.
+    assign hold_first_open  = (hold_empty & good_word & (~slot_free | ~active)) | (~hold_empty & (good_word | hold_full));
+    assign hold_second_open = good_word & ~hold_empty;
+
     tpg_clock_gate u_hold_first_gate (
         .clk        (clk),
-        .enable     (hold_first_load),
+        .enable     (hold_first_open),
         .test_enable(scan_en),
         .gated_clk  (hold_first_clock)
     );
@@ -196,13 +205,13 @@ module tpg_link_in (
         if (!rst_n) begin
             hold_first <= 32'd0;
         end else begin
-            hold_first <= hold_first_next;
+            hold_first <= hold_first_load ? hold_first_next : hold_first;
         end
     end
 
     tpg_clock_gate u_hold_second_gate (
         .clk        (clk),
-        .enable     (hold_second_load),
+        .enable     (hold_second_open),
         .test_enable(scan_en),
         .gated_clk  (hold_second_clock)
     );
@@ -211,7 +220,7 @@ module tpg_link_in (
         if (!rst_n) begin
             hold_second <= 32'd0;
         end else begin
-            hold_second <= input_data;
+            hold_second <= hold_second_load ? input_data : hold_second;
         end
     end
 

@@ -31,9 +31,11 @@ module tpg_top (
     output logic [20:0]  scan_out
 );
 
-    // The pclk side reads the clk_tp reset through its own synchronizer
+    // One synchronized clk_tp reset for each tile, one for the link column and
+    // one for the east strip, so that no single register drives the whole die.
+    // The pclk side reads the east strip's copy through its own synchronizer.
     /* verilator lint_off SYNCASYNCNET */
-    logic         tp_rst_n;
+    logic [5:0]   tp_rst_n;
     /* verilator lint_on SYNCASYNCNET */
     logic         p_rst_n;
     logic         request;
@@ -72,7 +74,9 @@ module tpg_top (
     logic [383:0] sum_deep;
 
     // resets
-    tpg_reset_sync u_reset_sync_tp (
+    tpg_reset_sync #(
+        .COPIES(6)
+    ) u_reset_sync_tp (
         .clk      (clk_tp),
         .rst_in_n (rst_tp_n),
         .scan_mode(scan_mode),
@@ -100,7 +104,7 @@ module tpg_top (
         .prdata         (apb_prdata),
         .pready         (apb_pready),
         .pslverr        (apb_pslverr),
-        .tp_rst_n       (tp_rst_n),
+        .tp_rst_n       (tp_rst_n[5]),
         .request        (request),
         .acknowledge    (acknowledge),
         .tp_read_data   (tp_read_data),
@@ -112,7 +116,7 @@ module tpg_top (
 
     tpg_config u_config (
         .clk            (clk_tp),
-        .rst_n          (tp_rst_n),
+        .rst_n          (tp_rst_n[5]),
         .scan_en        (scan_en),
         .request        (request),
         .acknowledge    (acknowledge),
@@ -142,7 +146,7 @@ module tpg_top (
     // alignment
     tpg_align u_align (
         .clk           (clk_tp),
-        .rst_n         (tp_rst_n),
+        .rst_n         (tp_rst_n[4]),
         .scan_en       (scan_en),
         .scan_mode     (scan_mode),
         .link_data     (link_data),
@@ -165,7 +169,7 @@ module tpg_top (
     // tiles, three links each
     tpg_tile u_tile_0 (
         .clk_tp    (clk_tp),
-        .rst_tp_n  (tp_rst_n),
+        .rst_tp_n  (tp_rst_n[0]),
         .scan_en   (scan_en),
         .scan_in   (scan_in[3:0]),
         .scan_out  (scan_out[3:0]),
@@ -187,7 +191,7 @@ module tpg_top (
 
     tpg_tile u_tile_1 (
         .clk_tp    (clk_tp),
-        .rst_tp_n  (tp_rst_n),
+        .rst_tp_n  (tp_rst_n[1]),
         .scan_en   (scan_en),
         .scan_in   (scan_in[7:4]),
         .scan_out  (scan_out[7:4]),
@@ -209,7 +213,7 @@ module tpg_top (
 
     tpg_tile u_tile_2 (
         .clk_tp    (clk_tp),
-        .rst_tp_n  (tp_rst_n),
+        .rst_tp_n  (tp_rst_n[2]),
         .scan_en   (scan_en),
         .scan_in   (scan_in[11:8]),
         .scan_out  (scan_out[11:8]),
@@ -231,7 +235,7 @@ module tpg_top (
 
     tpg_tile u_tile_3 (
         .clk_tp    (clk_tp),
-        .rst_tp_n  (tp_rst_n),
+        .rst_tp_n  (tp_rst_n[3]),
         .scan_en   (scan_en),
         .scan_in   (scan_in[15:12]),
         .scan_out  (scan_out[15:12]),
@@ -257,7 +261,7 @@ module tpg_top (
     // tower finishing and streams
     tpg_finish u_finish (
         .clk          (clk_tp),
-        .rst_n        (tp_rst_n),
+        .rst_n        (tp_rst_n[5]),
         .scan_en      (scan_en),
         .resync       (resync_finish),
         .prompt_shift (prompt_shift),
