@@ -27,3 +27,4 @@ report_tns -min
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} > $reports/final_checks.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+source flow/common/layout_gate.tcl

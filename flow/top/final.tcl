@@ -29,3 +29,4 @@ report_tns -min
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} > $reports/final_paths.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+source flow/common/layout_gate.tcl
