@@ -10,26 +10,29 @@ ports: views, placement, supplies, clocks, resets, bring-up and test.
 Views
 =====
 
-``make`` builds every view from the checkout (see the README). The files
-are not committed.
+``make handoff`` builds every view from the checkout and collects them under
+``build/handoff/``. The files are not committed.
 
-===============  ===================================================
-view             file under ``build/``
-===============  ===================================================
-GDS              ``top/tpg_top.gds`` (tiles and SRAMs merged in)
-LEF              abstract of the routed top
-Liberty          one view per corner, each written in its own session
-netlist          ``top/tpg_top.v`` and ``tile/tpg_tile.v``
-SPEF             ``top/tpg_top.spef`` and ``tile/tpg_tile.spef``
-SDC              ``constraints/tpg_top_func.sdc`` and
-                 ``constraints/tpg_top_shift.sdc``, with the driving cell
-                 in ``constraints/tpg_top_drivers.sdc``
-===============  ===================================================
+=======  =============================================  ==============================
+view     file under ``build/handoff/tpg_top/``          file under
+                                                        ``build/handoff/tpg_tile/``
+=======  =============================================  ==============================
+GDS      ``tpg_top.gds`` (tiles and SRAMs merged in)    ``tpg_tile.gds``
+LEF      ``tpg_top.lef``                                ``tpg_tile.lef``
+Liberty  ``tpg_top_slow.lib``, ``tpg_top_typ.lib``,     ``tpg_tile_slow.lib``,
+         ``tpg_top_fast.lib``                           ``tpg_tile_typ.lib``,
+                                                        ``tpg_tile_fast.lib``
+netlist  ``tpg_top.v``                                  ``tpg_tile.v``
+SPEF     ``tpg_top.spef``                               ``tpg_tile.spef``
+SDC      ``tpg_top_func.sdc``, ``tpg_top_shift.sdc``,   ``tpg_tile_func.sdc``,
+         ``tpg_top_drivers.sdc`` (port drivers)         ``tpg_tile_shift.sdc``,
+                                                        ``tpg_tile_drivers.sdc``
+=======  =============================================  ==============================
 
 Placement and supplies
 ======================
 
-The macro is 2,808.48 x 2,022.30 um and is meant to sit with its west edge
+The macro is about 2,809 x 2,022 um (the LEF gives the exact outline of each build) and is meant to sit with its west edge
 towards the deserializers and its east edge towards the serializers, as
 placed (R0). Clock, resets, APB and scan pins are on the south edge. Signals
 use Metal1 to Metal5 inside the macro, so the chip may route over it only on

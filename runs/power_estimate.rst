@@ -155,3 +155,58 @@ What is not covered
 * SRAM power is excluded from the targets.
 * The four-state check runs with the links idle. Stream words under traffic,
   which carry SRAM contents, are not checked for unknowns.
+
+Routed run on the final layouts
+-------------------------------
+
+We repeated the routed run on the final routed netlists and SPEF of both
+levels: the tile from its final stage and the top from its rebuild on the
+current tile views, with the sources at commit 95834e3. The run is
+``make power-estimate POWER_STAGE=routed``, which is what
+``make power-routed`` calls, with ``POWER_TILE_NETLIST``,
+``POWER_TOP_NETLIST`` and ``POWER_SPEF`` pointing at copies of the files
+below, so that the build folders were only read. The three testbench runs
+were repeated on the same sources, and each ended with ``BENCH PASS``.
+
+=============  =====================  ==========================
+level          file                   SHA-256 (first 12 digits)
+=============  =====================  ==========================
+tpg_tile (x4)  ``tpg_tile.v``         ``097bbea0d7fd``
+tpg_tile (x4)  ``tpg_tile.spef``      ``0b16b408d6f7``
+tpg_top        ``tpg_top.v``          ``ce63c9b8cb2e``
+tpg_top        ``tpg_top.spef``       ``2d0f0c92b3b5``
+=============  =====================  ==========================
+
+The cells column counts every cell but the SRAMs, the clock group
+included, and is the figure that the ratios use:
+
+=========  ==========  ==========  ========  ========  ================
+workload   cells mW    clock mW    SRAM mW   of full   first routed run
+=========  ==========  ==========  ========  ========  ================
+full       248.95      33.30       109.49    100%      100%
+partial    90.05       19.48       109.23    36.2%     36.0%
+idle       35.07       13.64       108.84    14.1%     13.8%
+=========  ==========  ==========  ========  ========  ================
+
+Both ratios meet their limits: partial at 36.2% against 45%, and idle at
+14.1% against 16%, which leaves 1.9 points. The final layouts draw
+0.4 to 0.8 mW more than the first routed ones, mostly in the clock group.
+Idle, from the report::
+
+    Sequential           1.15799e-02 2.74755e-03 1.54759e-05 1.43429e-02  10.0%
+    Combinational        2.40128e-03 4.67323e-03 1.35332e-05 7.08804e-03   4.9%
+    Clock                6.27743e-03 7.35957e-03 2.92560e-06 1.36399e-02   9.5%
+    Macro                1.08833e-01 0.00000e+00 1.91340e-06 1.08835e-01  75.6%
+
+``make gating-share`` on the same routed netlists gave the same figures as
+before: 98.4% in each tile, 94.5% at the top and 97.6% for the whole
+block, against at least 90%.
+
+The SPEF covers every driver but 390. Of these, 384 are SRAM ``A_DOUT``
+pins, which drive nothing. The other six are leaf buffers of the top's
+``clk_tp`` tree (``clkbuf_leaf_31``, ``_40``, ``_41``, ``_58``, ``_59`` and
+``_60``) whose nets have no sink in the routed netlist, so no wire is
+missing from the figures, but those buffers serve no register and still
+toggle. The run was at the typical corner and in functional mode only,
+glitches are not counted, and the SRAM figures rest on the macro's typical
+Liberty model, so they are estimates.

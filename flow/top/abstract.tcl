@@ -1,0 +1,16 @@
+source flow/top/settings.tcl
+
+read_db $build/$design.odb
+
+# Signals and the SRAM and tile grids use Metal1 to Metal5 all over the macro,
+# so those layers are blocked over the whole die. The chip routes over it on
+# TopMetal1 and TopMetal2, between the straps that the abstract keeps.
+set blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+foreach layer $blocked_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+
+write_abstract_lef -bloat_factor 0 $build/$design.lef
