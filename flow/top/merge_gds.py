@@ -80,5 +80,9 @@ for index in streamed.layer_indexes():
         copied += missing.count()
 print(f"merge_gds: {copied} pin shapes copied to their drawing layers")
 
-streamed.write(out)
+# No time stamps, so that one layout always streams to the same bytes and a
+# signed-off GDS is still recognized after a rebuild
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+streamed.write(out, save_options)
 sys.exit(1 if errors else 0)
