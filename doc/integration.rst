@@ -59,7 +59,10 @@ ports           budget
 ==============  ======================================
 
 The macro's timing assumes ``sg13g2_buf_4`` drivers and 10 fF loads at its
-ports. Stream outputs are register outputs. The insertion delay of
+ports. The SDC files set each port delay against the mean clock arrival at
+the port registers through a helper of the sign-off command
+(``at_mean_arrival``). A chip team without that command replaces the helper
+by ``-clock`` with the macro's clock insertion delay added to each delay. Stream outputs are register outputs. The insertion delay of
 ``clk_tp`` inside the macro is given by its Liberty views, and the chip's
 tree should be balanced to it.
 
