@@ -39,11 +39,12 @@ $(TOP_BUILD)/1_floorplan.def: $(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/mac
 		flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 	$(call top_stage,floorplan)
 
-$(TOP_BUILD)/2_place.def: $(TOP_SCRIPTS) flow/top/place.tcl flow/top/read_registers.tcl flow/top/scan_stitch.tcl \
+$(TOP_BUILD)/2_place.def: $(TOP_SCRIPTS) flow/top/place.tcl flow/top/reset_nets.tcl flow/top/read_registers.tcl flow/top/scan_stitch.tcl \
 		$(TOP_BUILD)/1_floorplan.def
 	$(call top_stage,place)
 
-$(TOP_BUILD)/3_1_clock_tree.odb: $(TOP_SCRIPTS) flow/top/clock_tree.tcl flow/top/sram_clocks.tcl flow/top/hold_margins.tcl $(TOP_TILE_VIEWS) \
+$(TOP_BUILD)/3_1_clock_tree.odb: $(TOP_SCRIPTS) flow/top/clock_tree.tcl flow/top/sram_clocks.tcl flow/top/reset_nets.tcl flow/top/hold_margins.tcl \
+		$(TOP_TILE_VIEWS) \
 		$(TOP_BUILD)/2_place.def
 	$(call top_stage,clock_tree)
 

@@ -43,8 +43,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on the propagated clocks
+# The reset trees are held during setup repair, which otherwise strings their nets through buffer chains.
+source flow/top/reset_nets.tcl
 repair_design
+set_dont_touch [reset_tree nets]
 repair_timing -setup -setup_margin $repair(setup_margin)
+unset_dont_touch [reset_tree nets]
 repair_timing -hold -hold_margin $repair(hold_margin)
 detailed_placement
 check_placement -verbose

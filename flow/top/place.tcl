@@ -18,11 +18,30 @@ source flow/top/scan_stitch.tcl
 # A buffer at every port, after the chains are joined to theirs
 buffer_ports -inputs -outputs
 
+# Reset trees
+# Timed placement strings each region's reset net through a series chain of buffers, up to 5 ns long, and
+# repair_design alone lays them as chains along the loads. So those buffers are taken out, and each net gets
+# buffers over squares of the loads, small ones driven from large ones, before repair_design.
+source flow/top/reset_nets.tcl
+set reset_buffers [reset_tree buffers]
+puts "Reset tree buffers removed: [llength $reset_buffers]"
+if {[llength $reset_buffers]} {
+    remove_buffers {*}$reset_buffers
+}
+foreach driver [reset_drivers] {
+    foreach side $reset(bins) {
+        reset_bins $driver $side reset_tree
+    }
+}
+puts "Reset tree buffers placed: [llength [reset_tree buffers]]"
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
+set_dont_touch [reset_tree nets]
 estimate_parasitics -placement
 repair_timing -setup -max_passes 10
+unset_dont_touch [reset_tree nets]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

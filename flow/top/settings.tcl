@@ -137,8 +137,16 @@ set cts(clock_ports) {clk_tp pclk}
 set cts(port_buffer) sg13g2_buf_8
 
 # Each SRAM's clock pins are moved up the tree until they arrive this much ahead of their read data
-# registers, which gives the read path and the hold into the SRAM the same amount.
+# registers, which gives the read path and the hold into the SRAM the same amount. A buffer of this cell
+# drives them from beside the tree buffer they hang on.
 set cts(sram_early) 0.3
+set cts(sram_buffer) sg13g2_buf_16
+
+# Reset trees
+# Each region's reset gets a buffer for its loads in every square of the smaller side, and those buffers one
+# in every square of the larger side.
+set reset(bins) {250.0 750.0}
+set reset(buffer) sg13g2_buf_8
 
 # Repair
 # Setup is repaired at the slow corner and hold at the fast one, in one session. Hold keeps 0.1 ns in hand,
