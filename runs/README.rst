@@ -90,3 +90,35 @@ The record named in the last column holds the paths, causes and fixes.
      - 0
      - 2,808.48 x 2,022.30 um, 63.5%
      - Top clock tree and routing
+   * - tile
+     - whole sign-off with ``--record``, time-stamp-free GDS
+     - sign-off: SIGNOFF PASS
+     - +0.403
+     - 0
+     - +0.051
+     - \-
+     - 0 (DRC and LVS clean)
+     - 70.9%
+     - ``runs/signoff/tpg_tile.txt``
+   * - top
+     - whole sign-off of the round-5 layout, rebuilt from the RTL with the
+       held read data unreset
+     - sign-off: FAIL
+     - -0.454 (hold-register gate enable), recovery -0.313
+     - \-
+     - \-
+     - \-
+     - DRC passed; LVS error (tile GDS not the signed-off one)
+     - 63.5%
+     - Top closure (cause section)
+   * - top
+     - reset copies per region, reset trees, SRAM clock buffers
+     - GDS, sign-off subset
+     - +0.727 (flow), +1.003 (sign-off)
+     - 0
+     - +0.100 (flow), +0.095 (sign-off)
+     - 0 over raw capacity
+     - 0
+     - 63.5%
+     - Top closure
+

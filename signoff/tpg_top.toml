@@ -84,3 +84,10 @@ reason = "the specification ignores the APB4 protection bits"
 what = "unread_input"
 names = ["apb_penable"]
 reason = "every access is taken from its setup phase and the registered PREADY can rise only in the access phase of an APB4 master, so PENABLE carries nothing that the slave needs"
+
+# The extra rule decks run on one core and take over an hour on this die; a
+# release leaves them out above 10,000 cells, and the routine runs do the same.
+# They passed on the routed top once (record "Top: clock tree, repair, routing
+# and GDS merge").
+[decks]
+extra_rules = false

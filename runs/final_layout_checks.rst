@@ -1,0 +1,38 @@
+=====================================
+Own checks on the closed layouts
+=====================================
+
+The project's own checks were run again on the routed tile (unchanged since
+the tile's sign-off) and on the top after its closure (record "Top: reset
+trees, SRAM clock buffers and the gate"), both built from commit e27f34d,
+with ``make -o`` on the layout files so that nothing was rebuilt. Every
+check passed.
+
+=====================================  ==========================================
+check                                  result
+=====================================  ==========================================
+flat timing, func, slow                setup +0.318 ns, hold +0.281 ns, TNS 0
+flat timing, func, fast                setup +2.824 ns, hold +0.052 ns, TNS 0
+flat timing, shift, slow               setup +0.900 ns, hold +0.281 ns
+flat timing, shift, fast               setup +4.423 ns, hold +0.052 ns
+clock spread across tile edges         0.126 ns at slow, 0.068 ns at fast (bound 0.300)
+TopMetal2 spacing                      pass, no line wider than 5 um
+scan shift, tile                       4 chains of 1,117, pass
+scan shift, top                        16 tile chains of 1,117, 1,185 / 1,185 /
+                                       1,185 / 1,186 on clk_tp, 90 on pclk, pass
+equivalence, routed tile to RTL        equivalent (scan_en held at 0)
+equivalence, routed top to RTL         equivalent, tiles and SRAMs compared at
+                                       their pins, clock rule off
+power, full load (typical, routed)     250.36 mW cells and clock tree
+                                       (SRAMs 109.49 mW apart)
+power, 25% occupancy                   91.15 mW, 36.4% of full (limit 45%)
+power, idle                            35.99 mW, 14.4% of full (limit 16%)
+=====================================  ==========================================
+
+The idle ratio has 1.6 points of margin. Its clock tree part (13.29 mW) is
+the largest share, because the link input, read data, L0 and stream
+registers run at idle by design. Power was computed at the typical corner in
+functional mode only, without glitches, and the SRAM figure rests on the
+macro's typical Liberty model, so it is an estimate. Flat timing scales the
+nominal extraction by 1.12 and 0.88 for the slow and fast corners, as the
+sign-off does; the typical corner was not run.
