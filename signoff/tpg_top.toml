@@ -56,7 +56,7 @@ reason = "the acknowledge returns to the APB slave"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_sync_tp.stage2"]
+from = ["u_reset_sync_tp.release_n"]
 reason = "the APB slave sees the clk_tp side in reset and answers with PSLVERR"
 
 [[crossing]]
