@@ -32,7 +32,7 @@ SDC      ``tpg_top_func.sdc``, ``tpg_top_shift.sdc``,   ``tpg_tile_func.sdc``,
 Placement and supplies
 ======================
 
-The macro is about 2,809 x 2,022 um (the LEF gives the exact outline of each build) and is meant to sit with its west edge
+The macro is 2,820.96 x 2,022.30 um and is meant to sit with its west edge
 towards the deserializers and its east edge towards the serializers, as
 placed (R0). Clock, resets, APB and scan pins are on the south edge. Signals
 use Metal1 to Metal5 inside the macro, so the chip may route over it only on

@@ -113,9 +113,12 @@ pitch on the row grid::
 
 The top's own cells and the SRAMs, at their final area, fill 63% of the
 core outside the tiles, one point above the 62% floor, and that sets the
-width. The routed top measures 2,808.48 x 2,022.30 um, 5.680 mm2 (under
-the 7 mm2 limit), with 63.5% utilization outside the tiles (record "Top:
-clock tree, repair, routing and GDS merge").
+width. For the frozen netlist (462,193 um2 of own cells, 4,833 flops) the
+rule gives 5,835 sites, which the flow's settings now hold fixed: a die of
+2,820.96 x 2,022.30 um, 5,704,827 um2 (under the 7 mm2 limit). The routed
+top fills 63.5% of the core outside the tiles (own cells 643,012 um2 and
+SRAMs 1,155,200 um2 over 5,600,536 um2 of core less 2,769,137 um2 of
+tiles, measured on the layout of commit 291f135).
 
 The aspect is 1.39, short of the 1.5 that the requirements name. A die
 held at 1.5 (3,033.6 x 2,022.3 um) routes as well, but its top would sit at

@@ -11,6 +11,25 @@ proc verdict {ok item detail} {
     }
 }
 
+# A miss that signoff/pending lists under this key is printed and not counted
+proc verdict_listed {ok item detail key} {
+    set listed 0
+    if {[file exists signoff/pending]} {
+        set file [open signoff/pending]
+        foreach line [split [read $file] "\n"] {
+            if {[lindex [split [string trim $line]] 0] eq $key} {
+                set listed 1
+            }
+        }
+        close $file
+    }
+    if {$ok || !$listed} {
+        verdict $ok $item $detail
+    } else {
+        puts "LISTED $item: $detail (signoff/pending $key)"
+    }
+}
+
 proc area_of {master} {
     expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
 }
@@ -25,6 +44,8 @@ set target(utilization,tile) 0.70
 set target(tile_channel) 25.0
 set target(pair_channel) {50.0 80.0}
 set target(max_die_area) 7.0e6
+# About 1.5 times as wide as tall, taken as within 5%
+set target(aspect) {1.425 1.575}
 set target(signal_top,top) Metal5
 set target(signal_top,tile) Metal4
 set target(supply_layers,top) {TopMetal1 TopMetal2}
@@ -106,8 +127,10 @@ set scope [expr {$level eq "top" ? "of the core outside the tiles" : "of the cor
 verdict [expr {$utilization >= $floor}] utilization \
     [format "%.1f%% %s, floor %.1f%% %s" [expr {100 * $utilization}] $scope [expr {100 * $floor}] $stage]
 if {$level eq "top"} {
-    verdict [expr {$die_area <= $target(max_die_area)}] die_area [format "%.3f mm2, aspect %.2f" [expr {$die_area / 1e6}] \
-        [expr {([lindex $die 2] - [lindex $die 0]) / ([lindex $die 3] - [lindex $die 1])}]]
+    set aspect [expr {([lindex $die 2] - [lindex $die 0]) / ([lindex $die 3] - [lindex $die 1])}]
+    verdict [expr {$die_area <= $target(max_die_area)}] die_area [format "%.3f mm2, aspect %.2f" [expr {$die_area / 1e6}] $aspect]
+    verdict_listed [expr {$aspect >= [lindex $target(aspect) 0] && $aspect <= [lindex $target(aspect) 1]}] die_aspect \
+        [format "%.2f, target %.3f to %.3f" $aspect {*}$target(aspect)] tpg_top:outline-aspect
 }
 
 # Macro orientation and channels

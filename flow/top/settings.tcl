@@ -44,13 +44,14 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # The top's own cells plus the SRAMs, at their final area (synthesis area, 15 um2 a flop for the scan swap,
 # 17.5% for the clock tree and repair), fill 63% of the core outside the tiles. That estimate came out exact
 # after the tree, so the outline is sized one point above the 62% floor. The SRAM column and the tile stack
-# set the height and this area the width, held under 7 mm2 of die. A width in sites given here freezes the
-# outline.
+# set the height and this area the width, held under 7 mm2 of die. The width is frozen at RTL freeze to the
+# 5,835 sites that this rule gave for the frozen netlist (die 2,820.96 x 2,022.30 um); an empty value
+# derives it again.
 set floorplan(utilization) 0.63
 set floorplan(scan_area_per_flop) 15.0
 set floorplan(growth) 0.175
 set floorplan(max_die_area) 7.0e6
-set floorplan(sites) [setting TOP_CORE_SITES ""]
+set floorplan(sites) [setting TOP_CORE_SITES 5835]
 set floorplan(site) CoreSite
 set floorplan(margin_rows) 3
 set floorplan(margin_sites) 21
