@@ -2,15 +2,15 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, each working concrete cases through it (R rows).
-A second set of cases came from reading the plan against the requirements
-(C rows). After the trial layout changed the floorplan and the
-specification settled the alignment and reset rules, the changed documents
-were reviewed again in the same way (A and D rows). The
-table keeps every finding, what was done about it, and the test or run that
-covers it. Bench runs are named by their plusargs (see the verification
-section of the README); records under ``runs/`` by their title.
+The plan was reviewed before any design work from the requirements and
+the plan alone, by working concrete cases through it (R rows). A second set
+of cases came from reading the plan against the requirements (C rows).
+After the trial layout changed the floorplan and the specification settled
+the alignment and reset rules, the changed documents were reviewed again in
+the same way, from the documents alone (A and D rows). The table keeps
+every finding, what was done about it, and the test or run that covers it.
+Bench runs are named by their plusargs (the design description lists them); records
+under ``runs/`` by their title.
 
 .. list-table::
    :header-rows: 1
