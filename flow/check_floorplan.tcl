@@ -130,7 +130,7 @@ if {$level eq "top"} {
     set aspect [expr {([lindex $die 2] - [lindex $die 0]) / ([lindex $die 3] - [lindex $die 1])}]
     verdict [expr {$die_area <= $target(max_die_area)}] die_area [format "%.3f mm2, aspect %.2f" [expr {$die_area / 1e6}] $aspect]
     verdict_listed [expr {$aspect >= [lindex $target(aspect) 0] && $aspect <= [lindex $target(aspect) 1]}] die_aspect \
-        [format "%.2f, target %.3f to %.3f" $aspect {*}$target(aspect)] tpg_top:outline-aspect
+        [format "%.2f, target %.3f to %.3f" $aspect {*}$target(aspect)] outline-aspect
 }
 
 # Macro orientation and channels
