@@ -377,6 +377,7 @@ module tpg_tb;
     int          word_position;
     logic [31:0] frame_buffer [STREAMS][4];
     longint      word0_cycle;
+    longint      frame_word0 [longint];
 
     bit          idle_run;
     bit          measuring;
@@ -443,6 +444,7 @@ module tpg_tb;
         dropped_total += jump;
         next_frame = full_number + 1;
         frames_out++;
+        frame_word0[full_number] = word0_cycle;
 
         // Write windows close with the third output frame after PREADY
         if (window_open && window_ready && word0_cycle > window_ready_cycle) begin
@@ -611,6 +613,7 @@ module tpg_tb;
         end
         sent_word.delete();
         sent_cycle.delete();
+        frame_word0.delete();
         recording      = 1;
         epoch_open     = 1;
         output_stopped = enable == '0;
@@ -1073,6 +1076,61 @@ module tpg_tb;
         end
     endtask
 
+    // Link `gone` stops at depth 2 of a frame while `latest` follows it by `lead` cycles and every other
+    // link leads. Expected drops follow the rule of Loss of the latest link with the cycles of the
+    // Latency table: a word on the ports in cycle p is written in cycle p + 2, and word 0 of an output
+    // frame leaves 15 cycles after its depth-0 read. The frame in progress is finished with its depth-3
+    // read in cycle `finish`, and each frame after it is dropped, one a cycle, while every remaining
+    // link has written all four of its words before that cycle.
+    task automatic loss_with_lead(int gone, int latest, int lead);
+        int     skew [LINKS];
+        int     frame;
+        int     drops;
+        bit     written;
+        longint finish;
+        longint expected_word0;
+        longint first_read;
+
+        random_skews(skew, 4);
+        skew[gone]   = 40;
+        skew[latest] = 40 - lead;
+        resync(12'hFFF, skew);
+        wait_first_frame();
+        wait_frames(6);
+        frame = link_word[gone] / 4 + 2;
+        inject_fault(gone, FAULT_STOP, 4*frame + 2);
+
+        finish = link_start[gone] + 4*frame + 3 + 3;
+        drops = 0;
+        written = 1;
+        while (written) begin
+            for (int l = 0; l < LINKS; l++)
+                if (l != gone && link_start[l] + 4*(frame + 1 + drops) + 3 + 2 > finish + drops)
+                    written = 0;
+            if (written)
+                drops++;
+        end
+        first_read = frame + 1 + drops;
+        expected_word0 = finish + 1 + drops + 15;
+
+        wait_frames(20);
+        check_status(12'(1 << gone), 1);
+        $display("link %0d %0d cycles ahead of lost link %0d: %0d of %0d expected frames dropped", latest, lead,
+                 gone, dropped_total, drops);
+        if (dropped_total != drops)
+            fail($sformatf("%0d frames dropped, the loss rule drops %0d", dropped_total, drops));
+        if (!frame_word0.exists(frame))
+            fail($sformatf("frame %0d in progress at the loss was not finished", frame));
+        for (int n = frame + 1; n < first_read; n++)
+            if (frame_word0.exists(n))
+                fail($sformatf("frame %0d sent, the loss rule drops it", n));
+        if (!frame_word0.exists(first_read))
+            fail($sformatf("frame %0d, the first after the drops, not sent", first_read));
+        else if (frame_word0[first_read] != expected_word0)
+            fail($sformatf("frame %0d word 0 in cycle %0d, expected %0d", first_read, frame_word0[first_read],
+                           expected_word0));
+    endtask
+
     task automatic test_loss();
         int skew [LINKS];
         int target;
@@ -1156,6 +1214,11 @@ module tpg_tb;
             if (dropped_total == 0)
                 fail($sformatf("no frame dropped after link %0d stopped", gone));
         end
+
+        // The latest remaining link 0 to 7 cycles ahead of the lost one, so that the drops stop at
+        // each position in its frame
+        for (int lead = 0; lead < 8; lead++)
+            loss_with_lead((2 + $urandom_range(1, LINKS - 1)) % LINKS, 2, lead);
 
         // Both enabled links lost, the latest first: the read controller stops and DROPPED holds
         random_skews(skew, 2);
@@ -1508,6 +1571,45 @@ module tpg_tb;
         check_status(12'h000, 1);
     endtask
 
+    // Under scan_mode the presetn synchronizer is bypassed (Resets; Scan and test). With rst_tp_n held
+    // low, an access right after presetn is refused once the slave has left reset and seen rst_tp_n
+    // through its synchronizer, so without the two-flop release the refusal comes at least two pclk
+    // cycles sooner. scan_mode changes only while both resets and their synchronizers are low.
+    task automatic scan_reset_bypass();
+        apb_result_t refused [2];
+        realtime     released [2];
+
+        for (int mode = 0; mode < 2; mode++) begin
+            @(negedge pclk);
+            #(pclk_period_ns / 4.0);
+            assert_resets(mode == 0, 1);
+            #(pclk_period_ns);
+            scan_mode = 1'(mode);
+            #(7 * pclk_period_ns);
+            release_resets(0, 1);
+            released[mode] = $realtime;
+            apb_call(0, ADDR_ID, '0, '0, 0, 0, refused[mode]);
+            if (refused[mode].aborted || !refused[mode].error || refused[mode].rdata != '0)
+                fail($sformatf("scan_mode %0d: access after presetn in rst_tp_n: error %0d aborted %0d data %08h", mode,
+                               refused[mode].error, refused[mode].aborted, refused[mode].rdata));
+        end
+        $display("access after presetn in rst_tp_n refused after %0.1f ns, %0.1f ns under scan_mode",
+                 refused[0].finish - released[0], refused[1].finish - released[1]);
+        if (refused[1].finish - released[1] > 4.0 * pclk_period_ns)
+            fail($sformatf("under scan_mode the refusal came %0.1f ns after presetn", refused[1].finish - released[1]));
+        if (refused[1].finish - released[1] > refused[0].finish - released[0] - 2.0 * pclk_period_ns)
+            fail("scan_mode did not bypass the presetn synchronizer");
+
+        // Back to functional mode through both resets
+        @(negedge pclk);
+        assert_resets(0, 1);
+        #(pclk_period_ns);
+        scan_mode = 1'b0;
+        #(7 * pclk_period_ns);
+        release_resets(1, 1);
+        wait_pclk(4);
+    endtask
+
     task automatic test_registers();
         logic [15:0] unmapped [14] = '{16'h0014, 16'h0018, 16'h001C, 16'h0030, 16'h003C, 16'h0100, 16'h0FFC,
                                       16'h1600, 16'h1604, 16'h17F0, 16'h1FFC, 16'h2000, 16'h8000, 16'hFFFC};
@@ -1607,6 +1709,10 @@ module tpg_tb;
             end
         join
         check_register(ADDR_WINDOW0);
+
+        scan_reset_bypass();
+        check_register(ADDR_ID);
+        check_register(ADDR_FINISH);
 
         // Link enable takes effect at resync; disabled links send whatever they like
         randomize_constants(0, 40);
