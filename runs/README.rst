@@ -121,4 +121,25 @@ The record named in the last column holds the paths, causes and fixes.
      - 0
      - 63.5%
      - Top closure
+   * - top
+     - reset copies after the synchronizer (frozen RTL), whole sign-off
+       with ``--record``
+     - sign-off: SIGNOFF PASS
+     - +0.226
+     - 0
+     - +0.110
+     - 0 over raw capacity
+     - 0 (DRC and LVS clean, extra decks left out)
+     - 2,820.96 x 2,022.30 um, 63.5%
+     - ``runs/signoff/tpg_top.txt``
+   * - tile
+     - whole sign-off on the frozen RTL with ``--record``
+     - sign-off: SIGNOFF PASS
+     - +0.403
+     - 0
+     - +0.051
+     - \-
+     - 0 (DRC and LVS clean)
+     - 1,408.8 x 491.4 um, 70.9%
+     - ``runs/signoff/tpg_tile.txt``
 

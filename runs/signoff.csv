@@ -36,7 +36,7 @@ tpg_top,exceptions,20
 tpg_top,hold_slack_ns,0.110117
 tpg_top,max_delays_ns,6.666
 tpg_top,period_ns,6.666
-tpg_top,power_mw,74.2406
+tpg_top,power_mw,74.2321
 tpg_top,setup_slack_ns,0.225563
 tpg_top,synth_cells,29254
 tpg_top,timed_endpoints,31445
