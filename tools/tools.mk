@@ -26,6 +26,8 @@ PNR_EXE = /usr/local/bin/laypnr
 PNR_VERSION = laypnr --version
 # The layout tool's tree builder spends skew on timing unless bounded
 export PNR_CTS_ARGS = -max_skew 0.15
+# Settings that only the layout tool has, as procedures the layout stages call
+export PNR_HOOKS = tools/layout_hooks.tcl
 
 # Simulation, with the kit's models of the cells and SRAMs that the RTL places
 SIM = poppy sim
