@@ -7,7 +7,7 @@ read_verilog $netlist
 link_design $design
 foreach file $sdc { read_sdc $file }
 source $wire_rc
-set_extraction_rules_file $extraction_rules
+hook_extraction_rules $extraction_rules
 
 # Measured area
 set block [ord::get_db_block]

@@ -4,7 +4,7 @@ read_liberty $liberty(slow)
 read_db $build/2_power_grid.odb
 foreach file $sdc { read_sdc $file }
 source $wire_rc
-set_extraction_rules_file $extraction_rules
+hook_extraction_rules $extraction_rules
 set_routing_layers -signal $routing(signal_layers) -clock $routing(signal_layers)
 
 global_placement -timing_driven -density $place(density)

@@ -4,17 +4,17 @@ read_liberty $liberty(slow)
 read_db $build/3_global_place.odb
 foreach file $sdc { read_sdc $file }
 source $wire_rc
-set_extraction_rules_file $extraction_rules
+hook_extraction_rules $extraction_rules
 set_routing_layers -signal $routing(signal_layers) -clock $routing(signal_layers)
 
 # Port buffers, so that the top sees one cell at each pin
 buffer_ports
 
 # Electrical repair
-# The scan enable is held by case analysis in the functional constraints, and
-# only -case_ports gives its four thousand loads a buffer tree.
+# The scan enable is held by case analysis in the functional constraints, so
+# its four thousand loads get a buffer tree only through the tool's hook.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[hook_repair_design_args]
 
 # Timing repair at the real clock
 repair_timing -setup -setup_margin $repair(setup_margin)

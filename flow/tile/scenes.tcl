@@ -12,5 +12,5 @@ dict for {mode files} $modes {
     }
 }
 source $wire_rc
-set_extraction_rules_file $extraction_rules
+hook_extraction_rules $extraction_rules
 set_routing_layers -signal $routing(signal_layers) -clock $routing(signal_layers)

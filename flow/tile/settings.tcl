@@ -127,3 +127,11 @@ set route(layers) {Metal2 Metal4}
 # Fill
 # Plain fill only, since the kit's decap cells can break M1.b.
 set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Tool hooks
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+} else {
+    proc hook_extraction_rules {file} {}
+    proc hook_repair_design_args {} { return {} }
+}

@@ -3,7 +3,7 @@ set corners $repair(corners)
 set stage_input $build/2_place.odb
 source flow/top/read_design.tcl
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
-set_extraction_rules_file $extraction_rules
+hook_extraction_rules $extraction_rules
 
 # Clock trees of clk_tp and pclk
 clock_tree_synthesis -sink_clustering_size $cts(cluster_size) {*}$cts(tool_args)

@@ -3,7 +3,7 @@ set corners $repair(corners)
 set stage_input $build/5_route.odb
 set tree_built 1
 source flow/top/read_design.tcl
-set_extraction_rules_file $extraction_rules
+hook_extraction_rules $extraction_rules
 
 filler_placement $fill(cells)
 global_connect

@@ -4,7 +4,7 @@ set stage_input $build/3_clock_tree.odb
 set tree_built 1
 source flow/top/read_design.tcl
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
-set_extraction_rules_file $extraction_rules
+hook_extraction_rules $extraction_rules
 
 # Diodes at the tiles' edges
 # The tile abstract has no antenna areas, so a top wire into a tile input is checked against nothing, and a

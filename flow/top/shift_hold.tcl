@@ -5,7 +5,7 @@ set tree_built 1
 set sdc $shift_sdc
 source flow/top/read_design.tcl
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
-set_extraction_rules_file $extraction_rules
+hook_extraction_rules $extraction_rules
 
 # More hold at the SRAMs and the port registers
 source flow/top/hold_margins.tcl
