@@ -84,7 +84,10 @@ early-top: $(TOP_PLACED_DEF)
 	signoff run signoff/tpg_top.toml --early $(TOP_PLACED_DEF) --out build/signoff/tpg_top.early -j $(THREADS)
 
 # Full sign-off, tile first since the top reads its views
-signoff: synth
+# The own checks cover the targets that the sign-off command does not measure
+SIGNOFF_CHECKS += check-floorplan scan-shift xcheck gating-share power-routed
+
+signoff: synth tile-final top-final
 	signoff run signoff/tpg_tile.toml --out build/signoff/tpg_tile -j $(THREADS)
 	signoff run signoff/tpg_top.toml --out build/signoff/tpg_top -j $(THREADS)
 	$(MAKE) $(SIGNOFF_CHECKS)
