@@ -142,4 +142,15 @@ The record named in the last column holds the paths, causes and fixes.
      - 0 (DRC and LVS clean)
      - 1,408.8 x 491.4 um, 70.9%
      - ``runs/signoff/tpg_tile.txt``
+   * - both
+     - ``make signoff`` from a clean checkout of 8a5eb9c
+     - sign-off: SIGNOFF PASS at both levels, own checks pass (aspect
+       listed)
+     - tile +0.403, top +0.226
+     - 0
+     - tile +0.051, top +0.110
+     - 0 over raw capacity
+     - 0 (DRC and LVS clean)
+     - tile 70.9%, top 63.5%
+     - ``runs/signoff/``
 
