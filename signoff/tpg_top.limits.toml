@@ -62,3 +62,7 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"    # FIGURE latency_cycles: worst frame, latest link's marker in to last tower word out
 max = 24
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 5,704,827 um2 from the 70% tile and 62% top utilizations
+max = 5705000                      # a reshaped outline keeps at most this area
