@@ -70,62 +70,75 @@ its LEF, 0.096 mm2, so the twelve take 1.155 mm2.
 
 ::
 
-   west                                                                east
-   +-------------------------------------------------------------------+
-   | SRAM 0  (R0)   |s | tile 0 (links 0-2)                   | east   |
-   | pair channel   |p |                                      | strip  |
-   | SRAM 1  (MX)   |i | - - - - - - - - - - - - - - - - - - -| tower  |
-   | ...            |n | tile 1 (links 3-5)                   | finish |
-   |                |e | - - - - - - - - - - - - - - - - - - -| streams|
-   | SRAM 10, 11    |  | tile 2, tile 3                       | APB    |
-   +---------- south: clk_tp, resets, APB, scan -----------------------+
+   west                                                                      east
+   +-------------------------------------------------------------------------+
+   |l | SRAM 0  (R0)   |s | tile 0 (links 0-2)                   | east       |
+   |i | pair channel   |p |                                      | strip      |
+   |n | SRAM 1  (MX)   |i | - - - - - - - - - - - - - - - - - - -| tower      |
+   |k | ...            |n | tile 1 (links 3-5)                   | finish     |
+   |s |                |e | - - - - - - - - - - - - - - - - - - -| streams    |
+   |  | SRAM 10, 11    |  | tile 2, tile 3                       | APB        |
+   +---------- south: clk_tp, resets, APB, scan -----------------------------+
 
-The SRAMs stand along the west edge in six facing pairs: SRAM 2p in R0 above
-SRAM 2p+1 in MX, so that both pin rows (all on the macro's long bottom edge)
-face one shared channel of 55 um. Links 2p and 2p+1 enter the west
-edge at the mouth of that channel, and their input and read data registers
-sit in it, each read data register under its DOUT pins. So the 384-bit west
-bus never crosses the die. A spine channel of 100 um between the SRAM
-column and the tiles carries the read address broadcast, the read
-controller and the clock trunk. The four tiles stack north to south with
-channels of three rows (11.34 um), each beside the three SRAMs that it
-reads. The east strip
-holds tower finishing, the stream registers with their pins beside the
-tiles that feed them, and the APB slave and handshake near the south edge.
+The SRAMs stand in six facing pairs, 110 um in from the west edge: SRAM 2p
+in R0 above SRAM 2p+1 in MX, so that both pin rows (all on the macro's long
+bottom edge) face one shared channel of 43.5 um. Link 2p's pins take 100 um
+of the west edge above the middle of that channel and link 2p+1's the
+100 um below it, and the strip between the pins and the SRAMs gives their
+wires room to turn into the channel. Each read data register sits in the
+channel under its DOUT pin, so the 384-bit west bus never crosses the die.
+The clock gates of the links' input, holding and write registers and of
+the read controller are held in the strip. A spine of 100 um between the
+SRAM column and the tiles carries the read address broadcast and the clock
+trunk. The four tiles stack north to south with channels of three rows
+(11.34 um), each beside the three SRAMs that it reads. The east strip holds
+tower finishing, the stream registers with their pins beside the tiles that
+feed them, and the APB slave and handshake near the south edge.
 
 Outline
 -------
 
-The measured areas moved the outline from the first estimate. The tile
-netlist has 20,521 cells (374,204 um2, 4,468 flops); with 15 um2 a flop for
-scan and 9% for tree, repair and diodes it fills 70.9% of a core of 2,917
-sites by 128 rows (1,400.2 x 483.8 um), a die of 1,408.8 x 491.4 um. The tile keeps the height
-that fits beside three SRAMs and takes its width from its area.
+The die area was fixed at RTL freeze at 5,704,827 um2, from the 70% and
+62% utilization rules and the measured areas. Within that area the outline
+is drawn about 1.5:1, which sets a die near 2,925 x 1,950 um and a core of
+509 rows (1,924.02 um) with three rows of margin at each end.
 
-The SRAM column sets the height. A pair is two SRAMs of 136.97 um and a
-55 um channel, with the smallest gap of at least 3 um that puts the pair
-pitch on the row grid::
+The tile netlist has 20,521 cells (374,204 um2, 4,468 flops); with 15 um2 a
+flop for scan and 9% for tree, repair and diodes it needs 677,372 um2 of core
+at 71%. Four tiles and three channels of three rows fit 509 rows when each
+tile is 125 rows tall, so the tile core is 123 rows (464.94 um) by 3,036
+sites (1,457.28 um), a die of 1,465.92 x 472.5 um. The tile's lane slots
+shrink with its height to 57.5 um, which still holds the 49 east pins of
+a lane on Metal3 at fewer than one in two tracks.
 
-    pair pitch  ceil((2 x 136.97 + 55 + 3) / 3.78) rows = 88 rows = 332.64 um
-    column      6 x 332.64 - 3.70 = 1,992.14 um
-    tile stack  4 x 491.4 + 3 x 11.34 = 1,999.62 um = 529 rows
-    die height  1,999.62 + 2 x 3 rows x 3.78 = 2,022.30 um
+The SRAM column has to fit the same 509 rows. A pair is two SRAMs of
+136.97 um and its channel, and the gap to the next pair is the smallest one
+of at least 3 um that puts the pair pitch on the row grid::
 
-The top's own cells and the SRAMs, at their final area, fill 63% of the
-core outside the tiles, one point above the 62% floor, and that sets the
-width. For the frozen netlist (462,193 um2 of own cells, 4,833 flops) the
-rule gives 5,835 sites, which the flow's settings now hold fixed: a die of
-2,820.96 x 2,022.30 um, 5,704,827 um2 (under the 7 mm2 limit). The routed
-top fills 63.5% of the core outside the tiles (own cells 643,012 um2 and
-SRAMs 1,155,200 um2 over 5,600,536 um2 of core less 2,769,137 um2 of
-tiles, measured on the layout of commit 291f135).
+    pair pitch  ceil((2 x 136.97 + 43.5 + 3) / 3.78) rows = 85 rows = 321.30 um, gap 3.86 um
+    column      6 x 321.30 - 3.86 = 1,923.94 um
+    tile stack  4 x 472.5 + 3 x 11.34 = 1,924.02 um = 509 rows
+    die height  1,924.02 + 2 x 3 rows x 3.78 = 1,946.70 um
 
-The aspect is 1.39, short of the 1.5 that the requirements name. A die
-held at 1.5 (3,033.6 x 2,022.3 um) routes as well, but its top would sit at
-54% against the 62% floor, and a lower SRAM column is not possible without
-channels narrower than the 55 um that already route with little spare
-(record "Top: outline with 55 um SRAM pair channels"). The utilization
-floor sets die cost, so it was kept and the aspect was not.
+A pair channel must hold the read data registers under B_DOUT (64 of them,
+at about 60 um2 each after the scan swap) and the tie cells of the tied
+pins, and its wires: the write data, address and enables of both SRAMs
+coming in from the west (about 80) and the read data going out east (64).
+Bit-sliced pins keep the sum at any cut near 100 tracks. A 43.5 um channel
+has about 100 Metal3 and 100 Metal5 tracks, so it holds that with Metal5
+over the SRAMs to spare, and the 55 um of the earlier outline is not needed.
+The link input and holding registers need not sit in the channel. The
+placer puts a little under half of them there and the rest in the spine,
+beside the read controller that their write decision waits for.
+
+The width is what is left of the frozen area at this height: 6,041 sites
+(2,899.68 um of core), a die of 2,919.84 x 1,946.70 um, 5,684,012 um2,
+aspect 1.50. The own cells and the SRAMs at their final area fill 63.5% of
+the core outside the tiles by the outline rule, above the 62% floor. The
+east strip is 521 um wide.
+
+The record "Top: outline at 1.5:1" gives the attempts at global route that
+led here.
 
 Power grid and layers
 =====================

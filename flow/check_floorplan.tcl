@@ -42,7 +42,7 @@ proc box_um {box} {
 set target(utilization,top) 0.62
 set target(utilization,tile) 0.70
 set target(tile_channel) 25.0
-set target(pair_channel) {50.0 80.0}
+set target(pair_channel) {40.0 80.0}
 set target(max_die_area) 7.0e6
 # About 1.5 times as wide as tall, taken as within 5%
 set target(aspect) {1.425 1.575}
@@ -151,9 +151,10 @@ if {$level eq "top"} {
         lassign $lower lower_inst lower_x0 lower_y0 lower_x1 lower_y1
         set channel [expr {$upper_y0 - $lower_y1}]
         set ok [expr {[$upper_inst getOrient] eq "R0" && [$lower_inst getOrient] eq "MX" && $channel >= [lindex $target(pair_channel) 0] && $channel <= [lindex $target(pair_channel) 1]
-            && $upper_x0 - [lindex $core 0] < 1.0 && $lower_x0 - [lindex $core 0] < 1.0}]
-        verdict $ok macros/sram_pair [format "%s %s above %s %s, pin rows facing a %.1f um channel at the west edge" \
-            [$upper_inst getName] [$upper_inst getOrient] [$lower_inst getName] [$lower_inst getOrient] $channel]
+            && abs($upper_x0 - [lindex $core 0] - $floorplan(west_strip)) < 1.0 && abs($lower_x0 - [lindex $core 0] - $floorplan(west_strip)) < 1.0}]
+        verdict $ok macros/sram_pair [format "%s %s above %s %s, pin rows facing a %.1f um channel, %.1f um from the core's west edge" \
+            [$upper_inst getName] [$upper_inst getOrient] [$lower_inst getName] [$lower_inst getOrient] $channel \
+            [expr {$upper_x0 - [lindex $core 0]}]]
     }
     set tiles_placed [lsort -real -decreasing -index 4 $tiles_placed]
     set sram_east [lindex [lindex $srams 0] 3]

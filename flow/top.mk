@@ -35,7 +35,7 @@ top-groute: $(TOP_BUILD)/4_groute.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/tpg_top.gds
 
-$(TOP_BUILD)/1_floorplan.def: $(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/blockages.tcl \
+$(TOP_BUILD)/1_floorplan.def: $(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/link_strip.tcl flow/top/blockages.tcl \
 		flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 	$(call top_stage,floorplan)
 

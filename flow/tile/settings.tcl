@@ -27,14 +27,16 @@ set_thread_count 4
 # 677,372 um2. The first outline allowed 18% at 70% and ended at 64% after
 # the tree, since the tree added about 4% and timing repair sized as many
 # cells down as up; with this one the routed tile is at 70 to 72%.
-# Four tiles stack beside the SRAM column, so the height is held at 128 rows
-# (483.8 um core, 491.4 um die) and the width follows the area, here 2,917
-# sites (1,400.2 um core, 1,408.8 um die). The margin is one row and nine
-# sites, so that die, rows and tracks share one origin.
+# Four tiles stack beside the SRAM column. The outline of about 1.5:1 at the
+# frozen die area leaves a core 509 rows tall, and four tiles with three
+# channels of three rows fit it at 125 rows of die each, so the core is held
+# at 123 rows (464.94 um core, 472.5 um die) and the width follows the area.
+# The margin is one row and nine sites, so that die, rows and tracks share one
+# origin.
 set floorplan(utilization) 0.71
 set floorplan(scan_area_per_flop) 15.0
 set floorplan(growth) 0.09
-set floorplan(rows) 128
+set floorplan(rows) 123
 set floorplan(site) CoreSite
 set floorplan(margin_rows) 1
 set floorplan(margin_sites) 9

@@ -11,6 +11,6 @@ for {set t 1} {$t < $tiles(count)} {incr t} {
 # Gaps between SRAM pairs
 for {set pair 1} {$pair < $sram(pairs)} {incr pair} {
     set gap_top [expr {$column_top - $pair * $pair_pitch + $sram(gap)}]
-    create_blockage -region [list $margin_x [expr {$gap_top - $sram(gap)}] \
-        [expr {$margin_x + $sram_width + $floorplan(halo)}] $gap_top]
+    create_blockage -region [list [expr {$sram_x - $floorplan(halo)}] [expr {$gap_top - $sram(gap)}] \
+        [expr {$sram_x + $sram_width + $floorplan(halo)}] $gap_top]
 }

@@ -86,6 +86,9 @@ source flow/top/pins.tcl
 # Scan flop swap
 source flow/common/scan_swap.tcl
 
+# Link strip
+source flow/top/link_strip.tcl
+
 # Power grid
 source flow/top/pdn.tcl
 

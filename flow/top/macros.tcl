@@ -32,6 +32,7 @@ proc link_of_sram {inst} {
 }
 
 # SRAM pairs
+set sram_x [expr {$margin_x + $floorplan(west_strip)}]
 set column_top [expr {$margin_y + $core_height}]
 set sram_by_link {}
 foreach inst [$block getInsts] {
@@ -52,12 +53,12 @@ dict for {link inst} $sram_by_link {
         set y [expr {$pair_top - 2 * $sram_height - $sram(channel)}]
         set orientation MX
     }
-    place_inst -name [$inst getName] -location [list $margin_x $y] -orientation $orientation -status FIRM
-    puts [format "SRAM of link %d: %s at %.2f %.2f %s" $link [$inst getName] $margin_x $y $orientation]
+    place_inst -name [$inst getName] -location [list $sram_x $y] -orientation $orientation -status FIRM
+    puts [format "SRAM of link %d: %s at %.2f %.2f %s" $link [$inst getName] $sram_x $y $orientation]
 }
 
 # Tiles
-set tile_x [expr {$margin_x + $sram_width + $tiles(spine)}]
+set tile_x [expr {$sram_x + $sram_width + $tiles(spine)}]
 set tile_east [expr {$tile_x + $tile_width}]
 if {$tile_east > $margin_x + $core_width - 50.0} {
     error "the tiles end at $tile_east um, too close to the core's east edge"

@@ -10,16 +10,16 @@ proc edge_span {edge low high} {
     return [format "%s:%.2f-%.2f" $edge $low $high]
 }
 
-# West: links at the mouth of their pair channel
-# Link 2p takes the upper half of the mouth, next to its R0 SRAM, and link 2p+1 the lower half.
+# West: links beside their pair channel
+# Link 2p takes the edge above the middle of its pair channel, next to its R0 SRAM, and link 2p+1 the edge below.
 for {set link 0} {$link < 2 * $sram(pairs)} {incr link} {
     set pair [expr {$link / 2}]
     set channel_top [expr {$column_top - $pair * $pair_pitch - $sram_height}]
     set channel_middle [expr {$channel_top - $sram(channel) / 2}]
     if {$link % 2 == 0} {
-        set span [edge_span left [expr {$channel_middle + 0.5}] [expr {$channel_top - 1.0}]]
+        set span [edge_span left [expr {$channel_middle + 0.5}] [expr {$channel_middle + $pins(link_span)}]]
     } else {
-        set span [edge_span left [expr {$channel_top - $sram(channel) + 1.0}] [expr {$channel_middle - 0.5}]]
+        set span [edge_span left [expr {$channel_middle - $pins(link_span)}] [expr {$channel_middle - 0.5}]]
     }
     set port_list [concat [bus_bits link_data [expr {32 * $link}] [expr {32 * $link + 31}]] "link_valid\[$link\]" "link_frame\[$link\]"]
     set_io_pin_constraint -pin_names $port_list -region $span
@@ -41,7 +41,7 @@ for {set stream 0} {$stream < 6} {incr stream} {
 }
 
 # South: clock and reset at the foot of the spine
-set spine_middle [expr {$margin_x + $sram_width + $tiles(spine) / 2}]
+set spine_middle [expr {$sram_x + $sram_width + $tiles(spine) / 2}]
 set_io_pin_constraint -pin_names {clk_tp rst_tp_n} -region [edge_span bottom [expr {$spine_middle - 20}] [expr {$spine_middle + 20}]]
 
 # South: scan under the eastern half of the tiles

@@ -44,14 +44,14 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # The top's own cells plus the SRAMs, at their final area (synthesis area, 15 um2 a flop for the scan swap,
 # 17.5% for the clock tree and repair), fill 63% of the core outside the tiles. That estimate came out exact
 # after the tree, so the outline is sized one point above the 62% floor. The SRAM column and the tile stack
-# set the height and this area the width, held under 7 mm2 of die. The width is frozen at RTL freeze to the
-# 5,835 sites that this rule gave for the frozen netlist (die 2,820.96 x 2,022.30 um); an empty value
-# derives it again.
+# set the height and this area the width, held under 7 mm2 of die. The die area is held at most at the
+# 5,704,827 um2 frozen at RTL freeze, and the outline is reshaped to about 1.5:1 within it: 509 rows of core
+# and 6,041 sites (die 2,919.84 x 1,946.70 um, 5,684,012 um2). An empty value derives the width again.
 set floorplan(utilization) 0.63
 set floorplan(scan_area_per_flop) 15.0
 set floorplan(growth) 0.175
 set floorplan(max_die_area) 7.0e6
-set floorplan(sites) [setting TOP_CORE_SITES 5835]
+set floorplan(sites) [setting TOP_CORE_SITES 6041]
 set floorplan(site) CoreSite
 set floorplan(margin_rows) 3
 set floorplan(margin_sites) 21
@@ -61,8 +61,17 @@ set floorplan(margin_sites) 21
 # rows face one shared channel. Neighbouring pairs stand back to back across a narrow gap, the smallest above
 # min_gap that makes the pair pitch a whole number of rows, so that every channel meets the rows and rails alike.
 set sram(pairs) 6
-set sram(channel) 55.0
+set sram(channel) [setting TOP_PAIR_CHANNEL 43.5]
 set sram(min_gap) 3.0
+
+# Floorplan: link strip
+# The link pins are spread along the west edge, and a strip between them and the SRAM column gives their
+# wires room to turn into the pair channels. The clock gates of the links' input, holding and write
+# registers and of the read controller are held in the strip. At global route that cut the gcell edges over
+# capacity from 5,032 to 1,747 and raised the slack from +0.01 to +0.31 ns (record "Top: outline at 1.5:1").
+set floorplan(west_strip) [setting TOP_WEST_STRIP 110.0]
+set floorplan(strip_cells) [setting TOP_STRIP_CELLS {u_align.g_link?*.u_link.u_input_gate.* u_align.g_link?*.u_link.u_hold_*_gate.*
+    u_align.g_link?*.u_link.u_write_count_gate.* u_align.u_read_ctrl.u_*_gate.*}]
 
 # Floorplan: spine and tiles
 # Tile t stands beside SRAMs 3t to 3t+2, and the tiles stack from the north edge. The spine between the
@@ -91,6 +100,7 @@ set routing(supply_layers) {TopMetal1 TopMetal2}
 set pins(horizontal_layer) Metal3
 set pins(vertical_layer) Metal2
 set pins(spacing_tracks) 1
+set pins(link_span) [setting TOP_LINK_SPAN 100.0]
 set pins(stream_span) 40.0
 
 # Power grid
