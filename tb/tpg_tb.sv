@@ -12,6 +12,7 @@ module tpg_tb;
     localparam int MAX_ERRORS     = 20;
     localparam int LATENCY        = 21;
     localparam int LATENCY_AFTER_LOSS = 23;
+    localparam int LATENCY_BOUND  = 24;
     localparam int NEVER          = 32'h7FFF_FFFF;
     localparam int APB_MIN_WAITS  = 4;
     localparam int APB_MAX_WAITS  = 16;
@@ -378,6 +379,7 @@ module tpg_tb;
     logic [31:0] frame_buffer [STREAMS][4];
     longint      word0_cycle;
     longint      frame_word0 [longint];
+    int          frame_latency [longint];
 
     bit          idle_run;
     bit          measuring;
@@ -385,6 +387,7 @@ module tpg_tb;
     longint      measure_last_word0;
     int          measure_frames;
     int          worst_latency;
+    int          latency_after_loss = LATENCY_AFTER_LOSS;
 
     function automatic bit any_may_lose();
         for (int l = 0; l < LINKS; l++)
@@ -514,9 +517,10 @@ module tpg_tb;
             fail($sformatf("frame %0d sent before any link delivered its marker", full_number));
         end else begin
             latency = int'(word0_cycle + 3 - latest_marker);
+            frame_latency[full_number] = latency;
             if (latency > worst_latency)
                 worst_latency = latency;
-            if (latency > LATENCY_AFTER_LOSS || latency < 4)
+            if (latency > latency_after_loss || latency < 4)
                 fail($sformatf("frame %0d: latency %0d cycles", full_number, latency));
             else if (!loss_seen && latency != LATENCY)
                 fail($sformatf("frame %0d: latency %0d cycles, not %0d", full_number, latency, LATENCY));
@@ -614,6 +618,7 @@ module tpg_tb;
         sent_word.delete();
         sent_cycle.delete();
         frame_word0.delete();
+        frame_latency.delete();
         recording      = 1;
         epoch_open     = 1;
         output_stopped = enable == '0;
@@ -1076,17 +1081,37 @@ module tpg_tb;
         end
     endtask
 
+    // Words that a link keeps in its holding register while it leads the latest link by `lead` cycles
+    function automatic int held_words(longint lead);
+        return lead >= 256 ? 2 : lead == 255 ? 1 : 0;
+    endfunction
+
+    // Drops after the loss of the latest link `gone`, by the rule of Loss of the latest link with the
+    // cycles of the Latency table. The frame in progress is finished with its depth-3 read in cycle
+    // `finish`, and each frame after it is dropped, one a cycle, while every remaining link has written
+    // all four of its words before that cycle. A word on the ports in cycle p is written in cycle p + 2,
+    // or later by the words that its link holds when `holding` is set.
+    function automatic int rule_drops(int gone, int frame, longint finish, bit holding);
+        int drops = 0;
+        bit written = 1;
+        while (written) begin
+            for (int l = 0; l < LINKS; l++) begin
+                int held = holding ? held_words(link_start[gone] - link_start[l]) : 0;
+                if (l != gone && link_start[l] + 4*(frame + 1 + drops) + 3 + 2 + held > finish + drops)
+                    written = 0;
+            end
+            if (written)
+                drops++;
+        end
+        return drops;
+    endfunction
+
     // Link `gone` stops at depth 2 of a frame while `latest` follows it by `lead` cycles and every other
-    // link leads. Expected drops follow the rule of Loss of the latest link with the cycles of the
-    // Latency table: a word on the ports in cycle p is written in cycle p + 2, and word 0 of an output
-    // frame leaves 15 cycles after its depth-0 read. The frame in progress is finished with its depth-3
-    // read in cycle `finish`, and each frame after it is dropped, one a cycle, while every remaining
-    // link has written all four of its words before that cycle.
+    // link leads. Word 0 of an output frame leaves 15 cycles after its depth-0 read.
     task automatic loss_with_lead(int gone, int latest, int lead);
         int     skew [LINKS];
         int     frame;
         int     drops;
-        bit     written;
         longint finish;
         longint expected_word0;
         longint first_read;
@@ -1101,15 +1126,7 @@ module tpg_tb;
         inject_fault(gone, FAULT_STOP, 4*frame + 2);
 
         finish = link_start[gone] + 4*frame + 3 + 3;
-        drops = 0;
-        written = 1;
-        while (written) begin
-            for (int l = 0; l < LINKS; l++)
-                if (l != gone && link_start[l] + 4*(frame + 1 + drops) + 3 + 2 > finish + drops)
-                    written = 0;
-            if (written)
-                drops++;
-        end
+        drops = rule_drops(gone, frame, finish, 1);
         first_read = frame + 1 + drops;
         expected_word0 = finish + 1 + drops + 15;
 
@@ -1260,6 +1277,96 @@ module tpg_tb;
         start_traffic(TRAFFIC_FULL, 30);
         wait_frames(30);
         check_status(12'h000, 1);
+    endtask
+
+    // Link `leader` leads the late link by `lead` cycles and keeps words in its holding register (Skew
+    // and the holding register). The late link is then lost to a gap in its valid, and every frame
+    // read after the drops is held to the latency bound.
+    task automatic lead_then_loss(int lead);
+        int     skew [LINKS];
+        int     late = $urandom_range(0, LINKS - 1);
+        int     leader = (late + $urandom_range(1, LINKS - 1)) % LINKS;
+        int     frame;
+        int     fewest;
+        int     most;
+        int     first_read;
+        int     checked;
+        int     over;
+        int     worst;
+        longint first_over;
+        longint finish;
+
+        // The late link starts 256 cycles after the earliest links, the most that is absorbed without
+        // loss. The other links start with the leader or up to 256 - lead cycles before it, never after,
+        // so that the leader is the latest link left once the late one is lost.
+        random_skews(skew, 256 - lead);
+        skew[leader] = 256 - lead;
+        skew[late]   = 256;
+        resync(12'hFFF, skew);
+        wait_first_frame(1000);
+
+        // The holding register fills as soon as the late link writes
+        wait_frames(20);
+        check_status(12'h000, 1);
+        frame = link_word[late] / 4 + 2;
+        inject_fault(late, FAULT_GAP, 4*frame + 2, 4);
+
+        // Held words are written no later than the holding register keeps them, and no earlier than
+        // two cycles after the ports, so the rule bounds the drops from both sides
+        finish = link_start[late] + 4*frame + 3 + 3;
+        fewest = rule_drops(late, frame, finish, 1);
+        most   = rule_drops(late, frame, finish, 0);
+
+        wait_frames(60);
+        check_status(12'(1 << late), 1);
+        first_read = frame + 1 + dropped_total;
+        if (dropped_total < fewest || dropped_total > most)
+            fail($sformatf("lead %0d: %0d frames dropped, the loss rule drops %0d to %0d", lead, dropped_total,
+                           fewest, most));
+        if (!frame_latency.exists(frame))
+            fail($sformatf("lead %0d: frame %0d in progress at the loss was not finished", lead, frame));
+        for (int n = frame + 1; n < first_read; n++)
+            if (frame_latency.exists(n))
+                fail($sformatf("lead %0d: frame %0d sent, but counted as dropped", lead, n));
+
+        // Every frame after the drops, in order and within the bound
+        checked = 0;
+        over = 0;
+        worst = 0;
+        first_over = -1;
+        for (longint n = first_read; n < next_frame; n++) begin
+            if (!frame_latency.exists(n)) begin
+                fail($sformatf("lead %0d: frame %0d missing after the drops", lead, n));
+                continue;
+            end
+            checked++;
+            if (frame_latency[n] > worst)
+                worst = frame_latency[n];
+            if (frame_latency[n] > LATENCY_BOUND) begin
+                over++;
+                if (first_over < 0)
+                    first_over = n;
+            end
+        end
+        $display("lead %0d: link %0d ahead of lost link %0d, %0d frames dropped (rule %0d to %0d), worst latency %0d",
+                 lead, leader, late, dropped_total, fewest, most, worst);
+        $display("FIGURE lead%0d_latency_cycles %0d", lead, worst);
+        if (checked < 40)
+            fail($sformatf("lead %0d: only %0d frames after the drops", lead, checked));
+        if (over > 0)
+            fail($sformatf("lead %0d: %0d of %0d frames after the loss over %0d cycles, worst %0d, first frame %0d",
+                           lead, over, checked, LATENCY_BOUND, worst, first_over));
+    endtask
+
+    task automatic test_lead();
+        randomize_constants(0, 60);
+        traffic = TRAFFIC_FULL;
+        garbage_when_quiet = 1;
+
+        // The bound is checked per lead instead, so that a miss gives one error and both leads run
+        latency_after_loss = NEVER;
+        lead_then_loss(256);
+        lead_then_loss(255);
     endtask
 
     task automatic test_lanes();
@@ -1794,6 +1901,7 @@ module tpg_tb;
             "partial":   test_partial();
             "skew":      test_skew();
             "loss":      test_loss();
+            "lead":      test_lead();
             "lanes":     test_lanes();
             "resets":    test_resets();
             "registers": test_registers();
