@@ -51,15 +51,20 @@ cells: $(TILE_NETLIST) $(TOP_NETLIST)
 		$(TILE_NETLIST) $(TOP_NETLIST) | tee $(SYNTH_DIR)/cells.txt
 
 # Testbench, every run that design.json lists
+# A failing run still exits 0, so the last line of its log decides, and the other runs go ahead.
 bench:
 	mkdir -p build/bench
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | { \
+	failed=0; \
 	while read -r plusargs; do \
+		log=build/bench/$${plusargs//[^a-z0-9=]/_}.log; \
 		echo "bench $$plusargs"; \
 		$(SIM) --top tpg_tb --threads $(THREADS) $(SIM_OPTIONS) $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL) $(BENCH_FILES) \
-			$$plusargs +period_ns=6.666 > build/bench/$${plusargs//[^a-z0-9=]/_}.log 2>&1 || { tail -20 build/bench/$${plusargs//[^a-z0-9=]/_}.log; exit 1; }; \
-		tail -1 build/bench/$${plusargs//[^a-z0-9=]/_}.log; \
-	done
+			$$plusargs +period_ns=6.666 > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		if [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then grep -E "^(ERROR|FIGURE)" $$log | head -20; failed=1; fi; \
+		tail -1 $$log; \
+	done; \
+	exit $$failed; }
 
 # Sign-off of the sources: lock, design and bench at both levels
 check: check-tile check-top
