@@ -137,8 +137,8 @@ under ``runs/`` by their title.
      - None taken: draining the held words through port B during dropped
        cycles needs a write path into every SRAM's port B. Listed as a
        known miss of the latency bound; a resync restores 21 cycles.
-     - not exercised by the bench (the skew run loses the 257-cycle link
-       before any link holds two words)
+     - bench ``test=lead`` (leads of 256 and 255, late link lost by a
+       valid gap), which fails at 256 with 25 cycles
    * - A1
      - The trial layout changed the floorplan: spine 100 um (50 overflowed
        by 2,079 gcell edges), pair channels 55 um, tiles 1,408.8 x 491.4 um
@@ -181,7 +181,7 @@ under ``runs/`` by their title.
        255 gives cycle 24, within the bound.
      - low
      - Specification narrowed to the 256 case.
-     - \-
+     - bench ``test=lead`` (255 gives 24 cycles)
    * - D6
      - A resync during traffic cuts the frame on the ports short, against
        "four consecutive valid words".
