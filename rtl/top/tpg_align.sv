@@ -26,6 +26,7 @@ module tpg_align (
     logic        lag_loss;
     logic        drop;
     logic        read_issued;
+    logic        after_drop;
     logic [7:0]  read_address;
     logic [8:0]  freed_count;
     logic        sram_valid;
@@ -47,6 +48,7 @@ module tpg_align (
             .resync      (resync),
             .lag_loss    (lag_loss),
             .read_issued (read_issued),
+            .after_drop  (after_drop),
             .read_address(read_address),
             .freed_count (freed_count),
             .drop        (drop),
@@ -78,6 +80,7 @@ module tpg_align (
         .lag_loss      (lag_loss),
         .drop          (drop),
         .read_issued   (read_issued),
+        .after_drop    (after_drop),
         .read_address  (read_address),
         .freed_count   (freed_count),
         .sram_valid    (sram_valid),

@@ -21,6 +21,7 @@ module tpg_read_ctrl (
     output logic        lag_loss,
     output logic        drop,
     output logic        read_issued,
+    output logic        after_drop,
     output logic [7:0]  read_address,
     output logic [8:0]  freed_count,
     output logic        sram_valid,
@@ -131,6 +132,7 @@ module tpg_read_ctrl (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_issued <= 1'b0;
+            after_drop  <= 1'b0;
             issue_depth <= 2'd0;
             issue_frame <= 8'd0;
             issue_gap   <= 1'b0;
@@ -144,6 +146,7 @@ module tpg_read_ctrl (
             rd_gap      <= 1'b0;
         end else begin
             read_issued <= read_now & ~resync;
+            after_drop  <= drop & ~resync;
             issue_depth <= word_depth;
             issue_frame <= word_frame;
             issue_gap   <= gap_pending;
