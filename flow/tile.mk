@@ -69,12 +69,14 @@ $(TILE_BUILD)/tpg_tile.gds: flow/common/stream_gds.py $(TILE_BUILD)/tpg_tile.def
 $(TILE_BUILD)/tpg_tile.lef: flow/tile/abstract.tcl $(TILE_BUILD)/tpg_tile.def
 	$(call tile_stage,abstract)
 
-# Timing views, one session a corner
+# Timing views, one session a corner, each on its corner's parasitics (copies made in handoff.mk)
 tile-views: $(TILE_BUILD)/tpg_tile.lef $(foreach corner,slow typ fast,$(TILE_BUILD)/tpg_tile_$(corner).lib)
 
-$(TILE_BUILD)/tpg_tile_%.lib: flow/tile/timing_model.tcl $(TILE_BUILD)/tpg_tile.def $(TILE_VIEW_SDC)
+$(TILE_BUILD)/tpg_tile_%.lib: flow/tile/timing_model.tcl $(TILE_BUILD)/tpg_tile.def $(TILE_VIEW_SDC) \
+		$(TILE_BUILD)/tpg_tile_min.spef $(TILE_BUILD)/tpg_tile_nom.spef $(TILE_BUILD)/tpg_tile_max.spef
 	@echo "tile: timing model $*"
-	@$(TILE_ENV) TILE_VIEW_SDC="$(TILE_VIEW_SDC)" TILE_CORNER=$* $(PNR) flow/tile/timing_model.tcl > $(TILE_BUILD)/logs/timing_model_$*.log 2>&1 || \
+	@$(TILE_ENV) TILE_VIEW_SDC="$(TILE_VIEW_SDC)" TILE_VIEW_SPEF=$(TILE_BUILD)/tpg_tile_$(rc_of_$*).spef TILE_CORNER=$* \
+	    $(PNR) flow/tile/timing_model.tcl > $(TILE_BUILD)/logs/timing_model_$*.log 2>&1 || \
 	    { tail -n 30 $(TILE_BUILD)/logs/timing_model_$*.log; exit 1; }
 
 # Picture of the routed tile, drawn by OpenROAD since the layout tool draws none

@@ -10,6 +10,6 @@ read_db $build/$design.odb
 # and would count into every arc.
 set ::clock_tree_built 1
 foreach file $::env(TILE_VIEW_SDC) { read_sdc $file }
-read_spef $build/$design.spef
+read_spef $::env(TILE_VIEW_SPEF)
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib

@@ -16,6 +16,6 @@ set ::clock_tree_built 1
 foreach file $::env(TOP_VIEW_SDC) {
     read_sdc $file
 }
-read_spef $build/$design.spef
+read_spef $::env(TOP_VIEW_SPEF)
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
