@@ -8,7 +8,9 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 
-.PHONY: handoff handoff-tile handoff-top top-views
+.PHONY: handoff handoff-tile handoff-top top-views handoff-check handoff-check-faults
+
+SIGNOFF_CHECKS += handoff-check handoff-check-faults
 
 # Parasitics by extraction corner
 # The kit's extraction rules are nominal only. As in the sign-off, the maximum and minimum corners are
@@ -85,3 +87,87 @@ handoff-top: $(call handoff_files,$(TOP_BUILD)/tpg_top)
 	cp $^ $(HANDOFF_DIR)/tpg_top/
 	cd $(HANDOFF_DIR)/tpg_top && sha256sum * > SHA256SUMS
 	ls -l $(HANDOFF_DIR)/tpg_top
+
+# Read-back of the collected views
+# Each level is loaded from its netlist, the LEF and Liberty of what it instantiates, one mode's SDC and
+# one corner's parasitics, and timed at the slow and the fast corner. A session fails on a missing file,
+# an instance without LEF or Liberty, a line that is not SDC or names nothing, a loaded net without
+# parasitics, or negative slack.
+HANDOFF_CHECK_DIR := build/handoff_check
+HANDOFF_CHECK_CORNERS = slow fast
+HANDOFF_LEVELS = tpg_tile tpg_top
+
+check_lef_tpg_tile = $(TECH_LEF) $(STDCELL_LEF)
+check_lef_tpg_top = $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(HANDOFF_DIR)/tpg_tile/tpg_tile.lef
+check_liberty_tpg_tile_slow = $(STDCELL_LIB_SLOW)
+check_liberty_tpg_tile_fast = $(STDCELL_LIB_FAST)
+check_liberty_tpg_top_slow = $(STDCELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(HANDOFF_DIR)/tpg_tile/tpg_tile_slow.lib
+check_liberty_tpg_top_fast = $(STDCELL_LIB_FAST) $(SRAM_LIB_FAST) $(HANDOFF_DIR)/tpg_tile/tpg_tile_fast.lib
+
+# Session inputs: $(call handoff_check_env,LEVEL,MODE,CORNER,REPORTS)
+handoff_check_env = HANDOFF_DESIGN=$(1) HANDOFF_LEF="$(check_lef_$(1))" HANDOFF_LIBERTY="$(check_liberty_$(1)_$(3))" \
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(rc_of_$(3)).spef \
+	HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc HANDOFF_REPORTS=$(4)
+
+# A session that fails still writes its verdict and is judged below.
+define handoff_check_session
+$(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3)/session.log: flow/handoff_check.tcl handoff
+	@mkdir -p $$(@D)
+	@rm -f $$(@D)/check.txt
+	@echo "handoff check: $(1) $(2) $(3)"
+	@$$(call handoff_check_env,$(1),$(2),$(3),$$(@D)) $$(PNR) flow/handoff_check.tcl > $$(@D)/session.tmp 2>&1 || \
+	    grep -q "^handoff check: FAIL" $$(@D)/check.txt || { tail -n 20 $$(@D)/session.tmp; exit 1; }
+	@mv $$(@D)/session.tmp $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+	$(eval $(call handoff_check_session,$(level),$(mode),$(corner))))))
+
+HANDOFF_CHECK_LOGS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/$(level)_$(mode)_$(corner)/session.log)))
+
+# Every collected file present and unchanged since collection
+HANDOFF_EXPECTED = $(foreach level,$(HANDOFF_LEVELS),\
+	$(addprefix $(HANDOFF_DIR)/$(level)/,$(notdir $(call handoff_files,$(level)))))
+
+handoff-check: $(HANDOFF_CHECK_LOGS)
+	@failed=0; for file in $(HANDOFF_EXPECTED); do \
+	    test -s $$file || { echo "FAIL missing file: $$file"; failed=1; }; \
+	done; \
+	for level in $(HANDOFF_LEVELS); do \
+	    (cd $(HANDOFF_DIR)/$$level && sha256sum --check --quiet SHA256SUMS) || failed=1; \
+	done; \
+	for log in $^; do \
+	    report=$$(dirname $$log)/check.txt; \
+	    echo "$$(basename $$(dirname $$log)): $$(grep -E '^(setup|hold) WNS' $$report | tr '\n' ' ')$$(tail -n 1 $$report)"; \
+	    grep "^FAIL" $$report || true; \
+	    grep -q "^handoff check: PASS" $$report || failed=1; \
+	done; exit $$failed
+
+# The check must reject each planted fault, on the top in functional mode at the slow corner, and name it
+HANDOFF_FAULTS = $(HANDOFF_CHECK_DIR)/faults
+handoff_no_sram_liberty = $(STDCELL_LIB_SLOW) $(HANDOFF_DIR)/tpg_tile/tpg_tile_slow.lib
+
+# Faulty copy of one input: $(call handoff_fault,NAME,ENV OVERRIDES,EXPECTED REPORT LINE)
+define handoff_fault
+	@mkdir -p $(HANDOFF_FAULTS)/$(1)
+	@if $(call handoff_check_env,tpg_top,func,slow,$(HANDOFF_FAULTS)/$(1)) $(2) $(PNR) flow/handoff_check.tcl \
+	    > $(HANDOFF_FAULTS)/$(1)/session.log 2>&1; then echo "handoff check passed the fault $(1)"; exit 1; fi
+	@grep -q "^handoff check: FAIL" $(HANDOFF_FAULTS)/$(1)/check.txt
+	@grep -E "$(3)" $(HANDOFF_FAULTS)/$(1)/check.txt || { echo "handoff check missed the fault $(1)"; exit 1; }
+endef
+
+handoff-check-faults: flow/handoff_check.tcl tests/cases/handoff_unknown_cell.py tests/cases/handoff_net_removed.py \
+		tests/cases/handoff_short_period.py handoff
+	rm -rf $(HANDOFF_FAULTS)
+	mkdir -p $(HANDOFF_FAULTS)/unknown_cell $(HANDOFF_FAULTS)/net_removed $(HANDOFF_FAULTS)/short_period
+	python3 tests/cases/handoff_unknown_cell.py --netlist $(HANDOFF_DIR)/tpg_top/tpg_top.v -o $(HANDOFF_FAULTS)/unknown_cell/tpg_top.v
+	python3 tests/cases/handoff_net_removed.py --spef $(HANDOFF_DIR)/tpg_top/tpg_top_max.spef -o $(HANDOFF_FAULTS)/net_removed/tpg_top_max.spef
+	python3 tests/cases/handoff_short_period.py --sdc $(HANDOFF_DIR)/tpg_top/tpg_top_func.sdc -o $(HANDOFF_FAULTS)/short_period/tpg_top_func.sdc
+	$(call handoff_fault,missing_file,HANDOFF_SPEF=$(HANDOFF_FAULTS)/missing_file/tpg_top_max.spef,^FAIL missing file: .*tpg_top_max.spef)
+	$(call handoff_fault,unknown_cell,HANDOFF_NETLIST=$(HANDOFF_FAULTS)/unknown_cell/tpg_top.v,^FAIL unresolved:)
+	$(call handoff_fault,no_sram_liberty,HANDOFF_LIBERTY="$(handoff_no_sram_liberty)",^FAIL unresolved: 12 instances without a Liberty)
+	$(call handoff_fault,net_removed,HANDOFF_SPEF=$(HANDOFF_FAULTS)/net_removed/tpg_top_max.spef,^FAIL unannotated: 1 loaded net without)
+	$(call handoff_fault,helper_sdc,HANDOFF_SDC=constraints/tpg_top_func.sdc,^FAIL not SDC: .*at_mean_arrival)
+	$(call handoff_fault,tile_sdc,HANDOFF_SDC=$(HANDOFF_DIR)/tpg_tile/tpg_tile_func.sdc,^FAIL unmatched:)
+	$(call handoff_fault,short_period,HANDOFF_SDC=$(HANDOFF_FAULTS)/short_period/tpg_top_func.sdc,^FAIL setup slack)
+	@echo "handoff-check-faults: every planted fault failed the check"
