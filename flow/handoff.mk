@@ -13,9 +13,10 @@ HANDOFF_MODES = func shift
 SIGNOFF_CHECKS += handoff-check handoff-check-faults
 
 # Parasitics by extraction corner
-# The kit's extraction rules are nominal only. As in the sign-off, the maximum and minimum corners are
-# that extraction with every capacitance times 1.12 and 0.88, and the resistance as extracted. The
-# slow corner is timed with maximum RC, the typical one with nominal and the fast one with minimum.
+# The kit's pattern rules, which the flow and the sign-off extract with, are nominal only. As in the
+# sign-off, the maximum and minimum corners are that extraction with every capacitance times 1.12 and
+# 0.88, and the resistance as extracted. The slow corner is timed with maximum RC, the typical one with
+# nominal and the fast one with minimum.
 RC_CORNERS = min nom max
 rc_scale_min = 0.88
 rc_scale_nom = 1
