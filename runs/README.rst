@@ -153,4 +153,14 @@ The record named in the last column holds the paths, causes and fixes.
      - 0 (DRC and LVS clean)
      - tile 70.9%, top 63.5%
      - ``runs/signoff/``
-
+   * - both
+     - hand-off views and their read-back on the closed layouts, views on
+       their corner's parasitics
+     - hand-off
+     - tile +0.318, top +0.180 (read-back, kit Liberty)
+     - 0
+     - tile +0.036, top +0.109 (read-back)
+     - \-
+     - \-
+     - \-
+     - Hand-off views of the closed layouts
