@@ -130,6 +130,17 @@ top's fast hold read 15 ps better than the sign-off's on the sign-off's
 parasitics, because its reference register, chosen on the flow's
 extraction, lies that much later there than the sign-off's own choice.
 
+Supply pins
+===========
+
+The top's LEF has 33 ``VDD`` and 33 ``VSS`` pin shapes on TopMetal2, each
+4 um wide and running from x = 10.08 um to x = 2,810.88 um, with their
+lower edges at y = 59.34 + 60 n um (``VDD``) and 29.34 + 60 n um (``VSS``).
+The tile's pins are 6 ``VDD`` and 7 ``VSS`` straps on Metal5. The reports
+of the passing sign-off runs give the static drop with every pin shape held
+at the ideal supply: 0.132% (``VDD``) and 0.131% (``VSS``) at the top,
+against 1.0%, and 0.070% and 0.041% in the tile, against 1.5%.
+
 Timing views
 ============
 
@@ -155,6 +166,28 @@ fast    out of a tile, hold    +0.168      +0.146      +0.142
 The old slow view was 0.20 ns optimistic on ``cfg_rdata`` into the
 configuration read register. The new views agree with flat timing within
 9 ps on every row.
+
+Clock figures in the views
+--------------------------
+
+The new views give these clock figures, in ns, at the smallest input slew
+of their tables. The insertion delay runs from the clock pin to the
+earliest and the latest sink, SRAM clock pins and tiles included.
+
+======  ======  ======  ===============  ==============  ===============
+level   clock   corner  insertion        minimum period  minimum pulse,
+                                                         high / low
+======  ======  ======  ===============  ==============  ===============
+top     clk_tp  slow    1.524 to 2.160   6.486           0.661 / 0.561
+top     clk_tp  typ     0.936 to 1.337   4.060           0.425 / 0.372
+top     clk_tp  fast    0.610 to 0.900   2.733           0.278 / 0.246
+top     pclk    slow    0.442 to 0.587   4.631           0.385 / 0.291
+top     pclk    typ     0.280 to 0.377   3.001           0.240 / 0.177
+top     pclk    fast    0.185 to 0.255   2.082           0.150 / 0.110
+tile    clk_tp  slow    1.323 to 1.473   6.348           0.581 / 0.455
+tile    clk_tp  typ     0.814 to 0.922   3.961           0.372 / 0.300
+tile    clk_tp  fast    0.523 to 0.613   2.659           0.243 / 0.198
+======  ======  ======  ===============  ==============  ===============
 
 Planted faults
 ==============
