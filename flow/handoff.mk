@@ -25,12 +25,15 @@ rc_of_slow = max
 rc_of_typ = nom
 rc_of_fast = min
 
-# The final stage writes the nominal extraction beside its DEF.
-$(TILE_BUILD)/tpg_tile_%.spef: flow/common/scale_spef.py $(TILE_BUILD)/tpg_tile.def
-	python3 flow/common/scale_spef.py --factor $(rc_scale_$*) -o $@ $(TILE_BUILD)/tpg_tile.spef
+# The final stage writes the netlist and the nominal extraction beside its DEF.
+$(TILE_BUILD)/tpg_tile.v $(TILE_BUILD)/tpg_tile.spef: $(TILE_BUILD)/tpg_tile.def ;
+$(TOP_BUILD)/tpg_top.v $(TOP_BUILD)/tpg_top.spef: $(TOP_BUILD)/tpg_top.def ;
 
-$(TOP_BUILD)/tpg_top_%.spef: flow/common/scale_spef.py $(TOP_BUILD)/tpg_top.def
-	python3 flow/common/scale_spef.py --factor $(rc_scale_$*) -o $@ $(TOP_BUILD)/tpg_top.spef
+$(TILE_BUILD)/tpg_tile_%.spef: $(TILE_BUILD)/tpg_tile.spef flow/common/scale_spef.py
+	python3 flow/common/scale_spef.py --factor $(rc_scale_$*) -o $@ $<
+
+$(TOP_BUILD)/tpg_top_%.spef: $(TOP_BUILD)/tpg_top.spef flow/common/scale_spef.py
+	python3 flow/common/scale_spef.py --factor $(rc_scale_$*) -o $@ $<
 
 # Top abstract
 $(TOP_BUILD)/tpg_top.lef: flow/top/abstract.tcl flow/top/settings.tcl $(TOP_BUILD)/tpg_top.def
@@ -69,7 +72,6 @@ $(TOP_BUILD)/tpg_top_%.sdc: flow/top/handoff_sdc.tcl flow/common/handoff_sdc.tcl
 	    > $(TOP_BUILD)/logs/handoff_sdc_$*.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/handoff_sdc_$*.log; exit 1; }
 
 # Collected views, with a checksum list
-# The netlist comes out of the final stage together with the DEF.
 handoff_files = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
 	$(foreach rc,$(RC_CORNERS),$(1)_$(rc).spef) $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 
