@@ -11,9 +11,9 @@ or routed again, because make got ``-o`` on both final stages::
          -o build/top/tpg_top.def -o build/top/tpg_top.gds \
          handoff handoff-check handoff-check-faults
 
-At commit 977e244 this wrote the abstracts, the corner parasitics, the
+At commit cff245a this wrote the abstracts, the corner parasitics, the
 timing views and the SDC files of both levels, read each level back in
-eight sessions and rejected all seven planted faults, in 47 s on four
+eight sessions and rejected all seven planted faults, in 49 s on four
 threads.
 
 Parasitics
