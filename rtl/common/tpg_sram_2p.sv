@@ -1,4 +1,4 @@
-// Two-port 256x32 SRAM: port A writes, port B reads or writes
+// Two-port 256x32 SRAM: port A writes, port B reads
 module tpg_sram_2p (
     input  logic        clk,
     input  logic        scan_mode,
@@ -7,25 +7,15 @@ module tpg_sram_2p (
     input  logic [31:0] write_data,
     input  logic        read_enable,
     input  logic [7:0]  read_addr,
-    output logic [31:0] read_data,
-    input  logic        b_write_enable,
-    input  logic [7:0]  b_write_addr,
-    input  logic [31:0] b_write_data
+    output logic [31:0] read_data
 );
 
-    logic       write_access;
-    logic       read_access;
-    logic       b_write_access;
-    logic [7:0] b_addr;
+    logic write_access;
+    logic read_access;
 
     // Memory enables are held low under scan so that shifting never touches the array
-    assign write_access   = write_enable & ~scan_mode;
-    assign read_access    = read_enable & ~scan_mode;
-    assign b_write_access = b_write_enable & ~scan_mode;
-
-    // The macro has no conflict handling. A port B write never comes with a
-    // read, and never goes to port A's address.
-    assign b_addr = read_enable ? read_addr : b_write_addr;
+    assign write_access = write_enable & ~scan_mode;
+    assign read_access  = read_enable & ~scan_mode;
 
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
@@ -46,14 +36,14 @@ module tpg_sram_2p (
         .A_BIST_DIN  (32'd0),
         .A_BIST_BM   (32'd0),
         .B_CLK       (clk),
-        .B_MEN       (read_access | b_write_access),
-        .B_WEN       (b_write_access),
+        .B_MEN       (read_access),
+        .B_WEN       (1'b0),
         .B_REN       (read_access),
-        .B_ADDR      (b_addr),
-        .B_DIN       (b_write_data),
+        .B_ADDR      (read_addr),
+        .B_DIN       (32'd0),
         .B_DLY       (1'b1),
         .B_DOUT      (read_data),
-        .B_BM        ({32{1'b1}}),
+        .B_BM        (32'd0),
         .B_BIST_CLK  (1'b0),
         .B_BIST_EN   (1'b0),
         .B_BIST_MEN  (1'b0),

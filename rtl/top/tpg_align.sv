@@ -26,7 +26,6 @@ module tpg_align (
     logic        lag_loss;
     logic        drop;
     logic        read_issued;
-    logic        after_drop;
     logic [7:0]  read_address;
     logic [8:0]  freed_count;
     logic        sram_valid;
@@ -34,6 +33,7 @@ module tpg_align (
     logic [11:0] running;
     logic [11:0] waiting_alone;
     logic [11:0] drop_blocked;
+    logic [11:0] in_step;
 
     for (genvar i = 0; i < 12; i++) begin : g_link
         tpg_link_in u_link (
@@ -48,7 +48,6 @@ module tpg_align (
             .resync      (resync),
             .lag_loss    (lag_loss),
             .read_issued (read_issued),
-            .after_drop  (after_drop),
             .read_address(read_address),
             .freed_count (freed_count),
             .drop        (drop),
@@ -57,6 +56,7 @@ module tpg_align (
             .running      (running[i]),
             .waiting_alone(waiting_alone[i]),
             .drop_blocked (drop_blocked[i]),
+            .in_step      (in_step[i]),
             .started     (status_started[i]),
             .lost        (status_lost[i]),
             .rd_data     (rd_data[32*i+:32]),
@@ -74,13 +74,13 @@ module tpg_align (
         .running       (running),
         .waiting_alone (waiting_alone),
         .drop_blocked  (drop_blocked),
+        .in_step       (in_step),
         .started       (status_started),
         .lost          (status_lost),
         .enabled       (enabled),
         .lag_loss      (lag_loss),
         .drop          (drop),
         .read_issued   (read_issued),
-        .after_drop    (after_drop),
         .read_address  (read_address),
         .freed_count   (freed_count),
         .sram_valid    (sram_valid),

@@ -3,9 +3,9 @@
 // through a two-word holding register while the head word's slot is still
 // unread. The unread count is the link's written count minus the freed count
 // of the read controller (slots read or dropped), so a write may go ahead
-// while it is below 256. Port B reads at the shared read address, and in the
-// cycle after a dropped frame it writes a second word, so that held words
-// drain.
+// while it is below 256. Port B reads at the shared read address, and the
+// read data register takes the SRAM output directly; the lost mask is
+// applied behind it.
 module tpg_link_in (
     input  logic        clk,
     input  logic        rst_n,
@@ -18,7 +18,6 @@ module tpg_link_in (
     input  logic        resync,
     input  logic        lag_loss,
     input  logic        read_issued,
-    input  logic        after_drop,
     input  logic [7:0]  read_address,
     input  logic [8:0]  freed_count,
     input  logic        drop,
@@ -27,6 +26,7 @@ module tpg_link_in (
     output logic        running,
     output logic        waiting_alone,
     output logic        drop_blocked,
+    output logic        in_step,
     output logic        started,
     output logic        lost,
     output logic [31:0] rd_data,
@@ -64,9 +64,12 @@ module tpg_link_in (
     logic [31:0] hold_first_next;
     logic [8:0]  unread_count;
     logic        unread_high;
+    logic        unread_1;
+    logic        unread_2;
     logic        unread_3;
     logic        unread_4;
     logic        ready_drop;
+    logic        ahead;
     logic        write_count_clock;
     logic        slot_free;
     logic        write_ready;
@@ -74,11 +77,6 @@ module tpg_link_in (
     logic [8:0]  write_count;
     logic [7:0]  write_address;
     logic [31:0] write_data;
-    logic        drain;
-    logic [8:0]  write_next;
-    logic [8:0]  write_after;
-    logic [7:0]  drain_address;
-    logic [31:0] drain_data;
     logic        masked;
     logic        read_enable;
     logic [31:0] sram_data;
@@ -156,6 +154,8 @@ module tpg_link_in (
     // slot and read readiness
     assign unread_count = write_count - freed_count;
     assign unread_high  = |unread_count[8:3];
+    assign unread_1     = unread_high | (unread_count[2:0] >= 3'd1);
+    assign unread_2     = unread_high | (unread_count[2:0] >= 3'd2);
     assign unread_3     = unread_high | (unread_count[2:0] >= 3'd3);
     assign unread_4     = unread_high | (unread_count[2:0] >= 3'd4);
     assign slot_free    = ~unread_count[8];
@@ -176,19 +176,19 @@ module tpg_link_in (
     assign ready_drop   = read_issued ? unread_4 : unread_3;
     assign drop_blocked = running & ~ready_drop;
 
-    // Nothing is read in the cycle after a drop, and at least two slots are
-    // free, since the drop freed four and at most two were written. Port B
-    // then writes the word after port A's, which drains the holding register.
-    // The drop comes from a register here, because the drop decision of the
-    // twelve links settles too late for the SRAM's enables.
-    assign drain = active & after_drop & ~hold_empty & (hold_full | good_word);
+    // At a frame boundary the link is in step when the word that it writes in
+    // this cycle is the next one to be read. After a loss the latest
+    // remaining link can be one or two words further on, and the read
+    // controller then waits for it to finish the frame and drops that frame too.
+    assign ahead   = read_issued ? unread_2 : unread_1;
+    assign in_step = running & ~ahead;
 
     // holding register
     assign hold_empty       = hold_count == 2'd0;
     assign hold_full        = hold_count == 2'd2;
     assign hold_first_load  = (hold_empty & good_word & ~write_now) | (~hold_empty & write_now & (good_word | hold_full));
     assign hold_second_load = good_word & (hold_full ? write_now : (~hold_empty & ~write_now));
-    assign hold_first_next  = hold_full & ~drain ? hold_second : input_data;
+    assign hold_first_next  = hold_full ? hold_second : input_data;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -196,7 +196,7 @@ module tpg_link_in (
         end else if (resync | lost_next) begin
             hold_count <= 2'd0;
         end else begin
-            hold_count <= hold_count + {1'b0, good_word} - {1'b0, drain} - {1'b0, write_now};
+            hold_count <= hold_count + {1'b0, good_word} - {1'b0, write_now};
         end
     end
 
@@ -237,16 +237,9 @@ module tpg_link_in (
         end
     end
 
-    // write ports
+    // write port
     assign write_address = {write_count[1:0], write_count[7:2]};
     assign write_data    = hold_empty ? input_data : hold_first;
-    assign write_next    = write_count + 9'd1;
-    assign write_after   = write_count + 9'd2;
-    assign drain_address = {write_next[1:0], write_next[7:2]};
-
-    // Port B takes the input word only while exactly one word is held, so
-    // that its data pins stay still while the holding register is empty.
-    assign drain_data = hold_count == 2'd1 ? input_data : hold_second;
 
     // The written count runs modulo 512, one bit above the address, so that
     // the unread count reaches 256.
@@ -261,7 +254,7 @@ module tpg_link_in (
         if (!rst_n) begin
             write_count <= 9'd0;
         end else begin
-            write_count <= resync ? 9'd0 : drain ? write_after : write_next;
+            write_count <= resync ? 9'd0 : write_count + 9'd1;
         end
     end
 
@@ -270,17 +263,14 @@ module tpg_link_in (
     assign read_enable = read_issued & ~masked;
 
     tpg_sram_2p u_sram (
-        .clk           (clk),
-        .scan_mode     (scan_mode),
-        .write_enable  (write_now),
-        .write_addr    (write_address),
-        .write_data    (write_data),
-        .read_enable   (read_enable),
-        .read_addr     (read_address),
-        .read_data     (sram_data),
-        .b_write_enable(drain),
-        .b_write_addr  (drain_address),
-        .b_write_data  (drain_data)
+        .clk         (clk),
+        .scan_mode   (scan_mode),
+        .write_enable(write_now),
+        .write_addr  (write_address),
+        .write_data  (write_data),
+        .read_enable (read_enable),
+        .read_addr   (read_address),
+        .read_data   (sram_data)
     );
 
     // read data register

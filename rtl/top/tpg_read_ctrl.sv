@@ -2,8 +2,10 @@
 // started, each of them writes one word a cycle, so we read one word a cycle
 // at a shared address, in the cycle after the latest link has written it. At
 // a frame boundary we drop the frame instead when every remaining link has
-// written all four of its words by the next edge. That only happens after a
-// loss, and it catches up with the latest remaining link at one frame a cycle.
+// written all four of its words by the next edge, and we wait while the latest
+// remaining link is part way into the frame, so that it is dropped as well.
+// Both only happen after a loss: we catch up at one frame a cycle and then read
+// in step with the latest remaining link again.
 // The read tags travel beside the SRAM access to the read data register.
 module tpg_read_ctrl (
     input  logic        clk,
@@ -15,13 +17,13 @@ module tpg_read_ctrl (
     input  logic [11:0] running,
     input  logic [11:0] waiting_alone,
     input  logic [11:0] drop_blocked,
+    input  logic [11:0] in_step,
     input  logic [11:0] started,
     input  logic [11:0] lost,
     output logic [11:0] enabled,
     output logic        lag_loss,
     output logic        drop,
     output logic        read_issued,
-    output logic        after_drop,
     output logic [7:0]  read_address,
     output logic [8:0]  freed_count,
     output logic        sram_valid,
@@ -39,6 +41,7 @@ module tpg_read_ctrl (
     logic        any_running;
     logic        read_blocked;
     logic        read_now;
+    logic        wait_frame;
     logic [1:0]  word_depth;
     logic [7:0]  word_frame;
     logic [1:0]  word_depth_next;
@@ -92,7 +95,8 @@ module tpg_read_ctrl (
     assign any_running  = |running;
     assign read_blocked = (|waiting_alone) & ~lag_loss;
     assign drop         = any_running & ~read_blocked & (word_depth == 2'd0) & ~(|drop_blocked);
-    assign read_now     = any_running & ~read_blocked & ~drop;
+    assign wait_frame   = any_running & ~read_blocked & (word_depth == 2'd0) & ~(|in_step) & ~drop;
+    assign read_now     = any_running & ~read_blocked & ~drop & ~wait_frame;
 
     assign word_depth_next = word_depth + 2'd1;
     assign frame_step      = drop | (read_now & (word_depth == 2'd3));
@@ -132,7 +136,6 @@ module tpg_read_ctrl (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_issued <= 1'b0;
-            after_drop  <= 1'b0;
             issue_depth <= 2'd0;
             issue_frame <= 8'd0;
             issue_gap   <= 1'b0;
@@ -146,7 +149,6 @@ module tpg_read_ctrl (
             rd_gap      <= 1'b0;
         end else begin
             read_issued <= read_now & ~resync;
-            after_drop  <= drop & ~resync;
             issue_depth <= word_depth;
             issue_frame <= word_frame;
             issue_gap   <= gap_pending;
