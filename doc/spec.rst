@@ -234,15 +234,29 @@ Loss of the latest link
 
 Once links are lost, the remaining links may be far ahead of the read
 position, and reading at the write rate would never catch up. The read
-controller therefore finishes the frame that it is reading and then drops
-every frame that all remaining enabled links have completely written, one
-frame a cycle, until it reaches the frame that the latest remaining link is
-writing or will write next. It reads that frame as usual, so the latency
-bound holds again from it. Each dropped frame is counted in ``DROPPED`` and
+controller therefore finishes the frame that it is reading and then, at
+each frame boundary, does one of three things:
+
+* It drops the frame when every remaining enabled link will have written
+  all four of its words by the next edge. Dropping takes one cycle a frame.
+* It waits, neither reading nor dropping, when the latest remaining link is
+  already part way into the frame (it wrote depth 0 in an earlier cycle).
+  That link finishes the frame in one or two cycles, and the frame is then
+  dropped by the first rule.
+* It reads the frame as usual when the latest remaining link writes depth 0
+  of it in this cycle.
+
+The read position is therefore back in step with the latest remaining link
+when reading resumes, and the latency of the next section holds again from
+that frame. For example, if the latest remaining link has written depths 0
+and 1 of frame 40 when frame 39 has been read, the controller waits two
+cycles, drops frame 40, and reads frame 41 from the cycle in which that
+link writes its depth 0. Each dropped frame is counted in ``DROPPED`` and
 advances the frame number; the next output frame has ``gap`` set.
 
 When no link is lost, the latest link is never more than one word ahead of
-the read position, so no frame is dropped. When no enabled link remains
+the read position, so no frame is dropped and the controller never waits.
+When no enabled link remains
 (none enabled, or all lost), the read controller stops: nothing is read or
 dropped, ``DROPPED`` keeps its value, ``STATUS.RUNNING`` is 0 and the
 streams are invalid until the next resync. The mask is applied when a word is read,
@@ -262,17 +276,14 @@ ports. Word 0 of the frame's output is on the east ports in cycle 18 and
 word 3 in cycle 21, for every frame after the start, against the bound of
 24 cycles.
 
-After a loss the read position can stay up to two words behind the new
-latest link, so word 3 leaves by cycle 23. One case exceeds the bound: a
-link that led by 256 cycles keeps two words in its holding register for the
-rest of the run, because one word arrives and one is written in every
-cycle. If the late link is then lost and this link becomes the latest
-remaining one, word 3 leaves in cycle 25 until the next resync (a lead of
-255 gives cycle 24, within the bound). The held words could be drained
-through the idle port B during the dropped cycles, at the cost of a 32-bit
-write path into every SRAM's port B in the pair channels. That was not
-done, so the case is a known miss of the latency bound, and a resync
-restores 21 cycles.
+After a loss the read position is back in step with the latest remaining
+link (Loss of the latest link), so word 3 leaves in cycle 21 again, or
+later by one cycle for each word that this link holds in its holding
+register. A link holds words only when it led the latest link by 255 or 256
+cycles, one and two words, and it keeps them for the rest of the run,
+because one word arrives and one is written in every cycle. If the late
+link is then lost and this link becomes the latest remaining one, word 3
+leaves in cycle 22 or 23 until the next resync, within the bound of 24.
 
 ================================================  =========
 event                                             cycle
