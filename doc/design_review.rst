@@ -134,18 +134,24 @@ under ``runs/`` by their title.
      - A link that led by 256 cycles holds two words for good; if the late
        link is then lost, the new latest link's word 3 leaves in cycle 25.
      - medium
-     - None taken: draining the held words through port B during dropped
-       cycles needs a write path into every SRAM's port B. Listed as a
-       known miss of the latency bound; a resync restores 21 cycles.
+     - Fixed. A port-B drain of the held words was built first and dropped,
+       because its port-B wires crowded the pair channels at the 1.5:1
+       outline. After a loss the read controller now waits while the latest
+       remaining link is part way into a frame and drops it, so reading
+       resumes in step (specification, Loss of the latest link; physical
+       plan, Latency after a loss). Word 3 leaves in cycle 23 at a lead of
+       256 and 22 at 255.
      - bench ``test=lead`` (leads of 256 and 255, late link lost by a
-       valid gap), which fails at 256 with 25 cycles
+       valid gap, every later frame checked against 24 cycles)
    * - A1
      - The trial layout changed the floorplan: spine 100 um (50 overflowed
        by 2,079 gcell edges), pair channels 55 um, tiles 1,408.8 x 491.4 um
        with 11.34 um channels, aspect 1.39.
      - medium
-     - Kept: at aspect 1.5 the top falls to 54% against its 62% floor. The
-       55 um channels route with no gcell over raw capacity.
+     - Superseded: the outline was reshaped to 1.5:1 within the frozen area
+       (tiles 1,465.92 x 472.5 um, pair channels 45.4 um, a 110 um link
+       strip), which holds both utilization floors (record "Top: outline
+       at 1.5:1").
      - records "Top: outline with 55 um SRAM pair channels" and "Top: clock
        tree, repair, routing and GDS merge"
    * - D1
@@ -180,8 +186,9 @@ under ``runs/`` by their title.
      - The latency exception of C4 was stated for leads of 255 and 256, but
        255 gives cycle 24, within the bound.
      - low
-     - Specification narrowed to the 256 case.
-     - bench ``test=lead`` (255 gives 24 cycles)
+     - Specification narrowed to the 256 case, and then superseded by the
+       fix of C4: 255 now gives 22 cycles.
+     - bench ``test=lead`` (255 gives 22 cycles)
    * - D6
      - A resync during traffic cuts the frame on the ports short, against
        "four consecutive valid words".

@@ -82,7 +82,7 @@ its LEF, 0.096 mm2, so the twelve take 1.155 mm2.
 
 The SRAMs stand in six facing pairs, 110 um in from the west edge: SRAM 2p
 in R0 above SRAM 2p+1 in MX, so that both pin rows (all on the macro's long
-bottom edge) face one shared channel of 43.5 um. Link 2p's pins take 100 um
+bottom edge) face one shared channel of 45.4 um. Link 2p's pins take 100 um
 of the west edge above the middle of that channel and link 2p+1's the
 100 um below it, and the strip between the pins and the SRAMs gives their
 wires room to turn into the channel. Each read data register sits in the
@@ -101,44 +101,93 @@ Outline
 The die area was fixed at RTL freeze at 5,704,827 um2, from the 70% and
 62% utilization rules and the measured areas. Within that area the outline
 is drawn about 1.5:1, which sets a die near 2,925 x 1,950 um and a core of
-509 rows (1,924.02 um) with three rows of margin at each end.
+about 510 rows (1,927.8 um) with three rows of margin at each end.
 
 The tile netlist has 20,521 cells (374,204 um2, 4,468 flops); with 15 um2 a
 flop for scan and 9% for tree, repair and diodes it needs 677,372 um2 of core
-at 71%. Four tiles and three channels of three rows fit 509 rows when each
+at 71%. Four tiles and three channels of three rows fit 510 rows when each
 tile is 125 rows tall, so the tile core is 123 rows (464.94 um) by 3,036
 sites (1,457.28 um), a die of 1,465.92 x 472.5 um. The tile's lane slots
 shrink with its height to 57.5 um, which still holds the 49 east pins of
 a lane on Metal3 at fewer than one in two tracks.
 
-The SRAM column has to fit the same 509 rows. A pair is two SRAMs of
+The SRAM column has to fit the same 510 rows. A pair is two SRAMs of
 136.97 um and its channel, and the gap to the next pair is the smallest one
-of at least 3 um that puts the pair pitch on the row grid::
+of at least 1.9 um that puts the pair pitch on the row grid. The SRAMs'
+NWell reaches their edge, and 1.9 um keeps the kit's 1.8 um between NWells
+of different nets::
 
-    pair pitch  ceil((2 x 136.97 + 43.5 + 3) / 3.78) rows = 85 rows = 321.30 um, gap 3.86 um
-    column      6 x 321.30 - 3.86 = 1,923.94 um
-    tile stack  4 x 472.5 + 3 x 11.34 = 1,924.02 um = 509 rows
-    die height  1,924.02 + 2 x 3 rows x 3.78 = 1,946.70 um
+    pair pitch  ceil((2 x 136.97 + 45.4 + 1.9) / 3.78) rows = 85 rows = 321.30 um, gap 1.96 um
+    column      6 x 321.30 - 1.96 = 1,925.84 um = 510 rows (1,927.80 um)
+    tile stack  4 x 472.5 + 3 x 11.34 = 1,924.02 um
+    die height  1,927.80 + 2 x 3 rows x 3.78 = 1,950.48 um
 
 A pair channel must hold the read data registers under B_DOUT (64 of them,
 at about 60 um2 each after the scan swap) and the tie cells of the tied
 pins, and its wires: the write data, address and enables of both SRAMs
 coming in from the west (about 80) and the read data going out east (64).
-Bit-sliced pins keep the sum at any cut near 100 tracks. A 43.5 um channel
-has about 100 Metal3 and 100 Metal5 tracks, so it holds that with Metal5
-over the SRAMs to spare, and the 55 um of the earlier outline is not needed.
+Bit-sliced pins keep the sum at any cut near 100 tracks. A 45 um channel
+has about 100 Metal3 and 100 Metal5 tracks, which holds that with Metal5
+over the SRAMs to spare, but the hold cells at the SRAM inputs need room
+there too. At 43.5 um the channels routed with the frozen RTL but not
+reliably once the RTL changed (record "Top: outline at 1.5:1"), and the
+1.9 um gap gives the channel 45.4 um.
 The link input and holding registers need not sit in the channel. The
 placer puts a little under half of them there and the rest in the spine,
 beside the read controller that their write decision waits for.
 
 The width is what is left of the frozen area at this height: 6,041 sites
-(2,899.68 um of core), a die of 2,919.84 x 1,946.70 um, 5,684,012 um2,
-aspect 1.50. The own cells and the SRAMs at their final area fill 63.5% of
+(2,899.68 um of core), a die of 2,919.84 x 1,950.48 um, 5,695,073 um2,
+aspect 1.497. The own cells and the SRAMs at their final area fill 63.5% of
 the core outside the tiles by the outline rule, above the 62% floor. The
 east strip is 521 um wide.
 
 The record "Top: outline at 1.5:1" gives the attempts at global route that
 led here.
+
+Latency after a loss
+====================
+
+A link that leads the latest link by 255 or 256 cycles keeps one or two
+words in its holding register for good, since one word arrives and one is
+written in every cycle. When the late link is lost and the leading link
+becomes the latest remaining one, each held word delays every later read by
+a cycle. The read controller also used to resume reading up to two words
+behind that link after the drops. Together they gave word 3 in cycle 25
+against the bound of 24 (bench ``test=lead``).
+
+Three ways were weighed at the top. The first was built and laid out, the
+third is the one kept.
+
+=======================  ===============================  ===================================  ========================
+way                      area                             timing and layout at the top         power
+=======================  ===============================  ===================================  ========================
+port-B drain: the held   +1,627 cells (29,270 to          its 32 data and 8 address wires      none in normal
+words written through    30,897), +3.2% of own-cell area  into every SRAM's port B crowd the   operation
+port B in the cycle                                       43.5 um pair channels: 13,453
+after a drop                                              tracks over the adjusted capacity
+                                                          at global route against 3,680,
+                                                          -1.53 ns there, and 1,818 router
+                                                          violations when detailed routing
+                                                          was stopped
+read bypass from the     a 32-bit 3:1 mux and an          the mux sits on B_DOUT to            the mux switches with
+holding register         address compare in every link    ``read_word``, where the SRAM's      every read
+                                                          clock-to-output leaves 0.94 ns of
+                                                          the period; not built
+wait and drop in the     +106 cells (29,376), 2,133 um2   two twelve-link terms beside the     a few gates
+read controller (kept)                                    drop decision; the SRAM side and
+                                                          the channels are unchanged
+=======================  ===============================  ===================================  ========================
+
+The kept way removes the two words of lag that the read position could
+keep after the drops (specification, Loss of the latest link): at a frame
+boundary the controller waits while the latest remaining link is part way
+into the frame, drops it once it is complete, and resumes in step. Each
+link reports whether the word it writes in this cycle is the next one to be
+read (``in_step``), from the same unread count as the drop decision. The
+held words still cost one cycle each, so word 3 leaves in cycle 22 or 23 at
+leads of 255 and 256, and in cycle 21 after every other loss. Cell counts
+are from ``make synth`` of each RTL.
 
 Power grid and layers
 =====================

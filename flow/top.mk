@@ -51,7 +51,7 @@ $(TOP_BUILD)/3_1_clock_tree.odb: $(TOP_SCRIPTS) flow/top/clock_tree.tcl flow/top
 $(TOP_BUILD)/3_clock_tree.odb: $(TOP_SCRIPTS) flow/top/shift_hold.tcl flow/top/hold_margins.tcl constraints/tpg_top_shift.sdc $(TOP_BUILD)/3_1_clock_tree.odb
 	$(call top_stage,shift_hold)
 
-$(TOP_BUILD)/4_groute.odb: $(TOP_SCRIPTS) flow/top/groute.tcl $(TOP_BUILD)/3_clock_tree.odb
+$(TOP_BUILD)/4_groute.odb: $(TOP_SCRIPTS) flow/top/groute.tcl flow/top/reset_nets.tcl flow/top/hold_margins.tcl $(TOP_BUILD)/3_clock_tree.odb
 	$(call top_stage,groute)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_SCRIPTS) flow/top/route.tcl $(TOP_BUILD)/4_groute.odb

@@ -84,8 +84,8 @@ What the runs show:
   21,700 and 27,000 um2), so the gain lies in where the gates, their
   gated nets and the buffers went. That was not traced further.
 
-Kept
-====
+Kept on the frozen netlist
+==========================
 
 Run 10's settings: pair channels of 43.5 um, a 110 um link strip with the
 links' and the read controller's clock gates held in it, a tie cell for
@@ -94,12 +94,55 @@ Runs 5 and 10 were both taken through detailed routing with no router
 violation. Run 5's final timing in the flow was setup +0.590 ns and hold
 +0.062 ns over both corners.
 
+With the changed RTL
+====================
+
+The RTL then changed for the latency after a loss (physical plan, Latency
+after a loss), and the kept settings were laid out again on each new
+netlist. Runs 11 to 13 used 43.5 um channels, the others the gap and
+channel given. "Repair" is the repair of slew, setup and hold on the
+global routes, which the flow did not do before run 13.
+
+===  ======================  ============  =======  ==================  =================  ==========================
+run  RTL                     gap, channel  repair   edges / tracks      global route WNS   detailed route, final
+                                                    over adjusted       before, after
+                                                                        repair
+===  ======================  ============  =======  ==================  =================  ==========================
+11   port-B drain            3.86, 43.5    none     - / 13,453          -1.53              stopped at 1,818 router
+                                                                                           violations
+12   wait and drop           3.86, 43.5    none     2,928 / 5,986       -2.82              routed; setup -1.744,
+                                                                                           hold -0.006 (gate failed)
+13   wait and drop           3.86, 43.5    all      2,928 / 5,986       -2.82, -1.05       stopped at 1,565 router
+                                                                                           violations
+14   wait and drop           3.86, 43.5    setup    2,928 / 5,986       -2.82, -1.34       stopped
+15   wait and drop           0.06, 47.3    setup    5,714 / 9,158       +0.33, +0.24       6,720 spacing violations
+                                                                                           between pairs
+16   wait and drop           0.06, 47.3    all      5,714 / 9,158       +0.33, +0.23       same
+17   wait and drop           0.56, 46.8    setup    5,941 / 9,784       +0.11, +0.37       routed; +0.347, +0.046
+18   wait and drop           0.56, 46.8    all      5,941 / 9,784       +0.11, +0.37       routed; +0.307, +0.117
+19   wait and drop           1.96, 45.4    all      7,157 / 13,067      -0.03, +0.38       routed; +0.497, +0.089
+===  ======================  ============  =======  ==================  =================  ==========================
+
+In runs 12 to 14 the worst paths were the write data into port A: the
+data mux stands with the holding registers, in the spine or at the
+channel's east end, and its output reaches pins up to 700 um away on weak
+cells, behind hold delay cells that the router found no room for near the
+pins ("the rows are packed where 91 fixes of hold want their cells").
+Repair on the global routes mended the drive, but the channel was then too
+full to route. Every micron of channel counts here, and the gap between
+pairs was the only height left to give: the tile stack already fills the
+core. The gap cannot go below 1.8 um, since the SRAMs' NWell reaches their
+edge (kit rule NW.b1, 1.8 um between NWells of different nets, and NW.b,
+0.62 um on one net); at 0.06 um the router's own check found the metal
+too close, and 0.56 um would break NW.b. Run 19's gap of 1.96 um gives a
+45.4 um channel, one row more of core (510 rows, die 2,919.84 x
+1,950.48 um, 5,695,073 um2, aspect 1.497), and passed with the repair on
+the global routes.
+
 Not checked here
 ================
 
-These runs read the frozen netlist, before the RTL change that drains the
-holding registers through port B (specification, Skew and the holding
-register), which adds write data into port B. The outline was then
-laid out again on the new netlist, which is recorded with the sign-off
-runs. Congestion was judged by the router's counts and not from a
-congestion picture.
+Runs 1 to 10 read the frozen netlist. Congestion was judged by the
+router's counts and the worst paths, not from a congestion picture. The
+DRC of the kit's decks on the kept layout is part of the sign-off runs; the
+gaps of runs 15 to 18 were not taken to it.

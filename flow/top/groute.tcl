@@ -52,6 +52,23 @@ foreach {layer adjustment} $groute(adjustments) {
 }
 global_route -congestion_report_file $reports/4_groute_congestion.rpt -verbose
 
+# Repair on the global routes
+# Long nets between the link logic and the read controller take detours around the pair channels that
+# placement does not foresee, so slew and setup are repaired again on the routes, and the moved cells rerouted.
+estimate_parasitics -global_routing
+report_worst_slack -max
+global_route -start_incremental
+source flow/top/reset_nets.tcl
+repair_design
+set_dont_touch [reset_tree nets]
+repair_timing -setup -setup_margin $repair(setup_margin)
+unset_dont_touch [reset_tree nets]
+source flow/top/hold_margins.tcl
+repair_timing -hold -hold_margin $repair(hold_margin)
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/4_groute_congestion_repaired.rpt
+
 # Antenna repair
 repair_antennas $antenna(diode) -ratio_margin $antenna(ratio_margin)
 check_placement

@@ -45,8 +45,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # 17.5% for the clock tree and repair), fill 63% of the core outside the tiles. That estimate came out exact
 # after the tree, so the outline is sized one point above the 62% floor. The SRAM column and the tile stack
 # set the height and this area the width, held under 7 mm2 of die. The die area is held at most at the
-# 5,704,827 um2 frozen at RTL freeze, and the outline is reshaped to about 1.5:1 within it: 509 rows of core
-# and 6,041 sites (die 2,919.84 x 1,946.70 um, 5,684,012 um2). An empty value derives the width again.
+# 5,704,827 um2 frozen at RTL freeze, and the outline is reshaped to about 1.5:1 within it: 510 rows of core
+# and 6,041 sites (die 2,919.84 x 1,950.48 um, 5,695,073 um2). An empty value derives the width again.
 set floorplan(utilization) 0.63
 set floorplan(scan_area_per_flop) 15.0
 set floorplan(growth) 0.175
@@ -60,9 +60,12 @@ set floorplan(margin_sites) 21
 # Six facing pairs down the west edge. In each pair the upper SRAM is R0 and the lower one MX, so both pin
 # rows face one shared channel. Neighbouring pairs stand back to back across a narrow gap, the smallest above
 # min_gap that makes the pair pitch a whole number of rows, so that every channel meets the rows and rails alike.
+# The SRAMs' NWell reaches their edge, so the gap keeps the kit's 1.8 um between NWells of different nets.
+# Pair pitch 85 rows: the channel takes what the gap leaves (45.4 um); at 43.5 um the pair channels did not
+# route once the port-B drain was tried, and with the kept RTL the setup slack went to -1.3 ns at global route.
 set sram(pairs) 6
-set sram(channel) [setting TOP_PAIR_CHANNEL 43.5]
-set sram(min_gap) 3.0
+set sram(channel) [setting TOP_PAIR_CHANNEL 45.4]
+set sram(min_gap) [setting TOP_PAIR_GAP 1.9]
 
 # Floorplan: link strip
 # The link pins are spread along the west edge, and a strip between them and the SRAM column gives their
