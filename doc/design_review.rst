@@ -7,7 +7,11 @@ the plan alone, by working concrete cases through it (R rows). A second set
 of cases came from reading the plan against the requirements (C rows).
 After the trial layout changed the floorplan and the specification settled
 the alignment and reset rules, the changed documents were reviewed again in
-the same way, from the documents alone (A and D rows). The table keeps
+the same way, from the documents alone (A and D rows). When the read
+controller gained the wait rule after a loss, the changed specification and
+RTL were reviewed by working the alignment cases through both by hand, and
+the cycle counts were confirmed in short simulations of the alignment block
+alone (E rows). The table keeps
 every finding, what was done about it, and the test or run that covers it.
 Bench runs are named by their plusargs (the design description lists them); records
 under ``runs/`` by their title.
@@ -200,4 +204,120 @@ under ``runs/`` by their title.
        crossing and its reset value were not stated.
      - low
      - Plan and specification corrected; no design change.
+     - \-
+   * - E1
+     - After a lag loss at the start, the new latest link can be one or two
+       words into frame 0 (it started 255 or 254 cycles after the earliest
+       link). The controller then waits two or one cycles, and in each of
+       them every link whose 256 slots are all unread puts its word into the
+       holding register. A lead of 255 then holds two words and 254 holds
+       one, against "up to 254 needs no holding, 255 holds one" and "holds
+       words only when it led by 255 or 256". Never more than two words are
+       held, so the worst latency stays at 23 cycles.
+     - medium
+     - Open. Skew and the holding register, and Latency, should name this
+       case and state that a link never holds more than two words. The
+       bench's count of held words should follow it. No RTL change is
+       needed.
+     - bench ``test=skew`` (257 cycles with the new latest link started
+       254 and 255 cycles after the earliest, then that link lost: 22 and
+       23 cycles)
+   * - E2
+     - The bench still predicts drops by the old rule, without waits. On
+       the current RTL, ``test=loss`` ends in BENCH FAIL with 10 errors,
+       one frame too many dropped at leads of 1, 2, 4, 5 and 7 cycles.
+       ``test=lead`` passes only because its range of 84 to 85 drops takes
+       the 85 of the new rule.
+     - medium
+     - Open. The bench's drop count takes the three choices of Loss of the
+       latest link (a drop leaves the latest link three words nearer, a
+       wait one word further), and the expected first frame and its word-0
+       cycle include the waits. ``test=loss`` stays a listed miss until
+       then.
+     - bench ``test=loss`` (latest remaining link 0 to 7 cycles ahead),
+       bench ``test=lead``
+   * - E3
+     - The integration notes (Latency table and open items) and rows C4 and
+       D5 still give 25 cycles for a link that led by 256 and 24 for 255.
+       With the wait rule, bench ``test=lead`` gives 23 and 22.
+     - medium
+     - Open. The integration notes give 20 / 23 for that row and drop the
+       open item. Row C4 points at the wait rule as its fix.
+     - bench ``test=lead`` (256 and 255 cycles)
+   * - E4
+     - When the last enabled link is lost inside a frame, the controller
+       stops at once. The frame in progress is neither finished nor sent,
+       and it is not counted in ``DROPPED``, although the text says that
+       the frame in progress is finished and that a lost link reads as zero
+       in the frame of its loss. Frames read completely before the loss are
+       still sent.
+     - low
+     - Open. Loss of the latest link should state that a frame cut short by
+       the loss of the last enabled link is not sent.
+     - bench ``test=loss`` (last enabled link lost at depth 2: the frame
+       in progress is not sent, the frame before it is)
+   * - E5
+     - Cycle 0 is the latest link's marker, but the frame in progress at a
+       loss has no single latest link. Timed from the new latest link's
+       marker, its word 3 leaves in cycle 21 plus that link's lead, up to
+       cycle 277. Timed from the lost link's marker, it leaves in cycle 21.
+     - low
+     - Open. Latency should time the frame in progress at a loss from the
+       marker of the link that was the latest when the frame started.
+     - bench ``test=loss`` (frame in progress at the loss timed from the
+       lost link's marker)
+   * - E6
+     - The latest remaining link is lost during a wait. The text says that
+       this link finishes the frame, which it no longer does. The design
+       makes the choice again in every cycle of a wait, so the next latest
+       link (at least three words in by then) has the frame dropped at
+       once.
+     - low
+     - Open. Loss of the latest link should state that the choice is made
+       again in every cycle of a wait.
+     - bench ``test=loss`` (latest remaining link lost during a wait)
+   * - E7
+     - A resync while frames are being dropped clears ``DROPPED`` and the
+       pending ``gap``, so the first frame after the restart is frame 0
+       without ``gap``. The interface description states the clearing of
+       ``DROPPED``, but the specification does not say what happens to a
+       pending gap.
+     - low
+     - Open. Common start should state that a resync clears ``DROPPED``
+       and a pending gap.
+     - bench ``test=loss`` (resync while frames are dropped)
+   * - E8
+     - The wait rule ("it wrote depth 0 in an earlier cycle") also covered
+       a latest link that writes depth 3 in this cycle, which the drop rule
+       drops, and no order between the two rules was given.
+     - low
+     - Specification wording corrected: the link waits while it writes
+       depth 1 or 2.
+     - bench ``test=loss`` (latest remaining link 3 cycles ahead: one drop,
+       no wait)
+   * - E9
+     - The example "has written depths 0 and 1 of frame 40 when frame 39
+       has been read ... waits two cycles" gives two waits only if the
+       write in the deciding cycle counts. By the rules' own wording, a
+       link that wrote both depths in earlier cycles gives one wait.
+     - low
+     - Specification wording corrected: the example names the cycle in
+       which the link writes depth 1.
+     - bench ``test=loss`` (latest remaining link 1 and 2 cycles ahead:
+       two waits and one wait)
+   * - E10
+     - "Never more than one word ahead of the read position" left the read
+       position undefined. Under the wait rule, one word ahead reads as a
+       wait.
+     - low
+     - Specification wording corrected: without a loss, the latest link
+       writes depth 0 of every frame in the cycle in which the controller
+       starts it.
+     - bench ``test=skew`` (0 to 256 cycles, no wait and no drop)
+   * - E11
+     - The Latency table of the specification did not parse, because one
+       cycle entry stood in the column margin, and the title overline was
+       one character short.
+     - low
+     - Specification corrected.
      - \-

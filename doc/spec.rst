@@ -1,6 +1,6 @@
-===========================
+============================
 Kermanshah-TPG specification
-===========================
+============================
 
 Kermanshah-TPG is the trigger-primitive generator of a hadron calorimeter
 readout ASIC. It serves one readout module of 96 channels, that is 24 towers
@@ -240,25 +240,27 @@ each frame boundary, does one of three things:
 * It drops the frame when every remaining enabled link will have written
   all four of its words by the next edge. Dropping takes one cycle a frame.
 * It waits, neither reading nor dropping, when the latest remaining link is
-  already part way into the frame (it wrote depth 0 in an earlier cycle).
-  That link finishes the frame in one or two cycles, and the frame is then
-  dropped by the first rule.
+  part way into the frame (it wrote depth 0 in an earlier cycle and writes
+  depth 1 or 2 in this cycle). That link finishes the frame in one or two
+  cycles, and the frame is then dropped by the first rule.
 * It reads the frame as usual when the latest remaining link writes depth 0
   of it in this cycle.
 
 The read position is therefore back in step with the latest remaining link
 when reading resumes, and the latency of the next section holds again from
-that frame. For example, if the latest remaining link has written depths 0
-and 1 of frame 40 when frame 39 has been read, the controller waits two
-cycles, drops frame 40, and reads frame 41 from the cycle in which that
-link writes its depth 0. Each dropped frame is counted in ``DROPPED`` and
-advances the frame number; the next output frame has ``gap`` set.
+that frame. For example, if the latest remaining link writes depth 1 of
+frame 40 in the cycle in which the controller would start frame 40, the
+controller waits in that cycle and the next, drops frame 40 in the cycle in
+which that link writes depth 3, and reads frame 41 from the following cycle,
+in which that link writes its depth 0. Each dropped frame is counted in
+``DROPPED`` and advances the frame number; the next output frame has
+``gap`` set.
 
-When no link is lost, the latest link is never more than one word ahead of
-the read position, so no frame is dropped and the controller never waits.
-When no enabled link remains
-(none enabled, or all lost), the read controller stops: nothing is read or
-dropped, ``DROPPED`` keeps its value, ``STATUS.RUNNING`` is 0 and the
+When no link is lost, the latest link writes depth 0 of every frame in the
+cycle in which the controller starts that frame, so no frame is dropped and
+the controller never waits. When no enabled link remains (none enabled, or
+all lost), the read controller stops: nothing is read or dropped,
+``DROPPED`` keeps its value, ``STATUS.RUNNING`` is 0 and the
 streams are invalid until the next resync. The mask is applied when a word is read,
 and tower finishing forces to zero the sums of every tower whose link is
 marked lost when depth 3 of the frame is read. A lost link therefore reads
@@ -294,7 +296,7 @@ SRAM read of depth 3 (port B address)             6
 read data register                                7
 tile L0                                           8
 tile L7, tower sums final                         15
-capture, compression, late compare               16, 17, 18
+capture, compression, late compare                16, 17, 18
 stream word 0 / word 3 on the east ports          18 / 21
 ================================================  =========
 
