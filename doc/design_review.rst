@@ -222,10 +222,8 @@ under ``runs/`` by their title.
        words only when it led by 255 or 256". Never more than two words are
        held, so the worst latency stays at 23 cycles.
      - medium
-     - Open. Skew and the holding register, and Latency, should name this
-       case and state that a link never holds more than two words. The
-       bench's count of held words should follow it. No RTL change is
-       needed.
+     - Specification now names the case in Skew and the holding register
+       and in Latency, with the limit of two words. No RTL change.
      - bench ``test=skew`` (257 cycles with the new latest link started
        254 and 255 cycles after the earliest, then that link lost: 22 and
        23 cycles)
@@ -248,8 +246,8 @@ under ``runs/`` by their title.
        D5 still give 25 cycles for a link that led by 256 and 24 for 255.
        With the wait rule, bench ``test=lead`` gives 23 and 22.
      - medium
-     - Open. The integration notes give 20 / 23 for that row and drop the
-       open item. Row C4 points at the wait rule as its fix.
+     - Row C4 points at the wait rule as its fix, D5 gives 22 cycles, and
+       the integration notes follow.
      - bench ``test=lead`` (256 and 255 cycles)
    * - E4
      - When the last enabled link is lost inside a frame, the controller
@@ -259,8 +257,8 @@ under ``runs/`` by their title.
        in the frame of its loss. Frames read completely before the loss are
        still sent.
      - low
-     - Open. Loss of the latest link should state that a frame cut short by
-       the loss of the last enabled link is not sent.
+     - Specification now states that the frame in progress is neither
+       finished nor sent when the last enabled link is lost.
      - bench ``test=loss`` (last enabled link lost at depth 2: the frame
        in progress is not sent, the frame before it is)
    * - E5
@@ -269,8 +267,8 @@ under ``runs/`` by their title.
        marker, its word 3 leaves in cycle 21 plus that link's lead, up to
        cycle 277. Timed from the lost link's marker, it leaves in cycle 21.
      - low
-     - Open. Latency should time the frame in progress at a loss from the
-       marker of the link that was the latest when the frame started.
+     - Latency now times the frame in progress at a loss from the marker of
+       the link that was the latest when the frame started.
      - bench ``test=loss`` (frame in progress at the loss timed from the
        lost link's marker)
    * - E6
@@ -280,8 +278,8 @@ under ``runs/`` by their title.
        link (at least three words in by then) has the frame dropped at
        once.
      - low
-     - Open. Loss of the latest link should state that the choice is made
-       again in every cycle of a wait.
+     - Loss of the latest link now states that the choice is made again in
+       every cycle of a wait, with the outcome.
      - bench ``test=loss`` (latest remaining link lost during a wait)
    * - E7
      - A resync while frames are being dropped clears ``DROPPED`` and the
@@ -290,8 +288,8 @@ under ``runs/`` by their title.
        ``DROPPED``, but the specification does not say what happens to a
        pending gap.
      - low
-     - Open. Common start should state that a resync clears ``DROPPED``
-       and a pending gap.
+     - Common start now states that a resync clears ``DROPPED`` and a
+       pending gap.
      - bench ``test=loss`` (resync while frames are dropped)
    * - E8
      - The wait rule ("it wrote depth 0 in an earlier cycle") also covered

@@ -196,7 +196,9 @@ links together after a resync, so the first marked words of all links
 belong to one sample time.
 
 The read controller starts once every enabled link has started, and the
-streams stay invalid until then. Frame numbers restart at 0.
+streams stay invalid until then. Frame numbers restart at 0. A resync also
+clears ``DROPPED`` and a pending ``gap``, so the first frame after it is
+frame 0 without ``gap``, even when frames were being dropped at the time.
 
 Rules for a started link
 ------------------------
@@ -226,8 +228,12 @@ been read from it or dropped (a dropped slot may be written in the cycle in
 which it is dropped), and a write and a read never use the same address in one
 cycle. A leading link keeps up to two words in a holding register in front
 of port A while their slots are still unread. A skew of up to 254 cycles
-needs no holding, 255 holds one word and 256 holds two. Unread data are
-never overwritten.
+needs no holding, 255 holds one word and 256 holds two. A lag loss at the
+start can add to that: while the controller waits for the new latest link
+(Loss of the latest link), every link whose 256 slots are all unread takes
+one more word into its holding register, so a lead of 254 can hold one word
+and 255 two. No link ever holds more than two words. Unread data are never
+overwritten.
 
 Loss of the latest link
 -----------------------
@@ -246,6 +252,10 @@ each frame boundary, does one of three things:
 * It reads the frame as usual when the latest remaining link writes depth 0
   of it in this cycle.
 
+The choice is made again in every cycle of a wait. If the waiting link is
+itself lost, the next latest remaining link decides, and since it is at
+least three words into the frame by then, the frame is dropped at once.
+
 The read position is therefore back in step with the latest remaining link
 when reading resumes, and the latency of the next section holds again from
 that frame. For example, if the latest remaining link writes depth 1 of
@@ -259,9 +269,10 @@ in which that link writes its depth 0. Each dropped frame is counted in
 When no link is lost, the latest link writes depth 0 of every frame in the
 cycle in which the controller starts that frame, so no frame is dropped and
 the controller never waits. When no enabled link remains (none enabled, or
-all lost), the read controller stops: nothing is read or dropped,
-``DROPPED`` keeps its value, ``STATUS.RUNNING`` is 0 and the
-streams are invalid until the next resync. The mask is applied when a word is read,
+all lost), the read controller stops at once: the frame in progress is
+neither finished nor sent (frames read completely before are sent), nothing
+is read or dropped, ``DROPPED`` keeps its value, ``STATUS.RUNNING`` is 0
+and the streams are invalid until the next resync. The mask is applied when a word is read,
 and tower finishing forces to zero the sums of every tower whose link is
 marked lost when depth 3 of the frame is read. A lost link therefore reads
 as zero, with the ``lost`` bit, in the frame in which it was lost (even if
@@ -282,10 +293,15 @@ After a loss the read position is back in step with the latest remaining
 link (Loss of the latest link), so word 3 leaves in cycle 21 again, or
 later by one cycle for each word that this link holds in its holding
 register. A link holds words only when it led the latest link by 255 or 256
-cycles, one and two words, and it keeps them for the rest of the run,
+cycles, or by 254 or 255 after a lag loss at the start (Skew and the holding
+register), never more than two, and it keeps them for the rest of the run,
 because one word arrives and one is written in every cycle. If the late
 link is then lost and this link becomes the latest remaining one, word 3
 leaves in cycle 22 or 23 until the next resync, within the bound of 24.
+
+The frame in progress at a loss has no single latest link. Its cycle 0 is
+the marker of the link that was the latest when the frame was started, so
+it too leaves word 3 in cycle 21 (or later by that link's held words).
 
 ================================================  =========
 event                                             cycle
