@@ -11,7 +11,7 @@ module tpg_tb;
 
     localparam int MAX_ERRORS     = 20;
     localparam int LATENCY        = 21;
-    localparam int LATENCY_AFTER_LOSS = 23;
+    localparam int HELD_MOST      = 2;
     localparam int LATENCY_BOUND  = 24;
     localparam int NEVER          = 32'h7FFF_FFFF;
     localparam int APB_MIN_WAITS  = 4;
@@ -387,13 +387,32 @@ module tpg_tb;
     longint      measure_last_word0;
     int          measure_frames;
     int          worst_latency;
-    int          latency_after_loss = LATENCY_AFTER_LOSS;
+    bit          after_loss_checks = 1;
+    bit          holding_known;
 
     function automatic bit any_may_lose();
         for (int l = 0; l < LINKS; l++)
             if (may_lose[l])
                 return 1;
         return 0;
+    endfunction
+
+    // Words that a link keeps in its holding register while it leads the latest link by `lead` cycles
+    function automatic int held_words(longint lead);
+        return lead >= 256 ? 2 : lead == 255 ? 1 : 0;
+    endfunction
+
+    function automatic longint latest_start();
+        longint latest = -1;
+        for (int l = 0; l < LINKS; l++)
+            if (epoch_enable[l] && link_start[l] > latest)
+                latest = link_start[l];
+        return latest;
+    endfunction
+
+    // A word on the ports in cycle p is written in cycle p + 2, later by the words that its link holds
+    function automatic longint write_cycle(int l, int w);
+        return link_start[l] + w + 2 + held_words(latest_start() - link_start[l]);
     endfunction
 
     function automatic bit frame_delivered(int l, longint number);
@@ -422,7 +441,9 @@ module tpg_tb;
         longint     full_number;
         int         jump;
         longint     latest_marker = -1;
+        int         latest_link;
         int         latency;
+        int         expected_latency;
         frame_in_t  in;
 
         frames_total++;
@@ -499,8 +520,10 @@ module tpg_tb;
 
             if (epoch_enable[l] && 4*full_number < longint'(good_words[l]) && 4*full_number < longint'(sent_count[l])) begin
                 int marker_key = sent_key(l, int'(4*full_number));
-                if (sent_cycle[marker_key] > latest_marker)
+                if (sent_cycle[marker_key] > latest_marker) begin
                     latest_marker = sent_cycle[marker_key];
+                    latest_link = l;
+                end
             end
         end
 
@@ -520,10 +543,18 @@ module tpg_tb;
             frame_latency[full_number] = latency;
             if (latency > worst_latency)
                 worst_latency = latency;
-            if (latency > latency_after_loss || latency < 4)
+
+            // After a loss the read is back in step with the latest remaining link, later by the words it holds
+            expected_latency = LATENCY + held_words(latest_start() - link_start[latest_link]);
+            if (latency < 4)
                 fail($sformatf("frame %0d: latency %0d cycles", full_number, latency));
             else if (!loss_seen && latency != LATENCY)
                 fail($sformatf("frame %0d: latency %0d cycles, not %0d", full_number, latency, LATENCY));
+            else if (loss_seen && after_loss_checks && holding_known && latency != expected_latency)
+                fail($sformatf("frame %0d: latency %0d cycles after a loss, not %0d", full_number, latency,
+                               expected_latency));
+            else if (loss_seen && after_loss_checks && latency > LATENCY + HELD_MOST)
+                fail($sformatf("frame %0d: latency %0d cycles after a loss", full_number, latency));
         end
 
         if (measuring) begin
@@ -623,6 +654,7 @@ module tpg_tb;
         epoch_open     = 1;
         output_stopped = enable == '0;
         loss_seen      = 0;
+        holding_known  = 1;
         next_frame    = 0;
         frames_out    = 0;
         dropped_total = 0;
@@ -1072,6 +1104,10 @@ module tpg_tb;
                 may_lose[late]    = 1;
                 good_words[late]  = 0;
                 fault_cycle[late] = link_start[early] + 256;
+
+                // Links that led the lost link by more than 256 cycles may hold words, and how many
+                // depends on the cycle in which the loss frees their slots, which is not specified
+                holding_known = 0;
             end
             wait_first_frame(sizes[n] + 700);
             wait_frames(140);
@@ -1081,40 +1117,78 @@ module tpg_tb;
         end
     endtask
 
-    // Words that a link keeps in its holding register while it leads the latest link by `lead` cycles
-    function automatic int held_words(longint lead);
-        return lead >= 256 ? 2 : lead == 255 ? 1 : 0;
+    // Loss rule after link `gone` is lost in frame `frame`. The read controller finishes that frame and
+    // then drops, waits or reads at each frame boundary. We take the boundary in the cycle of the write
+    // that an in-step read follows, one cycle before the SRAM read, so the first one is the cycle after
+    // the lost link's depth-3 write.
+    function automatic void resume_after_loss(input int gone, input int frame, output int drops, output int waits,
+                                              output longint read_cycle);
+        longint boundary = write_cycle(gone, 4*frame + 3) + 1;
+        int     next = frame + 1;
+        drops = 0;
+        waits = 0;
+        read_cycle = -1;
+        while (drops + waits < 1024) begin
+            longint complete = -1;
+            longint begun = -1;
+            for (int l = 0; l < LINKS; l++)
+                if (epoch_enable[l] && l != gone) begin
+                    if (write_cycle(l, 4*next + 3) > complete)
+                        complete = write_cycle(l, 4*next + 3);
+                    if (write_cycle(l, 4*next) > begun)
+                        begun = write_cycle(l, 4*next);
+                end
+            if (begun < 0)
+                return;
+            if (complete <= boundary) begin
+                drops++;
+                next++;
+            end else if (begun < boundary) begin
+                waits++;
+            end else begin
+                read_cycle = begun;
+                return;
+            end
+            boundary++;
+        end
     endfunction
 
-    // Drops after the loss of the latest link `gone`, by the rule of Loss of the latest link with the
-    // cycles of the Latency table. The frame in progress is finished with its depth-3 read in cycle
-    // `finish`, and each frame after it is dropped, one a cycle, while every remaining link has written
-    // all four of its words before that cycle. A word on the ports in cycle p is written in cycle p + 2,
-    // or later by the words that its link holds when `holding` is set.
-    function automatic int rule_drops(int gone, int frame, longint finish, bit holding);
-        int drops = 0;
-        bit written = 1;
-        while (written) begin
-            for (int l = 0; l < LINKS; l++) begin
-                int held = holding ? held_words(link_start[gone] - link_start[l]) : 0;
-                if (l != gone && link_start[l] + 4*(frame + 1 + drops) + 3 + 2 + held > finish + drops)
-                    written = 0;
-            end
-            if (written)
-                drops++;
+    // Output after the loss of `gone` in frame `frame`: that frame finished, the dropped ones never sent,
+    // and word 0 of the first frame read after them 16 cycles after its read is decided. Gives that frame.
+    function automatic int check_resume(int gone, int frame, string label);
+        int     drops;
+        int     waits;
+        longint read_cycle;
+        int     first_read;
+
+        resume_after_loss(gone, frame, drops, waits, read_cycle);
+        first_read = frame + 1 + drops;
+        $display("%s: %0d frames dropped, the loss rule drops %0d and waits %0d cycles, then reads frame %0d",
+                 label, dropped_total, drops, waits, first_read);
+        if (read_cycle < 0) begin
+            fail($sformatf("%s: the loss rule never reads again", label));
+            return first_read;
         end
-        return drops;
+        if (dropped_total != drops)
+            fail($sformatf("%s: %0d frames dropped, the loss rule drops %0d", label, dropped_total, drops));
+        if (!frame_word0.exists(frame))
+            fail($sformatf("%s: frame %0d in progress at the loss was not finished", label, frame));
+        for (int n = frame + 1; n < first_read; n++)
+            if (frame_word0.exists(n))
+                fail($sformatf("%s: frame %0d sent, the loss rule drops it", label, n));
+        if (!frame_word0.exists(first_read))
+            fail($sformatf("%s: frame %0d, the first after the drops, not sent", label, first_read));
+        else if (frame_word0[first_read] != read_cycle + 16)
+            fail($sformatf("%s: frame %0d word 0 in cycle %0d, expected %0d", label, first_read,
+                           frame_word0[first_read], read_cycle + 16));
+        return first_read;
     endfunction
 
     // Link `gone` stops at depth 2 of a frame while `latest` follows it by `lead` cycles and every other
-    // link leads. Word 0 of an output frame leaves 15 cycles after its depth-0 read.
+    // link leads
     task automatic loss_with_lead(int gone, int latest, int lead);
-        int     skew [LINKS];
-        int     frame;
-        int     drops;
-        longint finish;
-        longint expected_word0;
-        longint first_read;
+        int skew [LINKS];
+        int frame;
 
         random_skews(skew, 4);
         skew[gone]   = 40;
@@ -1125,28 +1199,20 @@ module tpg_tb;
         frame = link_word[gone] / 4 + 2;
         inject_fault(gone, FAULT_STOP, 4*frame + 2);
 
-        finish = link_start[gone] + 4*frame + 3 + 3;
-        drops = rule_drops(gone, frame, finish, 1);
-        first_read = frame + 1 + drops;
-        expected_word0 = finish + 1 + drops + 15;
-
         wait_frames(20);
         check_status(12'(1 << gone), 1);
-        $display("link %0d %0d cycles ahead of lost link %0d: %0d of %0d expected frames dropped", latest, lead,
-                 gone, dropped_total, drops);
-        if (dropped_total != drops)
-            fail($sformatf("%0d frames dropped, the loss rule drops %0d", dropped_total, drops));
-        if (!frame_word0.exists(frame))
-            fail($sformatf("frame %0d in progress at the loss was not finished", frame));
-        for (int n = frame + 1; n < first_read; n++)
-            if (frame_word0.exists(n))
-                fail($sformatf("frame %0d sent, the loss rule drops it", n));
-        if (!frame_word0.exists(first_read))
-            fail($sformatf("frame %0d, the first after the drops, not sent", first_read));
-        else if (frame_word0[first_read] != expected_word0)
-            fail($sformatf("frame %0d word 0 in cycle %0d, expected %0d", first_read, frame_word0[first_read],
-                           expected_word0));
+        void'(check_resume(gone, frame, $sformatf("link %0d %0d cycles ahead of lost link %0d", latest, lead, gone)));
     endtask
+
+    // A stop inside a frame of the latest link fixes the first frame boundary. A stop at depth 0 keeps
+    // only the bounds of its caller, because the cycle in which such a loss reaches the read controller
+    // is left open.
+    function automatic void check_stop(int gone, string label);
+        if (fault_word[gone] % 4 != 0)
+            void'(check_resume(gone, fault_word[gone] / 4, label));
+        else
+            $display("%s: stop at depth 0 of frame %0d, drops not predicted", label, fault_word[gone] / 4);
+    endfunction
 
     task automatic test_loss();
         int skew [LINKS];
@@ -1168,6 +1234,7 @@ module tpg_tb;
         if (dropped_total < 25)
             fail($sformatf("only %0d frames dropped after the latest link stopped", dropped_total));
         $display("latest link stopped: %0d frames dropped", dropped_total);
+        check_stop(11, "latest link stopped");
 
         // Spurious marker on a link that is not the latest
         random_skews(skew, 40);
@@ -1179,6 +1246,8 @@ module tpg_tb;
         inject_fault(3, FAULT_SPURIOUS, target);
         wait_frames(40);
         check_status(12'h008, 1);
+        if (dropped_total != 0)
+            fail($sformatf("%0d frames dropped after the loss of link 3, which was not the latest", dropped_total));
 
         // Missing marker on the latest link
         random_skews(skew, 20);
@@ -1211,8 +1280,9 @@ module tpg_tb;
         inject_fault(5, FAULT_GAP, target, 4);
         wait_frames(60);
         check_status(12'h020, 1);
+        void'(check_resume(5, target / 4, "gap in a frame of link 5"));
 
-        // Each link in turn is the latest one left after a loss, so its own write count stops the drops
+        // Each link in turn is the latest one left after a loss, so its own writes end the drops
         for (int l = 0; l < LINKS; l++) begin
             int gone = (l + 5) % LINKS;
             random_skews(skew, 2);
@@ -1230,10 +1300,11 @@ module tpg_tb;
             check_status(12'(1 << gone), 1);
             if (dropped_total == 0)
                 fail($sformatf("no frame dropped after link %0d stopped", gone));
+            check_stop(gone, $sformatf("link %0d left after link %0d stopped", l, gone));
         end
 
-        // The latest remaining link 0 to 7 cycles ahead of the lost one, so that the drops stop at
-        // each position in its frame
+        // The latest remaining link 0 to 7 cycles ahead of the lost one, so that the read controller
+        // waits none, one or two cycles before its last drop
         for (int lead = 0; lead < 8; lead++)
             loss_with_lead((2 + $urandom_range(1, LINKS - 1)) % LINKS, 2, lead);
 
@@ -1248,6 +1319,7 @@ module tpg_tb;
         check_status(12'h200, 1);
         if (dropped_total == 0)
             fail("no frame dropped after link 9 stopped");
+        check_stop(9, "link 2 left after link 9 stopped");
         inject_fault(2, FAULT_STOP, link_word[2] + $urandom_range(1, 7));
         while (fault_cycle[2] == NEVER)
             wait_cycles(1);
@@ -1280,21 +1352,21 @@ module tpg_tb;
     endtask
 
     // Link `leader` leads the late link by `lead` cycles and keeps words in its holding register (Skew
-    // and the holding register). The late link is then lost to a gap in its valid, and every frame
-    // read after the drops is held to the latency bound.
+    // and the holding register). The late link is then lost to a gap in its valid. The read controller
+    // catches up by the loss rule, and every frame read after that leaves 21 cycles after the leader's
+    // marker, plus one cycle for each word that the leader holds.
     task automatic lead_then_loss(int lead);
         int     skew [LINKS];
         int     late = $urandom_range(0, LINKS - 1);
         int     leader = (late + $urandom_range(1, LINKS - 1)) % LINKS;
         int     frame;
-        int     fewest;
-        int     most;
         int     first_read;
+        int     expected;
         int     checked;
+        int     off;
         int     over;
         int     worst;
-        longint first_over;
-        longint finish;
+        longint first_off;
 
         // The late link starts 256 cycles after the earliest links, the most that is absorbed without
         // loss. The other links start with the leader or up to 256 - lead cycles before it, never after,
@@ -1311,29 +1383,17 @@ module tpg_tb;
         frame = link_word[late] / 4 + 2;
         inject_fault(late, FAULT_GAP, 4*frame + 2, 4);
 
-        // Held words are written no later than the holding register keeps them, and no earlier than
-        // two cycles after the ports, so the rule bounds the drops from both sides
-        finish = link_start[late] + 4*frame + 3 + 3;
-        fewest = rule_drops(late, frame, finish, 1);
-        most   = rule_drops(late, frame, finish, 0);
-
         wait_frames(60);
         check_status(12'(1 << late), 1);
-        first_read = frame + 1 + dropped_total;
-        if (dropped_total < fewest || dropped_total > most)
-            fail($sformatf("lead %0d: %0d frames dropped, the loss rule drops %0d to %0d", lead, dropped_total,
-                           fewest, most));
-        if (!frame_latency.exists(frame))
-            fail($sformatf("lead %0d: frame %0d in progress at the loss was not finished", lead, frame));
-        for (int n = frame + 1; n < first_read; n++)
-            if (frame_latency.exists(n))
-                fail($sformatf("lead %0d: frame %0d sent, but counted as dropped", lead, n));
+        first_read = check_resume(late, frame, $sformatf("lead %0d", lead));
+        expected = LATENCY + held_words(lead);
 
-        // Every frame after the drops, in order and within the bound
+        // Every frame after the drops, in order and at the expected latency
         checked = 0;
+        off = 0;
         over = 0;
         worst = 0;
-        first_over = -1;
+        first_off = -1;
         for (longint n = first_read; n < next_frame; n++) begin
             if (!frame_latency.exists(n)) begin
                 fail($sformatf("lead %0d: frame %0d missing after the drops", lead, n));
@@ -1342,20 +1402,25 @@ module tpg_tb;
             checked++;
             if (frame_latency[n] > worst)
                 worst = frame_latency[n];
-            if (frame_latency[n] > LATENCY_BOUND) begin
+            if (frame_latency[n] > LATENCY_BOUND)
                 over++;
-                if (first_over < 0)
-                    first_over = n;
+            if (frame_latency[n] != expected) begin
+                off++;
+                if (first_off < 0)
+                    first_off = n;
             end
         end
-        $display("lead %0d: link %0d ahead of lost link %0d, %0d frames dropped (rule %0d to %0d), worst latency %0d",
-                 lead, leader, late, dropped_total, fewest, most, worst);
+        $display("lead %0d: link %0d ahead of lost link %0d, %0d frames dropped, worst latency %0d, expected %0d",
+                 lead, leader, late, dropped_total, worst, expected);
         $display("FIGURE lead%0d_latency_cycles %0d", lead, worst);
         if (checked < 40)
             fail($sformatf("lead %0d: only %0d frames after the drops", lead, checked));
         if (over > 0)
-            fail($sformatf("lead %0d: %0d of %0d frames after the loss over %0d cycles, worst %0d, first frame %0d",
-                           lead, over, checked, LATENCY_BOUND, worst, first_over));
+            fail($sformatf("lead %0d: %0d of %0d frames after the loss over the bound of %0d cycles, worst %0d", lead,
+                           over, checked, LATENCY_BOUND, worst));
+        if (off > 0)
+            fail($sformatf("lead %0d: %0d of %0d frames after the loss not at %0d cycles, worst %0d, first frame %0d",
+                           lead, off, checked, expected, worst, first_off));
     endtask
 
     task automatic test_lead();
@@ -1363,8 +1428,9 @@ module tpg_tb;
         traffic = TRAFFIC_FULL;
         garbage_when_quiet = 1;
 
-        // The bound is checked per lead instead, so that a miss gives one error and both leads run
-        latency_after_loss = NEVER;
+        // The latency after the loss is checked per lead instead, so that a miss gives one error and
+        // both leads run
+        after_loss_checks = 0;
         lead_then_loss(256);
         lead_then_loss(255);
     endtask
