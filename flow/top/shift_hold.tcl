@@ -10,18 +10,23 @@ hook_extraction_rules $extraction_rules
 # More hold at the SRAMs and the port registers
 source flow/top/hold_margins.tcl
 
-# Hold in shift mode
-# The functional constraints leave the scan ports without a hold check, so their paths are repaired here,
-# on the shift constraints in a session of their own.
+# Setup and hold in shift mode
+# The functional constraints leave the scan ports without a hold check, and the reset ports' bound through the
+# synchronizers' bypass holds only in shift mode, so these paths are repaired here, on the shift constraints in
+# a session of their own.
 estimate_parasitics -placement
+report_worst_slack -max
 report_worst_slack -min
+repair_timing -setup -setup_margin $repair(setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin)
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
+report_worst_slack -max
 report_worst_slack -min
 report_tns -min
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 > $reports/3_shift_setup.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 > $reports/3_shift_hold.rpt
 
 write_db $build/3_clock_tree.odb
