@@ -389,6 +389,10 @@ module tpg_tb;
     int          worst_latency;
     bit          after_loss_checks = 1;
     bit          holding_known;
+    int          start_held [LINKS];
+    longint      stop_frame;
+    longint      resync_issued;
+    longint      resync_done;
 
     function automatic bit any_may_lose();
         for (int l = 0; l < LINKS; l++)
@@ -410,9 +414,26 @@ module tpg_tb;
         return latest;
     endfunction
 
+    // After a lag loss at the start the holding follows from that start instead of the lead
+    function automatic int link_held(int l);
+        return start_held[l] >= 0 ? start_held[l] : held_words(latest_start() - link_start[l]);
+    endfunction
+
     // A word on the ports in cycle p is written in cycle p + 2, later by the words that its link holds
     function automatic longint write_cycle(int l, int w);
-        return link_start[l] + w + 2 + held_words(latest_start() - link_start[l]);
+        return link_start[l] + w + 2 + link_held(l);
+    endfunction
+
+    // A link takes part in the loss rule until the cycle in which its first bad word would be written.
+    // A link lost for lag never started, so it takes no part.
+    function automatic bit counts_at(int l, longint at);
+        if (!epoch_enable[l])
+            return 0;
+        if (!may_lose[l])
+            return 1;
+        if (good_words[l] == 0)
+            return 0;
+        return at < link_start[l] + good_words[l] + 2;
     endfunction
 
     function automatic bit frame_delivered(int l, longint number);
@@ -469,6 +490,14 @@ module tpg_tb;
         next_frame = full_number + 1;
         frames_out++;
         frame_word0[full_number] = word0_cycle;
+
+        // Once the last enabled link is lost, the frames read completely before are the last ones out
+        if (stop_frame >= 0 && full_number >= stop_frame) begin
+            if (full_number > stop_frame)
+                fail($sformatf("frame %0d sent after the last enabled link was lost in frame %0d", full_number,
+                               stop_frame + 1));
+            output_stopped = 1;
+        end
 
         // Write windows close with the third output frame after PREADY
         if (window_open && window_ready && word0_cycle > window_ready_cycle) begin
@@ -545,7 +574,7 @@ module tpg_tb;
                 worst_latency = latency;
 
             // After a loss the read is back in step with the latest remaining link, later by the words it holds
-            expected_latency = LATENCY + held_words(latest_start() - link_start[latest_link]);
+            expected_latency = LATENCY + link_held(latest_link);
             if (latency < 4)
                 fail($sformatf("frame %0d: latency %0d cycles", full_number, latency));
             else if (!loss_seen && latency != LATENCY)
@@ -645,6 +674,7 @@ module tpg_tb;
             lost_seen[l]    = 0;
             epoch_enable[l] = enable[l];
             sent_count[l]   = 0;
+            start_held[l]   = -1;
         end
         sent_word.delete();
         sent_cycle.delete();
@@ -653,6 +683,7 @@ module tpg_tb;
         recording      = 1;
         epoch_open     = 1;
         output_stopped = enable == '0;
+        stop_frame     = -1;
         loss_seen      = 0;
         holding_known  = 1;
         next_frame    = 0;
@@ -941,7 +972,9 @@ module tpg_tb;
         if (!one_write)
             write_register(ADDR_CONTROL, {20'd0, enable});
         cut_allowed = 1;
+        resync_issued = cycle;
         apb_call(1, ADDR_CONTROL, CONTROL_RESYNC | {20'd0, enable}, 4'b1111, 0, 0, result);
+        resync_done = cycle;
         if (result.error || result.aborted)
             fail("resync write refused");
         else
@@ -1084,9 +1117,153 @@ module tpg_tb;
         check_status(12'h000, 1);
     endtask
 
+    // Lag loss at the start. The links more than 256 cycles behind the earliest one are lost when its
+    // word 256 arrives, and the read controller makes its first choice in the cycle in which that word
+    // would be written. Until then nothing is read, so every link writes its first 256 words as they
+    // come. Gives the choices, and sets the words that each remaining link holds from then on: a slot
+    // takes its next word from the cycle in which its frame is dropped, or two cycles after its read
+    // is decided.
+    function automatic void lag_start(output int drops, output int waits, output int first_read,
+                                      output longint read_cycle);
+        longint earliest = NEVER;
+        longint boundary;
+        longint drop_cycle [$];
+
+        for (int l = 0; l < LINKS; l++)
+            if (epoch_enable[l] && link_start[l] < earliest)
+                earliest = link_start[l];
+        boundary = earliest + 258;
+        drops = 0;
+        waits = 0;
+        first_read = 0;
+        read_cycle = -1;
+        while (read_cycle < 0 && drops + waits < 1024) begin
+            longint complete = -1;
+            longint begun = -1;
+            for (int l = 0; l < LINKS; l++)
+                if (counts_at(l, boundary)) begin
+                    if (link_start[l] + 4*first_read + 5 > complete)
+                        complete = link_start[l] + 4*first_read + 5;
+                    if (link_start[l] + 4*first_read + 2 > begun)
+                        begun = link_start[l] + 4*first_read + 2;
+                end
+            if (complete <= boundary) begin
+                drop_cycle.push_back(boundary);
+                drops++;
+                first_read++;
+            end else if (begun < boundary) begin
+                waits++;
+            end else begin
+                read_cycle = begun;
+            end
+            boundary++;
+        end
+
+        for (int l = 0; l < LINKS; l++) begin
+            longint written = -1;
+            if (!counts_at(l, boundary) || read_cycle < 0)
+                continue;
+            for (int w = 256; w < 256 + 4*first_read + 16; w++) begin
+                int     slot = w - 256;
+                longint natural = link_start[l] + w + 2;
+                longint free = slot / 4 < first_read ? drop_cycle[slot / 4] : read_cycle + slot - 4*first_read + 2;
+                written = written + 1 > natural ? written + 1 : natural;
+                if (free > written)
+                    written = free;
+                start_held[l] = int'(written - natural);
+            end
+        end
+    endfunction
+
+    // First output after a lag loss at the start: the dropped frames never sent, and word 0 of the
+    // first frame read 16 cycles after its read is decided
+    function automatic void check_lag_start(int drops, int waits, int first_read, longint read_cycle, string label);
+        $display("%s: %0d frames dropped, the loss rule drops %0d and waits %0d cycles, then reads frame %0d", label,
+                 dropped_total, drops, waits, first_read);
+        if (read_cycle < 0) begin
+            fail($sformatf("%s: the loss rule never reads", label));
+            return;
+        end
+        if (dropped_total != drops)
+            fail($sformatf("%s: %0d frames dropped, the loss rule drops %0d", label, dropped_total, drops));
+        for (int n = 0; n < first_read; n++)
+            if (frame_word0.exists(n))
+                fail($sformatf("%s: frame %0d sent, the loss rule drops it", label, n));
+        if (!frame_word0.exists(first_read))
+            fail($sformatf("%s: frame %0d, the first after the drops, not sent", label, first_read));
+        else if (frame_word0[first_read] != read_cycle + 16)
+            fail($sformatf("%s: frame %0d word 0 in cycle %0d, expected %0d", label, first_read,
+                           frame_word0[first_read], read_cycle + 16));
+        for (int l = 0; l < LINKS; l++)
+            if (start_held[l] > HELD_MOST)
+                fail($sformatf("%s: link %0d would hold %0d words", label, l, start_held[l]));
+    endfunction
+
+    // Lag loss at the start with the new latest link `behind` cycles after the earliest, so that the read
+    // controller waits for it in frame 0. With `spread` the other links start up to one cycle after the
+    // earliest, else with it. The new latest link is then lost, and every frame read after that follows
+    // the latest link left, later by the words that it holds.
+    task automatic lag_then_loss(int behind, bit spread);
+        int     skew [LINKS];
+        int     early = $urandom_range(0, LINKS - 1);
+        int     late = (early + $urandom_range(1, LINKS - 1)) % LINKS;
+        int     latest;
+        int     next = -1;
+        int     drops;
+        int     waits;
+        int     first_read;
+        longint read_cycle;
+        int     dropped_before;
+        int     frame;
+        int     expected;
+        int     worst;
+        string  label;
+
+        do
+            latest = $urandom_range(0, LINKS - 1);
+        while (latest == early || latest == late);
+        random_skews(skew, spread ? 1 : 0);
+        skew[early]  = 0;
+        skew[late]   = 257;
+        skew[latest] = behind;
+        label = $sformatf("lag start, link %0d %0d cycles behind link %0d", latest, behind, early);
+        resync(12'hFFF, skew, 1);
+        may_lose[late]    = 1;
+        good_words[late]  = 0;
+        fault_cycle[late] = link_start[early] + 256;
+        lag_start(drops, waits, first_read, read_cycle);
+        wait_first_frame(behind + 700);
+        check_lag_start(drops, waits, first_read, read_cycle, label);
+        dropped_before = dropped_total;
+
+        // The latest link left once the new latest one is lost
+        for (int l = 0; l < LINKS; l++)
+            if (l != late && l != latest && (next < 0 || link_start[l] > link_start[next]))
+                next = l;
+        expected = LATENCY + link_held(next);
+        $display("%s: words held by link %0d %0d, by link %0d %0d", label, early, link_held(early), next,
+                 link_held(next));
+
+        wait_frames(20);
+        check_status(12'(1 << late), 1);
+        frame = link_word[latest] / 4 + 2;
+        inject_fault(latest, FAULT_GAP, 4*frame + 2, 4);
+        wait_frames(60);
+        check_status(12'(1 << late) | 12'(1 << latest), 1);
+        first_read = check_resume(latest, frame, label, dropped_before);
+        worst = check_latency_from(first_read, expected, label);
+        $display("%s: worst latency %0d after link %0d was lost, expected %0d", label, worst, latest, expected);
+        if (worst > LATENCY + HELD_MOST)
+            fail($sformatf("%s: latency %0d cycles after the loss", label, worst));
+    endtask
+
     // Skews of 0, 254, 255 and 256 cycles are absorbed; at 257 the late link is lost
     task automatic test_skew();
-        int sizes [5] = '{0, 254, 255, 256, 257};
+        int     sizes [5] = '{0, 254, 255, 256, 257};
+        int     drops;
+        int     waits;
+        int     first_read;
+        longint read_cycle;
         randomize_constants(0, 60);
         garbage_when_quiet = 1;
         traffic = TRAFFIC_FULL;
@@ -1104,23 +1281,28 @@ module tpg_tb;
                 may_lose[late]    = 1;
                 good_words[late]  = 0;
                 fault_cycle[late] = link_start[early] + 256;
-
-                // Links that led the lost link by more than 256 cycles may hold words, and how many
-                // depends on the cycle in which the loss frees their slots, which is not specified
-                holding_known = 0;
+                lag_start(drops, waits, first_read, read_cycle);
             end
             wait_first_frame(sizes[n] + 700);
+            if (sizes[n] > 256)
+                check_lag_start(drops, waits, first_read, read_cycle, $sformatf("skew %0d", sizes[n]));
             wait_frames(140);
             check_status(sizes[n] > 256 ? 12'(1 << late) : 12'h000, 1);
             if (sizes[n] > 256 && !lost_seen[late])
                 fail("the late link's towers were not marked lost");
         end
+
+        // The new latest link one or two words into frame 0 when the read controller starts
+        lag_then_loss(254, 0);
+        lag_then_loss(255, 0);
+        lag_then_loss(254, 1);
+        lag_then_loss(255, 1);
     endtask
 
     // Loss rule after link `gone` is lost in frame `frame`. The read controller finishes that frame and
     // then drops, waits or reads at each frame boundary. We take the boundary in the cycle of the write
     // that an in-step read follows, one cycle before the SRAM read, so the first one is the cycle after
-    // the lost link's depth-3 write.
+    // the lost link's depth-3 write. A link lost later leaves the choice from the cycle of its bad word.
     function automatic void resume_after_loss(input int gone, input int frame, output int drops, output int waits,
                                               output longint read_cycle);
         longint boundary = write_cycle(gone, 4*frame + 3) + 1;
@@ -1132,7 +1314,7 @@ module tpg_tb;
             longint complete = -1;
             longint begun = -1;
             for (int l = 0; l < LINKS; l++)
-                if (epoch_enable[l] && l != gone) begin
+                if (counts_at(l, boundary)) begin
                     if (write_cycle(l, 4*next + 3) > complete)
                         complete = write_cycle(l, 4*next + 3);
                     if (write_cycle(l, 4*next) > begun)
@@ -1155,24 +1337,48 @@ module tpg_tb;
 
     // Output after the loss of `gone` in frame `frame`: that frame finished, the dropped ones never sent,
     // and word 0 of the first frame read after them 16 cycles after its read is decided. Gives that frame.
-    function automatic int check_resume(int gone, int frame, string label);
+    // Frames dropped before the loss are given as `dropped_before`.
+    function automatic int check_resume(int gone, int frame, string label, int dropped_before = 0);
         int     drops;
         int     waits;
         longint read_cycle;
         int     first_read;
+        int     latest = -1;
+        longint marker;
+        longint expected;
 
         resume_after_loss(gone, frame, drops, waits, read_cycle);
         first_read = frame + 1 + drops;
         $display("%s: %0d frames dropped, the loss rule drops %0d and waits %0d cycles, then reads frame %0d",
-                 label, dropped_total, drops, waits, first_read);
+                 label, dropped_total - dropped_before, drops, waits, first_read);
         if (read_cycle < 0) begin
             fail($sformatf("%s: the loss rule never reads again", label));
             return first_read;
         end
-        if (dropped_total != drops)
-            fail($sformatf("%s: %0d frames dropped, the loss rule drops %0d", label, dropped_total, drops));
-        if (!frame_word0.exists(frame))
+        if (dropped_total != dropped_before + drops)
+            fail($sformatf("%s: %0d frames dropped, the loss rule drops %0d", label, dropped_total - dropped_before,
+                           drops));
+
+        // The frame in progress is timed from the marker of the link that was the latest when it started
+        for (int l = 0; l < LINKS; l++) begin
+            int key = sent_key(l, 4*frame);
+            if (counts_at(l, write_cycle(gone, 4*frame)) && sent_cycle.exists(key)
+                && (latest < 0 || sent_cycle[key] > sent_cycle[sent_key(latest, 4*frame)]))
+                latest = l;
+        end
+        if (!frame_word0.exists(frame)) begin
             fail($sformatf("%s: frame %0d in progress at the loss was not finished", label, frame));
+        end else if (latest < 0) begin
+            fail($sformatf("%s: no link delivered the marker of frame %0d", label, frame));
+        end else begin
+            marker = sent_cycle[sent_key(latest, 4*frame)];
+            expected = marker + LATENCY + link_held(latest);
+            $display("%s: frame %0d in progress, word 3 %0d cycles after the marker of link %0d", label, frame,
+                     frame_word0[frame] + 3 - marker, latest);
+            if (frame_word0[frame] + 3 != expected)
+                fail($sformatf("%s: frame %0d in progress, word 3 %0d cycles after link %0d's marker, not %0d",
+                               label, frame, frame_word0[frame] + 3 - marker, latest, expected - marker));
+        end
         for (int n = frame + 1; n < first_read; n++)
             if (frame_word0.exists(n))
                 fail($sformatf("%s: frame %0d sent, the loss rule drops it", label, n));
@@ -1213,6 +1419,128 @@ module tpg_tb;
         else
             $display("%s: stop at depth 0 of frame %0d, drops not predicted", label, fault_word[gone] / 4);
     endfunction
+
+    // The latest remaining link is lost while the read controller waits for it: link `gone` stops at
+    // depth 2, link `waiting` one cycle ahead of it stops at depth 2 of the next frame, in the second
+    // wait cycle, and link `next` two cycles ahead then has that frame dropped at once
+    task automatic loss_in_wait();
+        int     skew [LINKS];
+        int     gone = $urandom_range(0, LINKS - 1);
+        int     waiting = (gone + $urandom_range(1, 5)) % LINKS;
+        int     next = (waiting + $urandom_range(1, 5)) % LINKS;
+        int     frame;
+        int     drops;
+        int     waits;
+        longint read_cycle;
+        string  label;
+
+        random_skews(skew, 4);
+        skew[gone]    = 40;
+        skew[waiting] = 39;
+        skew[next]    = 38;
+        resync(12'hFFF, skew);
+        wait_first_frame();
+        wait_frames(6);
+        frame = link_word[gone] / 4 + 2;
+        inject_fault(gone, FAULT_STOP, 4*frame + 2);
+        inject_fault(waiting, FAULT_STOP, 4*frame + 6);
+        label = $sformatf("link %0d lost while the read controller waits for it, link %0d left", waiting, next);
+
+        // The rule waits one cycle for link `waiting`, where it would wait two without its loss
+        resume_after_loss(gone, frame, drops, waits, read_cycle);
+        if (drops != 1 || waits != 1)
+            fail($sformatf("%s: the loss rule drops %0d and waits %0d, the case needs 1 and 1", label, drops, waits));
+
+        wait_frames(40);
+        check_status(12'(1 << gone) | 12'(1 << waiting), 1);
+        void'(check_resume(gone, frame, label));
+    endtask
+
+    // A resync while the read controller drops the frames behind a lost link far ahead
+    task automatic resync_in_drops();
+        int          skew [LINKS];
+        int          gone = $urandom_range(0, LINKS - 1);
+        int          frame;
+        int          drops;
+        int          waits;
+        longint      read_cycle;
+        longint      first_drop;
+        longint      issue_at;
+        logic [31:0] value;
+
+        random_skews(skew, 4);
+        skew[gone] = 250;
+        resync(12'hFFF, skew);
+        wait_first_frame(1000);
+        wait_frames(6);
+        frame = link_word[gone] / 4 + 2;
+        inject_fault(gone, FAULT_STOP, 4*frame + 1);
+        resume_after_loss(gone, frame, drops, waits, read_cycle);
+        first_drop = write_cycle(gone, 4*frame + 3) + 1;
+
+        // Issued eight cycles into the drops, so that DROPPED and the gap are set when the resync lands
+        issue_at = first_drop + 8;
+        while (cycle < issue_at)
+            wait_cycles(1);
+
+        random_skews(skew, 10);
+        resync(12'hFFF, skew, 0, 1);
+        $display("resync in the drops: access in cycles %0d to %0d, drops from cycle %0d, reads from %0d (%0d frames)",
+                 resync_issued, resync_done, first_drop, read_cycle, drops);
+        if (resync_issued < issue_at || resync_done + 1 >= read_cycle)
+            fail($sformatf("resync access in cycles %0d to %0d, not inside the drops of cycles %0d to %0d",
+                           resync_issued, resync_done, issue_at, read_cycle - 1));
+        read_register(ADDR_DROPPED, value);
+        if (value != '0)
+            fail($sformatf("DROPPED reads %0d after a resync in the drops", value));
+        wait_first_frame();
+        if (!frame_word0.exists(0))
+            fail("the first frame after a resync in the drops is not frame 0");
+        wait_frames(20);
+        check_status(12'h000, 1);
+    endtask
+
+    // Two links, the latest lost first. The other is then lost at depth 2 of a frame, so the read
+    // controller stops at once: that frame is not sent, the one before it is, and DROPPED keeps the
+    // drops of the first loss.
+    task automatic last_link_lost();
+        int          skew [LINKS];
+        int          frame;
+        logic [31:0] kept;
+        logic [31:0] now;
+
+        random_skews(skew, 2);
+        skew[10] = 120;
+        resync(12'h410, skew);
+        wait_first_frame();
+        wait_frames(12);
+        inject_fault(10, FAULT_STOP, link_word[10] + $urandom_range(1, 7));
+        wait_frames(40);
+        check_status(12'h400, 1);
+        check_stop(10, "link 4 left after link 10 stopped");
+        read_register(ADDR_DROPPED, kept);
+
+        frame = link_word[4] / 4 + 2;
+        inject_fault(4, FAULT_STOP, 4*frame + 2);
+        stop_frame = frame - 1;
+        while (fault_cycle[4] == NEVER)
+            wait_cycles(1);
+        wait_cycles(40);
+        if (!frame_word0.exists(frame - 1))
+            fail($sformatf("frame %0d, read completely before the last link was lost, not sent", frame - 1));
+        if (!output_stopped) begin
+            fail("output did not stop after the last enabled link was lost");
+            output_stopped = 1;
+        end
+        check_status(12'h410, 0);
+        read_register(ADDR_DROPPED, now);
+        if (now != kept)
+            fail($sformatf("DROPPED went from %0d to %0d when the last link was lost", kept, now));
+        $display("last enabled link lost in frame %0d: frame %0d was the last out, DROPPED stays %0d", frame,
+                 next_frame - 1, now);
+        wait_cycles(300);
+        check_status(12'h410, 0);
+    endtask
 
     task automatic test_loss();
         int skew [LINKS];
@@ -1308,6 +1636,10 @@ module tpg_tb;
         for (int lead = 0; lead < 8; lead++)
             loss_with_lead((2 + $urandom_range(1, LINKS - 1)) % LINKS, 2, lead);
 
+        loss_in_wait();
+        resync_in_drops();
+        last_link_lost();
+
         // Both enabled links lost, the latest first: the read controller stops and DROPPED holds
         random_skews(skew, 2);
         skew[9] = 120;
@@ -1351,6 +1683,41 @@ module tpg_tb;
         check_status(12'h000, 1);
     endtask
 
+    // Every frame from `first` on, in order and at `expected` cycles, within the bound
+    function automatic int check_latency_from(longint first, int expected, string label);
+        int     checked = 0;
+        int     off = 0;
+        int     over = 0;
+        int     worst = 0;
+        longint first_off = -1;
+
+        for (longint n = first; n < next_frame; n++) begin
+            if (!frame_latency.exists(n)) begin
+                fail($sformatf("%s: frame %0d missing after the drops", label, n));
+                continue;
+            end
+            checked++;
+            if (frame_latency[n] > worst)
+                worst = frame_latency[n];
+            if (frame_latency[n] > LATENCY_BOUND)
+                over++;
+            if (frame_latency[n] != expected) begin
+                off++;
+                if (first_off < 0)
+                    first_off = n;
+            end
+        end
+        if (checked < 40)
+            fail($sformatf("%s: only %0d frames after the drops", label, checked));
+        if (over > 0)
+            fail($sformatf("%s: %0d of %0d frames after the loss over the bound of %0d cycles, worst %0d", label,
+                           over, checked, LATENCY_BOUND, worst));
+        if (off > 0)
+            fail($sformatf("%s: %0d of %0d frames after the loss not at %0d cycles, worst %0d, first frame %0d",
+                           label, off, checked, expected, worst, first_off));
+        return worst;
+    endfunction
+
     // Link `leader` leads the late link by `lead` cycles and keeps words in its holding register (Skew
     // and the holding register). The late link is then lost to a gap in its valid. The read controller
     // catches up by the loss rule, and every frame read after that leaves 21 cycles after the leader's
@@ -1362,11 +1729,7 @@ module tpg_tb;
         int     frame;
         int     first_read;
         int     expected;
-        int     checked;
-        int     off;
-        int     over;
         int     worst;
-        longint first_off;
 
         // The late link starts 256 cycles after the earliest links, the most that is absorbed without
         // loss. The other links start with the leader or up to 256 - lead cycles before it, never after,
@@ -1387,40 +1750,10 @@ module tpg_tb;
         check_status(12'(1 << late), 1);
         first_read = check_resume(late, frame, $sformatf("lead %0d", lead));
         expected = LATENCY + held_words(lead);
-
-        // Every frame after the drops, in order and at the expected latency
-        checked = 0;
-        off = 0;
-        over = 0;
-        worst = 0;
-        first_off = -1;
-        for (longint n = first_read; n < next_frame; n++) begin
-            if (!frame_latency.exists(n)) begin
-                fail($sformatf("lead %0d: frame %0d missing after the drops", lead, n));
-                continue;
-            end
-            checked++;
-            if (frame_latency[n] > worst)
-                worst = frame_latency[n];
-            if (frame_latency[n] > LATENCY_BOUND)
-                over++;
-            if (frame_latency[n] != expected) begin
-                off++;
-                if (first_off < 0)
-                    first_off = n;
-            end
-        end
+        worst = check_latency_from(first_read, expected, $sformatf("lead %0d", lead));
         $display("lead %0d: link %0d ahead of lost link %0d, %0d frames dropped, worst latency %0d, expected %0d",
                  lead, leader, late, dropped_total, worst, expected);
         $display("FIGURE lead%0d_latency_cycles %0d", lead, worst);
-        if (checked < 40)
-            fail($sformatf("lead %0d: only %0d frames after the drops", lead, checked));
-        if (over > 0)
-            fail($sformatf("lead %0d: %0d of %0d frames after the loss over the bound of %0d cycles, worst %0d", lead,
-                           over, checked, LATENCY_BOUND, worst));
-        if (off > 0)
-            fail($sformatf("lead %0d: %0d of %0d frames after the loss not at %0d cycles, worst %0d, first frame %0d",
-                           lead, off, checked, expected, worst, first_off));
     endtask
 
     task automatic test_lead();
