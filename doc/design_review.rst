@@ -225,8 +225,11 @@ under ``runs/`` by their title.
      - Specification now names the case in Skew and the holding register
        and in Latency, with the limit of two words. No RTL change.
      - bench ``test=skew`` (257 cycles with the new latest link started
-       254 and 255 cycles after the earliest, then that link lost: 22 and
-       23 cycles)
+       254 and 255 cycles after the earliest: frame 0 dropped after one or
+       two waits, frame 1 first out; then that link lost: 22 and 23 cycles
+       with the other links started with the earliest, 21 and 22 with
+       some of them one cycle later; drops and holding also predicted at
+       the random 257 case)
    * - E2
      - The bench still predicts drops by the old rule, without waits. On
        the current RTL, ``test=loss`` ends in BENCH FAIL with 10 errors,
@@ -269,8 +272,9 @@ under ``runs/`` by their title.
      - low
      - Latency now times the frame in progress at a loss from the marker of
        the link that was the latest when the frame started.
-     - bench ``test=loss`` (frame in progress at the loss timed from the
-       lost link's marker)
+     - bench ``test=loss``, ``test=lead`` and ``test=skew`` (at every
+       predicted loss, the frame in progress timed from the marker of the
+       link that was the latest when it started, here the lost link)
    * - E6
      - The latest remaining link is lost during a wait. The text says that
        this link finishes the frame, which it no longer does. The design
@@ -280,7 +284,9 @@ under ``runs/`` by their title.
      - low
      - Loss of the latest link now states that the choice is made again in
        every cycle of a wait, with the outcome.
-     - bench ``test=loss`` (latest remaining link lost during a wait)
+     - bench ``test=loss`` (latest remaining link lost in the second of
+       two wait cycles, the next latest link one cycle ahead of it: one
+       wait, then the drop)
    * - E7
      - A resync while frames are being dropped clears ``DROPPED`` and the
        pending ``gap``, so the first frame after the restart is frame 0
