@@ -237,11 +237,9 @@ under ``runs/`` by their title.
        ``test=lead`` passes only because its range of 84 to 85 drops takes
        the 85 of the new rule.
      - medium
-     - Open. The bench's drop count takes the three choices of Loss of the
-       latest link (a drop leaves the latest link three words nearer, a
-       wait one word further), and the expected first frame and its word-0
-       cycle include the waits. ``test=loss`` stays a listed miss until
-       then.
+     - Fixed in the bench: the drop count takes the three choices of Loss
+       of the latest link, and the expected first frame and its word-0
+       cycle include the waits. ``test=loss`` passes.
      - bench ``test=loss`` (latest remaining link 0 to 7 cycles ahead),
        bench ``test=lead``
    * - E3
@@ -332,3 +330,34 @@ under ``runs/`` by their title.
      - low
      - Specification corrected.
      - \-
+   * - E12
+     - Found while the bench cases were written. The specification does not
+       state in which cycle the first choice after a lag loss at the start
+       is made. The bench takes the cycle in which the earliest link's word
+       256 would be written, the only one consistent with Skew and the
+       holding register; for a new latest link 254 or 255 cycles behind, a
+       cycle later gives the same outcome, for other positions it does not.
+     - low
+     - Open. The bench predicts the cases of E1 only; the random 257-cycle
+       case keeps the bound of 23 cycles without an exact prediction.
+     - bench ``test=skew`` (254 and 255 cycles, lag loss at the start)
+   * - E13
+     - Found while the bench cases were written. For a latest link that
+       stops at depth 0, the specification does not say in which cycle the
+       loss reaches the read controller at the frame boundary, so the exact
+       number of drops is not fixed by the text.
+     - low
+     - Open. The bench checks only the lower bounds of the drops for such
+       stops, and the latency bound of every later frame.
+     - bench ``test=loss`` (random stops of the latest link)
+   * - E14
+     - The first wording of E6 ("the next link is at least three words into
+       the frame, so the frame is dropped at once") does not hold when the
+       next link started in the same cycle as the waiting one, or when the
+       waiting link is lost in its first wait cycle with the next link one
+       cycle ahead: those give another wait.
+     - low
+     - Specification corrected: the next link decides by the same three
+       rules. Only the case that drops at once is run.
+     - bench ``test=loss`` (latest remaining link lost in its second wait
+       cycle); the two cases that wait again are not run

@@ -253,8 +253,9 @@ each frame boundary, does one of three things:
   of it in this cycle.
 
 The choice is made again in every cycle of a wait. If the waiting link is
-itself lost, the next latest remaining link decides, and since it is at
-least three words into the frame by then, the frame is dropped at once.
+itself lost, the next latest remaining link decides by the same three rules:
+the frame is dropped at once if that link completes it by the next edge,
+and otherwise the controller goes on waiting for it.
 
 The read position is therefore back in step with the latest remaining link
 when reading resumes, and the latency of the next section holds again from
