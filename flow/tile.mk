@@ -30,7 +30,7 @@ tile-groute: $(TILE_BUILD)/6_global_route.odb
 tile-route: $(TILE_BUILD)/7_route.odb
 tile-final: $(TILE_BUILD)/tpg_tile.gds tile-views
 
-$(TILE_BUILD)/1_floorplan.odb: flow/tile/floorplan.tcl flow/common/scan_swap.tcl $(TILE_SETTINGS) $(TILE_NETLIST) $(TILE_SDC)
+$(TILE_BUILD)/1_floorplan.odb: flow/tile/floorplan.tcl flow/common/scan_swap.tcl flow/common/cut_resistance.tcl $(TILE_SETTINGS) $(TILE_NETLIST) $(TILE_SDC)
 	$(call tile_stage,floorplan)
 
 $(TILE_BUILD)/2_power_grid.odb: flow/tile/power_grid.tcl $(TILE_BUILD)/1_floorplan.odb

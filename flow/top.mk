@@ -13,7 +13,7 @@ TILE_PLACED_DEF ?= build/tile/4_place.def
 
 TOP_ENV = TOP_NETLIST=$(TOP_NETLIST) TOP_SDC="$(TOP_SDC)" TOP_BUILD=$(TOP_BUILD) \
 	TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB)
-TOP_SCRIPTS = flow/top/settings.tcl flow/top/read_design.tcl
+TOP_SCRIPTS = flow/top/settings.tcl flow/top/read_design.tcl flow/common/cut_resistance.tcl
 
 # Runs one stage script and keeps its log; on failure the end of the log is shown
 define top_stage
@@ -57,8 +57,12 @@ $(TOP_BUILD)/4_groute.odb: $(TOP_SCRIPTS) flow/top/groute.tcl flow/top/reset_net
 $(TOP_BUILD)/5_route.odb: $(TOP_SCRIPTS) flow/top/route.tcl $(TOP_BUILD)/4_groute.odb
 	$(call top_stage,route)
 
+# One round of slew and hold repair on the extracted wires
+$(TOP_BUILD)/5_eco.odb: $(TOP_SCRIPTS) flow/top/eco.tcl flow/common/scale_spef.py $(TOP_BUILD)/5_route.odb
+	$(call top_stage,eco)
+
 # Fill, final database, DEF and netlist, and the timing on extracted wires
-$(TOP_BUILD)/tpg_top.def: $(TOP_SCRIPTS) flow/top/final.tcl $(TOP_BUILD)/5_route.odb
+$(TOP_BUILD)/tpg_top.def: $(TOP_SCRIPTS) flow/top/final.tcl $(TOP_BUILD)/5_eco.odb
 	$(call top_stage,final)
 
 # GDS with the kit's cells, the SRAMs and the tile merged in

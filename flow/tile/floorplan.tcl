@@ -7,6 +7,8 @@ read_verilog $netlist
 link_design $design
 foreach file $sdc { read_sdc $file }
 source $wire_rc
+source flow/common/cut_resistance.tcl
+set_cut_resistance $tech_lef
 hook_extraction_rules $extraction_rules
 
 # Measured area

@@ -4,6 +4,8 @@ read_liberty $liberty(slow)
 read_db $build/2_power_grid.odb
 foreach file $sdc { read_sdc $file }
 source $wire_rc
+source flow/common/cut_resistance.tcl
+set_cut_resistance $tech_lef
 hook_extraction_rules $extraction_rules
 set_routing_layers -signal $routing(signal_layers) -clock $routing(signal_layers)
 

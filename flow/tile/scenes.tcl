@@ -12,5 +12,7 @@ dict for {mode files} $modes {
     }
 }
 source $wire_rc
+source flow/common/cut_resistance.tcl
+set_cut_resistance $tech_lef
 hook_extraction_rules $extraction_rules
 set_routing_layers -signal $routing(signal_layers) -clock $routing(signal_layers)

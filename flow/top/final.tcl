@@ -1,6 +1,6 @@
 source flow/top/settings.tcl
 set corners $repair(corners)
-set stage_input $build/5_route.odb
+set stage_input $build/5_eco.odb
 set tree_built 1
 source flow/top/read_design.tcl
 hook_extraction_rules $extraction_rules
@@ -14,11 +14,12 @@ write_db $build/$design.odb
 write_def $build/$design.def
 write_verilog $build/$design.v
 
-# Timing on extracted wires
+# Timing on extracted wires, scaled by corner as the sign-off takes them
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/$design.spef
 foreach corner $corners {
-    read_spef -corner $corner $build/$design.spef
+    exec python3 flow/common/scale_spef.py --factor $eco(rc_$corner) -o $build/${design}_$corner.spef $build/$design.spef
+    read_spef -corner $corner $build/${design}_$corner.spef
 }
 report_design_area
 report_clock_skew

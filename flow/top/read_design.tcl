@@ -33,4 +33,6 @@ foreach file $sdc {
     read_sdc $file
 }
 source $wire_rc
+source flow/common/cut_resistance.tcl
+set_cut_resistance $tech_lef
 set_dont_use $dont_use

@@ -184,6 +184,16 @@ set antenna(ratio_margin) 30
 set route(threads) 8
 set route(layers) {Metal2 Metal5}
 
+# ECO on the routed top
+# One round of slew and hold repair on the sign-off's view of the wires: the extraction times 1.12 at the slow
+# corner and 0.88 at the fast one. Detailed routing roughens the slews that global route left just inside their
+# limits, so slew and load keep a tenth in hand.
+set eco(rc_slow) 1.12
+set eco(rc_fast) 0.88
+set eco(slew_margin) 10
+set eco(cap_margin) 10
+set eco(hold_margin) 0.03
+
 # Fill
 # Plain fill only, since the kit's decap cells can break M1.b.
 set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
