@@ -25,6 +25,15 @@ foreach port $cts(clock_ports) {
 # SRAM clock pins early
 source flow/top/sram_clocks.tcl
 
+# Tiles' clock pins a little later
+# After the tree the top's registers end about 0.12 ns later than the tiles' own on average, so that register
+# pairs across a tile's edge reach the 0.3 ns of skew that the flat clock check allows. A buffer on each tile's
+# clock pin moves the tiles' registers into the middle of the top's.
+for {set tile 0} {$tile < $tiles(count)} {incr tile} {
+    insert_buffer -buffer_cell $cts(tile_delay_cell) -load_pins [get_pins u_tile_$tile/clk_tp] \
+        -buffer_name tile_clock_buffer_$tile -net_name tile_clock_$tile
+}
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 foreach file $sdc {

@@ -16,7 +16,15 @@ global_placement -timing_driven -routability_driven -density $place(density)
 source flow/top/scan_stitch.tcl
 
 # A buffer at every port, after the chains are joined to theirs
+# The port nets are then held, since later repairs can move loads onto a port's own net (seen on rst_tp_n
+# after the tree), where the sign-off wants a buffer. The clock ports get theirs after the tree.
 buffer_ports -inputs -outputs
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni $cts(clock_ports)} {
+        $net setDoNotTouch 1
+    }
+}
 
 # Reset trees
 # Timed placement strings each region's reset net through a series chain of buffers, up to 5 ns long, and

@@ -149,6 +149,7 @@ set cts(cluster_size) 8
 set cts(tool_args) [expr {[info exists ::env(PNR_CTS_ARGS)] ? $::env(PNR_CTS_ARGS) : ""}]
 set cts(clock_ports) {clk_tp pclk}
 set cts(port_buffer) sg13g2_buf_8
+set cts(tile_delay_cell) sg13g2_buf_4
 
 # Each SRAM's clock pins are moved up the tree until they arrive this much ahead of their read data
 # registers, which gives the read path and the hold into the SRAM the same amount. A buffer of this cell
