@@ -8,9 +8,10 @@ cell, joins its two supplies on TopMetal2 and connects the ports of the
 interface description. The tile's own views come with it for flat timing
 and for reference, but the chip never places a tile.
 
-The figures below come from the layouts that passed sign-off (commit
-8a5eb9c) and from the hand-off run on them (record "Hand-off views of the
-closed layouts"), unless a line names another record.
+The figures below come from the final layouts of both levels, built by the
+flow of commit e387737, which both pass sign-off, and from the hand-off run
+on them (record "Hand-off views of the closed layouts"), unless a line
+names another run or record.
 
 Views
 =====
@@ -40,31 +41,52 @@ SDC       ``tpg_top_func.sdc``,             ``tpg_tile_func.sdc``,
 The netlists hold every placed cell, fill included, without supply
 connections. In ``tpg_top.v`` the tiles and SRAMs are instances of
 ``tpg_tile`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``. The tile's LEF, GDS
-and Liberty are in its hand-off folder, and the SRAM's come with the kit. ``make handoff-check`` reads the collected files
-back as a chip team would (below).
+and Liberty are in its hand-off folder, and the SRAM's come with the kit.
+``make handoff-check`` reads the collected files back as a chip team would
+(below).
 
 Outline and pins
 ================
 
-The macro is 2,820.96 x 2,022.30 um (5.70 mm2, aspect 1.39). It is meant to
-sit as drawn (R0), with its west edge towards the deserializers and its east
-edge towards the serializers. No pin is on the north edge. Every signal pin
-is a 0.20 x 0.72 um shape at the die edge.
+The macro is 2,919.84 x 1,950.48 um (5.695 mm2, aspect 1.497). It is meant
+to sit as drawn (R0), with its west edge towards the deserializers and its
+east edge towards the serializers. No pin is on the north edge. Every
+signal pin is a shape 0.20 um wide and 0.72 um deep at the die edge. The
+spans below are read from the pin shapes of ``tpg_top.lef``.
 
 =====  =========================================  =======  ==========================
 edge   ports                                      layer    span along the edge, um
 =====  =========================================  =======  ==========================
-west   ``link_data``, ``link_valid``,             Metal3   y = 165 to 1,864, at the
-       ``link_frame`` (408 pins)                           mouths of the SRAM pair
-                                                           channels
-east   ``stream_data``, ``stream_valid``,         Metal3   y = 181 to 1,841, beside
-       ``stream_frame`` (204 pins)                         the tiles that feed them
-south  ``clk_tp``, ``rst_tp_n``                   Metal2   x = 777.12 and 782.88
-south  ``scan_en``, ``scan_mode``, ``scan_in``,   Metal2   x = 1,518 to 2,211
+west   ``link_data``, ``link_valid``,             Metal3   y = 156.6 to 1,794.3, by
+       ``link_frame`` (408 pins)                           link in the table below
+east   ``stream_data``, ``stream_valid``,         Metal3   y = 178.4 to 1,775.9, one
+       ``stream_frame`` (204 pins)                         group of at most 40 um a
+                                                           stream, beside the tiles
+                                                           that feed it
+south  ``clk_tp``, ``rst_tp_n``                   Metal2   x = 884.64 and 892.80
+south  ``scan_en``, ``scan_mode``, ``scan_in``,   Metal2   x = 1,656.0 to 2,378.4
        ``scan_out``
-south  APB4 (88 pins), ``pclk``, ``presetn``      Metal2   x = 2,242 to 2,314
-south  ``apb_penable``, ``apb_pprot``             Metal2   x = 2,784, unread
+south  APB4 (88 pins), ``pclk``, ``presetn``      Metal2   x = 2,409.1 to 2,481.1
+south  ``apb_penable``, ``apb_pprot``             Metal2   x = 2,888.2 to 2,889.6,
+                                                           unread
 =====  =========================================  =======  ==========================
+
+The SRAMs stand in six facing pairs 110 um in from the west edge, each pair
+around a channel of 45.4 um. Link 2p may use the 100 um of edge above the
+middle of pair p's channel and link 2p+1 the 100 um below it. Within its
+window a link's 34 pins take between 14 and 99 um:
+
+====  ===============  ==================  ==================
+pair  channel middle,  link 2p, y in um    link 2p+1, y in um
+      y in um
+====  ===============  ==================  ==================
+0     1,779.47         1,780.3 to 1,794.3  1,679.5 to 1,778.8
+1     1,458.17         1,459.0 to 1,473.9  1,358.2 to 1,457.5
+2     1,136.87         1,137.7 to 1,175.3  1,036.9 to 1,116.9
+3     815.57           816.4 to 906.5      720.2 to 803.6
+4     494.27           496.3 to 578.4      467.8 to 490.2
+5     172.97           173.8 to 272.7      156.6 to 172.3
+====  ===============  ==================  ==================
 
 Signals and the SRAM and tile grids use Metal1 to Metal5 all over the
 macro, so the LEF blocks those layers over the whole die. The chip may
@@ -75,30 +97,37 @@ Supplies
 ========
 
 ``VDD`` and ``VSS`` are pins on the macro's TopMetal2 straps. Each strap is
-4 um wide and runs east to west from x = 10.08 um to x = 2,810.88 um.
+4 um wide and runs east to west from x = 10.08 um to x = 2,909.76 um.
 
-=======  =======  ===================================  ========
-net      straps   lower edge, um                        layer
-=======  =======  ===================================  ========
-``VSS``  33       y = 29.34 + 60 n, n = 0 to 32        TopMetal2
-``VDD``  33       y = 59.34 + 60 n, n = 0 to 32        TopMetal2
-=======  =======  ===================================  ========
+=======  =======  ===================================  =========
+net      straps   lower edge, um                       layer
+=======  =======  ===================================  =========
+``VSS``  32       y = 29.34 + 60 n, n = 0 to 31        TopMetal2
+``VDD``  32       y = 59.34 + 60 n, n = 0 to 31        TopMetal2
+=======  =======  ===================================  =========
 
 Below them the macro's TopMetal1 straps stand every 30 um (x = 28.08 + 30 n
-um, 4 um wide). The chip's grid can join the pins in two ways: its own
-TopMetal2 rails continue the straps from the west or east edge, or its
-TopMetal1 stripes cross the macro in the gaps between the TopMetal1 straps
-and rise to the pins through TopVia2.
+um, n = 0 to 95, 4 um wide). The chip's grid can join the pins in two ways:
+its own TopMetal2 rails continue the straps from the west or east edge, or
+its TopMetal1 stripes cross the macro in the gaps between the TopMetal1
+straps and rise to the pins through TopVia2.
 
 The macro's static drop budget is 2.5% per rail from its pins, shared as
-1.0% in the top's grid and 1.5% in a tile's. The sign-off runs measured
-0.13% at the top (VDD and VSS) and 0.07% (VDD) and 0.04% (VSS) in the tile,
-with every strap held at the ideal supply over its whole length. The chip
-should therefore land on every strap at many points, and its own drop down
-to the pins comes on top of the macro's. Under full load the macro draws about
-362 mW at the typical corner, 252.78 mW in cells and clock tree and
-109.49 mW in the SRAMs, which is an estimate from activity (record "Own
-checks on the closed layouts").
+1.0% in the top's grid and 1.5% in a tile's. The sign-off runs on the final
+layouts measured 0.141% (``VDD``) and 0.105% (``VSS``) at the top and
+0.070% (``VDD``) and 0.056% (``VSS``) in the tile, with every pin shape
+held at the ideal supply. The chip should therefore land on every strap at
+many points, and its own drop down to the pins comes on top of the
+macro's.
+
+Under full load the macro draws about 364 mW at the typical corner:
+254.8 mW in cells and clock tree (34.4 mW of it in the tree) and 109.5 mW
+in the twelve SRAMs. With the links running and no hits (bench
+``test=idle``) the cells draw 38.9 mW and the SRAMs 108.8 mW. The SRAM
+figures are estimates from the internal power tables of the SRAM's
+Liberty at the activity of each run. The figures come from the power ratio
+run on the final layouts (``make power-routed``,
+``build/power/routed/ratios.txt``).
 
 Clocks and resets
 =================
@@ -115,25 +144,26 @@ clock       function    shift   setup uncertainty           hold uncertainty
 ``pclk``    20 ns       40 ns   0.6 ns (1.2 ns in shift)    0.05 ns
 ==========  ==========  ======  ==========================  ================
 
-The Liberty views give these clock figures, at the smallest input slew of
-their tables:
+The Liberty views give these clock figures for the rising edge, at the
+smallest input slew of their tables:
 
 ==========  =======  ================  ===============  ==================
 clock       corner   insertion, ns     minimum period,  minimum pulse,
                                        ns               high / low, ns
 ==========  =======  ================  ===============  ==================
-``clk_tp``  slow     1.524 to 2.160    6.486            0.661 / 0.561
-``clk_tp``  typical  0.936 to 1.337    4.060            0.425 / 0.372
-``clk_tp``  fast     0.610 to 0.900    2.733            0.278 / 0.246
-``pclk``    slow     0.442 to 0.587    4.631            0.385 / 0.291
-``pclk``    typical  0.280 to 0.377    3.001            0.240 / 0.177
-``pclk``    fast     0.185 to 0.255    2.082            0.150 / 0.110
+``clk_tp``  slow     1.618 to 2.535    6.429            0.966 / 0.822
+``clk_tp``  typical  1.011 to 1.625    3.971            0.760 / 0.672
+``clk_tp``  fast     0.673 to 1.098    2.689            0.612 / 0.559
+``pclk``    slow     0.563 to 0.613    3.681            0.390 / 0.306
+``pclk``    typical  0.357 to 0.391    2.488            0.244 / 0.191
+``pclk``    fast     0.238 to 0.268    1.812            0.154 / 0.116
 ==========  =======  ================  ===============  ==================
 
 The insertion delay spans the earliest to the latest sink. The SRAM clock
 pins are the earliest on purpose, because they are clocked ahead of their
-read data registers. The slow minimum period of ``clk_tp`` leaves the
-0.180 ns of setup slack that the read-back finds.
+read data registers, and the latest are top registers. The slow minimum
+period of ``clk_tp`` leaves the 0.237 ns of setup slack that the read-back
+finds.
 
 Both resets, ``rst_tp_n`` and ``presetn``, are active low, asserted
 asynchronously and released through two-flop synchronizers inside the
@@ -186,9 +216,11 @@ APB4 outputs                             both    pclk    output 10.0      0
                                                          no hold check
 =======================================  ======  ======  ===============  =====
 
-Stream outputs are register outputs. Each link input passes one buffer
-into its input register, or into the enable of that register's clock gate,
-at the inside of the west edge.
+Stream outputs leave their registers through one to three buffers. Each
+link input reaches its input register, or the enable of that register's
+clock gate, through one to five buffers and hold delay cells (229 of the
+408 through one), because hold into these registers was repaired with
+0.1 ns of extra uncertainty.
 
 Timing views and corners
 ========================
@@ -220,7 +252,8 @@ cover functional mode only, and they leave out the exceptions that end on
 a port, such as the bound on ``scan_out``, so they are a little tight
 there. The scan ports in shift mode are timed with the netlist, the SPEF
 and the shift SDC. Across the tiles' edges the views agree with flat
-timing within 9 ps.
+timing within 20 ps at both corners, and no class of path reads more than
+15 ps better on the views than flat.
 
 For flat timing of the whole macro, read ``tpg_tile.v`` beside
 ``tpg_top.v`` and each tile's SPEF under its instance path (``u_tile_0``
@@ -238,9 +271,9 @@ and mode constraints read. It differs from ``constraints/`` in these ways:
 
 * Every port delay names one register clock pin of its clock with
   ``-reference_pin``, the one nearest the mean arrival at all three
-  corners. On the present layout the pins lie within 12 ps of the mean
-  (``clk_tp`` within 2.3 ps), while the sign-off picks its own pin at each
-  corner.
+  corners. On the final layouts the pins lie within 6 ps of the mean on the
+  top's ``clk_tp`` and within 2 ps elsewhere, while the sign-off picks its
+  own pin at each corner.
 * The drivers of ``constraints/*_drivers.sdc`` are part of each file, one
   ``set_driving_cell`` a port, without a library name, so that a session
   with one corner's libraries takes its own buffer.
@@ -271,15 +304,18 @@ the constraints file that calls the sign-off helper, and each must fail.
 ========  =====  ===========  ===========
 level     mode   setup, slow  hold, fast
 ========  =====  ===========  ===========
-tpg_tile  func   +0.318 ns    +0.036 ns
-tpg_tile  shift  +19.335 ns   +0.036 ns
-tpg_top   func   +0.180 ns    +0.109 ns
-tpg_top   shift  +0.682 ns    +0.109 ns
+tpg_tile  func   +0.121 ns    +0.019 ns
+tpg_tile  shift  +19.381 ns   +0.019 ns
+tpg_top   func   +0.237 ns    +0.086 ns
+tpg_top   shift  +1.733 ns    +0.086 ns
 ========  =====  ===========  ===========
 
-These are lower than the sign-off's figures (tile +0.403 and +0.051 ns, top
-+0.226 and +0.110 ns), because the sign-off reads an older revision of the
-cell Liberty (open items).
+These are lower than the sign-off's figures on the same layouts (tile
++0.186 and +0.048 ns, top +0.448 and +0.120 ns), mainly because the
+sign-off reads an older revision of the cell Liberty (open items). With
+that revision the read-back comes within 7 ps of the sign-off's figures
+in the tile and of its hold figure at the top, and stays 0.07 ns below its
+setup figure at the top.
 
 Scan and test modes
 ===================
@@ -311,10 +347,11 @@ shift    1            1              ``*_shift.sdc``
 capture  0            1              no SDC (open items)
 =======  ===========  =============  ==================================
 
-Every chain was shifted through in simulation on the routed netlists
-(record "Scan shift and equivalence, routed"). The SRAMs have no BIST
-connection (their BIST pins are tied off), so memory test has to use the
-functional path through the links and the read controller.
+Every chain was shifted through in simulation of the final netlists
+(``make scan-shift``, 21 of 21 chains at the top and 4 of 4 in the tile).
+The SRAMs have no BIST connection (their BIST pins are tied off), so memory
+test has to use the functional path through the links and the read
+controller.
 
 Latency
 =======
@@ -329,43 +366,52 @@ case                                            word 0 on    word 3 on
                                                 ports        ports
 ==============================================  ===========  ===========
 every frame after the common start              18           21
-after a link is lost                            20 at most   23 at most
-a link that led by 256 cycles becomes the       22           25
-latest after the late link is lost, until the
-next resync
+every frame after a loss, until the next        18 + h       21 + h
+resync, where the latest remaining link holds
+h words (0, 1 or 2)
+a link that led by 255 or 256 cycles becomes    19 or 20     22 or 23
+the latest after the late link is lost
 ==============================================  ===========  ===========
 
-A frame takes 4.000 cycles at the full rate, and the bench's workload run
-shows 21 cycles at worst (bench ``test=workload``).
+A link holds words only when it led the latest link by 255 or 256 cycles
+(254 or 255 after a lag loss at the start), and never more than two, so
+23 cycles is the worst case. The frame in progress at a loss is timed from
+the marker of the link that was the latest when it started, and it too
+leaves word 3 in cycle 21 plus that link's held words. A frame takes 4.000
+cycles at the full rate. The bench's workload run shows 21 cycles at worst
+(bench ``test=workload``) and its lead run 23 and 22 cycles at leads of 256
+and 255 (bench ``test=lead``).
 
 Open items
 ==========
 
-* The outline is 1.39:1 against the requirement of about 1.5:1, because a
-  1.5:1 die at this height puts the top under its 62% utilization floor
-  (pending list, ``outline-aspect``). The outline is to change to about
-  1.5:1 at the same area, which will move the size, the pin spans, the
-  strap counts and the clock figures on this page.
-* The latency bound is missed in one case, 25 cycles after a link that led
-  by 256 cycles becomes the latest (design review, rows C4 and D5).
+* Two points of the loss rule are open in the design review. The
+  specification does not fix the cycle of the first choice after a lag
+  loss at the start (row E12), nor the cycle in which a stop of the latest
+  link at depth 0 reaches the read controller (row E13), so in those cases
+  it does not fix how many frames are dropped and counted in ``DROPPED``.
+  The bench checks lower bounds of the drops there and the latency bound
+  of every later frame. The two cases of row E14 in which the next link
+  waits again are not run.
 * Two mutants of the RTL survive that no port behaviour can show: a tile
   read strobe also sent on tile writes, and a window write that would also
   write lane 2 of a tile for a lane field the top never sends.
 * The sign-off reads the cell Liberty of the OpenROAD flow's platform
   (revision 0.1.3), while the flow, the views and the read-back read the
-  kit's (revision 0.1.4). With the kit's, the tile has about 0.1 ns less
-  setup slack and 26 ps less hold slack than its sign-off shows. All
-  figures are still met.
-* The top was laid out against tile views written on nominal parasitics.
-  Its next layout and sign-off take the views on corner parasitics, which
-  have not been run yet.
+  kit's (revision 0.1.4). The read-back has 0.21 ns less setup slack and
+  34 ps less hold slack than the sign-off at the top, and 0.07 ns and
+  29 ps less in the tile. The Liberty revision accounts for all of it but
+  0.07 ns of the top's setup, which has not been traced. All figures are
+  still met.
 * The corner SPEF files are the nominal extraction scaled, not extractions
   with corner rules, and crosstalk is not analysed. The typical corner is
   not read back.
 * Capture mode (``scan_mode`` 1, ``scan_en`` 0) has no SDC of its own, and
   no test patterns or fault coverage have been produced.
 * The GDS has no metal fill and its density was not checked, and the top's
-  routine sign-off left the kit's extra DRC decks out. The chip's fill and
+  routine sign-off leaves the kit's extra DRC decks out. The chip's fill and
   DRC must cover the macro.
+* The GDS and the top's LEF were collected and checksummed, but no
+  chip-level tool has read them.
 * The hand-off targets are not part of CI, because they need the top's
   final stage, which CI does not build. ``make signoff`` runs them.

@@ -154,12 +154,55 @@ The record named in the last column holds the paths, causes and fixes.
      - tile 70.9%, top 63.5%
      - ``runs/signoff/``
    * - both
-     - hand-off views and their read-back on the closed layouts, views on
-       their corner's parasitics
+     - hand-off views and their read-back on the layouts of the 1.39
+       outline, views on their corner's parasitics
      - hand-off
      - tile +0.318, top +0.180 (read-back, kit Liberty)
      - 0
      - tile +0.036, top +0.109 (read-back)
+     - \-
+     - \-
+     - \-
+     - (superseded by the read-back below)
+   * - top
+     - ten outlines at 1.5:1 on the frozen netlist (link strip, held clock
+       gates, tie sharing, 43.5 um channels)
+     - global route, two taken to GDS
+     - best +0.20 (global route), +0.404 (flow, routed)
+     - 0
+     - +0.034 (flow)
+     - 2,089 edges over adjusted, 0 over raw
+     - 0
+     - 2,919.84 x 1,946.70 um, 63.5% (estimate)
+     - Top: outline at 1.5:1 (runs 1 to 10)
+   * - top
+     - changed RTL (port-B drain, then wait and drop), channels 43.5 to
+       47.3 um, repair on the global routes
+     - GDS
+     - -1.53 (drain) to +0.497 (kept: 45.4 um channels)
+     - \-
+     - +0.089 (flow, kept)
+     - 0 over raw capacity
+     - 0 (kept)
+     - 2,919.84 x 1,950.48 um
+     - Top: outline at 1.5:1 (runs 11 to 19)
+   * - both
+     - sign-off by class on the 1.5:1 outline: shift-mode reset bound, via
+       resistance, ECO round, tile clock buffers, port nets
+     - sign-off subsets, then whole runs with ``--record``
+     - tile +0.186, top +0.448
+     - 0
+     - tile +0.048, top +0.120
+     - 0 over raw capacity
+     - 0 (DRC and LVS clean)
+     - tile 70.8%, top 64.9%
+     - Both levels: closure on the 1.5:1 outline
+   * - both
+     - hand-off views and their read-back on the 1.5:1 layouts
+     - hand-off
+     - tile +0.121, top +0.237 (read-back, kit Liberty)
+     - 0
+     - tile +0.019, top +0.086 (read-back)
      - \-
      - \-
      - \-
