@@ -57,16 +57,16 @@ one tree from the clk_tp pin (kept)          384 ps              -1.91 ns    -0.
 ===========================================  ==================  ==========  =========
 
 Slacks are before repair. The spread is the builder's figure with derates
-(CTS-0928). The kept tree starts at the clk_tp pin at the foot of the spine,
+(the tree builder's own figure). The kept tree starts at the clk_tp pin at the foot of the spine,
 so its trunk still leaves the south edge, but its branches are the
 builder's own and not two fixed spines.
 
 The tree is balanced against the tiles' insertion delay from their Liberty
 views (max_clock_tree_path, 1.44 ns slow), so the tiles' clock pins sit
-near the root and the top's registers end later::
-
-    [INFO CTS-0901]  Latency 559.3 - 2183.3 ps, skew 1624.0 ps, largest slew at a register 104.1 ps
-    [WARNING CTS-0928] By the timer the registers of clk_tp lie 383.5 ps apart
+near the root and the top's registers end later. The tree builder gave a
+latency of 559.3 to 2,183.3 ps, a skew of 1,624.0 ps and a largest slew at
+a register of 104.1 ps, and by the timer the registers of clk_tp lay
+383.5 ps apart (the tool's own lines are in the log excerpts of ``tools/``).
 
 The 1,624 ps is the tiles' pins against the registers, as intended. Leaves
 drive eight pins at most. pclk got its own tree of 20 buffers (skew
@@ -109,10 +109,9 @@ Routing
 The tile abstract has no antenna areas, so before global routing a diode
 is placed beside every tile input and beside every gate that a tile output
 drives (1,937 diodes). Global routing then left no gcell over its raw
-capacity::
-
-    [INFO GRT-9010] 2235 gcell edges exceed the adjusted capacity by 2889 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (676.8, 849.6) (705.6, 878.4) um: 107% of what detailed routing can fill
+capacity: 2,235 gcell edges were over the adjusted capacity by 2,889
+tracks, all with free tracks, and the tightest area, (676.8, 849.6) to
+(705.6, 878.4) um, asked for 107% of what detailed routing can fill.
 
 The tightest spot is the mouth of pair 3's channel. With the tree and hold
 cells in, the pair channels carry 120 to 286 crowded gcell edges each over

@@ -73,10 +73,9 @@ gcells over raw capacity       0                       0                       0
 =============================  ======================  ======================  ======================
 
 All three routed globally with no gcell over its raw capacity, so 55 um
-pair channels are wide enough at this stage. The router's summary for the
-outline at 62%::
-
-    [INFO GRT-9010] 69 gcell edges exceed the adjusted capacity by 76 tracks; all have free tracks.
+pair channels are wide enough at this stage. For the outline at 62% the
+router counted 69 gcell edges over the adjusted capacity by 76 tracks, all
+with free tracks.
 
 Per pair, from the congestion report of the two tries (crowded gcell edges /
 tracks over the adjusted capacity):

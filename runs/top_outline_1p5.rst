@@ -70,7 +70,7 @@ What the runs show:
   channels route: without it (run 1) every link's wires crowd the mouth.
 * Holding all the link and read controller flops in the strip (run 7)
   puts 4,261 nets across the strip's east edge, where the router counts
-  3,573 tracks (GRT-1285), and setup falls to -2.95 ns at placement,
+  3,573 tracks, and setup falls to -2.95 ns at placement,
   because the write decision waits for the read controller and the drop
   decision of all twelve links.
 * Sharing tie cells saves about 3,000 um2 a channel, but each shared tie
@@ -127,7 +127,8 @@ In runs 12 to 14 the worst paths were the write data into port A: the
 data mux stands with the holding registers, in the spine or at the
 channel's east end, and its output reaches pins up to 700 um away on weak
 cells, behind hold delay cells that the router found no room for near the
-pins ("the rows are packed where 91 fixes of hold want their cells").
+pins (the hold repair found the rows packed where 91 of its fixes
+wanted their cells).
 Repair on the global routes mended the drive, but the channel was then too
 full to route. Every micron of channel counts here, and the gap between
 pairs was the only height left to give: the tile stack already fills the

@@ -14,11 +14,9 @@ Spine of 50 um
 ==============
 
 The pair channels held, but the spine between the SRAM column and the tiles
-overflowed from pair 1 southwards::
-
-    [WARNING GRT-9012] 1% of the die asks for more than detailed routing can fill,
-    up to 201% near (648.0, 720.0) um. With 4799 tracks over 115% and 2079 gcell
-    edges short of free tracks (2.8 tracks a crowded gcell), it is unlikely to close
+overflowed from pair 1 southwards: 1% of the die asked for more than
+detailed routing can fill, up to 201% near (648.0, 720.0) um, with 4,799
+tracks over 115% and 2,079 gcell edges short of free tracks.
 
 The crowded nets were the read data on their way from the registers under the
 DOUT pins to the tiles' sample pins, the link status going to the read
@@ -48,11 +46,9 @@ pair  channel, spine 50  channel, spine 100  spine, 50 um  spine, 100 um
 Each entry is congested gcells / tracks over capacity.
 
 The tracks are those over the adjusted capacity (Metal2 0.65, Metal3 0.5,
-Metal4 and Metal5 0.15). With the 100 um spine the whole top reports::
-
-    [INFO GRT-9010] 151 gcell edges exceed the adjusted capacity by 165 tracks; all have free tracks.
-
-and no gcell over its raw capacity. Slack on the global routes is +0.23 ns.
+Metal4 and Metal5 0.15). With the 100 um spine the whole top had 151 gcell
+edges over the adjusted capacity by 165 tracks, all with free tracks, and
+no gcell over its raw capacity. Slack on the global routes is +0.23 ns.
 The 80 um spine left 1,672 edges over the adjusted capacity by 3,441 tracks.
 The later netlist, routed the same way, gave 398 edges over the adjusted
 capacity by 444 tracks, again none over the raw capacity.
