@@ -11,6 +11,7 @@ parser.add_argument("report", help="lyrdb report of the antenna deck")
 parser.add_argument("--def", dest="def_file", help="DEF of the layout, to name the cells under each marker")
 parser.add_argument("--limit", type=float, default=220.0,
                     help="largest ratio that may stand; a marker whose ratio can't be read fails")
+parser.add_argument("--survey", action="store_true", help="list the markers of a deck run at a lowered limit, no verdict")
 arguments = parser.parse_args()
 
 try:
@@ -77,15 +78,18 @@ failed = 0
 by_category = {}
 for category, box, ratio in markers:
     by_category[category] = by_category.get(category, 0) + 1
-    over = ratio is None or ratio > arguments.limit
+    over = not arguments.survey and (ratio is None or ratio > arguments.limit)
     failed += over
     where = "no location" if box is None else "at ({:.2f}, {:.2f})-({:.2f}, {:.2f})".format(*box)
     shown = "ratio not given" if ratio is None else f"ratio {ratio:.1f}"
-    print(f"{'FAIL' if over else 'LISTED'} {category} {where}, {shown}, rule limit {limits.get(category, '?')}: "
+    print(f"{'FAIL' if over else 'MARKER'} {category} {where}, {shown}, rule limit {limits.get(category, '?')}: "
           + (", ".join(cells_under(box)) or "no cell found"))
 
 summary = ", ".join(f"{count} {name}" for name, count in sorted(by_category.items())) or "none"
 print(f"antenna: {len(markers)} markers ({summary}), {len(limits)} rules reported")
+if arguments.survey:
+    print("antenna: survey, no verdict")
+    sys.exit(0)
 if failed:
     print(f"antenna: FAIL, {failed} markers over {arguments.limit} or without a ratio")
     sys.exit(1)
