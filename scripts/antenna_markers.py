@@ -32,13 +32,25 @@ for category in root.iter("category"):
     if name and found:
         limits[name] = float(found.group(1))
 
+cumulative = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
+              "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2"}
 coordinate = re.compile(r"(-?[0-9.]+),(-?[0-9.]+)")
 markers = []
 for item in root.find("items").iter("item"):
     category = (item.findtext("category") or "").strip("'")
     values = [value.text or "" for value in item.iter("value")]
     points = [(float(x), float(y)) for text in values for x, y in coordinate.findall(text)]
-    ratios = [float(number) for text in values for number in re.findall(r"ratio\D*([0-9.]+)", text)]
+    properties = {}
+    for text in values:
+        found = re.match(r"\[#(\w+)\]\s+float:\s+(\S+)", text)
+        if found:
+            properties[found.group(1)] = float(found.group(2))
+    # The metal rules judge the cumulative ratio up to their metal; other rules, the largest ratio given
+    step = re.match(r"Ant\.[be]_(\w+)$", category)
+    if step and step.group(1) in cumulative and cumulative[step.group(1)] in properties:
+        ratios = [properties[cumulative[step.group(1)]]]
+    else:
+        ratios = [value for name, value in properties.items() if "ratio" in name or name.startswith("sum_")]
     if points:
         box = (min(x for x, _ in points), min(y for _, y in points), max(x for x, _ in points), max(y for _, y in points))
     else:
@@ -69,9 +81,13 @@ def cells_under(box):
     if box is None:
         return []
     x0, y0, x1, y1 = box
-    # A cell's origin lies within 10 um of any marker edge it touches: standard cells are smaller than that
-    return [f"{name} ({master})" for name, master, x, y in cells
-            if x0 - 10.0 <= x <= x1 and y0 - 10.0 <= y <= y1][:8]
+    # A cell's origin lies within 10 um of any marker edge it touches: standard cells are smaller than that.
+    # Fill cells hold no gate, and the nearest cells come first.
+    centre_x = (x0 + x1) / 2.0
+    centre_y = (y0 + y1) / 2.0
+    near = [(abs(x - centre_x) + abs(y - centre_y), name, master) for name, master, x, y in cells
+            if x0 - 10.0 <= x <= x1 and y0 - 10.0 <= y <= y1 and "fill" not in master]
+    return [f"{name} ({master})" for _, name, master in sorted(near)[:4]]
 
 
 failed = 0
@@ -85,6 +101,10 @@ for category, box, ratio in markers:
     print(f"{'FAIL' if over else 'MARKER'} {category} {where}, {shown}, rule limit {limits.get(category, '?')}: "
           + (", ".join(cells_under(box)) or "no cell found"))
 
+known = [ratio for _, _, ratio in markers if ratio is not None]
+if known:
+    worst = max(markers, key=lambda marker: -1.0 if marker[2] is None else marker[2])
+    print(f"antenna: worst ratio {worst[2]:.1f} ({worst[0]})")
 summary = ", ".join(f"{count} {name}" for name, count in sorted(by_category.items())) or "none"
 print(f"antenna: {len(markers)} markers ({summary}), {len(limits)} rules reported")
 if arguments.survey:
