@@ -207,3 +207,15 @@ The record named in the last column holds the paths, causes and fixes.
      - \-
      - \-
      - Hand-off views of the closed layouts
+   * - both
+     - release 1.0: ``make signoff`` from a clean checkout of 13efe98, then
+       ``signoff run --release`` at both levels
+     - sign-off: SIGNOFF PASS at both levels (also as a release), own
+       checks pass
+     - tile +0.186, top +0.448
+     - 0
+     - tile +0.048, top +0.120
+     - 0 over raw capacity
+     - 0 (DRC and LVS clean; extra rules pass at both levels)
+     - tile 70.8%, top 64.9%
+     - Release 1.0
