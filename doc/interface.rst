@@ -10,34 +10,34 @@ at each of them.
 Top-level ports (``tpg_top``)
 =============================
 
-=====================  =====  =========  ===========================================
-port                   dir    clock      meaning
-=====================  =====  =========  ===========================================
-``clk_tp``             in     \-         150 MHz processing clock
-``rst_tp_n``           in     async      ``clk_tp`` domain reset, active low
-``pclk``               in     \-         50 MHz APB clock
-``presetn``            in     async      APB reset, active low
-``link_data[383:0]``   in     clk_tp     link ``i`` at bits ``32i+31:32i``
-``link_valid[11:0]``   in     clk_tp     word valid, one per link
-``link_frame[11:0]``   in     clk_tp     frame marker (depth 0), one per link
-``stream_data[191:0]`` out    clk_tp     stream ``s`` at bits ``32s+31:32s``
-``stream_valid[5:0]``  out    clk_tp     word valid, one per stream
-``stream_frame[5:0]``  out    clk_tp     word 0 of an output frame
-``apb_psel``           in     pclk       APB4 select
-``apb_penable``        in     pclk       APB4 enable (not used)
-``apb_pwrite``         in     pclk       APB4 write
-``apb_paddr[15:0]``    in     pclk       byte address
-``apb_pwdata[31:0]``   in     pclk       write data
-``apb_pstrb[3:0]``     in     pclk       write strobes
-``apb_pprot[2:0]``     in     pclk       protection (ignored)
-``apb_prdata[31:0]``   out    pclk       read data
-``apb_pready``         out    pclk       transfer done
-``apb_pslverr``        out    pclk       transfer error
-``scan_en``            in     \-         shift enable, clock gate test enable
-``scan_mode``          in     \-         bypasses reset synchronizers, SRAMs off
-``scan_in[20:0]``      in     \-         chain inputs
-``scan_out[20:0]``     out    \-         chain outputs
-=====================  =====  =========  ===========================================
+======================  =====  =========  ===========================================
+port                    dir    clock      meaning
+======================  =====  =========  ===========================================
+``clk_tp``              in     \-         150 MHz processing clock
+``rst_tp_n``            in     async      ``clk_tp`` domain reset, active low
+``pclk``                in     \-         50 MHz APB clock
+``presetn``             in     async      APB reset, active low
+``link_data[383:0]``    in     clk_tp     link ``i`` at bits ``32i+31:32i``
+``link_valid[11:0]``    in     clk_tp     word valid, one per link
+``link_frame[11:0]``    in     clk_tp     frame marker (depth 0), one per link
+``stream_data[191:0]``  out    clk_tp     stream ``s`` at bits ``32s+31:32s``
+``stream_valid[5:0]``   out    clk_tp     word valid, one per stream
+``stream_frame[5:0]``   out    clk_tp     word 0 of an output frame
+``apb_psel``            in     pclk       APB4 select
+``apb_penable``         in     pclk       APB4 enable (not used)
+``apb_pwrite``          in     pclk       APB4 write
+``apb_paddr[15:0]``     in     pclk       byte address
+``apb_pwdata[31:0]``    in     pclk       write data
+``apb_pstrb[3:0]``      in     pclk       write strobes
+``apb_pprot[2:0]``      in     pclk       protection (ignored)
+``apb_prdata[31:0]``    out    pclk       read data
+``apb_pready``          out    pclk       transfer done
+``apb_pslverr``         out    pclk       transfer error
+``scan_en``             in     \-         shift enable, clock gate test enable
+``scan_mode``           in     \-         bypasses reset synchronizers, SRAMs off
+``scan_in[20:0]``       in     \-         chain inputs
+``scan_out[20:0]``      out    \-         chain outputs
+======================  =====  =========  ===========================================
 
 All inputs are sampled on the rising edge of their clock. In functional
 mode ``scan_en`` and ``scan_mode`` are 0.
@@ -62,10 +62,11 @@ full link rate.
 APB4
 ----
 
-The slave answers every access after a handshake with ``clk_tp``.
-``PREADY`` stays low for at least four and at most about fifteen ``pclk``
-cycles of the access phase (the handshake round trip). There are no wait
-states from the register side.
+The slave answers every access after a handshake with ``clk_tp``, except
+while ``clk_tp`` is in reset. It takes each access from its setup phase and
+raises ``PREADY`` only in the access phase that follows, so it needs no
+``penable``. Only one access is ever open, so accesses to one register
+take effect in the order in which they complete.
 
 An access ends with ``PSLVERR`` high and does nothing when:
 
@@ -74,14 +75,67 @@ An access ends with ``PSLVERR`` high and does nothing when:
 * it writes with ``pstrb`` other than ``4'b1111``,
 * ``clk_tp`` logic is in reset (see the specification's Resets section).
 
-An access refused for its address, direction or strobes takes the same
-handshake as any other, so its wait states are those of a normal access.
-Only an access refused because ``clk_tp`` is in reset ends at once, in its
-first access cycle. An erroring read returns ``PRDATA`` of 0. ``pprot`` is ignored. The slave takes every access from its setup phase
-and raises ``PREADY`` only in the access phase that follows, so it needs no
-``penable``. Only one
-access is ever open, so accesses to one register take effect in the order
-in which they complete.
+An erroring read returns ``PRDATA`` of 0. ``pprot`` is ignored, and so is
+``pstrb`` on a read.
+
+The wait states of an access are the cycles of its access phase
+(``penable`` high) in which ``PREADY`` is low. The access phase has one
+more cycle, in which ``PREADY`` is high and the transfer completes, so an
+access with four wait states takes six ``pclk`` cycles with its setup
+phase. Each kind of access has a fixed number:
+
+===================================================================  ===========
+access                                                               wait states
+===================================================================  ===========
+read of ``ID``, ``CONTROL``, ``STATUS``, ``DROPPED`` or ``FINISH``   4
+write of ``CONTROL`` or ``FINISH``                                   4
+read of a channel constant or ``WINDOWd``                            5
+write of a channel constant or ``WINDOWd``                           4
+refused for its address, direction or strobes                        4
+any access while ``clk_tp`` is in reset                              0
+===================================================================  ===========
+
+The windows are kept in the tiles, so they behave as channel constants
+here. The figures hold for an access whose setup phase comes two or more
+idle cycles after the ``PREADY`` cycle of the access before it. After each
+access the slave waits until it has seen the acknowledge fall again, so an
+access whose setup phase follows the ``PREADY`` cycle directly has two wait
+states more than its figure, and one with a single idle cycle in between
+has one more. This holds whatever the kind of the access before, except
+that an access refused in reset opens no handshake and leaves nothing to
+wait for.
+
+The figures follow from the handshake. The slave raises its request at the
+end of the first access cycle. The request passes two ``clk_tp`` flops,
+and the ``clk_tp`` side acknowledges one cycle later. A tile read acknowledges
+three ``clk_tp`` cycles later still, because it waits for the tile's read
+data (Tile ports, Configuration bus). The acknowledge passes two ``pclk``
+flops, and ``PREADY`` is registered. At the design clocks (``pclk`` 20 ns,
+``clk_tp`` 6.666 ns) three ``clk_tp`` cycles take 19.998 ns, so the
+acknowledge always rises within the ``pclk`` cycle after the request, or
+within the one after that for a tile read, whatever the phase between the
+clocks. In a simulation of the RTL at these clocks every access therefore
+has exactly its figure at any phase, and a testbench can check each
+access against its kind. In silicon, or in a simulation with delays, a
+synchronizer flop that samples its input as it changes may resolve either
+way, and each handshake can then take one ``pclk`` cycle more. An access
+can then have one wait state more than its figure, or two when it also
+waits for the acknowledge of the access before it to fall, but never fewer.
+
+The slave sees ``rst_tp_n`` through a synchronizer. An access whose setup
+phase begins at the second ``pclk`` rising edge after ``rst_tp_n`` falls
+or later, up to the third rising edge after it rises, is refused at once,
+with ``PREADY`` and ``PSLVERR`` high in its first access cycle. An access
+whose setup phase begins at the first edge after the fall is refused after
+one wait state. From the fifth rising edge after the release, accesses are
+served as the table gives, and at the fourth it depends on the phase of
+``clk_tp``. An access that is open when the slave sees the reset ends
+either normally or with ``PSLVERR``, in both cases within its figure.
+
+After ``presetn`` rises, with ``clk_tp`` running and out of reset, an
+access whose setup phase begins at the sixth ``pclk`` rising edge or later
+has its figure. One that begins at the k-th edge, for k from 1 to 5, has
+6 - k wait states more.
 
 Register map
 ============
@@ -150,43 +204,193 @@ Where requests meet
 Tile ports (``tpg_tile``)
 =========================
 
-Each tile is a hardened partition with six lanes. All its ports are on
-``clk_tp``.
+Each tile is a hardened partition with six lanes, one tower to a lane, and
+is delivered with its own views, so it can be driven and checked alone.
+All its ports are on ``clk_tp``. Every input is sampled on the rising edge,
+and every output comes from a register (the sums through an AND with the
+lane's frame-hit flag), so each port is a one-cycle path to or from a
+register of the top. Below, cycle m is the ``clk_tp`` cycle in which a
+value is on the pins, sampled by the rising edge that ends it.
 
-========================  ====  ===============================================
-port                      dir   meaning
-========================  ====  ===============================================
-``clk_tp``                in    clock
-``rst_tp_n``              in    synchronized reset from the top
-``scan_en``               in    shift enable, clock gate test enable
-``scan_in[3:0]``          in    chain inputs
-``scan_out[3:0]``         out   chain outputs
-``in_valid``              in    a sample word for every lane this cycle
-``in_depth[1:0]``         in    its depth
-``in_sample[95:0]``       in    lane ``j`` sample at bits ``16j+15:16j``
-``sum_valid``             out   sums of a finished frame stand this cycle
-``sum_hit[5:0]``          out   frame-hit flag of each lane
-``sum_prompt[95:0]``      out   lane ``j`` prompt sum at ``16j+15:16j``
-``sum_late[95:0]``        out   late sums alike
-``sum_deep[95:0]``        out   deep sums alike
-``cfg_write``             in    write strobe, one cycle
-``cfg_read``              in    read strobe, one cycle
-``cfg_select``            in    the access is to this tile's constants
-``cfg_addr[7:0]``         in    see below
-``cfg_wdata[31:0]``       in    write data
-``cfg_rdata[31:0]``       out   read data, two cycles after ``cfg_read``
-========================  ====  ===============================================
+========================  ====  ======  =====  ================================================
+port                      dir   top ns  reset  meaning
+========================  ====  ======  =====  ================================================
+``clk_tp``                in    \-      \-     clock, 150 MHz
+``rst_tp_n``              in    3.0     \-     reset, active low, asserted asynchronously,
+                                               released on ``clk_tp``
+``scan_en``               in    \-      \-     shift enable, clock gate test enable
+``scan_in[3:0]``          in    \-      \-     chain inputs
+``scan_out[3:0]``         out   \-      \-     chain outputs
+``in_valid``              in    2.5     \-     a sample word for every lane this cycle
+``in_depth[1:0]``         in    2.5     \-     its depth
+``in_sample[95:0]``       in    2.5     \-     lane ``j`` sample at bits ``16j+15:16j``
+``sum_valid``             out   3.5     0      sums of a finished frame stand this cycle
+``sum_hit[5:0]``          out   3.5     0      frame-hit flag of each lane
+``sum_prompt[95:0]``      out   3.5     0      lane ``j`` prompt sum at ``16j+15:16j``
+``sum_late[95:0]``        out   3.5     0      late sums alike
+``sum_deep[95:0]``        out   3.5     0      deep sums alike
+``cfg_write``             in    3.5     \-     write strobe
+``cfg_read``              in    3.5     \-     read strobe
+``cfg_select``            in    3.5     \-     the access is to this tile's constants
+``cfg_addr[7:0]``         in    3.5     \-     address, see Configuration bus
+``cfg_wdata[31:0]``       in    3.5     \-     write data
+``cfg_rdata[31:0]``       out   3.5     0      read data
+========================  ====  ======  =====  ================================================
 
-``in_*`` go straight into L0 registers. ``sum_*`` are L7 register outputs
-(through an AND with the flag for the sums). ``cfg_*`` inputs are
-registered at the top and go into tile registers after one decode level.
+The column "top ns" is the top's share of the cycle, as the tile's
+constraints set it. For an input it is the latest arrival at the pin after
+the clock edge, and for an output the time that the top needs after the
+pin. ``in_*`` go straight into L0 registers, and the ``cfg_*`` inputs go
+into tile registers after one decode level.
 
-Configuration address inside a tile: with ``cfg_addr[7]`` = 0 the access
-is to lane ``cfg_addr[6:4]`` (0 to 5), depth ``cfg_addr[3:2]``, word
-``cfg_addr[1:0]``, and is taken only with ``cfg_select``. With
-``cfg_addr[7]`` = 1 it is window ``cfg_addr[1:0]``, written by every tile
-whatever ``cfg_select`` says, and read from whichever tile is selected.
-With ``cfg_addr[7]`` = 1, bits 6:2 are ignored. Lanes at or above the
-tile's lane count ignore writes and read 0. Every tile loads ``cfg_rdata``
-on every ``cfg_read`` (with 0 without ``cfg_select``) and holds it until the
-next one, so the top sends ``cfg_read`` to all four tiles.
+Samples and sums
+----------------
+
+A word is taken in every cycle with ``in_valid`` high. ``in_depth`` gives
+its depth and ``in_sample`` the 16-bit sample of each lane (specification,
+Samples and links). With ``in_valid`` low, ``in_depth`` and ``in_sample``
+are ignored. The top sends a frame as four words of depths 0, 1, 2 and 3
+in consecutive cycles, with frames back to back or apart. The tile itself
+needs no spacing. Any number of cycles with ``in_valid`` low may come
+between words, and the result does not change.
+
+For every valid word of depth 3 in cycle m, ``sum_valid`` is high in cycle
+m + 8, for that one cycle. In that cycle ``sum_hit[j]`` and the three sums
+of lane ``j`` are those of the specification (Lane arithmetic, from Hit to
+Tower sums) over every valid word from the latest valid word of depth 0,
+at or before cycle m, up to and including the word in cycle m. Each word
+is processed with the constants of its own depth in that lane and the
+window of that depth. For a normal frame these are its four words. The
+same rule settles the other cases:
+
+* A word of depth 0 starts new sums. An unfinished frame gives no
+  ``sum_valid``, and its hits are dropped.
+* Depths out of order or repeated each count with their own depth, so a
+  depth 2 sent twice is summed twice, and ``sum_deep`` takes the prompt
+  hits of every word of depth 2 or 3.
+* Words after a depth 3 and before the next depth 0 add to the sums, and
+  the next depth 3 reports them together with the earlier ones.
+* Words after a reset and before the first depth 0 count as if a depth 0
+  had come just before them.
+* ``sum_hit[j]`` is 1 when any of these words was a hit in lane ``j``.
+  When it is 0, the three sums are 0.
+
+Outside the ``sum_valid`` cycles, ``sum_hit`` and the sums show the sums
+that are being built up and carry no result. ``sum_valid`` is high in
+consecutive cycles when depth-3 words come in consecutive cycles. The
+eight cycles are the stages L0 to L7 (specification, Lane pipeline).
+
+Configuration bus
+-----------------
+
+A write is one cycle with ``cfg_write`` high and a read one cycle with
+``cfg_read`` high. The tile samples ``cfg_select``, ``cfg_addr`` and
+``cfg_wdata`` only in such a cycle and ignores them in every other. Writes
+and reads may come in every cycle, back to back. A write and a read in the
+same cycle both take place.
+
+===============  ==============  ============  =============================  =====================
+``cfg_addr[7]``  ``cfg_select``  bits 6:4      write changes                  read returns
+===============  ==============  ============  =============================  =====================
+0                1               0 to 5        word ``cfg_addr[1:0]`` of      that word
+                                               depth ``cfg_addr[3:2]`` in
+                                               lane ``cfg_addr[6:4]``
+0                1               6 or 7        nothing                        0
+0                0               any           nothing                        0
+1                1               any           ``WINDOWd``, with              ``WINDOWd``
+                                               d = ``cfg_addr[1:0]``
+1                0               any           ``WINDOWd``, with              0
+                                               d = ``cfg_addr[1:0]``
+===============  ==============  ============  =============================  =====================
+
+With ``cfg_addr[7]`` = 1, bits 6:2 are ignored by writes and reads alike.
+Words 0 to 3 of a depth are ``PEDESTAL``, ``GAIN``, ``SLEW_LO`` and
+``SLEW_HI`` of the register map (Channel constants), and a window word is
+laid out as ``WINDOW0`` (Global registers). Bits that the register map does
+not list are dropped by a write and read as 0. A write changes the one word
+that the table names and nothing else. A window write therefore changes no
+channel constant of any lane, whatever bits 6:2 and ``cfg_select`` hold,
+and a lane write changes no window.
+
+For a read in cycle m, ``cfg_rdata`` carries the answer from cycle m + 2
+and holds it until the answer to the next read replaces it. The answer is
+the word after every write up to and including cycle m, so a write in the
+same cycle as the read is seen, and a write in cycle m + 1 is not. Reads in
+consecutive cycles give their answers in consecutive cycles, one cycle
+each. Every tile loads ``cfg_rdata`` on every read, with 0 when
+``cfg_select`` is low, so the top sends ``cfg_read`` to all four tiles and
+ORs their read data.
+
+The top raises ``cfg_select`` at one tile for a channel constant and at
+tile 0 for a window, and sends a window with bits 6:2 at 0. A window write
+therefore reaches all four tiles, and a window read comes from tile 0.
+
+Writes during traffic
+---------------------
+
+A write in cycle n changes its word at the end of cycle n. Each sample
+uses a constant at the lane stage that needs it, so a sample on the pins
+in cycle m uses the new value when m is at least n plus the offset below,
+and the old value otherwise.
+
+==============================  ======
+word                            offset
+==============================  ======
+``GAIN`` threshold, bits 23:16  +1
+``PEDESTAL``                    -1
+``GAIN`` gain, bits 9:0         -2
+``SLEW_LO``, ``SLEW_HI``        -3
+``WINDOWd``                     -5
+==============================  ======
+
+A frame whose depth-0 word is in cycle n + 1 or later uses only new
+values, and one whose depth-3 word is in cycle n - 6 or earlier
+(``sum_valid`` in cycle n + 2 or earlier) uses only old ones. The frames in
+between can mix old and new values word by word. For example, after a
+``GAIN`` write in cycle n, a sample of that depth in cycle n - 1 is judged
+against the old threshold but scaled with the new gain.
+
+Reset and scan
+--------------
+
+``rst_tp_n`` is asserted asynchronously and must be released on
+``clk_tp``, as the top's synchronizer does. From the moment it falls,
+without a clock edge, every output is at the reset value of the port
+table, every channel constant and window holds the reset value of its
+register in the register map, and the words inside the lanes are dropped.
+The tile takes words and strobes again from the first rising edge with
+``rst_tp_n`` high. In simulation, drive ``rst_tp_n`` high first and then
+low. The constants, the windows and ``cfg_rdata`` are flops behind clock
+gates that only the falling edge resets, so a reset held low from time
+zero leaves them unknown.
+
+In functional mode ``scan_en`` is 0 and ``scan_in`` is ignored. In the RTL
+``scan_out`` is 0. In the delivered netlist each ``scan_out`` is the last
+flop of its chain, which follows the functional state and has no
+functional meaning, so functional checks leave it out. While ``scan_en`` is
+high, every clock gate is open and every flop loads in every cycle. In the
+RTL every channel constant and window then takes ``cfg_wdata``, and in the
+netlist the chains shift. After any cycle with ``scan_en`` high, reset the
+tile or write its configuration again.
+
+Checking against the model
+--------------------------
+
+The reference model (``model/tpg_model_pkg.sv``) treats lane ``j`` of a
+tile alone as tower ``j`` (channels ``4j`` to ``4j+3``), and lane ``j`` of
+tile ``t`` in the top as tower ``6t + j``. A testbench can keep the tile's
+configuration in a ``config_t``:
+
+* ``default_config()`` after each reset,
+* for each write, ``register_write()`` with the address of the matching
+  register, ``channel_address(j, d, w)`` for a lane word and
+  ``ADDR_WINDOW0 + 4d`` for a window (it drops the unlisted bits as the
+  tile does),
+* for each read, ``register_value()`` at the same address, or 0 where the
+  address table above gives 0.
+
+For a frame of depths 0 to 3 in order, ``tower_sums(samples, cfg, j)``
+returns lane ``j``'s ``sum_hit`` and sums as a ``tower_sums_t``. For other
+word sequences, ``process_sample(sample, cfg.channel[4j + d],
+cfg.window[d])`` gives each word's hit, prompt flag and energy, and
+``add_saturate()`` adds the energies as the lane does.
