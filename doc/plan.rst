@@ -194,12 +194,68 @@ Power grid and layers
 
 Tiles route signals on Metal1 to Metal4. Their grid is Metal1 rails,
 Metal4 straps and Metal5 straps, with the power pins on Metal5. The top
-routes signals up to Metal5 and may cross the SRAMs and tiles on Metal5
-between their straps. Its grid is TopMetal1 and TopMetal2, and a Metal5
+routes signals up to Metal5 and may cross the SRAMs on Metal5 between their
+straps, and the tiles in the Metal5 gaps that the tiles' fill leaves (see
+Metal fill and density). Its grid is TopMetal1 and TopMetal2, and a Metal5
 macro grid joins the SRAMs' Metal4 power pins. TopMetal2 lines wider than
 5 um keep 5 um apart where they run side by side for more than 50 um. The
 static IR drop budget of 2.5% per rail is shared out as 1.5% in the tile
 and 1.0% at the top, because the drops of the two levels add.
+
+Metal fill and density
+======================
+
+The kit's density rules ask for 35% to 60% of every metal from Metal1 to
+Metal5 over the whole layout, 25% to 70% of TopMetal1 and TopMetal2, and
+25% to 75% of each metal in any 800 um window. A routed layout has far less
+(the tile of release 1.0 had 11% of Metal2, 24% of Metal3 and none of the
+top metals), so both levels add floating fill as the last step of their
+flows. Each level fills what it owns, and the sign-off judges each level's
+GDS on its own, so the tile must reach the global figures alone:
+
+=========================  =================================  ==================================
+layer                      tile fills                         top fills
+=========================  =================================  ==================================
+Metal1 to Metal4           the whole tile                     outside the tiles and SRAMs
+Metal5                     bands across the tile, 26.5 um     outside the tiles and SRAMs
+                           of every 37.8 um, on its straps
+TopMetal1, TopMetal2       the whole tile, except lanes       outside the tiles and SRAMs
+                           where the top's straps cross
+=========================  =================================  ==================================
+
+The fill is made from the kit's figures: shapes from 1 um (the extra rules'
+smallest fill width) to the kit's widest fill of 5 um (10 um on the top
+metals), at least the kit's fill space apart and its space from any metal.
+Metal1, Metal4 and Metal5 take rectangles, largest first, each size placed
+into the room that the last one left. Around the cells' pin vias Metal2 and
+Metal3 leave only narrow room, which rectangles of fixed size fill poorly
+(Metal2 reached 28% in the tile), so there the free room itself is cut into
+pieces by a grid of fill spaces and every piece narrower than 1 um is
+dropped. Pieces that still break the extra rules' width or space, at cut
+corners or where two pieces meet at a corner, are dropped whole. The top
+holds its fill 1 um from its wires rather than the kit's 0.42 um, which
+cost its worst path less (next paragraph) and still leaves every layer over
+35%.
+
+Metal3 carries most of a tile's horizontal wiring and even cut fill leaves
+it at 31%, so the tile keeps bands of Metal3 from the router, 5.5 um of
+every 37.8 um (about 15% of its Metal3 tracks), which the final stage opens
+for fill. The tile's Metal5 fill lies in bands centred on its straps, which
+the tile's abstract blocks, and the top's signals cross the tiles in the
+11 um gaps between them (the top of release 1.0 crossed the tiles with 88
+wires). The tile's top-metal fill leaves lanes 10.8 um wide where the top's
+straps cross. The tiles share one column, and their pitch of 483.84 um is
+16 TopMetal2 strap spacings of 30.24 um (the straps' pitch was 30 um in
+release 1.0), so the straps cross every tile at the same heights; the
+top's fill stage stops on any top metal closer to tile fill than the kit
+allows.
+
+The fill boxes go into the database as fill, so the DEF, the GDS streamed
+from it and the extraction all carry them, and every timing figure after
+the fill stage includes them. The flow times each level before and after
+fill; the top repairs setup in its last ECO with 0.15 ns in hand, since
+fill cost its worst path 0.06 to 0.09 ns. ``METAL_FILL=0`` builds both
+levels without fill.
 
 Scan
 ====

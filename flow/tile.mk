@@ -19,7 +19,7 @@ define tile_stage
 	    { tail -n 30 $(TILE_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: tile-floorplan tile-place tile-cts tile-groute tile-route tile-final tile-views tile-image
+.PHONY: tile-floorplan tile-place tile-cts tile-groute tile-route tile-fill tile-final tile-views tile-image
 
 FLOW_CI_TARGETS += tile-final
 
@@ -28,6 +28,7 @@ tile-place: $(TILE_BUILD)/4_place.def
 tile-cts: $(TILE_BUILD)/5_clock_tree.odb
 tile-groute: $(TILE_BUILD)/6_global_route.odb
 tile-route: $(TILE_BUILD)/7_route.odb
+tile-fill: $(TILE_BUILD)/tpg_tile.def
 tile-final: $(TILE_BUILD)/tpg_tile.gds tile-views
 
 $(TILE_BUILD)/1_floorplan.odb: flow/tile/floorplan.tcl flow/common/scan_swap.tcl flow/common/cut_resistance.tcl $(TILE_SETTINGS) $(TILE_NETLIST) $(TILE_SDC)
@@ -51,22 +52,36 @@ $(TILE_BUILD)/6_global_route.odb: flow/tile/global_route.tcl $(TILE_BUILD)/5_clo
 $(TILE_BUILD)/7_route.odb: flow/tile/route.tcl $(TILE_BUILD)/6_global_route.odb
 	$(call tile_stage,route)
 
-# Fill, final database, DEF and netlist, and the timing on extracted wires
-$(TILE_BUILD)/tpg_tile.def: flow/tile/final.tcl $(TILE_BUILD)/7_route.odb
+# Final database and netlist before fill, and the timing on extracted wires
+$(TILE_BUILD)/6_final.def: flow/tile/final.tcl $(TILE_BUILD)/7_route.odb
 	$(call tile_stage,final)
 
-# GDS with the kit's cell layouts
+# GDS with the kit's cell layouts, before and after fill
 TILE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
-$(TILE_BUILD)/tpg_tile.gds: flow/common/stream_gds.py $(TILE_BUILD)/tpg_tile.def
-	@echo "tile: gds"
-	@$(KLAYOUT) -zz -rd design=tpg_tile -rd def_file=$(TILE_BUILD)/tpg_tile.def \
+define tile_stream
+	@echo "tile: gds $(notdir $(2))"
+	@$(KLAYOUT) -zz -rd design=tpg_tile -rd def_file=$(1) \
 	    -rd lefs="$(TILE_KIT)/lef/sg13g2_tech.lef $(TILE_KIT)/lef/sg13g2_stdcell.lef" \
 	    -rd cells=$(TILE_KIT)/gds/sg13g2_stdcell.gds -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
-	    -rd out=$@ -r flow/common/stream_gds.py > $(TILE_BUILD)/logs/gds.log 2>&1 || \
-	    { tail -n 30 $(TILE_BUILD)/logs/gds.log; exit 1; }
+	    -rd out=$(2) -r flow/common/stream_gds.py > $(TILE_BUILD)/logs/gds_$(notdir $(2)).log 2>&1 || \
+	    { tail -n 30 $(TILE_BUILD)/logs/gds_$(notdir $(2)).log; exit 1; }
+endef
+
+$(TILE_BUILD)/6_final.gds: flow/common/stream_gds.py $(TILE_BUILD)/6_final.def
+	$(call tile_stream,$(TILE_BUILD)/6_final.def,$@)
+
+# Metal fill, computed on the GDS and placed in the database (METAL_FILL=0 leaves it out)
+$(TILE_BUILD)/fill.txt: flow/common/fill.py flow/tile/fill.json $(TILE_BUILD)/6_final.gds
+	$(call fill_boxes,tpg_tile,$(TILE_BUILD)/6_final.gds,flow/tile/fill.json,$@,$(TILE_BUILD)/logs/fill_boxes.log)
+
+$(TILE_BUILD)/tpg_tile.def: flow/tile/fill.tcl flow/common/insert_fill.tcl $(TILE_BUILD)/fill.txt $(TILE_BUILD)/6_final.def
+	$(call tile_stage,fill)
+
+$(TILE_BUILD)/tpg_tile.gds: flow/common/stream_gds.py $(TILE_BUILD)/tpg_tile.def
+	$(call tile_stream,$(TILE_BUILD)/tpg_tile.def,$@)
 
 # Views for the top, from the routed tile
-$(TILE_BUILD)/tpg_tile.lef: flow/tile/abstract.tcl $(TILE_BUILD)/tpg_tile.def
+$(TILE_BUILD)/tpg_tile.lef: flow/tile/abstract.tcl $(TILE_BUILD)/tpg_tile.def $(TILE_BUILD)/fill.txt
 	$(call tile_stage,abstract)
 
 # Timing views, one session a corner, each on its corner's parasitics (copies made in handoff.mk)

@@ -61,19 +61,34 @@ $(TOP_BUILD)/5_route.odb: $(TOP_SCRIPTS) flow/top/route.tcl $(TOP_BUILD)/4_grout
 $(TOP_BUILD)/5_eco.odb: $(TOP_SCRIPTS) flow/top/eco.tcl flow/common/scale_spef.py $(TOP_BUILD)/5_route.odb
 	$(call top_stage,eco)
 
-# Fill, final database, DEF and netlist, and the timing on extracted wires
-$(TOP_BUILD)/tpg_top.def: $(TOP_SCRIPTS) flow/top/final.tcl $(TOP_BUILD)/5_eco.odb
+# Final database and netlist before fill, and the timing on extracted wires
+$(TOP_BUILD)/6_final.def: $(TOP_SCRIPTS) flow/top/final.tcl $(TOP_BUILD)/5_eco.odb
 	$(call top_stage,final)
 
-# GDS with the kit's cells, the SRAMs and the tile merged in
+# GDS with the kit's cells, the SRAMs and the tile merged in, before and after fill
 TOP_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-$(TOP_BUILD)/tpg_top.gds: flow/top/merge_gds.py $(TOP_BUILD)/tpg_top.def $(TOP_TILE_GDS)
-	@echo "top: gds"
-	@$(KLAYOUT) -zz -rd design=tpg_top -rd def_file=$(TOP_BUILD)/tpg_top.def \
+define top_merge
+	@echo "top: gds $(notdir $(2))"
+	@$(KLAYOUT) -zz -rd design=tpg_top -rd def_file=$(1) \
 	    -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEF) $(TOP_TILE_LEF)" \
 	    -rd cells="$(TOP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd block=$(TOP_TILE_GDS) \
-	    -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd out=$@ -r flow/top/merge_gds.py \
-	    > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	    -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd out=$(2) -r flow/top/merge_gds.py \
+	    > $(TOP_BUILD)/logs/gds_$(notdir $(2)).log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/gds_$(notdir $(2)).log; exit 1; }
+endef
+
+$(TOP_BUILD)/6_final.gds: flow/top/merge_gds.py $(TOP_BUILD)/6_final.def $(TOP_TILE_GDS)
+	$(call top_merge,$(TOP_BUILD)/6_final.def,$@)
+
+# Metal fill, computed on the merged GDS and placed in the database (METAL_FILL=0 leaves it out)
+$(TOP_BUILD)/fill.txt: flow/common/fill.py flow/top/fill.json $(TOP_BUILD)/6_final.gds
+	$(call fill_boxes,tpg_top,$(TOP_BUILD)/6_final.gds,flow/top/fill.json,$@,$(TOP_BUILD)/logs/fill_boxes.log)
+
+$(TOP_BUILD)/tpg_top.def: $(TOP_SCRIPTS) flow/top/fill.tcl flow/common/insert_fill.tcl flow/common/scale_spef.py \
+		$(TOP_BUILD)/fill.txt $(TOP_BUILD)/6_final.def
+	$(call top_stage,fill)
+
+$(TOP_BUILD)/tpg_top.gds: flow/top/merge_gds.py $(TOP_BUILD)/tpg_top.def $(TOP_TILE_GDS)
+	$(call top_merge,$(TOP_BUILD)/tpg_top.def,$@)
 
 # Pictures of the placed and the routed top, drawn by OpenROAD since the layout tool draws none
 top-image: $(TOP_BUILD)/2_place.def

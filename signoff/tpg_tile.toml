@@ -60,3 +60,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched after the floorplan"
+
+# The kit's density rules, on the layout with its metal fill
+[decks]
+density = true

@@ -20,6 +20,14 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 
+# The DEF's fill comes in a cell of its own: its shapes go into the design's cell
+fill_cell = layout.cell(f"{design}_DEF_FILL")
+if fill_cell is not None:
+    for instance in list(top.each_inst()):
+        if instance.cell_index == fill_cell.cell_index():
+            instance.flatten()
+    layout.delete_cell(fill_cell.cell_index())
+
 # The cells from LEF are outlines and pins: empty them and read the kit's layouts
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):

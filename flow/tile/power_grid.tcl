@@ -21,5 +21,21 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Fill room
+# Set after the grid, so that the straps' via stacks stand in the bands as usual.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set core [$block getCoreArea]
+set dbu [$tech getDbUnitsPerMicron]
+lassign $fill_room(metal3_bands) first pitch width
+set edge [expr {round($fill_room(edge) * $dbu)}]
+for {set centre [expr {[$core yMin] + round($first * $dbu)}]} {$centre + $width * $dbu / 2 < [$core yMax]} \
+        {set centre [expr {$centre + round($pitch * $dbu)}]} {
+    set bottom [expr {$centre - round($width * $dbu / 2)}]
+    odb::dbObstruction_create $block [$tech findLayer Metal3] [expr {[$core xMin] + $edge}] $bottom \
+        [expr {[$core xMax] - $edge}] [expr {$bottom + round($width * $dbu)}]
+}
+puts "Fill room: [llength [$block getObstructions]] Metal3 bands"
+
 write_db $build/2_power_grid.odb
 write_def $build/2_power_grid.def

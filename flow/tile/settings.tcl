@@ -41,6 +41,16 @@ set floorplan(site) CoreSite
 set floorplan(margin_rows) 1
 set floorplan(margin_sites) 9
 
+# Fill room
+# Metal3 carries most horizontal wiring, and between its wires too little room
+# is left for fill to reach the kit's global density of 35% (31% at best on
+# the release layout). Bands kept from the router hold fill alone, and the
+# final stage opens them again. Each takes 5.5 um in 37.8 um, about 15% of the
+# Metal3 tracks, and stops short of the pin edges. Centre of the first band,
+# pitch and height in um from the core's corner, then the end margin.
+set fill_room(metal3_bands) {18.9 37.8 5.5}
+set fill_room(edge) 15.0
+
 # Tracks on the cells' grid on every signal layer
 set tracks(layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
 set tracks(x_pitch) 0.48

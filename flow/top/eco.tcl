@@ -48,6 +48,7 @@ set before [net_pins]
 # Repair
 global_route -start_incremental
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+repair_timing -setup -setup_margin $eco(setup_margin)
 repair_timing -hold -hold_margin $eco(hold_margin)
 detailed_placement
 check_placement

@@ -20,6 +20,14 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 
+# The DEF's fill comes in a cell of its own: its shapes go into the design's cell
+fill_cell = layout.cell(f"{design}_DEF_FILL")
+if fill_cell is not None:
+    for instance in list(top.each_inst()):
+        if instance.cell_index == fill_cell.cell_index():
+            instance.flatten()
+    layout.delete_cell(fill_cell.cell_index())
+
 # Cells from LEF are outlines and pins: empty them
 from_lef = []
 for cell in layout.each_cell():

@@ -108,12 +108,15 @@ set pins(stream_span) 40.0
 
 # Power grid
 # TopMetal2 straps stay under 5 um wide, so the kit's wide-line spacing rule never applies to them.
+# The tiles fill TopMetal1 and TopMetal2 except in lanes where the top's straps cross them. The tiles share
+# one column, and their pitch of 483.84 um is 16 TopMetal2 strap spacings of 30.24 um, so the straps
+# cross every tile at the same heights (the fill stage stops on any top metal too close to tile fill).
 set grid(rail_width) 0.44
 set grid(topmetal1_width) 4.0
 set grid(topmetal1_pitch) 60.0
 set grid(topmetal1_offset) 20.0
 set grid(topmetal2_width) 4.0
-set grid(topmetal2_pitch) 60.0
+set grid(topmetal2_pitch) 60.48
 set grid(topmetal2_offset) 20.0
 set grid(sram_strap_width) 2.2
 set grid(sram_strap_pitch) 20.0
@@ -186,11 +189,14 @@ set route(threads) 8
 set route(layers) {Metal2 Metal5}
 
 # ECO on the routed top
-# One round of slew and hold repair on the sign-off's view of the wires: the extraction times 1.12 at the slow
+# One round of slew, setup and hold repair on the sign-off's view of the wires: the extraction times 1.12 at the slow
 # corner and 0.88 at the fast one. Detailed routing roughens the slews that global route left just inside their
 # limits, so slew and load keep a tenth in hand.
 set eco(rc_slow) 1.12
 set eco(rc_fast) 0.88
+# Setup is repaired here with a margin, because the fill that follows this stage cost the worst path
+# 0.06 to 0.09 ns on extracted wires.
+set eco(setup_margin) 0.15
 set eco(slew_margin) 10
 set eco(cap_margin) 10
 set eco(hold_margin) 0.03
