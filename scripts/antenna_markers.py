@@ -12,6 +12,10 @@ parser.add_argument("--def", dest="def_file", help="DEF of the layout, to name t
 parser.add_argument("--limit", type=float, default=220.0,
                     help="largest ratio that may stand; a marker whose ratio can't be read fails")
 parser.add_argument("--survey", action="store_true", help="list the markers of a deck run at a lowered limit, no verdict")
+parser.add_argument("--port-limit", type=float,
+                    help="largest ratio on a net that reaches an input port, judged by the cell under the marker "
+                         "(needs --def and --lef)")
+parser.add_argument("--lef", nargs="*", default=[], help="LEF files that give the cells' sizes")
 arguments = parser.parse_args()
 
 try:
@@ -77,6 +81,56 @@ if arguments.def_file and markers:
         sys.exit(1)
 
 
+# Cells that a net from an input port reaches, and the cells' sizes, for the port-net limit
+port_loads = set()
+sizes = {}
+if arguments.port_limit is not None:
+    if not arguments.def_file or not arguments.lef:
+        print("antenna: FAIL, the port-net limit needs --def and --lef")
+        sys.exit(1)
+    for path in arguments.lef:
+        macro = None
+        with open(path) as lef_file:
+            for line in lef_file:
+                found = re.match(r"\s*MACRO\s+(\S+)", line)
+                if found:
+                    macro = found.group(1)
+                found = re.match(r"\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", line)
+                if found and macro:
+                    sizes[macro] = (float(found.group(1)), float(found.group(2)))
+    with open(arguments.def_file) as def_file:
+        text = def_file.read()
+    pins = re.search(r"^PINS .*?^END PINS", text, re.M | re.S)
+    nets = re.search(r"^NETS .*?^END NETS", text, re.M | re.S)
+    if not pins or not nets:
+        print(f"antenna: FAIL, no PINS or NETS section in {arguments.def_file}")
+        sys.exit(1)
+    inputs = set(re.findall(r"-\s+(\S+)\s+\+\s+NET\s+\S+[^;]*?\+\s+DIRECTION\s+INPUT", pins.group(0), re.S))
+    port_nets = 0
+    for statement in nets.group(0).split(";"):
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        if any(instance == "PIN" and pin in inputs for instance, pin in connections):
+            port_nets += 1
+            port_loads.update(instance for instance, _ in connections if instance != "PIN")
+    if not inputs or not port_nets:
+        print(f"antenna: FAIL, no input port or port net read from {arguments.def_file}")
+        sys.exit(1)
+    print(f"antenna: {port_nets} nets from {len(inputs)} input ports reach {len(port_loads)} cells")
+
+
+def on_port_net(box):
+    """Whether the marker lies inside a cell that a net from an input port reaches."""
+    if box is None:
+        return True
+    x0, y0, x1, y1 = box
+    for name, master, x, y in cells:
+        if name in port_loads:
+            width, height = sizes.get(master, (0.0, 0.0))
+            if x <= x0 and x1 <= x + width and y <= y0 and y1 <= y + height:
+                return True
+    return False
+
+
 def cells_under(box):
     if box is None:
         return []
@@ -95,6 +149,8 @@ by_category = {}
 for category, box, ratio in markers:
     by_category[category] = by_category.get(category, 0) + 1
     over = not arguments.survey and (ratio is None or ratio > arguments.limit)
+    if not arguments.survey and arguments.port_limit is not None and not over:
+        over = ratio > arguments.port_limit and on_port_net(box)
     failed += over
     where = "no location" if box is None else "at ({:.2f}, {:.2f})-({:.2f}, {:.2f})".format(*box)
     shown = "ratio not given" if ratio is None else f"ratio {ratio:.1f}"
@@ -111,6 +167,8 @@ if arguments.survey:
     print("antenna: survey, no verdict")
     sys.exit(0)
 if failed:
-    print(f"antenna: FAIL, {failed} markers over {arguments.limit} or without a ratio")
+    limits_text = f"{arguments.limit}" if arguments.port_limit is None else \
+        f"{arguments.limit}, or over {arguments.port_limit} on a net from an input port,"
+    print(f"antenna: FAIL, {failed} markers over {limits_text} or without a ratio")
     sys.exit(1)
 print("antenna: PASS")

@@ -12,9 +12,9 @@ hook_extraction_rules $extraction_rules
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $antenna(diode)]
 set diodes 0
-proc add_diode {net x y} {
+proc add_diode {net x y {prefix tile_diode}} {
     global block diode diodes
-    set inst [odb::dbInst_create $block $diode "tile_diode_$diodes"]
+    set inst [odb::dbInst_create $block $diode "${prefix}_$diodes"]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
@@ -42,6 +42,27 @@ foreach tile [$block getInsts] {
     }
 }
 puts "Diodes at the tiles' edges: $diodes"
+
+# Diodes at the input ports
+# The chip's own routing adds metal to every net that reaches an input port, on the same gates, so each
+# gate on such a net gets a diode beside it, whatever ratio the block's wiring gives it.
+set tile_diodes $diodes
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    # Port nets are held after buffering; the hold is lifted for the diode alone
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            add_diode $net {*}[[$load getInst] getLocation] port_diode
+        }
+    }
+    $net setDoNotTouch $held
+}
+puts "Diodes at the input ports: [expr {$diodes - $tile_diodes}]"
 detailed_placement
 check_placement
 global_connect
