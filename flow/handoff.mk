@@ -174,3 +174,21 @@ handoff-check-faults: flow/handoff_check.tcl tests/cases/handoff_unknown_cell.py
 	$(call handoff_fault,tile_sdc,HANDOFF_SDC=$(HANDOFF_DIR)/tpg_tile/tpg_tile_func.sdc,^FAIL unmatched:)
 	$(call handoff_fault,short_period,HANDOFF_SDC=$(HANDOFF_FAULTS)/short_period/tpg_top_func.sdc,^FAIL setup slack)
 	@echo "handoff-check-faults: every planted fault failed the check"
+
+# Antenna figures of each pin in both LEF views, with what the chip's routing may add
+.PHONY: handoff-antenna handoff-antenna-fault
+SIGNOFF_CHECKS += handoff-antenna
+FLOW_CI_TARGETS += handoff-antenna-fault
+HANDOFF_UNREAD = apb_penable 'apb_pprot*'
+
+handoff-antenna: handoff scripts/lef_antenna.py
+	python3 scripts/lef_antenna.py $(HANDOFF_DIR)/tpg_tile/tpg_tile.lef | tee $(HANDOFF_DIR)/tpg_tile/antenna.txt
+	python3 scripts/lef_antenna.py $(HANDOFF_DIR)/tpg_top/tpg_top.lef --unread $(HANDOFF_UNREAD) \
+		| tee $(HANDOFF_DIR)/tpg_top/antenna.txt
+
+# The check must fail on a pin without its figures
+handoff-antenna-fault: scripts/lef_antenna.py tests/cases/lef_pin_without_antenna.lef
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	! python3 scripts/lef_antenna.py tests/cases/lef_pin_without_antenna.lef > $(HANDOFF_CHECK_DIR)/antenna_fault.txt
+	grep -q "^lef antenna: FAIL, 1 signal pins" $(HANDOFF_CHECK_DIR)/antenna_fault.txt
+	@echo "handoff-antenna rejected the pin without antenna figures"
