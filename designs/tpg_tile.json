@@ -7,12 +7,12 @@
   ],
   "reset": {"port": "rst_tp_n", "active": "low", "sync": false},
   "bench": {
-    "top": "tpg_tb",
-    "files": ["rtl/top/*.sv", "model/tpg_model_pkg.sv", "tb/*.sv"],
+    "top": "tpg_tile_tb",
+    "files": ["model/tpg_model_pkg.sv", "tb/tile/*.sv"],
     "inc": [],
     "data": [],
-    "instance": "dut.u_tile_0",
-    "plusargs": ["+test=workload", "+test=idle", "+test=partial", "+test=skew", "+test=loss", "+test=lanes", "+test=resets", "+test=registers"]
+    "plusargs": ["+test=reset", "+test=decode", "+test=bus", "+test=frames", "+test=frames +seed=2", "+test=orders", "+test=orders +seed=2",
+                 "+test=live_writes", "+test=live_writes +seed=2", "+test=arithmetic", "+test=scan"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tpg_model_pkg.sv",
