@@ -14,10 +14,6 @@ sdc = ["constraints/tpg_tile_drivers.sdc", "constraints/tpg_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/tpg_tile_drivers.sdc", "constraints/tpg_tile_shift.sdc"]
 
-# The top's SRAMs, which the testbench needs around the tile
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
 # Port budgets, the top's share of each cycle (see the tile constraints)
 [[timing.port]]
 name = ["in_*"]                    # read data and tags from the top's registers
