@@ -14,8 +14,6 @@ module tpg_tb;
     localparam int HELD_MOST      = 2;
     localparam int LATENCY_BOUND  = 24;
     localparam int NEVER          = 32'h7FFF_FFFF;
-    localparam int APB_MIN_WAITS  = 4;
-    localparam int APB_MAX_WAITS  = 16;
     localparam int APB_HANG_WAITS = 60;
 
     typedef enum int {
@@ -41,6 +39,8 @@ module tpg_tb;
         int          waits;
         realtime     start;
         realtime     finish;
+        longint      setup_edge;
+        longint      ready_edge;
     } apb_result_t;
 
     string test_name;
@@ -62,6 +62,12 @@ module tpg_tb;
     realtime presetn_fall_time;
     realtime tp_assert_time  = -1.0;
     realtime tp_release_time = -1.0;
+    longint  pclk_edge;
+    longint  tp_fall_edge      = -1;
+    longint  tp_rise_edge      = -1;
+    longint  presetn_rise_edge = -1;
+    realtime presetn_rise_time = -1.0;
+    bit      presetn_in_tp_reset;
     bit     checks_enabled;
 
     initial begin
@@ -77,8 +83,10 @@ module tpg_tb;
     always @(posedge clk_tp)
         cycle <= cycle + 1;
 
-    always @(posedge pclk)
+    always @(posedge pclk) begin
         pclk_rise_time = $realtime;
+        pclk_edge++;
+    end
 
     // Design
 
@@ -161,6 +169,7 @@ module tpg_tb;
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
         #(watchdog_us * 1000.0);
         fail("watchdog expired");
+        report_wait_states();
         finish_run();
     end
 
@@ -816,9 +825,12 @@ module tpg_tb;
     logic [3:0]  request_strobe;
     bit          request_checked;
     bit          request_compare;
+    bit          request_chained;
     int          requests_made;
     int          requests_served;
     apb_result_t served;
+    bit          back_to_back;
+    realtime     apb_idle_time = -1.0;
 
     task automatic apb_call(input bit write, input logic [15:0] addr, input logic [31:0] data,
                             input logic [3:0] strobe, input bit checked, input bit compare,
@@ -830,6 +842,7 @@ module tpg_tb;
         request_strobe  = strobe;
         request_checked = checked;
         request_compare = compare;
+        request_chained = back_to_back;
         requests_made++;
         wait (requests_served == requests_made);
         result = served;
@@ -862,8 +875,6 @@ module tpg_tb;
         if (overlap == 0 && result.error != expect_error)
             fail($sformatf("%s %04h strobe %b: PSLVERR %0d", request_write ? "write" : "read", request_addr,
                            request_strobe, result.error));
-        if (overlap == 0 && !result.error && (result.waits < APB_MIN_WAITS || result.waits > APB_MAX_WAITS))
-            fail($sformatf("access to %04h ended after %0d wait cycles", request_addr, result.waits));
         if (result.error && !request_write && result.rdata != '0)
             fail($sformatf("erroring read of %04h returned %08h", request_addr, result.rdata));
 
@@ -892,6 +903,145 @@ module tpg_tb;
         end
     endfunction
 
+    // Wait states of every access by its kind and the idle cycles before it (Ports and registers,
+    // APB4). A setup phase begins at the pclk edge before the falling edge on which the master drives
+    // it, and the PREADY cycle at the edge before the falling edge on which the master sees PREADY.
+
+    typedef enum int {
+        ACCESS_GLOBAL_READ,
+        ACCESS_GLOBAL_WRITE,
+        ACCESS_TILE_READ,
+        ACCESS_TILE_WRITE,
+        ACCESS_REFUSED,
+        ACCESS_IN_RESET
+    } access_kind_t;
+
+    typedef enum int {
+        TIMING_CLEAR,
+        TIMING_ONE_IDLE,
+        TIMING_BACK_TO_BACK,
+        TIMING_AFTER_PRESETN,
+        TIMING_OPEN_AT_RESET,
+        TIMING_RELEASE_EDGE,
+        TIMING_FIRST_EDGE,
+        TIMING_AT_ONCE,
+        TIMING_UNSTATED
+    } access_timing_t;
+
+    string access_kind_name [6] = '{"global read", "global write", "tile read", "tile write", "refused", "in reset"};
+    string access_timing_name [9] = '{"after two or more idle cycles", "after one idle cycle", "back to back",
+                                      "after presetn", "open at rst_tp_n", "at the fourth edge after rst_tp_n",
+                                      "at the first edge in rst_tp_n", "refused at once", "with no stated figure"};
+
+    int     wait_counts [6][9];
+    int     aborted_count;
+    longint previous_ready_edge = -1000;
+    bit     previous_handshake;
+
+    function automatic void check_wait_states(apb_result_t result, bit write, logic [15:0] addr, bit refused);
+        access_kind_t   kind;
+        access_timing_t timing;
+        longint idle          = result.setup_edge - previous_ready_edge - 1;
+        longint after_fall    = result.setup_edge - tp_fall_edge;
+        longint after_release = result.setup_edge - tp_rise_edge;
+        longint after_presetn = result.setup_edge - presetn_rise_edge;
+        bit     tp_low        = tp_fall_edge >= 0 && tp_release_time < tp_assert_time;
+        bit     tp_window     = tp_fall_edge >= 0 && after_fall >= 1 && (tp_low || after_release <= 4);
+        bit     tp_open       = tp_fall_edge >= 0 && after_fall <= 0 && result.ready_edge >= tp_fall_edge;
+        int     figure        = 4;
+        int     expected;
+        bit     matched;
+        string  wanted;
+
+        if (refused) begin
+            kind = ACCESS_REFUSED;
+        end else if (is_channel_address(addr) || is_window_address(addr)) begin
+            kind = write ? ACCESS_TILE_WRITE : ACCESS_TILE_READ;
+            if (!write)
+                figure = 5;
+        end else begin
+            kind = write ? ACCESS_GLOBAL_WRITE : ACCESS_GLOBAL_READ;
+        end
+
+        expected = figure;
+        timing = TIMING_CLEAR;
+        if (previous_handshake && idle < 2) begin
+            expected = figure + 2 - int'(idle);
+            timing = idle == 1 ? TIMING_ONE_IDLE : TIMING_BACK_TO_BACK;
+        end
+        matched = result.waits == expected;
+        wanted = $sformatf("%0d", expected);
+
+        // The presetn figures apply when rst_tp_n was high at the release of presetn and has stayed high.
+        // An access set up before the first edge after the release counts as k = 0, six wait states more.
+        // No figure is stated for presetn released during rst_tp_n, nor under scan_mode, which bypasses
+        // the synchronizers, so those accesses are only counted.
+        if (scan_mode || (presetn_rise_edge >= 0 && after_presetn <= 5
+                          && (presetn_in_tp_reset || tp_assert_time > presetn_rise_time))) begin
+            timing = TIMING_UNSTATED;
+            matched = 1;
+        end else if (presetn_rise_edge >= 0 && after_presetn <= 5) begin
+            timing = TIMING_AFTER_PRESETN;
+            expected = figure + 6 - int'(after_presetn);
+            matched = result.waits == expected;
+            wanted = $sformatf("%0d", expected);
+        end else if (tp_window && after_fall == 1) begin
+            kind = ACCESS_IN_RESET;
+            timing = TIMING_FIRST_EDGE;
+            matched = result.waits == 1 && result.error;
+            wanted = "1 with PSLVERR";
+        end else if (tp_window && !tp_low && after_release == 4) begin
+            timing = TIMING_RELEASE_EDGE;
+            matched = result.waits == expected || (result.waits == 0 && result.error);
+            wanted = $sformatf("%0d, or 0 with PSLVERR", expected);
+            if (result.waits == 0)
+                kind = ACCESS_IN_RESET;
+        end else if (tp_window) begin
+            kind = ACCESS_IN_RESET;
+            timing = TIMING_AT_ONCE;
+            matched = result.waits == 0 && result.error;
+            wanted = "0 with PSLVERR";
+        end else if (tp_open) begin
+            timing = TIMING_OPEN_AT_RESET;
+            matched = result.waits <= expected;
+            wanted = $sformatf("at most %0d", expected);
+        end
+
+        wait_counts[kind][timing]++;
+        if (!matched) begin
+            string access = write ? "write" : "read";
+            string ending = "";
+            if (result.error)
+                ending = " with PSLVERR";
+            fail($sformatf("APB %s %04h, %s %s: %0d wait states%s, expected %s", access, addr,
+                           access_kind_name[kind], access_timing_name[timing], result.waits, ending, wanted));
+        end
+
+        // A refusal in reset opens no handshake, so the access after it has nothing to wait for
+        previous_ready_edge = result.ready_edge;
+        previous_handshake = kind != ACCESS_IN_RESET;
+    endfunction
+
+    function automatic void report_wait_states();
+        int total = 0;
+        int unstated = 0;
+        for (int k = 0; k < 6; k++) begin
+            string line = "";
+            for (int t = 0; t < 9; t++)
+                if (wait_counts[k][t] > 0) begin
+                    if (line != "")
+                        line = {line, ", "};
+                    line = {line, $sformatf("%0d %s", wait_counts[k][t], access_timing_name[t])};
+                    total += wait_counts[k][t];
+                    if (t == TIMING_UNSTATED)
+                        unstated += wait_counts[k][t];
+                end
+            $display("APB wait states, %s: %s", access_kind_name[k], line == "" ? "none" : line);
+        end
+        $display("APB wait states: %0d accesses checked against a figure, %0d with none stated, %0d cut by presetn",
+                 total - unstated, unstated, aborted_count);
+    endfunction
+
     initial begin : apb_master
         apb_result_t result;
         bit          expect_error;
@@ -900,7 +1050,8 @@ module tpg_tb;
 
         forever begin
             wait (requests_made != requests_served);
-            result = '{rdata: '0, error: 0, aborted: 0, waits: 0, start: 0.0, finish: 0.0};
+            result = '{rdata: '0, error: 0, aborted: 0, waits: 0, start: 0.0, finish: 0.0, setup_edge: 0,
+                       ready_edge: 0};
             expect_error = request_write ? !is_writable(request_addr) || request_strobe != 4'b1111
                                          : !is_mapped(request_addr);
             output_window = request_checked && request_write && !expect_error && affects_output(request_addr)
@@ -918,12 +1069,15 @@ module tpg_tb;
                 open_write_window(request_addr, request_data);
             end
 
-            // Setup, then access until PREADY; presetn makes the master give up at once
-            @(negedge pclk);
+            // Setup, then access until PREADY; presetn makes the master give up at once. A chained
+            // request is set up on the falling edge that ended the access before, with no idle cycle.
+            if (!request_chained || $realtime != apb_idle_time)
+                @(negedge pclk);
             if (!presetn) begin
                 result.aborted = 1;
             end else begin
                 result.start = $realtime;
+                result.setup_edge = pclk_edge;
                 apb_psel    = 1'b1;
                 apb_penable = 1'b0;
                 apb_pwrite  = request_write;
@@ -950,14 +1104,20 @@ module tpg_tb;
                         result.rdata  = apb_prdata;
                         result.error  = apb_pslverr;
                         result.finish = $realtime;
+                        result.ready_edge = pclk_edge;
                         @(negedge pclk);
                     end
                 end
                 apb_idle();
+                apb_idle_time = $realtime;
             end
 
             if (result.aborted && output_window)
                 window_open = 0;
+            if (result.aborted)
+                aborted_count++;
+            else
+                check_wait_states(result, request_write, request_addr, expect_error);
             if (request_checked && !result.aborted)
                 judge_access(result, expect_error, output_window);
             served = result;
@@ -1010,6 +1170,7 @@ module tpg_tb;
         if (tp) begin
             rst_tp_n = 1'b0;
             tp_assert_time = $realtime;
+            tp_fall_edge = pclk_edge;
             close_epoch();
             cfg_model = default_config();
         end
@@ -1024,9 +1185,14 @@ module tpg_tb;
         if (tp) begin
             rst_tp_n = 1'b1;
             tp_release_time = $realtime;
+            tp_rise_edge = pclk_edge;
         end
-        if (p)
+        if (p) begin
             presetn = 1'b1;
+            presetn_rise_edge = pclk_edge;
+            presetn_rise_time = $realtime;
+            presetn_in_tp_reset = !rst_tp_n;
+        end
     endtask
 
     task automatic pulse_resets(bit tp, bit p, int pclk_cycles);
@@ -2189,6 +2355,27 @@ module tpg_tb;
         check_register(16'h1000);
         check_register(16'h15FC);
 
+        // Each kind of access after two idle cycles, after one, and straight after the PREADY cycle
+        for (int idle = 2; idle >= 0; idle--) begin
+            logic [15:0] tile = idle == 1 ? ADDR_WINDOW0 + 16'(4 * $urandom_range(0, 3))
+                                          : channel_address($urandom_range(0, TOWERS - 1), $urandom_range(0, 3),
+                                                            $urandom_range(0, 3));
+            back_to_back = idle == 0;
+            for (int step = 0; step < 6; step++) begin
+                if (idle == 2)
+                    wait_pclk(1);
+                case (step)
+                    0:       write_register(ADDR_FINISH, {16'd0, 16'($urandom)});
+                    1:       check_register(ADDR_FINISH);
+                    2:       write_register(tile, $urandom);
+                    3:       check_register(tile);
+                    4:       write_register(unmapped[$urandom_range(0, 13)], $urandom);
+                    default: check_register(misaligned[$urandom_range(0, 6)]);
+                endcase
+            end
+        end
+        back_to_back = 0;
+
         // Accesses while rst_tp_n holds the clk_tp side
         fork
             pulse_resets(1, 0, 30);
@@ -2308,6 +2495,7 @@ module tpg_tb;
         endcase
 
         wait_cycles(40);
+        report_wait_states();
         finish_run();
     end
 
