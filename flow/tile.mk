@@ -53,7 +53,11 @@ $(TILE_BUILD)/7_route.odb: flow/tile/route.tcl $(TILE_BUILD)/6_global_route.odb
 	$(call tile_stage,route)
 
 # Final database and netlist before fill, and the timing on extracted wires
-$(TILE_BUILD)/6_final.def: flow/tile/final.tcl $(TILE_BUILD)/7_route.odb
+# One round of slew, setup and hold repair on the extracted wires
+$(TILE_BUILD)/7_eco.odb: flow/tile/eco.tcl flow/common/eco_nets.tcl flow/common/scale_spef.py $(TILE_BUILD)/7_route.odb
+	$(call tile_stage,eco)
+
+$(TILE_BUILD)/8_final.def: flow/tile/final.tcl $(TILE_BUILD)/7_eco.odb
 	$(call tile_stage,final)
 
 # GDS with the kit's cell layouts, before and after fill
@@ -67,14 +71,14 @@ define tile_stream
 	    { tail -n 30 $(TILE_BUILD)/logs/gds_$(notdir $(2)).log; exit 1; }
 endef
 
-$(TILE_BUILD)/6_final.gds: flow/common/stream_gds.py $(TILE_BUILD)/6_final.def
-	$(call tile_stream,$(TILE_BUILD)/6_final.def,$@)
+$(TILE_BUILD)/8_final.gds: flow/common/stream_gds.py $(TILE_BUILD)/8_final.def
+	$(call tile_stream,$(TILE_BUILD)/8_final.def,$@)
 
 # Metal fill, computed on the GDS and placed in the database (METAL_FILL=0 leaves it out)
-$(TILE_BUILD)/fill.txt: flow/common/fill.py flow/tile/fill.json $(TILE_BUILD)/6_final.gds
-	$(call fill_boxes,tpg_tile,$(TILE_BUILD)/6_final.gds,flow/tile/fill.json,$@,$(TILE_BUILD)/logs/fill_boxes.log)
+$(TILE_BUILD)/fill.txt: flow/common/fill.py flow/tile/fill.json $(TILE_BUILD)/8_final.gds
+	$(call fill_boxes,tpg_tile,$(TILE_BUILD)/8_final.gds,flow/tile/fill.json,$@,$(TILE_BUILD)/logs/fill_boxes.log)
 
-$(TILE_BUILD)/tpg_tile.def: flow/tile/fill.tcl flow/common/insert_fill.tcl $(TILE_BUILD)/fill.txt $(TILE_BUILD)/6_final.def
+$(TILE_BUILD)/tpg_tile.def: flow/tile/fill.tcl flow/common/insert_fill.tcl $(TILE_BUILD)/fill.txt $(TILE_BUILD)/8_final.def
 	$(call tile_stage,fill)
 
 $(TILE_BUILD)/tpg_tile.gds: flow/common/stream_gds.py $(TILE_BUILD)/tpg_tile.def

@@ -2,7 +2,7 @@ source flow/tile/settings.tcl
 
 # The database before fill: the top needs only the bands that the Metal5 fill takes, below, and the
 # TopMetal fill lies clear of the lanes where the top's straps cross
-read_db $build/6_final.odb
+read_db $build/8_final.odb
 
 # The tile owns Metal1 to Metal4 everywhere, so those layers are blocked over
 # the whole die before the abstract is written.

@@ -1,7 +1,7 @@
 source flow/tile/settings.tcl
 
 foreach corner $repair(corners) { read_liberty $liberty($corner) }
-read_db $build/6_final.odb
+read_db $build/8_final.odb
 set ::clock_tree_built 1
 source flow/tile/scenes.tcl
 

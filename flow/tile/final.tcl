@@ -1,7 +1,7 @@
 source flow/tile/settings.tcl
 
 foreach corner $repair(corners) { read_liberty $liberty($corner) }
-read_db $build/7_route.odb
+read_db $build/7_eco.odb
 set ::clock_tree_built 1
 source flow/tile/scenes.tcl
 
@@ -18,14 +18,14 @@ global_connect
 check_placement
 
 # Database before fill, written before extraction, which drops the router's patches
-write_db $build/6_final.odb
-write_def $build/6_final.def
+write_db $build/8_final.odb
+write_def $build/8_final.def
 write_verilog $build/$design.v
 
 # Timing on extracted wires before fill, for comparison with the filled layout
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+write_spef $build/8_final.spef
+read_spef $build/8_final.spef
 report_design_area
 report_clock_skew
 report_worst_slack -max

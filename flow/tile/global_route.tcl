@@ -34,6 +34,19 @@ foreach {layer adjustment} $groute(adjustments) {
 }
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
+# Repair on the global routes
+# The configuration read paths cross the tile and detour round the fill bands,
+# and fill loads every wire, so setup is repaired again on the routes.
+estimate_parasitics -global_routing
+report_worst_slack -max
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $repair(groute_setup_margin)
+repair_timing -hold -hold_margin $repair(hold_margin)
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
+
 # Antenna repair, then the routes are checked again
 repair_antennas $antenna(diode) -ratio_margin $antenna(ratio_margin)
 check_placement

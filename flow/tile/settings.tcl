@@ -111,6 +111,10 @@ set place(density) 0.70
 set repair(corners) {slow fast}
 set repair(setup_margin) 0.0
 set repair(tree_setup_margin) 0.2
+# On the global routes setup is repaired to 0.35 ns: the timing views, on the
+# extraction times 1.12 with fill, read the configuration read paths 0.4 ns
+# below the flow's nominal estimate.
+set repair(groute_setup_margin) 0.35
 set repair(hold_margin) 0.04
 
 # Clock tree
@@ -135,6 +139,19 @@ set antenna(ratio_margin) 10
 # Detailed route
 set route(threads) 8
 set route(layers) {Metal2 Metal4}
+
+# ECO on the routed tile
+# One round of slew, setup and hold repair on the sign-off's view of the wires
+# (late paths on 1.12 times the nominal extraction, early ones on 0.88). The
+# fill that follows costs the worst paths about 0.1 ns, and the timing views
+# read the configuration read paths with it, so setup keeps 0.35 ns in hand
+# (0.2 left the views at +0.08 ns, 0.35 at +0.23 ns).
+set eco(rc_max) 1.12
+set eco(rc_min) 0.88
+set eco(slew_margin) 10
+set eco(cap_margin) 10
+set eco(setup_margin) 0.35
+set eco(hold_margin) 0.03
 
 # Fill
 # Plain fill only, since the kit's decap cells can break M1.b.

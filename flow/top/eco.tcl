@@ -28,21 +28,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Nets and where their pins stand, to find the ones that the repair touches
-proc net_pins {} {
-    set all {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set entry {}
-        foreach iterm [$net getITerms] {
-            lappend entry [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]
-        }
-        dict set all [$net getName] [lsort $entry]
-    }
-    return $all
-}
+source flow/common/eco_nets.tcl
 set before [net_pins]
 
 # Repair
@@ -54,17 +40,7 @@ detailed_placement
 check_placement
 
 # Touched nets lose their wires and are routed again
-set touched 0
-dict for {name net_entry} [net_pins] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $net_entry} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr touched
-    }
-}
-puts "ECO: $touched nets touched"
+puts "ECO: [unroute_touched $before] nets touched"
 global_route -end_incremental
 
 lassign $route(layers) bottom top
