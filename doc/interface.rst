@@ -135,7 +135,10 @@ either normally or with ``PSLVERR``, in both cases within its figure.
 After ``presetn`` rises, with ``clk_tp`` running and out of reset, an
 access whose setup phase begins at the sixth ``pclk`` rising edge or later
 has its figure. One that begins at the k-th edge, for k from 1 to 5, has
-6 - k wait states more.
+6 - k wait states more. This rule also holds when ``rst_tp_n`` rises
+together with ``presetn``: such accesses are served, not refused. For an
+access whose setup phase begins after ``presetn`` rises while ``rst_tp_n``
+is still low, no figure is given (it is refused).
 
 Register map
 ============
