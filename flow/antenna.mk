@@ -12,7 +12,7 @@ TOP_BUILD ?= build/top
 ANTENNA_DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_LIMIT ?= 220
 ANTENNA_PORT_LIMIT ?= 150
-ANTENNA_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+ANTENNA_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEF) $(TOP_TILE_LEF)
 
 # A survey (ANTENNA_SURVEY=RATIO) lowers the metal rule's limit to RATIO and lists the markers without a
 # verdict, since the deck reports only ratios over its limit and so no worst ratio below it.

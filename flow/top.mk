@@ -58,7 +58,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_SCRIPTS) flow/top/route.tcl $(TOP_BUILD)/4_grout
 	$(call top_stage,route)
 
 # One round of slew and hold repair on the extracted wires
-$(TOP_BUILD)/5_eco.odb: $(TOP_SCRIPTS) flow/top/eco.tcl flow/common/eco_nets.tcl flow/common/scale_spef.py $(TOP_BUILD)/5_route.odb
+$(TOP_BUILD)/5_eco.odb: $(TOP_SCRIPTS) flow/top/eco.tcl flow/top/hold_margins.tcl flow/common/eco_nets.tcl flow/common/scale_spef.py $(TOP_BUILD)/5_route.odb
 	$(call top_stage,eco)
 
 # Final database and netlist before fill, and the timing on extracted wires

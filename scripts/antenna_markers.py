@@ -15,7 +15,7 @@ parser.add_argument("--survey", action="store_true", help="list the markers of a
 parser.add_argument("--port-limit", type=float,
                     help="largest ratio on a net that reaches an input port, judged by the cell under the marker "
                          "(needs --def and --lef)")
-parser.add_argument("--lef", nargs="*", default=[], help="LEF files that give the cells' sizes")
+parser.add_argument("--lef", nargs="*", default=[], help="LEF files that give the cells' and macros' sizes")
 arguments = parser.parse_args()
 
 try:
@@ -39,9 +39,12 @@ for category in root.iter("category"):
 cumulative = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
               "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2"}
 coordinate = re.compile(r"(-?[0-9.]+),(-?[0-9.]+)")
+# A deep run reports a marker inside a macro (a tile) in that cell's coordinates
+top_cell = (root.findtext("top-cell") or "").strip()
 markers = []
 for item in root.find("items").iter("item"):
     category = (item.findtext("category") or "").strip("'")
+    owner = (item.findtext("cell") or top_cell).strip()
     values = [value.text or "" for value in item.iter("value")]
     points = [(float(x), float(y)) for text in values for x, y in coordinate.findall(text)]
     properties = {}
@@ -59,7 +62,7 @@ for item in root.find("items").iter("item"):
         box = (min(x for x, _ in points), min(y for _, y in points), max(x for x, _ in points), max(y for _, y in points))
     else:
         box = None
-    markers.append((category, box, max(ratios) if ratios else None))
+    markers.append((category, box, max(ratios) if ratios else None, owner))
 
 # Cells whose placement box overlaps a marker
 cells = []
@@ -118,20 +121,28 @@ if arguments.port_limit is not None:
     print(f"antenna: {port_nets} nets from {len(inputs)} input ports reach {len(port_loads)} cells")
 
 
-def on_port_net(box):
-    """Whether the marker lies inside a cell that a net from an input port reaches."""
+def on_port_net(box, owner):
+    """Whether the marker lies inside a cell that a net from an input port reaches; a marker inside no
+    cell of known size can't be cleared, so it counts as on a port net. One inside a macro's own cell
+    is on a port net only if a port net reaches an instance of that macro."""
+    if owner != top_cell:
+        return any(master == owner for name, master, _, _ in cells if name in port_loads)
     if box is None:
         return True
     x0, y0, x1, y1 = box
+    inside = False
     for name, master, x, y in cells:
-        if name in port_loads:
-            width, height = sizes.get(master, (0.0, 0.0))
-            if x <= x0 and x1 <= x + width and y <= y0 and y1 <= y + height:
+        width, height = sizes.get(master, (0.0, 0.0))
+        if x <= x0 and x1 <= x + width and y <= y0 and y1 <= y + height:
+            if name in port_loads:
                 return True
-    return False
+            inside = True
+    return not inside
 
 
-def cells_under(box):
+def cells_under(box, owner):
+    if owner != top_cell:
+        return [f"inside {owner}"]
     if box is None:
         return []
     x0, y0, x1, y1 = box
@@ -146,18 +157,18 @@ def cells_under(box):
 
 failed = 0
 by_category = {}
-for category, box, ratio in markers:
+for category, box, ratio, owner in markers:
     by_category[category] = by_category.get(category, 0) + 1
     over = not arguments.survey and (ratio is None or ratio > arguments.limit)
     if not arguments.survey and arguments.port_limit is not None and not over:
-        over = ratio > arguments.port_limit and on_port_net(box)
+        over = ratio > arguments.port_limit and on_port_net(box, owner)
     failed += over
     where = "no location" if box is None else "at ({:.2f}, {:.2f})-({:.2f}, {:.2f})".format(*box)
     shown = "ratio not given" if ratio is None else f"ratio {ratio:.1f}"
     print(f"{'FAIL' if over else 'MARKER'} {category} {where}, {shown}, rule limit {limits.get(category, '?')}: "
-          + (", ".join(cells_under(box)) or "no cell found"))
+          + (", ".join(cells_under(box, owner)) or "no cell found"))
 
-known = [ratio for _, _, ratio in markers if ratio is not None]
+known = [ratio for _, _, ratio, _ in markers if ratio is not None]
 if known:
     worst = max(markers, key=lambda marker: -1.0 if marker[2] is None else marker[2])
     print(f"antenna: worst ratio {worst[2]:.1f} ({worst[0]})")

@@ -35,6 +35,10 @@ set before [net_pins]
 global_route -start_incremental
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin)
+# The registers behind the input ports and the SRAMs keep the extra hold uncertainty of the earlier repairs,
+# since the setup repair above can speed up their paths (flat timing read -0.05 ns at the link inputs without)
+set repair(port_hold_uncertainty) $eco(port_hold_uncertainty)
+source flow/top/hold_margins.tcl
 repair_timing -hold -hold_margin $eco(hold_margin)
 detailed_placement
 check_placement

@@ -175,9 +175,11 @@ set repair(hold_margin) 0.1
 
 # Hold into the SRAMs came out 0.09 ns worse at sign-off than on the flow's wires, and into the registers
 # behind the input ports 0.08 ns worse, so their clock pins carry more hold uncertainty while hold is
-# repaired. At the ports 0.05 ns more took about 950 more delay cells, and 0.1 ns more took 4,200.
+# repaired. At the ports 0.05 ns more took about 950 more delay cells, and 0.1 ns more took 4,200. Flat
+# timing counts the ports' delays from the mean arrival over the tiles' registers too, which is earlier,
+# and read -0.04 ns at the link inputs of the filled layout with 0.1 ns, so the ports take 0.15 ns.
 set repair(sram_hold_uncertainty) 0.15
-set repair(port_hold_uncertainty) 0.1
+set repair(port_hold_uncertainty) 0.15
 
 # Antennas
 # The margin leaves room for the wires that detailed routing adds.
@@ -200,6 +202,10 @@ set eco(setup_margin) 0.15
 set eco(slew_margin) 10
 set eco(cap_margin) 10
 set eco(hold_margin) 0.03
+# With 0.15 ns at the ports flat timing still read -0.000 ns at one link's inputs, and 0.2 ns in every stage
+# took so many delay cells that the ECO's routing broke the link strip (setup -1.94 ns). The ECO alone
+# repairs the ports with 0.2 ns, which touches only the few paths still short.
+set eco(port_hold_uncertainty) 0.2
 
 # Fill
 # Plain fill only, since the kit's decap cells can break M1.b.
