@@ -91,3 +91,4 @@ reason = "every access is taken from its setup phase and the registered PREADY c
 # and GDS merge").
 [decks]
 extra_rules = false
+density = true                     # the kit's density rules, on the layout with its metal fill

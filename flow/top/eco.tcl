@@ -35,11 +35,15 @@ set before [net_pins]
 global_route -start_incremental
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin)
-# The registers behind the input ports and the SRAMs keep the extra hold uncertainty of the earlier repairs,
-# since the setup repair above can speed up their paths (flat timing read -0.05 ns at the link inputs without)
+# The registers behind the input ports keep the extra hold uncertainty of the earlier repairs, since the
+# setup repair above can speed up their paths (flat timing read -0.05 ns at the link inputs without)
+# The SRAMs' inputs are left out: delay cells before them broke an SRAM data pin's slew limit (0.641 ns
+# against 0.595 ns), and their hold was repaired with its margin in the earlier stages.
 set repair(port_hold_uncertainty) $eco(port_hold_uncertainty)
+set repair(sram_hold_uncertainty) 0.0
 source flow/top/hold_margins.tcl
 repair_timing -hold -hold_margin $eco(hold_margin)
+
 detailed_placement
 check_placement
 
@@ -57,6 +61,62 @@ if {[file size $reports/5_eco_drc.rpt] || $antenna_violations} {
 
 # Timing after the round
 read_corner_parasitics 5_eco
+report_worst_slack -max
+report_worst_slack -min
+
+# Long wires into SRAM inputs
+# Sizing a driver does not cut a long wire's own RC, and an SRAM data pin allows only 0.595 ns of slew. Which
+# wires end over the limit is known only once they are routed, so after the round an SRAM input over its limit
+# gets a buffer half way along its wire, and the changed nets are routed again.
+proc buffer_sram_wires {} {
+    global reports sram_cell eco
+    set block [ord::get_db_block]
+    set slew_report $reports/5_eco_sram_slew.rpt
+    report_check_types -max_slew -violators > $slew_report
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set count 0
+    set handle [open $slew_report r]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> instance_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst [string map {[ \[ ] \]} $instance_name]]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $sram_cell} {
+            continue
+        }
+        set iterm [$inst findITerm $pin_name]
+        set box [$iterm getBBox]
+        lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] x y
+        set middle [list [expr {($x + ([$box xMin] + [$box xMax]) / 2) / 2.0 / $dbu}] \
+            [expr {($y + ([$box yMin] + [$box yMax]) / 2) / 2.0 / $dbu}]]
+        set pin [get_pins [string map {[ \\[ ] \\]} "$instance_name/$pin_name"]]
+        insert_buffer -buffer_cell $eco(sram_buffer) -load_pins $pin -location $middle \
+            -buffer_name sram_wire -net_name sram_wire
+        incr count
+    }
+    close $handle
+    return $count
+}
+
+set before [net_pins]
+global_route -start_incremental
+set sram_buffers [buffer_sram_wires]
+puts "ECO: $sram_buffers buffers on long wires into SRAM inputs"
+if {$sram_buffers} {
+    detailed_placement
+    check_placement
+    puts "ECO: [unroute_touched $before] nets touched"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_eco_sram_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+    set antenna_violations [check_antennas -report_file $reports/5_eco_sram_antennas.rpt]
+    if {[file size $reports/5_eco_sram_drc.rpt] || $antenna_violations} {
+        write_db $build/5_eco_failed.odb
+        error "ECO: router violations in $reports/5_eco_sram_drc.rpt, $antenna_violations antenna violations"
+    }
+    read_corner_parasitics 5_eco
+} else {
+    global_route -end_incremental
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_electrical.rpt

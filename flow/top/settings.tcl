@@ -201,6 +201,10 @@ set eco(rc_fast) 0.88
 set eco(setup_margin) 0.15
 set eco(slew_margin) 10
 set eco(cap_margin) 10
+# A wire of 0.21 pF from an inv_8 into an SRAM data pin kept a 0.67 ns slew against the pin's 0.595 ns, and
+# cutting every wire over 400 um took 2,518 buffers and broke global routing, so only an SRAM input over
+# its limit gets a buffer half way along its wire.
+set eco(sram_buffer) sg13g2_buf_8
 set eco(hold_margin) 0.03
 # With 0.15 ns at the ports flat timing still read -0.000 ns at one link's inputs, and 0.2 ns in every stage
 # took so many delay cells that the ECO's routing broke the link strip (setup -1.94 ns). The ECO alone
