@@ -11,7 +11,9 @@ the same way, from the documents alone (A and D rows). When the read
 controller gained the wait rule after a loss, the changed specification and
 RTL were reviewed by working the alignment cases through both by hand, and
 the cycle counts were confirmed in short simulations of the alignment block
-alone (E rows). The table keeps
+alone (E rows). For release 1.1 the two surviving mutants, the missing metal
+fill and the antenna margin of the port nets were taken up (F rows). The
+table keeps
 every finding, what was done about it, and the test or run that covers it.
 Bench runs are named by their plusargs (the design description lists them); records
 under ``runs/`` by their title.
@@ -361,3 +363,56 @@ under ``runs/`` by their title.
        rules. Only the case that drops at once is run.
      - bench ``test=loss`` (latest remaining link lost in its second wait
        cycle); the two cases that wait again are not run
+   * - F1
+     - A mutant survived every draw: a window write (``cfg_addr[7]`` = 1)
+       whose ignored lane field is 2 also writes lane 2's constants. The top
+       never sends such an address, the interface did not say what a window
+       access does with its lane field, and the tile had no bench of its own.
+     - medium
+     - The interface now specifies the tile's ports in full (every field
+       value of a configuration access, strobes together, read timing,
+       reset, sums against the reference model), and the tile has its own
+       testbench, written from that text, which the tile's sign-off runs.
+       The mutant is caught (sign-off mutants, tile: 30 of 30 and 20 of 20).
+     - tile bench ``test=decode``, ``test=reset`` and six more runs
+       (every address with both selects, all constants read back)
+   * - F2
+     - A mutant survived every draw: a tile read strobe also sent on tile
+       writes. At the APB port it only adds a wait state to tile writes,
+       and the interface allowed four to about fifteen.
+     - medium
+     - The interface now gives the wait states of each kind of access as
+       exact figures (4, and 5 for tile reads), with the rule for short idle
+       gaps and around both resets, and the bench checks every access
+       against its kind's figure. The mutant is caught (sign-off mutants,
+       top: 30 of 30 and 20 of 20). The text gives no figure for an access
+       after ``presetn`` rises while ``rst_tp_n`` is still low; the bench
+       counts those two accesses without a check, and no access of its runs
+       falls on the phase-dependent fourth edge after ``rst_tp_n`` rises.
+     - bench ``test=registers`` (every kind after two idle cycles, one and
+       none) and every access of the other runs
+   * - F3
+     - The layouts carried no metal fill, and the kit's density rules were
+       not run. A routed tile has 11% of Metal2, 24% of Metal3 and no top
+       metal against the kit's global minimum of 35% (25% on the top
+       metals), and the sign-off judges each level's GDS on its own.
+     - high
+     - Fill at both levels as a flow stage, in the database (physical plan,
+       Metal fill and density). The tile keeps Metal3 bands for fill, fills
+       Metal5 in bands that its abstract blocks, and leaves lanes in its
+       top-metal fill where the top's straps cross, at a strap pitch that
+       repeats on every tile. Fill cost timing, recovered by a tile ECO
+       stage and a setup margin in the top's ECO.
+     - sign-off ``drc`` with the density rules at both levels; record
+       "Release 1.1"
+   * - F4
+     - The worst antenna ratio on the die, 199.9 against 200, sat on the
+       link input nets, which the chip's routing lengthens.
+     - medium
+     - A diode beside every gate of a net that reaches an input port; the
+       stricter antenna check holds such nets to 150 and its verdict was
+       seen failing on the release 1.0 layout. Both LEF views are checked
+       for the antenna figures of every pin.
+     - ``make strict-antenna``, ``make handoff-antenna``; record
+       "Release 1.1"
+

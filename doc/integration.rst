@@ -8,10 +8,9 @@ cell, joins its two supplies on TopMetal2 and connects the ports of the
 interface description. The tile's own views come with it for flat timing
 and for reference, but the chip never places a tile.
 
-The figures below come from the final layouts of both levels, built by the
-flow of commit e387737, which both pass sign-off, and from the hand-off run
-on them (record "Hand-off views of the closed layouts"), unless a line
-names another run or record.
+The figures below come from the layouts of release 1.1, which both pass
+sign-off, and from the hand-off run on them (record "Release 1.1"), unless
+a line names another run or record.
 
 Views
 =====
@@ -57,7 +56,7 @@ spans below are read from the pin shapes of ``tpg_top.lef``.
 =====  =========================================  =======  ==========================
 edge   ports                                      layer    span along the edge, um
 =====  =========================================  =======  ==========================
-west   ``link_data``, ``link_valid``,             Metal3   y = 156.6 to 1,794.3, by
+west   ``link_data``, ``link_valid``,             Metal3   y = 156.1 to 1,794.3, by
        ``link_frame`` (408 pins)                           link in the table below
 east   ``stream_data``, ``stream_valid``,         Metal3   y = 178.4 to 1,775.9, one
        ``stream_frame`` (204 pins)                         group of at most 40 um a
@@ -66,7 +65,7 @@ east   ``stream_data``, ``stream_valid``,         Metal3   y = 178.4 to 1,775.9,
 south  ``clk_tp``, ``rst_tp_n``                   Metal2   x = 884.64 and 892.80
 south  ``scan_en``, ``scan_mode``, ``scan_in``,   Metal2   x = 1,656.0 to 2,378.4
        ``scan_out``
-south  APB4 (88 pins), ``pclk``, ``presetn``      Metal2   x = 2,409.1 to 2,481.1
+south  APB4 (88 pins), ``pclk``, ``presetn``      Metal2   x = 2,409.1 to 2,485.0
 south  ``apb_penable``, ``apb_pprot``             Metal2   x = 2,888.2 to 2,889.6,
                                                            unread
 =====  =========================================  =======  ==========================
@@ -74,7 +73,7 @@ south  ``apb_penable``, ``apb_pprot``             Metal2   x = 2,888.2 to 2,889.
 The SRAMs stand in six facing pairs 110 um in from the west edge, each pair
 around a channel of 45.4 um. Link 2p may use the 100 um of edge above the
 middle of pair p's channel and link 2p+1 the 100 um below it. Within its
-window a link's 34 pins take between 14 and 99 um:
+window a link's 34 pins take between 14 and 100 um:
 
 ====  ===============  ==================  ==================
 pair  channel middle,  link 2p, y in um    link 2p+1, y in um
@@ -82,16 +81,66 @@ pair  channel middle,  link 2p, y in um    link 2p+1, y in um
 ====  ===============  ==================  ==================
 0     1,779.47         1,780.3 to 1,794.3  1,679.5 to 1,778.8
 1     1,458.17         1,459.0 to 1,473.9  1,358.2 to 1,457.5
-2     1,136.87         1,137.7 to 1,175.3  1,036.9 to 1,116.9
-3     815.57           816.4 to 906.5      720.2 to 803.6
-4     494.27           496.3 to 578.4      467.8 to 490.2
-5     172.97           173.8 to 272.7      156.6 to 172.3
+2     1,136.87         1,137.7 to 1,192.1  1,036.9 to 1,115.2
+3     815.57           820.2 to 911.1      726.1 to 813.2
+4     494.27           495.1 to 578.0      472.4 to 493.6
+5     172.97           173.8 to 272.7      156.1 to 172.3
 ====  ===============  ==================  ==================
 
 Signals and the SRAM and tile grids use Metal1 to Metal5 all over the
-macro, so the LEF blocks those layers over the whole die. The chip may
-route across the macro on TopMetal1 (vertical) and TopMetal2 (horizontal)
-in the 26 um gaps between the macro's own straps, which the LEF blocks.
+macro, so the LEF blocks those layers over the whole die. TopMetal1 and
+TopMetal2 hold the macro's straps and its fill between them, which the LEF
+gives shape by shape as obstructions, so no chip wire can cross the macro.
+
+Metal fill
+==========
+
+The GDS carries metal fill on every metal from Metal1 to TopMetal2, made
+by each level's flow from the kit's fill figures (physical plan, Metal fill
+and density), and the kit's density rules pass on the GDS of both levels.
+The fill is in the DEF and in the extraction behind every view. It covers
+the whole macro, the SRAMs aside, up to 2 um from the die edge on Metal1 to
+Metal5 and 3 um on the top metals, so the chip's fill must not go over the
+macro's outline, and outside it must keep the kit's spaces to the macro's
+shapes (0.42 um on Metal1 to Metal5 and 3 um on the top metals, which the
+edge margins already give). No layer inside the macro is left for the chip
+to fill. The SRAMs carry no fill of the macro's on any layer; the density
+windows over them pass with the fill around them (top sign-off, drc).
+
+Antennas
+========
+
+Every gate on a net that reaches an input port has an antenna diode beside
+it, so the chip's wire to any input is protected by the diode's 2.02 um2 of
+diffusion whatever its length. Outputs are driven from the diffusion of the
+driving cell. Both LEF views give every signal pin its partial metal area
+on each layer, and its gate and diffusion areas (``make handoff-antenna``
+checks that no pin lacks them). On the hand-off of release 1.1:
+
+=========  =======  ====  ===============  ===============  ================
+view       pins     of    gate area, um2   diffusion, um2   partial metal,
+                                                            um2
+=========  =======  ====  ===============  ===============  ================
+tpg_top    inputs   489   0.109 to 2.176   2.015 to 6.046   0.88 to 165.52
+tpg_top    outputs  259   none             0.632 to 0.709   0.59 to 143.41
+tpg_tile   inputs   149   0.109 to 1.631   2.015            0.31 to 51.59
+tpg_tile   outputs  331   none             0.709            0.48 to 18.60
+=========  =======  ====  ===============  ===============  ================
+
+The four unread inputs (``apb_penable``, ``apb_pprot``) reach no gate and
+have no figures. An input's diode makes the kit's antenna rule hold for any
+length of chip wire. An output's net ends at the chip's receiving gates, so
+the chip counts the partial metal area given above on that net too, or
+puts a diode at its receiver.
+
+The stricter antenna check on the merged GDS holds every net that reaches
+an input port to a cumulative ratio of 150 at most, three quarters of the
+kit's 200. On release 1.1 it finds two gates above it, both link inputs in
+the pair channel of links 0 and 1 (``input6837`` on ``link_data[18]`` at
+168.5 and ``input6860`` on ``link_data[20]`` at 198.6), which the hold
+repair turned into delay cells and moved 240 um from their diodes in the
+link strip; the chip's routing to those two pins can add metal only
+within the kit's 200 (open items).
 
 Supplies
 ========
@@ -102,28 +151,28 @@ Supplies
 =======  =======  ===================================  =========
 net      straps   lower edge, um                       layer
 =======  =======  ===================================  =========
-``VSS``  32       y = 29.34 + 60 n, n = 0 to 31        TopMetal2
-``VDD``  32       y = 59.34 + 60 n, n = 0 to 31        TopMetal2
+``VSS``  32       y = 29.34 + 60.48 n, n = 0 to 31     TopMetal2
+``VDD``  32       y = 59.58 + 60.48 n, n = 0 to 31     TopMetal2
 =======  =======  ===================================  =========
 
 Below them the macro's TopMetal1 straps stand every 30 um (x = 28.08 + 30 n
-um, n = 0 to 95, 4 um wide). The chip's grid can join the pins in two ways:
-its own TopMetal2 rails continue the straps from the west or east edge, or
-its TopMetal1 stripes cross the macro in the gaps between the TopMetal1
-straps and rise to the pins through TopVia2.
+um, n = 0 to 95, 4 um wide). The gaps between the straps of both top
+metals hold the macro's fill, so the chip's grid joins the pins from
+above, or with its own TopMetal2 rails continuing the straps from the west
+or east edge.
 
 The macro's static drop budget is 2.5% per rail from its pins, shared as
 1.0% in the top's grid and 1.5% in a tile's. The sign-off runs on the final
-layouts measured 0.141% (``VDD``) and 0.105% (``VSS``) at the top and
-0.070% (``VDD``) and 0.056% (``VSS``) in the tile, with every pin shape
+layouts measured 0.189% (``VDD``) and 0.140% (``VSS``) at the top and
+0.071% (``VDD``) and 0.066% (``VSS``) in the tile, with every pin shape
 held at the ideal supply. The chip should therefore land on every strap at
 many points, and its own drop down to the pins comes on top of the
 macro's.
 
-Under full load the macro draws about 364 mW at the typical corner:
-254.8 mW in cells and clock tree (34.4 mW of it in the tree) and 109.5 mW
+Under full load the macro draws about 376 mW at the typical corner:
+266.3 mW in cells and clock tree (37.7 mW of it in the tree) and 109.5 mW
 in the twelve SRAMs. With the links running and no hits (bench
-``test=idle``) the cells draw 38.9 mW and the SRAMs 108.8 mW. The SRAM
+``test=idle``) the cells draw 42.3 mW and the SRAMs 108.8 mW. The SRAM
 figures are estimates from the internal power tables of the SRAM's
 Liberty at the activity of each run. The figures come from the power ratio
 run on the final layouts (``make power-routed``,
@@ -151,19 +200,18 @@ smallest input slew of their tables:
 clock       corner   insertion, ns     minimum period,  minimum pulse,
                                        ns               high / low, ns
 ==========  =======  ================  ===============  ==================
-``clk_tp``  slow     1.618 to 2.535    6.429            0.966 / 0.822
-``clk_tp``  typical  1.011 to 1.625    3.971            0.760 / 0.672
-``clk_tp``  fast     0.673 to 1.098    2.689            0.612 / 0.559
-``pclk``    slow     0.563 to 0.613    3.681            0.390 / 0.306
-``pclk``    typical  0.357 to 0.391    2.488            0.244 / 0.191
-``pclk``    fast     0.238 to 0.268    1.812            0.154 / 0.116
+``clk_tp``  slow     1.837 to 2.932    6.472            0.811 / 0.589
+``clk_tp``  typical  1.197 to 1.899    4.076            0.572 / 0.445
+``clk_tp``  fast     0.826 to 1.304    2.767            0.427 / 0.351
+``pclk``    slow     0.451 to 0.611    4.862            0.389 / 0.319
+``pclk``    typical  0.288 to 0.397    3.200            0.243 / 0.200
+``pclk``    fast     0.193 to 0.272    2.240            0.154 / 0.125
 ==========  =======  ================  ===============  ==================
 
 The insertion delay spans the earliest to the latest sink. The SRAM clock
 pins are the earliest on purpose, because they are clocked ahead of their
 read data registers, and the latest are top registers. The slow minimum
-period of ``clk_tp`` leaves the 0.237 ns of setup slack that the read-back
-finds.
+period of ``clk_tp`` leaves 0.194 ns of the 6.666 ns period.
 
 Both resets, ``rst_tp_n`` and ``presetn``, are active low, asserted
 asynchronously and released through two-flop synchronizers inside the
@@ -304,18 +352,17 @@ the constraints file that calls the sign-off helper, and each must fail.
 ========  =====  ===========  ===========
 level     mode   setup, slow  hold, fast
 ========  =====  ===========  ===========
-tpg_tile  func   +0.121 ns    +0.019 ns
-tpg_tile  shift  +19.381 ns   +0.019 ns
-tpg_top   func   +0.237 ns    +0.086 ns
-tpg_top   shift  +1.733 ns    +0.086 ns
+tpg_tile  func   +0.226 ns    +0.113 ns
+tpg_tile  shift  +18.868 ns   +0.113 ns
+tpg_top   func   +0.138 ns    +0.089 ns
+tpg_top   shift  +0.526 ns    +0.090 ns
 ========  =====  ===========  ===========
 
-These are lower than the sign-off's figures on the same layouts (tile
-+0.186 and +0.048 ns, top +0.448 and +0.120 ns), mainly because the
-sign-off reads an older revision of the cell Liberty (open items). With
-that revision the read-back comes within 7 ps of the sign-off's figures
-in the tile and of its hold figure at the top, and stays 0.07 ns below its
-setup figure at the top.
+The parasitics of the views include the metal fill. The sign-off's own
+extraction leaves the fill out (it gives the same slack with and without
+fill), so its figures on the same layouts (tile +0.489 and +0.130 ns, top
+TOPSIGNOFF) stand above these, also because the sign-off reads an older
+revision of the cell Liberty (open items).
 
 Scan and test modes
 ===================
@@ -385,6 +432,8 @@ and 255 (bench ``test=lead``).
 Open items
 ==========
 
+* Two gates on nets from input ports read antenna ratios of 168.5 and
+  198.6 against the 150 that the macro holds port nets to (Antennas).
 * Two points of the loss rule are open in the design review. The
   specification does not fix the cycle of the first choice after a lag
   loss at the start (row E12), nor the cycle in which a stop of the latest
@@ -393,9 +442,6 @@ Open items
   The bench checks lower bounds of the drops there and the latency bound
   of every later frame. The two cases of row E14 in which the next link
   waits again are not run.
-* Two mutants of the RTL survive that no port behaviour can show: a tile
-  read strobe also sent on tile writes, and a window write that would also
-  write lane 2 of a tile for a lane field the top never sends.
 * The sign-off reads the cell Liberty of the OpenROAD flow's platform
   (revision 0.1.3), while the flow, the views and the read-back read the
   kit's (revision 0.1.4). The read-back has 0.21 ns less setup slack and
@@ -408,9 +454,11 @@ Open items
   not read back.
 * Capture mode (``scan_mode`` 1, ``scan_en`` 0) has no SDC of its own, and
   no test patterns or fault coverage have been produced.
-* The GDS has no metal fill and its density was not checked, and the top's
-  routine sign-off leaves the kit's extra DRC decks out. The chip's fill and
-  DRC must cover the macro.
+* The top's routine sign-off leaves the kit's extra DRC decks out; they were
+  run once on the release's filled GDS (record "Release 1.1").
+* The SRAMs carry no fill of the macro's. The density windows over them
+  pass with the fill around them, but the SRAM's own layout was not judged
+  against the fill rules by this project.
 * The GDS and the top's LEF were collected and checksummed, but no
   chip-level tool has read them.
 * The hand-off targets are not part of CI, because they need the top's

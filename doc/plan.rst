@@ -251,11 +251,15 @@ top's fill stage stops on any top metal closer to tile fill than the kit
 allows.
 
 The fill boxes go into the database as fill, so the DEF, the GDS streamed
-from it and the extraction all carry them, and every timing figure after
-the fill stage includes them. The flow times each level before and after
-fill; the top repairs setup in its last ECO with 0.15 ns in hand, since
-fill cost its worst path 0.06 to 0.09 ns. ``METAL_FILL=0`` builds both
-levels without fill.
+from it and the flow's extraction all carry them, and every timing figure
+of the flow after the fill stage includes them (the sign-off's own
+extraction does not count fill). The flow times each level before and
+after fill. The top repairs setup in its last ECO with 0.15 ns in hand,
+since fill cost its worst path 0.06 to 0.09 ns. The tile repairs setup on
+its global routes and in an ECO stage on its extracted wires with 0.35 ns
+in hand, so that its timing views, with fill and the sign-off's 1.12 on
+capacitance, keep about 0.2 ns. ``METAL_FILL=0`` builds both levels
+without fill.
 
 Scan
 ====

@@ -219,3 +219,67 @@ The record named in the last column holds the paths, causes and fixes.
      - 0 (DRC and LVS clean; extra rules pass at both levels)
      - tile 70.8%, top 64.9%
      - Release 1.0
+   * - both
+     - release 1.0 layouts under the kit's density deck, no fill
+     - density deck
+     - \-
+     - \-
+     - \-
+     - \-
+     - every global metal minimum missed at both levels (tile Metal2 11.0%,
+       Metal3 24.0%, no top metal)
+     - \-
+     - Metal fill and density
+   * - tile
+     - fill in the flow (cut fill on Metal2 and Metal3, Metal3 bands,
+       Metal5 bands, top-metal lanes), first sign-off with density
+     - sign-off
+     - +0.250
+     - 0
+     - +0.066
+     - \-
+     - extra fill rules: 955 markers on cut fill (M2Fil.a1, M2Fil.b,
+       M3Fil.a1, M3Fil.b, M4Fil.b); density passed
+     - 70.8%
+     - Metal fill and density
+   * - top
+     - fill outside tiles and SRAMs at 0.42 um and at 1 um from wires
+     - fill stage
+     - -0.15 and -0.12 against -0.06 unfilled (flow)
+     - \-
+     - +0.10 (flow)
+     - \-
+     - \-
+     - \-
+     - Metal fill and density
+   * - top
+     - sign-off with the filled tile and top
+     - sign-off
+     - +0.407; tile minimum period missed by 0.032 at every tile
+     - \-
+     - +0.124
+     - \-
+     - drc passed, density included
+     - \-
+     - Metal fill and density
+   * - tile
+     - repair on the global routes and an ECO stage, 0.35 ns in hand
+     - timing views
+     - view +0.226 (slow, extraction times 1.12, fill)
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - Metal fill and density
+   * - both
+     - flat timing on the filled layouts; port hold uncertainty 0.1, 0.15,
+       then 0.2 ns in the top's ECO only
+     - flat timing
+     - +0.149 (func)
+     - 0
+     - -0.052, -0.000, then +0.057 (func), +0.001 (shift)
+     - \-
+     - \-
+     - \-
+     - Metal fill and density
