@@ -12,7 +12,8 @@ TOP_BUILD ?= build/top
 ANTENNA_DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_LIMIT ?= 220
 ANTENNA_PORT_LIMIT ?= 150
-ANTENNA_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEF) $(TOP_TILE_LEF)
+ANTENNA_CELL_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+ANTENNA_LEF = $(ANTENNA_CELL_LEF) $(SRAM_LEF) $(TOP_TILE_LEF)
 
 # A survey (ANTENNA_SURVEY=RATIO) lowers the metal rule's limit to RATIO and lists the markers without a
 # verdict, since the deck reports only ratios over its limit and so no worst ratio below it.
@@ -57,6 +58,6 @@ strict-antenna-fault: scripts/antenna_markers.py tests/cases/antenna_marker.lyrd
 	python3 scripts/antenna_markers.py tests/cases/antenna_port_marker.lyrdb --def tests/cases/antenna_port.def \
 		--limit $(ANTENNA_LIMIT) > $(STRICT_ANTENNA_DIR)/fault_port_off.txt
 	! python3 scripts/antenna_markers.py tests/cases/antenna_port_marker.lyrdb --def tests/cases/antenna_port.def \
-		$(antenna_verdict) > $(STRICT_ANTENNA_DIR)/fault_port.txt
+		--limit $(ANTENNA_LIMIT) --port-limit $(ANTENNA_PORT_LIMIT) --lef $(ANTENNA_CELL_LEF) > $(STRICT_ANTENNA_DIR)/fault_port.txt
 	grep -q "^antenna: FAIL" $(STRICT_ANTENNA_DIR)/fault_port.txt
 	@echo "strict-antenna rejected the planted markers"
