@@ -415,4 +415,14 @@ under ``runs/`` by their title.
        for the antenna figures of every pin.
      - ``make strict-antenna``, ``make handoff-antenna``; record
        "Release 1.1"
+   * - F5
+     - Found in the release 1.1 sign-off run. With the filled tile and top,
+       the top's latest registers (the link logic's ``read_word``) launch
+       0.461 ns after the tile registers that capture their data, against
+       the 0.3 ns that the clock spread check allows across the tiles'
+       edges (release 1.0: 0.193 ns).
+     - medium
+     - Open. Sign-off, flat timing and the read-back meet setup and hold
+       with this skew; the top's clock tree was not rebuilt for it.
+     - ``make clock-spread``; record "Release 1.1"
 

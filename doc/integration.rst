@@ -208,7 +208,12 @@ clock       corner   insertion, ns     minimum period,  minimum pulse,
 ``pclk``    fast     0.193 to 0.272    2.240            0.154 / 0.125
 ==========  =======  ================  ===============  ==================
 
-The insertion delay spans the earliest to the latest sink. The SRAM clock
+The insertion delay spans the earliest to the latest sink. At the slow
+corner the top's registers arrive from 2.52 to 3.04 ns and the tiles'
+from 2.41 to 2.64 ns, so data from the top's latest registers reaches
+tile registers clocked up to 0.461 ns earlier, more than the 0.3 ns that
+the project's clock spread check allows (open items); the macro's own
+timing meets it. The SRAM clock
 pins are the earliest on purpose, because they are clocked ahead of their
 read data registers, and the latest are top registers. The slow minimum
 period of ``clk_tp`` leaves 0.194 ns of the 6.666 ns period.
@@ -432,6 +437,8 @@ and 255 (bench ``test=lead``).
 Open items
 ==========
 
+* The clock spread across the tiles' edges is 0.461 ns against 0.3 ns
+  (Clocks and resets).
 * Two gates on nets from input ports read antenna ratios of 168.5 and
   198.6 against the 150 that the macro holds port nets to (Antennas).
 * Two points of the loss rule are open in the design review. The

@@ -283,3 +283,25 @@ The record named in the last column holds the paths, causes and fixes.
      - \-
      - \-
      - Metal fill and density
+   * - top
+     - port diodes added after the ECO's repair (two tries), dropped
+     - ECO
+     - -6.53 and -1.15 (flow)
+     - \-
+     - +0.01 (flow)
+     - \-
+     - \-
+     - \-
+     - Metal fill and density
+   * - both
+     - release 1.1: ``make signoff`` from a clean checkout of f405edc, then
+       ``signoff run --release`` at both levels
+     - sign-off: SIGNOFF PASS at both levels, density included; own checks
+       pass but the clock spread (0.461 ns against 0.3 ns)
+     - tile +0.489, top +0.237; flat +0.144 with fill
+     - 0
+     - tile +0.130, top +0.110; flat +0.039 with fill
+     - \-
+     - 0 (DRC with density, extra rules and LVS clean)
+     - tile 72.2%, top 66.1% outside the tiles
+     - Release 1.1

@@ -1,7 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit RELEASE_COMMIT. It adds metal fill at both levels with
+Release 1.1 is commit f405edc (its CI run is on 611049f, which changes only
+the stricter antenna check's planted port-net case, see below). It adds metal fill at both levels with
 the kit's density rules in both sign-offs, an antenna diode at every gate
 of a net that reaches an input port, a testbench of the tile's own, and
 exact APB wait states that the top's bench checks. The RTL is the RTL of
@@ -14,7 +15,53 @@ the runs that led there.
 Clean checkout
 ==============
 
-CLEAN_RUN
+``make signoff THREADS=8`` from a clean checkout of f405edc, in a folder of
+its own with an empty ``build/``, built both levels from the RTL to GDS,
+ran the sign-off command on each and then the own checks, in 2,015 s. The
+GDS of both levels is bit-identical to the one of the ``--record`` runs
+(SHA-256 compared). ``make signoff`` stopped with exit 2 at the first own
+check that failed, the clock spread; the own checks after it were then run
+in the same checkout with ``make -k``.
+
+=========================================  ==========================================================
+run                                        result
+=========================================  ==========================================================
+sign-off, tile                             SIGNOFF PASS, 27 passed; setup +0.489 ns, hold +0.130 ns;
+                                           density and the kit's extra rules in its drc
+sign-off, top                              SIGNOFF PASS, 30 passed; setup +0.237 ns, hold +0.110 ns,
+                                           density in its drc, die 5,695,090 um2 (goal at most
+                                           5,705,000), record within bounds
+hand-off read-back, 8 sessions             pass; tile +0.226/+0.113 ns, top +0.138/+0.089 ns
+hand-off read-back planted faults          each failed as it must
+LEF antenna figures, both levels           pass; tile 480 and top 748 signal pins, 4 unread inputs
+flat timing, both modes, slow and fast     pass; func setup +0.144 ns, hold +0.039 ns; shift hold
+                                           +0.000 ns
+clock spread across the tiles' edges       **FAIL**: largest pair 0.461 ns (slow) and 0.312 ns
+                                           (fast) against 0.3 ns
+TopMetal2 spacing                          pass
+floorplan check, both levels               all passed; aspect 1.50
+scan shift                                 tile 4 of 4 chains, top 21 of 21 chains
+four-state reset check                     XCHECK PASS
+gating share (routed netlists)             97.6% of at least 90%
+power ratios (routed, typical corner)      idle 15.9%, 25% occupancy 37.7%; pass
+each own check's planted faults            each failed as it must
+=========================================  ==========================================================
+
+The clock spread fails on pairs from the top into the tiles: the top's
+registers arrive from 2.520 to 3.043 ns at the slow corner (mean 2.665 ns)
+and the tiles' from 2.413 to 2.640 ns, and the latest top registers, the
+link logic's ``read_word`` registers, launch 0.461 ns after the tile
+register that captures their data (``u_align.g_link[7].u_link.read_word[2]``
+into ``u_tile_2``). Release 1.0 measured 0.193 ns. Sign-off, flat timing and
+the read-back all meet timing with this skew, since it helps hold and costs
+setup that is there, but the check's bound, the tiles' own 0.3 ns, is not
+met. The top's clock tree was not rebuilt for it in this release.
+
+CI (``.ci/run`` with an empty home folder, clean clone of 611049f) passed
+in 1,084 s while the clean sign-off ran beside it. On f405edc it had
+failed in the stricter antenna check's planted port-net case, which named
+the tile's LEF before any layout is built; 611049f takes the cells' LEF
+there.
 
 Layouts before and after fill
 =============================
@@ -47,10 +94,25 @@ RELEASE_RUNS
 Checks that routine runs leave out
 ==================================
 
-EXTRA_RUNS
+The kit's extra DRC rules (``decks.extra_rules``) on the top's filled GDS,
+with a copy of the top's sign-off configuration in the build folder that
+sets it, ``--only drc``: 862 rules and the density rules, pass, 1,113 s.
+The tile's sign-off runs them routinely (pass, above).
 
-Not checked
-===========
+The stricter antenna check (``make strict-antenna``) on the top's merged
+GDS, with the metal limit lowered to 150 (1,364 markers reported, most of
+them one gate counted at each metal above it): no marker over 220, worst
+ratio 199.8 inside the core, and two gates on nets from input ports over
+150, so the check fails: ``input6837`` on ``link_data[18]`` at 168.5 and
+``input6860`` on ``link_data[20]`` at 198.6. Both are below the kit's 200
+(record "Metal fill and density").
+
+Open and not checked
+====================
+
+* The clock spread across the tiles' edges is 0.461 ns against its bound
+  of 0.3 ns (above).
+* Two port-net gates read antenna ratios of 168.5 and 198.6 against 150.
 
 * The SRAMs carry no fill of the macro's, and their own layouts were not
   judged against the fill rules by this project; the density windows over
