@@ -89,7 +89,24 @@ sign-off, top (fill not extracted)       +0.237 / +0.110   +0.237 / +0.110
 Release bars
 ============
 
-RELEASE_RUNS
+``signoff run signoff/NAME.toml --release`` in the team's checkout on the
+same layouts (GDS identical to the clean checkout's), each with its own
+output folder (excerpts ``runs/signoff/*_release.txt``):
+
+=====  ==========================================  ==========================================
+level  verdict                                     figures
+=====  ==========================================  ==========================================
+tile   SIGNOFF PASS, release: 28 passed, the lock  setup +0.489 ns, hold +0.130 ns; density
+       among them                                  and the kit's extra DRC rules in its drc
+top    SIGNOFF PASS, release: 31 passed, the lock  setup +0.237 ns, hold +0.110 ns; density in
+       and the die-area goal among them            its drc; lead 256 and 255 latencies 23 and
+                                                   22 cycles
+=====  ==========================================  ==========================================
+
+At the top a release leaves the kit's extra DRC rules out above 10,000
+cells, and the tile is a black box checked by its own report; the extra
+rules were run apart (next section). The sign-off does not run the own
+checks, so its release verdict does not cover the clock spread.
 
 Checks that routine runs leave out
 ==================================
