@@ -51,14 +51,16 @@ $(TOP_BUILD)/3_1_clock_tree.odb: $(TOP_SCRIPTS) flow/top/clock_tree.tcl flow/top
 $(TOP_BUILD)/3_clock_tree.odb: $(TOP_SCRIPTS) flow/top/shift_hold.tcl flow/top/hold_margins.tcl constraints/tpg_top_shift.sdc $(TOP_BUILD)/3_1_clock_tree.odb
 	$(call top_stage,shift_hold)
 
-$(TOP_BUILD)/4_groute.odb: $(TOP_SCRIPTS) flow/top/groute.tcl flow/top/reset_nets.tcl flow/top/hold_margins.tcl $(TOP_BUILD)/3_clock_tree.odb
+$(TOP_BUILD)/4_groute.odb: $(TOP_SCRIPTS) flow/top/groute.tcl flow/top/reset_nets.tcl flow/top/hold_margins.tcl flow/top/port_loads.tcl \
+		$(TOP_BUILD)/3_clock_tree.odb
 	$(call top_stage,groute)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_SCRIPTS) flow/top/route.tcl $(TOP_BUILD)/4_groute.odb
 	$(call top_stage,route)
 
-# One round of slew and hold repair on the extracted wires
-$(TOP_BUILD)/5_eco.odb: $(TOP_SCRIPTS) flow/top/eco.tcl flow/top/hold_margins.tcl flow/common/eco_nets.tcl flow/common/scale_spef.py $(TOP_BUILD)/5_route.odb
+# Tiles' clock pins, then one round of slew, setup and hold repair on the extracted wires
+$(TOP_BUILD)/5_eco.odb: $(TOP_SCRIPTS) flow/top/eco.tcl flow/top/hold_margins.tcl flow/top/tile_clocks.tcl flow/top/port_loads.tcl \
+		flow/common/eco_nets.tcl flow/common/scale_spef.py $(TOP_TILE_VIEWS) $(TOP_BUILD)/5_route.odb
 	$(call top_stage,eco)
 
 # Final database and netlist before fill, and the timing on extracted wires

@@ -28,7 +28,9 @@ source flow/top/sram_clocks.tcl
 # Tiles' clock pins a little later
 # After the tree the top's registers end about 0.12 ns later than the tiles' own on average, so that register
 # pairs across a tile's edge reach the 0.3 ns of skew that the flat clock check allows. A buffer on each tile's
-# clock pin moves the tiles' registers into the middle of the top's.
+# clock pin moves the tiles' registers into the middle of the top's. The routed wires delay the top's branches
+# more than the estimate here does, so the ECO stage adds buffers ahead of this one on the extracted wires
+# (tile_clocks.tcl).
 for {set tile 0} {$tile < $tiles(count)} {incr tile} {
     insert_buffer -buffer_cell $cts(tile_delay_cell) -load_pins [get_pins u_tile_$tile/clk_tp] \
         -buffer_name tile_clock_buffer_$tile -net_name tile_clock_$tile

@@ -31,8 +31,13 @@ report_check_types -max_slew -max_capacitance -violators
 source flow/common/eco_nets.tcl
 set before [net_pins]
 
-# Repair
+# Tiles' clock pins against the top's registers, on these wires
 global_route -start_incremental
+source flow/top/tile_clocks.tcl
+
+# Repair
+source flow/top/port_loads.tcl
+set port_loads [hold_port_loads]
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin)
 # The registers behind the input ports keep the extra hold uncertainty of the earlier repairs, since the
@@ -43,6 +48,7 @@ set repair(port_hold_uncertainty) $eco(port_hold_uncertainty)
 set repair(sram_hold_uncertainty) 0.0
 source flow/top/hold_margins.tcl
 repair_timing -hold -hold_margin $eco(hold_margin)
+unset_dont_touch $port_loads
 
 detailed_placement
 check_placement

@@ -80,12 +80,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 global_route -start_incremental
 source flow/top/reset_nets.tcl
+source flow/top/port_loads.tcl
+set port_loads [hold_port_loads]
 repair_design
 set_dont_touch [reset_tree nets]
 repair_timing -setup -setup_margin $repair(setup_margin)
 unset_dont_touch [reset_tree nets]
 source flow/top/hold_margins.tcl
 repair_timing -hold -hold_margin $repair(hold_margin)
+unset_dont_touch $port_loads
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/4_groute_congestion_repaired.rpt

@@ -153,6 +153,16 @@ set cts(tool_args) [expr {[info exists ::env(PNR_CTS_ARGS)] ? $::env(PNR_CTS_ARG
 set cts(clock_ports) {clk_tp pclk}
 set cts(port_buffer) sg13g2_buf_8
 set cts(tile_delay_cell) sg13g2_buf_4
+# On the routed top (ECO stage), buffers ahead of that one bring each tile's registers midway between the
+# latest top register launching into the tile and the earliest capturing from it (tile_clocks.tcl): at
+# most this many, sized to come nearest, until within the tolerance below the aim. The fill after the ECO
+# delayed the top's latest launching registers by 0.125 ns, its earliest capturing ones by 0.04 ns and the
+# tiles' clock pins by 0.035 ns (release 1.1 layout, flow's extraction before and after fill), so the aim
+# lies 0.05 ns later.
+set cts(tile_chain_limit) 3
+set cts(tile_fill_lag) 0.05
+set cts(tile_chain_cells) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts(tile_chain_tolerance) 0.02
 
 # Each SRAM's clock pins are moved up the tree until they arrive this much ahead of their read data
 # registers, which gives the read path and the hold into the SRAM the same amount. A buffer of this cell
