@@ -23,16 +23,16 @@ tpg_top,bench_partial_end_ns,79172
 tpg_top,bench_partial_start_ns,63174
 tpg_top,bench_workload_end_ns,90371
 tpg_top,bench_workload_start_ns,63707
-tpg_top,cell_area_um2,708634
+tpg_top,cell_area_um2,693435
 tpg_top,core_area_um2,5.59e+06
 tpg_top,die_area_um2,5.69509e+06
 tpg_top,excepted_endpoints,10340
 tpg_top,exceptions,20
-tpg_top,hold_slack_ns,0.109766
+tpg_top,hold_slack_ns,0.078423
 tpg_top,max_delays_ns,6.666
 tpg_top,period_ns,6.666
-tpg_top,power_mw,90.7137
-tpg_top,setup_slack_ns,0.23743
+tpg_top,power_mw,90.5509
+tpg_top,setup_slack_ns,0.281569
 tpg_top,synth_cells,29360
 tpg_top,timed_endpoints,31466
-tpg_top,wire_length_um,3.66779e+06
+tpg_top,wire_length_um,3.63087e+06
