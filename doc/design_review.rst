@@ -412,7 +412,11 @@ under ``runs/`` by their title.
      - A diode beside every gate of a net that reaches an input port; the
        stricter antenna check holds such nets to 150 and its verdict was
        seen failing on the release 1.0 layout. Both LEF views are checked
-       for the antenna figures of every pin.
+       for the antenna figures of every pin. On the first cut of release
+       1.1 two link input gates still read 168.5 and 198.6: the ECO's hold
+       repair had made them delay cells and legalized them 240 um from
+       their diodes. Those gates are now held while the repairs after
+       global route run, and no gate on a port net is over 150.
      - ``make strict-antenna``, ``make handoff-antenna``; record
        "Release 1.1"
    * - F5
@@ -422,7 +426,12 @@ under ``runs/`` by their title.
        the 0.3 ns that the clock spread check allows across the tiles'
        edges (release 1.0: 0.193 ns).
      - medium
-     - Open. Sign-off, flat timing and the read-back meet setup and hold
-       with this skew; the top's clock tree was not rebuilt for it.
-     - ``make clock-spread``; record "Release 1.1"
+     - The routed wires delay the top's clock branches more than their
+       estimate at the tree stage, and the tiles' clock pins not. The top's
+       ECO stage now buffers each tile's clock pin on the extracted wires
+       until the tile's registers sit midway between the latest top register
+       launching into it and the earliest capturing from it, with an
+       allowance for the fill. Largest pair 0.243 ns (slow) and 0.227 ns
+       (fast).
+     - ``make clock-spread``; record "Release 1.1", second cut
 

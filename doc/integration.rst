@@ -121,8 +121,8 @@ checks that no pin lacks them). On the hand-off of release 1.1:
 view       pins     of    gate area, um2   diffusion, um2   partial metal,
                                                             um2
 =========  =======  ====  ===============  ===============  ================
-tpg_top    inputs   489   0.109 to 2.176   2.015 to 6.046   0.88 to 165.52
-tpg_top    outputs  259   none             0.632 to 0.709   0.59 to 143.41
+tpg_top    inputs   489   0.109 to 2.176   2.015 to 6.046   0.88 to 166.11
+tpg_top    outputs  259   none             0.632 to 0.709   0.42 to 144.08
 tpg_tile   inputs   149   0.109 to 1.631   2.015            0.31 to 51.59
 tpg_tile   outputs  331   none             0.709            0.48 to 18.60
 =========  =======  ====  ===============  ===============  ================
@@ -135,12 +135,11 @@ puts a diode at its receiver.
 
 The stricter antenna check on the merged GDS holds every net that reaches
 an input port to a cumulative ratio of 150 at most, three quarters of the
-kit's 200. On release 1.1 it finds two gates above it, both link inputs in
-the pair channel of links 0 and 1 (``input6837`` on ``link_data[18]`` at
-168.5 and ``input6860`` on ``link_data[20]`` at 198.6), which the hold
-repair turned into delay cells and moved 240 um from their diodes in the
-link strip; the chip's routing to those two pins can add metal only
-within the kit's 200 (open items).
+kit's 200. On release 1.1 no gate on such a net is above 150 (493 nets
+from 493 input ports, 982 cells); the worst ratio on the die, 199.7, is on
+a net inside the core. The gates on input ports' nets are held in place
+and size while the repairs after global route run, so that each stays
+beside its diode.
 
 Supplies
 ========
@@ -169,10 +168,10 @@ held at the ideal supply. The chip should therefore land on every strap at
 many points, and its own drop down to the pins comes on top of the
 macro's.
 
-Under full load the macro draws about 376 mW at the typical corner:
-266.3 mW in cells and clock tree (37.7 mW of it in the tree) and 109.5 mW
+Under full load the macro draws about 375 mW at the typical corner:
+265.5 mW in cells and clock tree (37.8 mW of it in the tree) and 109.5 mW
 in the twelve SRAMs. With the links running and no hits (bench
-``test=idle``) the cells draw 42.3 mW and the SRAMs 108.8 mW. The SRAM
+``test=idle``) the cells draw 42.0 mW and the SRAMs 108.8 mW. The SRAM
 figures are estimates from the internal power tables of the SRAM's
 Liberty at the activity of each run. The figures come from the power ratio
 run on the final layouts (``make power-routed``,
@@ -193,30 +192,33 @@ clock       function    shift   setup uncertainty           hold uncertainty
 ``pclk``    20 ns       40 ns   0.6 ns (1.2 ns in shift)    0.05 ns
 ==========  ==========  ======  ==========================  ================
 
-The Liberty views give these clock figures for the rising edge, at the
-smallest input slew of their tables:
+The Liberty views of release 1.1 (``make handoff`` in the clean checkout
+of the record "Release 1.1", second cut) give these clock figures for the
+rising edge, at the smallest input slew of their tables:
 
 ==========  =======  ================  ===============  ==================
 clock       corner   insertion, ns     minimum period,  minimum pulse,
                                        ns               high / low, ns
 ==========  =======  ================  ===============  ==================
-``clk_tp``  slow     1.837 to 2.932    6.472            0.811 / 0.589
-``clk_tp``  typical  1.197 to 1.899    4.076            0.572 / 0.445
-``clk_tp``  fast     0.826 to 1.304    2.767            0.427 / 0.351
-``pclk``    slow     0.451 to 0.611    4.862            0.389 / 0.319
-``pclk``    typical  0.288 to 0.397    3.200            0.243 / 0.200
-``pclk``    fast     0.193 to 0.272    2.240            0.154 / 0.125
+``clk_tp``  slow     1.892 to 2.866    6.587            0.923 / 0.734
+``clk_tp``  typical  1.238 to 1.858    4.144            0.695 / 0.584
+``clk_tp``  fast     0.857 to 1.291    2.808            0.539 / 0.473
+``pclk``    slow     0.446 to 0.606    4.738            0.389 / 0.321
+``pclk``    typical  0.285 to 0.394    3.129            0.243 / 0.201
+``pclk``    fast     0.191 to 0.270    2.196            0.153 / 0.126
 ==========  =======  ================  ===============  ==================
 
 The insertion delay spans the earliest to the latest sink. At the slow
-corner the top's registers arrive from 2.52 to 3.04 ns and the tiles'
-from 2.41 to 2.64 ns, so data from the top's latest registers reaches
-tile registers clocked up to 0.461 ns earlier, more than the 0.3 ns that
-the project's clock spread check allows (open items); the macro's own
-timing meets it. The SRAM clock
-pins are the earliest on purpose, because they are clocked ahead of their
-read data registers, and the latest are top registers. The slow minimum
-period of ``clk_tp`` leaves 0.194 ns of the 6.666 ns period.
+corner (flat timing, midway between early and late arrival) the top's
+registers arrive from 2.50 to 3.07 ns and the tiles' from 2.64 to 2.81 ns;
+each tile's clock pin is buffered so that its registers sit between the
+top registers that launch into it and those that capture from it, and
+register pairs across a tile's edge are at most 0.243 ns apart (0.227 ns
+at the fast corner; the project's clock spread check allows 0.3 ns). The
+SRAM clock pins are the earliest on purpose, because they are clocked
+ahead of their read data registers, and the latest are top registers.
+The slow minimum period of ``clk_tp`` leaves 0.079 ns of the 6.666 ns
+period; its path is a clock gate's enable in the link logic.
 
 Both resets, ``rst_tp_n`` and ``presetn``, are active low, asserted
 asynchronously and released through two-flop synchronizers inside the
@@ -359,14 +361,14 @@ level     mode   setup, slow  hold, fast
 ========  =====  ===========  ===========
 tpg_tile  func   +0.226 ns    +0.113 ns
 tpg_tile  shift  +18.868 ns   +0.113 ns
-tpg_top   func   +0.138 ns    +0.089 ns
-tpg_top   shift  +0.526 ns    +0.090 ns
+tpg_top   func   +0.079 ns    +0.067 ns
+tpg_top   shift  +1.060 ns    +0.069 ns
 ========  =====  ===========  ===========
 
 The parasitics of the views include the metal fill. The sign-off's own
 extraction leaves the fill out (it gives the same slack with and without
 fill), so its figures on the same layouts (tile +0.489 and +0.130 ns, top
-TOPSIGNOFF) stand above these, also because the sign-off reads an older
++0.282 and +0.078 ns) stand above these, also because the sign-off reads an older
 revision of the cell Liberty (open items).
 
 Scan and test modes
@@ -437,10 +439,6 @@ and 255 (bench ``test=lead``).
 Open items
 ==========
 
-* The clock spread across the tiles' edges is 0.461 ns against 0.3 ns
-  (Clocks and resets).
-* Two gates on nets from input ports read antenna ratios of 168.5 and
-  198.6 against the 150 that the macro holds port nets to (Antennas).
 * Two points of the loss rule are open in the design review. The
   specification does not fix the cycle of the first choice after a lag
   loss at the start (row E12), nor the cycle in which a stop of the latest

@@ -30,7 +30,13 @@ Each clock enters on the south edge. A trunk along the south margin feeds
 two vertical spines, one in the channel between the SRAM column and the
 tiles, and one in the east strip. The tile clock pins sit at the middle of
 each tile's west edge, on the first spine. The top's tree is balanced to the
-tiles' insertion delay from their timing views, and the SRAM clock pins are
+tiles' insertion delay from their timing views. The routed wires delay the
+top's branches more than their estimate at the tree stage, so the top's
+ECO stage, on the extracted wires, buffers each tile's clock pin until the
+tile's registers sit midway between the latest top register that launches
+into the tile and the earliest that captures from it, 0.05 ns later for
+what the fill adds to the top's late branches; pairs across a tile's edge
+then stay within 0.3 ns of skew (``make clock-spread``). The SRAM clock pins are
 clocked early against their read data registers, because the SRAM's
 slow-corner clock-to-output (5.32 ns) leaves little of the period.
 

@@ -305,3 +305,53 @@ The record named in the last column holds the paths, causes and fixes.
      - 0 (DRC with density, extra rules and LVS clean)
      - tile 72.2%, top 66.1% outside the tiles
      - Release 1.1
+   * - top
+     - the layout tool's own repair of a routed clock tree (judged by
+       worst slack) on the routed first cut of release 1.1, as a probe for
+       the clock spread; the tool undid its round on ``clk_tp`` (hold
+       -0.003 ns), so nothing changed; dropped
+     - route (probe, not kept)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - Release 1.1
+   * - top
+     - tile clock pins buffered in the ECO on extracted wires, aim midway
+       between all top registers that exchange data with the tiles; input
+       ports' gates held during repairs after global route
+     - GDS, fill
+     - +0.17 (flow), +0.076 (flat)
+     - 0
+     - +0.06 (flow), +0.060 (flat)
+     - \-
+     - 0
+     - \-
+     - Release 1.1
+   * - top
+     - as above, aim per tile midway between its latest launching and
+       earliest capturing top register, plus 0.05 ns for the fill; clock
+       spread 0.243 ns (slow), 0.227 ns (fast); stricter antenna passes
+     - sign-off
+     - +0.282 (sign-off), +0.079 (flat)
+     - 0
+     - +0.078 (sign-off), +0.067 (flat)
+     - \-
+     - 0
+     - top 65.6% outside the tiles (958 fewer hold cells)
+     - Release 1.1
+   * - both
+     - release 1.1, second cut: ``make signoff`` in a clean clone (4ea8adf),
+       then ``signoff run --release`` at both levels; the kit's extra DRC
+       rules and the stricter antenna check on the top's filled GDS
+     - sign-off: SIGNOFF PASS at both levels, density included; every own
+       check passes (clock spread 0.243 ns); release bars pass
+     - tile +0.489, top +0.282; flat +0.079 with fill
+     - 0
+     - tile +0.130, top +0.078; flat +0.067 with fill
+     - \-
+     - 0 (DRC with density, extra rules and LVS clean)
+     - tile 72.2%, top 65.6% outside the tiles
+     - Release 1.1
