@@ -326,9 +326,10 @@ and mode constraints read. It differs from ``constraints/`` in these ways:
 
 * Every port delay names one register clock pin of its clock with
   ``-reference_pin``, the one nearest the mean arrival at all three
-  corners. On the final layouts the pins lie within 6 ps of the mean on the
-  top's ``clk_tp`` and within 2 ps elsewhere, while the sign-off picks its
-  own pin at each corner.
+  corners. On the layouts of the first cut of release 1.1 the pins lay
+  within 6 ps of the mean on the top's ``clk_tp`` and within 2 ps
+  elsewhere (not measured again on the second cut, whose hand-off SDC the
+  read-back passes), while the sign-off picks its own pin at each corner.
 * The drivers of ``constraints/*_drivers.sdc`` are part of each file, one
   ``set_driving_cell`` a port, without a library name, so that a session
   with one corner's libraries takes its own buffer.
