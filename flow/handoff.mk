@@ -93,19 +93,21 @@ handoff-top: $(call handoff_files,$(TOP_BUILD)/tpg_top)
 
 # Read-back of the collected views
 # Each level is loaded from its netlist, the LEF and Liberty of what it instantiates, one mode's SDC and
-# one corner's parasitics, and timed at the slow and the fast corner. A session fails on a missing file,
+# one corner's parasitics, and timed at the slow, the typical and the fast corner. A session fails on a missing file,
 # an instance without LEF or Liberty, a line that is not SDC or names nothing, a loaded net without
 # parasitics, or negative slack.
 HANDOFF_CHECK_DIR := build/handoff_check
-HANDOFF_CHECK_CORNERS = slow fast
+HANDOFF_CHECK_CORNERS = slow typ fast
 HANDOFF_LEVELS = tpg_tile tpg_top
 
 check_lef_tpg_tile = $(TECH_LEF) $(STDCELL_LEF)
 check_lef_tpg_top = $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(HANDOFF_DIR)/tpg_tile/tpg_tile.lef
 check_liberty_tpg_tile_slow = $(STDCELL_LIB_SLOW)
 check_liberty_tpg_tile_fast = $(STDCELL_LIB_FAST)
+check_liberty_tpg_tile_typ = $(STDCELL_LIB_TYP)
 check_liberty_tpg_top_slow = $(STDCELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(HANDOFF_DIR)/tpg_tile/tpg_tile_slow.lib
 check_liberty_tpg_top_fast = $(STDCELL_LIB_FAST) $(SRAM_LIB_FAST) $(HANDOFF_DIR)/tpg_tile/tpg_tile_fast.lib
+check_liberty_tpg_top_typ = $(STDCELL_LIB_TYP) $(SRAM_LIB_TYP) $(HANDOFF_DIR)/tpg_tile/tpg_tile_typ.lib
 
 # Session inputs: $(call handoff_check_env,LEVEL,MODE,CORNER,REPORTS)
 handoff_check_env = HANDOFF_DESIGN=$(1) HANDOFF_LEF="$(check_lef_$(1))" HANDOFF_LIBERTY="$(check_liberty_$(1)_$(3))" \
