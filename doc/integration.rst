@@ -349,22 +349,23 @@ Read-back check
 
 ``make handoff-check`` loads each level from its hand-off netlist with the
 kit's LEF and Liberty (and, at the top, the tile's and the SRAM's), one
-mode's SDC and one corner's SPEF, and times it at the slow and the fast
-corner, eight sessions in all. A session fails on a missing file, an
+mode's SDC and one corner's SPEF, and times it at the slow, the typical
+and the fast corner, twelve sessions in all (the typical ones since the
+second cut of release 1.1). A session fails on a missing file, an
 instance without LEF or Liberty, an SDC line that is not plain SDC or a
 lookup that finds nothing, a loaded net without parasitics, or negative
 slack. It also checks the collected files against their checksum lists.
 ``make handoff-check-faults`` plants seven faults, from a missing SPEF to
 the constraints file that calls the sign-off helper, and each must fail.
 
-========  =====  ===========  ===========
-level     mode   setup, slow  hold, fast
-========  =====  ===========  ===========
-tpg_tile  func   +0.226 ns    +0.113 ns
-tpg_tile  shift  +18.868 ns   +0.113 ns
-tpg_top   func   +0.079 ns    +0.067 ns
-tpg_top   shift  +1.060 ns    +0.069 ns
-========  =====  ===========  ===========
+========  =====  ===========  ===========  ===========================
+level     mode   setup, slow  hold, fast   setup / hold, typical
+========  =====  ===========  ===========  ===========================
+tpg_tile  func   +0.226 ns    +0.113 ns    +1.315 ns / +0.189 ns
+tpg_tile  shift  +18.868 ns   +0.113 ns    +19.419 ns / +0.188 ns
+tpg_top   func   +0.079 ns    +0.067 ns    +1.903 ns / +0.204 ns
+tpg_top   shift  +1.060 ns    +0.069 ns    +3.387 ns / +0.166 ns
+========  =====  ===========  ===========  ===========================
 
 The parasitics of the views include the metal fill. The sign-off's own
 extraction leaves the fill out (it gives the same slack with and without
@@ -456,8 +457,7 @@ Open items
   0.07 ns of the top's setup, which has not been traced. All figures are
   still met.
 * The corner SPEF files are the nominal extraction scaled, not extractions
-  with corner rules, and crosstalk is not analysed. The typical corner is
-  not read back.
+  with corner rules, and crosstalk is not analysed.
 * Capture mode (``scan_mode`` 1, ``scan_en`` 0) has no SDC of its own, and
   no test patterns or fault coverage have been produced.
 * The top's routine sign-off leaves the kit's extra DRC decks out; they were

@@ -355,3 +355,14 @@ The record named in the last column holds the paths, causes and fixes.
      - 0 (DRC with density, extra rules and LVS clean)
      - tile 72.2%, top 65.6% outside the tiles
      - Release 1.1
+   * - both
+     - hand-off read-back at the typical corner too (twelve sessions), on
+       the release 1.1 views in the clean clone
+     - read-back
+     - typical: tile +1.315, top +1.903 (func)
+     - 0
+     - typical: tile +0.189, top +0.204 (func)
+     - \-
+     - \-
+     - \-
+     - Release 1.1

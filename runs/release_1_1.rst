@@ -101,6 +101,13 @@ power ratios (routed, typical corner)      idle 15.8%, 25% occupancy 37.6%; pass
 each own check's planted faults            each failed as it must
 =========================================  ==========================================================
 
+The read-back was then extended to the typical corner (commit 796d035,
+``flow/handoff.mk`` only) and ``make handoff-check`` run again in the same
+clone on the same views: twelve sessions, all passing; at the typical
+corner tile func +1.315/+0.189 ns, shift +19.419/+0.188 ns, top func
++1.903/+0.204 ns, shift +3.387/+0.166 ns (setup/hold); the slow and fast
+sessions gave the figures above again.
+
 Flat timing without fill (the same clean checkout, the levels' SPEF before
 the fill stage): func +0.170/+0.066 ns, shift hold +0.026 ns, clock spread
 0.220 ns (slow) and 0.205 ns (fast). The fill costs the worst top path, a
@@ -283,8 +290,7 @@ Open and not checked
   filled parasitics, stand for it.
 * Rows E12 to E14 of the design review stay open (the bench checks bounds
   there). The sign-off and the flow read different revisions of the kit's
-  cell Liberty; the typical corner's views are written but not read back;
-  no crosstalk analysis was run; the corner parasitics are scaled from one
+  cell Liberty; no crosstalk analysis was run; the corner parasitics are scaled from one
   nominal extraction (integration notes, open items).
 * The SRAMs carry no fill of the macro's, and their own layouts were not
   judged against the fill rules by this project; the density windows over
