@@ -153,8 +153,9 @@ cells, and none of them is under a marker over 150; 1,322 markers at the
 lowered limit, no marker over 220, worst ratio 199.7 (Metal4) on a net
 inside the core. PASS.
 
-CI (``.ci/run`` with an empty home folder, clean clone of a4e1d0b) passed
-in 972 s.
+CI (``.ci/run`` with an empty home folder, clean clones) passed on a4e1d0b
+in 972 s, on 01bde9b in 992 s and on e21d886 (typical-corner read-back
+added) in 994 s.
 
 First cut
 =========
