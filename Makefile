@@ -90,7 +90,7 @@ early-top: $(TOP_PLACED_DEF)
 
 # Full sign-off, tile first since the top reads its views
 # The own checks cover the targets that the sign-off command does not measure
-SIGNOFF_CHECKS += check-floorplan scan-shift xcheck gating-share power-routed
+SIGNOFF_CHECKS += check-floorplan scan-shift xcheck gating-share power-routed power-corners
 
 signoff: synth tile-final top-final
 	signoff run signoff/tpg_tile.toml --out build/signoff/tpg_tile -j $(THREADS)

@@ -2,7 +2,7 @@
 
 include tools/power.mk
 
-.PHONY: power-estimate power-routed gating-share xcheck negative-tests negative-power negative-gating negative-xcheck
+.PHONY: power-estimate power-routed power-corners power-breakdown gating-share xcheck negative-tests negative-power negative-gating negative-xcheck
 
 FLOW_CI_TARGETS += power-estimate gating-share xcheck negative-tests
 
@@ -11,23 +11,33 @@ POWER_RTL := $(foreach folder,rtl/common rtl/tile rtl/top,$(call power_sources,$
 POWER_BENCH := model/tpg_model_pkg.sv $(call power_sources,tb)
 
 # Inputs by stage: synthesized netlists with wire and clock tree estimates, or routed netlists with parasitics
+# The typical corner takes the nominal extraction. The slow corner takes it with capacitance times 1.12 and
+# the fast corner times 0.88, as the timing views do.
 POWER_STAGE ?= synth
+POWER_CORNER ?= typ
+power_spef_typ =
+power_spef_slow = _max
+power_spef_fast = _min
 ifeq ($(POWER_STAGE),routed)
 POWER_TILE_NETLIST ?= build/tile/tpg_tile.v
 POWER_TOP_NETLIST ?= build/top/tpg_top.v
-POWER_SPEF ?= build/top/tpg_top.spef $(foreach tile,0 1 2 3,u_tile_$(tile)=build/tile/tpg_tile.spef)
+POWER_SPEF ?= build/top/tpg_top$(power_spef_$(POWER_CORNER)).spef \
+	$(foreach tile,0 1 2 3,u_tile_$(tile)=build/tile/tpg_tile$(power_spef_$(POWER_CORNER)).spef)
 else
 POWER_TILE_NETLIST ?= build/synth/tpg_tile/tpg_tile.v
 POWER_TOP_NETLIST ?= build/synth/tpg_top/tpg_top.v
 POWER_SPEF ?=
 endif
-POWER_LIBERTY ?= $(STDCELL_LIB_TYP) $(SRAM_LIB_TYP)
+power_liberty_typ = $(STDCELL_LIB_TYP) $(SRAM_LIB_TYP)
+power_liberty_slow = $(STDCELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+power_liberty_fast = $(STDCELL_LIB_FAST) $(SRAM_LIB_FAST)
+POWER_LIBERTY ?= $(power_liberty_$(POWER_CORNER))
 POWER_SDC ?= constraints/tpg_top_drivers.sdc constraints/tpg_top_func.sdc
 POWER_TREE_BUFFER ?= sg13g2_buf_8
 POWER_TREE_FANOUT ?= 20
 POWER_WIRE_PER_SINK_FF ?= 2.1
 
-POWER_DIR := build/power/$(POWER_STAGE)
+POWER_DIR := build/power/$(POWER_STAGE)$(if $(filter-out typ,$(POWER_CORNER)),_$(POWER_CORNER))
 ACTIVITY_DIR := build/power/activity
 POWER_NETLISTS := $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST)
 POWER_SPEF_FILES := $(foreach entry,$(POWER_SPEF),$(lastword $(subst =, ,$(entry))))
@@ -66,6 +76,7 @@ $(POWER_DIR)/netlists/tpg_tile.v $(POWER_DIR)/netlists/tpg_top.v &: $(POWER_NETL
 $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif $(POWER_REPORT_NETLISTS) $(POWER_SPEF_FILES) $(POWER_SDC) scripts/power_ratio.tcl
 	POWER_LIBERTY="$(POWER_LIBERTY)" POWER_NETLISTS="$(POWER_REPORT_NETLISTS)" POWER_SDC="$(POWER_SDC)" \
 	POWER_SPEF="$(POWER_SPEF)" POWER_WIRE_PER_SINK_FF=$(POWER_WIRE_PER_SINK_FF) POWER_SAIF=$< POWER_REPORT=$@ \
+	POWER_INSTANCES=$(@:.rpt=.cells.tsv) \
 		$(PNR) scripts/power_ratio.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); rm -f $@; exit 1; }
 
 power-estimate: $(POWER_DIR)/full.rpt $(POWER_DIR)/partial.rpt $(POWER_DIR)/idle.rpt
@@ -74,7 +85,19 @@ power-estimate: $(POWER_DIR)/full.rpt $(POWER_DIR)/partial.rpt $(POWER_DIR)/idle
 	cat $(POWER_DIR)/ratios.txt
 
 power-routed:
-	$(MAKE) power-estimate POWER_STAGE=routed
+	$(MAKE) power-estimate power-breakdown POWER_STAGE=routed
+
+# Slow and fast corners of the routed estimate; both ratio limits hold at each
+power-corners:
+	$(MAKE) power-estimate POWER_STAGE=routed POWER_CORNER=slow
+	$(MAKE) power-estimate POWER_STAGE=routed POWER_CORNER=fast
+
+# Power of each workload by unit and by kind of cell
+power-breakdown: $(POWER_DIR)/full.rpt $(POWER_DIR)/partial.rpt $(POWER_DIR)/idle.rpt scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py $(foreach netlist,$(POWER_REPORT_NETLISTS),--netlist $(netlist)) \
+		$(foreach workload,full partial idle,--power $(workload)=$(POWER_DIR)/$(workload).cells.tsv) \
+		--no-sink $(POWER_DIR)/no_sink.txt > $(POWER_DIR)/breakdown.txt || { cat $(POWER_DIR)/breakdown.txt; exit 1; }
+	sed -n '/^Power by kind/,/^total/p;/^cells whose/p' $(POWER_DIR)/breakdown.txt
 
 # Share of flops behind clock gates, four tiles and the top
 gating-share: $(POWER_NETLISTS)

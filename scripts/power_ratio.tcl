@@ -96,6 +96,23 @@ read_saif -scope $scope $activity
 
 # Report
 report_power -digits 5 > $report
+
+# Power of every cell, for the breakdown by unit and kind
+set instances [optional POWER_INSTANCES ""]
+if {$instances ne ""} {
+    set out [open $instances w]
+    foreach cell [get_cells -hierarchical *] {
+        if {[get_property $cell is_hierarchical]} {
+            continue
+        }
+        set master [get_property $cell ref_name]
+        if {[string match sg13g2_fill* $master] || [string match sg13g2_decap* $master]} {
+            continue
+        }
+        puts $out "[get_full_name $cell]\t$master\t[join [sta::instance_power $cell [sta::cmd_scene]] \t]"
+    }
+    close $out
+}
 report_activity_annotation >> $report
 set in [open $report]
 puts [read $in]
