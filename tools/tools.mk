@@ -36,6 +36,9 @@ SIM_OPTIONS = -nospecify -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)
 	-v $(KIT)/sg13g2_sram/verilog/$(SRAM).v -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	--timescale 1ns/1ps
 
+# Directed hit cases of the tile, on the RTL or a patched copy of it
+TILE_HITS_SIM = $(SIM) --top tpg_tile_hits_tb --threads $(THREADS) $(SIM_OPTIONS)
+
 # Equivalence
 EQUIV = eqcheck
 EQUIV_VERSION = eqcheck --version
