@@ -12,8 +12,13 @@ controller gained the wait rule after a loss, the changed specification and
 RTL were reviewed by working the alignment cases through both by hand, and
 the cycle counts were confirmed in short simulations of the alignment block
 alone (E rows). For release 1.1 the two surviving mutants, the missing metal
-fill and the antenna margin of the port nets were taken up (F rows). The
-table keeps
+fill and the antenna margin of the port nets were taken up (F rows). For
+release 1.2 two changes of the lanes were reviewed before their RTL, from
+the requirements and the changed documents alone, by working the lane
+pipeline cycle by cycle: the lanes' clock gating (G rows) and the gain
+registered in L2 with a three-part multiply (H rows). Neither is in the RTL
+yet (record "Power recovery", patches in ``runs/power_recovery/``), so
+their fixes are in those patches. The table keeps
 every finding, what was done about it, and the test or run that covers it.
 Bench runs are named by their plusargs (the design description lists them); records
 under ``runs/`` by their title.
@@ -434,4 +439,64 @@ under ``runs/`` by their title.
        allowance for the fill. Largest pair 0.243 ns (slow) and 0.227 ns
        (fast).
      - ``make clock-spread``; record "Release 1.1", second cut
-
+   * - G1
+     - The first plan put L0's gate and the first hit tag behind the new
+       lane gate too. The enable from the sample pins (input delay 2.5 ns,
+       3.97 ns left of the period) then reaches a gate two levels ahead of
+       the registers, and the estimate left about 1 ns of margin instead of
+       2.3 ns.
+     - medium
+     - L0's gate and t0 stay on the tile's clock with the hit from the pins
+       as enable, one gate level as before. The lane gate's enable is any of
+       t0 to t6, all registers, so it has nearly a full period.
+     - tile sign-off timing at the slow corner; record "Release 1.2"
+   * - G2
+     - The plan named the entering hit only as the code above the depth's
+       threshold. A valid-low cycle with a code above threshold would then
+       open the gates, load L0, set t0 and reach the sums, while the
+       interface ignores valid-low words.
+     - medium
+     - Specification now says a hit enters when ``in_valid`` is high and
+       the code is above the threshold of ``in_depth``. The RTL had that
+       term.
+     - ``make tile-hits`` (valid-low words above threshold); fault
+       ``lane_hit_without_valid`` must fail it
+   * - G3
+     - The plan left L0's enable open. Taking t0 for it would load L0 a
+       cycle late, so L1 would take an older sample.
+     - low
+     - Specification and plan state that L0's gate takes the valid hit at
+       the pins and the gate of Lk takes t(k-1).
+     - ``make tile-hits`` (isolated hits in each depth slot); fault
+       ``lane_first_tag_gated`` must fail it
+   * - G4
+     - "Load on the frame's first hit" can be read as "load while the flag is
+       clear". A depth-0 hit after a frame with hits would then add to the
+       old sums.
+     - low
+     - Specification states that L7 loads on a hit of a depth-0 word or on
+       any hit while the flag is clear, and puts 0 into each sum that the
+       hit does not feed. The RTL is unchanged there. Note also that the
+       lane gate's enable holds every tag, so a set tag is always clocked
+       out (the hazard of R1).
+     - ``make tile-hits`` (depth-3 hit then depth-0 hit, hits 7 to 9 cycles
+       apart); fault ``lane_gate_without_last_tag`` must fail it
+   * - H1
+     - The text did not fix in which cycle the gain is read and a write
+       forwarded. A gain write in the sample's L1 cycle, or one cycle
+       later, is then missed by one of the readings, and the write offset
+       of -2 becomes -1.
+     - high
+     - The only timing that keeps the offset: the register loads at the end
+       of cycle m + 2 (sample on the pins in cycle m) from the constants of
+       that cycle, and a write of that word in cycle m + 2 is forwarded.
+       The patched RTL does this; the patched text still has to say it.
+     - tile bench runs with live writes on the patched RTL; an exhaustive
+       comparison with the release 1.1 lane (record "Power recovery")
+   * - H2
+     - The text did not say which writes are forwarded. A write to another
+       depth, to a window or to another tile would load a wrong gain.
+     - medium
+     - Only the lane's own decoded write of that depth's ``GAIN`` word is
+       forwarded (the patched RTL). The text still has to say it.
+     - as H1

@@ -177,6 +177,23 @@ Liberty at the activity of each run. The figures come from the power ratio
 run on the final layouts (``make power-routed``,
 ``build/power/routed/ratios.txt``).
 
+The cooling budget should take the worst corner. ``make power-corners``
+repeats the run with the slow and fast cell and SRAM views, on the
+extraction times 1.12 (slow) and 0.88 (fast), with the same activity. On
+the release 1.1 layouts, in mW:
+
+==========  ================  ========  =====  ======  ==========  ==========
+corner      full, cells and   partial   idle   SRAMs   partial of  idle of
+            clock tree                         (full)  full        full
+==========  ================  ========  =====  ======  ==========  ==========
+slow        224.9             84.6      35.5   91.8    37.6%       15.8%
+typical     265.5             99.8      42.0   109.5   37.6%       15.8%
+fast        322.3             120.4     50.1   140.4   37.4%       15.6%
+==========  ================  ========  =====  ======  ==========  ==========
+
+The fast corner, at 1.32 V, gives the most: about 463 mW for the macro at
+full load. Both ratio limits of the specification hold at every corner.
+
 Clocks and resets
 =================
 

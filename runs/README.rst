@@ -366,3 +366,38 @@ The record named in the last column holds the paths, causes and fixes.
      - \-
      - \-
      - Release 1.1
+   * - both
+     - release 1.1 layouts: power breakdown by unit and kind, and the slow
+       and fast corners (``make power-routed``, ``make power-corners``)
+     - power estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - full 265.5 mW, idle 15.8% (typical); fast 322.3 mW, 15.6%
+     - Power recovery
+   * - both
+     - lane clock gating (L0 on hits, lane gate over the hit tags and stage
+       gates), tile and top rebuilt; then reset trees held in the ECO's slew
+       repair, then the reset release registers 0.5 ns earlier
+     - routed; top not closed, backed out
+     - tile +0.43 (flow); top -0.33 then -0.80 (flow, reset recovery)
+     - \-
+     - tile +0.10, top +0.12 (flow)
+     - \-
+     - \-
+     - idle 33.85 mW, 12.7% of full (266.4 mW)
+     - Power recovery
+   * - tile
+     - gain registered in L2 and the multiply in three parts; clock leaf
+       buffers resized; sizing recovery
+     - clock tree stage (gain), routed (leaves)
+     - +0.35 (gain, tree stage); +0.45 (leaves, flow)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 47.9 against 56.2 mW a tile at full load (gain); -0.17 mW a tile
+       (leaves)
+     - Power recovery
