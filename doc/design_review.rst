@@ -13,13 +13,14 @@ RTL were reviewed by working the alignment cases through both by hand, and
 the cycle counts were confirmed in short simulations of the alignment block
 alone (E rows). For release 1.1 the two surviving mutants, the missing metal
 fill and the antenna margin of the port nets were taken up (F rows). For
-release 1.2 two changes of the lanes were reviewed before their RTL, from
-the requirements and the changed documents alone, by working the lane
-pipeline cycle by cycle: the lanes' clock gating (G rows) and the gain
-registered in L2 with a three-part multiply (H rows). Neither is in the RTL
-yet (record "Power recovery", patches in ``runs/power_recovery/``), so
-their fixes are in those patches. The table keeps
-every finding, what was done about it, and the test or run that covers it.
+release 1.2 the lane's clock gating changed to save power at idle, and the
+changed specification and plan were reviewed before the RTL, from the
+requirements and those documents alone, by working the cases of the lane
+pipeline cycle by cycle (G rows). Two other changes were reviewed the same
+way and built, but are not in the RTL (record "Power recovery"): the gain
+registered in L2 (H rows), and the same gating with the stage gates left on
+the tile's tree (J rows). The table keeps every finding, what was done
+about it, and the test or run that covers it.
 Bench runs are named by their plusargs (the design description lists them); records
 under ``runs/`` by their title.
 
@@ -481,22 +482,54 @@ under ``runs/`` by their title.
        out (the hazard of R1).
      - ``make tile-hits`` (depth-3 hit then depth-0 hit, hits 7 to 9 cycles
        apart); fault ``lane_gate_without_last_tag`` must fail it
-   * - H1
-     - The text did not fix in which cycle the gain is read and a write
-       forwarded. A gain write in the sample's L1 cycle, or one cycle
-       later, is then missed by one of the readings, and the write offset
-       of -2 becomes -1.
+   * - G5
+     - Found when the top was built on the gated tiles. The stage registers
+       sit two gates deep, and the tile's tree (buffers up to 500 um apart)
+       grew from 1.58-1.67 to 1.95-2.05 ns of insertion delay. The top's
+       tree, balanced to it, clocked every top register 0.5 ns later, and
+       the top missed setup into the SRAMs and the reset recovery into the
+       link strip (-0.3 to -1.4 ns after the ECO).
      - high
-     - The only timing that keeps the offset: the register loads at the end
-       of cycle m + 2 (sample on the pins in cycle m) from the constants of
-       that cycle, and a write of that word in cycle m + 2 is forwarded.
-       The patched RTL does this; the patched text still has to say it.
-     - tile bench runs with live writes on the patched RTL; an exhaustive
-       comparison with the release 1.1 lane (record "Power recovery")
+     - The tile's tree places its buffers up to 800 um apart, which brings
+       the insertion delay back to 1.62-1.73 ns, and the top's flow is that
+       of release 1.1. Giving the tiles their own clock branches from the
+       port, and moving the reset release registers earlier, were tried
+       first (record "Power recovery").
+     - top sign-off, ``make flat-timing``, ``make clock-spread``; record
+       "Release 1.2"
+   * - H1
+     - Gain registered in L2, not adopted. The text did not fix in which
+       cycle the gain is read and a write forwarded. One reading (read in
+       the sample's L1 cycle, forward in the next) misses a write in the L1
+       cycle, the other a write in the L2 cycle; either turns the gain write
+       offset of -2 into -1.
+     - high
+     - The variant's text was corrected: the register loads at the end of
+       cycle m + 2 from the constants of that cycle, and a write of that
+       word in cycle m + 2 is forwarded. Its RTL did this already.
+     - tile bench ``live_writes`` runs and the locked top bench on the
+       variant (record "Power recovery")
    * - H2
-     - The text did not say which writes are forwarded. A write to another
-       depth, to a window or to another tile would load a wrong gain.
+     - Gain registered in L2, not adopted. The text did not say which writes
+       are forwarded. A write to another depth, to a window or to another
+       tile would load a wrong gain.
      - medium
-     - Only the lane's own decoded write of that depth's ``GAIN`` word is
-       forwarded (the patched RTL). The text still has to say it.
+     - The variant's text names the write: ``cfg_write`` and ``cfg_select``
+       high, ``cfg_addr[7]`` low, the lane, the depth held in L1 and word 1.
      - as H1
+   * - J1
+     - Stage gates on the tile's tree, not adopted. The plan said the hit
+       at the pins is the enable of L0's gate and of t0, but t0 has no gate.
+       Built as worded, t0 would stick at 1 after a hit.
+     - low
+     - Wording: the hit at the pins is the enable of L0's gate and the input
+       of t0. The plan of the adopted gating says the same now.
+     - ``make tile-hits`` (fault ``lane_first_tag_gated``)
+   * - J2
+     - Stage gates on the tile's tree, not adopted. The lane pipeline text
+       did not say which registers the reset clears, so tags left without
+       reset could carry a hit across ``rst_tp_n``.
+     - low
+     - None needed: the specification (Resets) returns every ``clk_tp``
+       register to its reset value, and the RTL resets every tag.
+     - ``make tile-hits`` (reset in flight)

@@ -243,8 +243,9 @@ port                      dir   top ns  reset  meaning
 The column "top ns" is the top's share of the cycle, as the tile's
 constraints set it. For an input it is the latest arrival at the pin after
 the clock edge, and for an output the time that the top needs after the
-pin. ``in_*`` go straight into L0 registers, and the ``cfg_*`` inputs go
-into tile registers after one decode level.
+pin. ``in_*`` go straight into the L0 registers, and through the threshold
+compare into the L0 clock gates and the first hit tags. The ``cfg_*``
+inputs go into tile registers after one decode level.
 
 Samples and sums
 ----------------

@@ -40,6 +40,24 @@ then stay within 0.3 ns of skew (``make clock-spread``). The SRAM clock pins are
 clocked early against their read data registers, because the SRAM's
 slow-corner clock-to-output (5.32 ns) leaves little of the period.
 
+Each lane of a tile has a lane clock gate between the tile's tree and the
+part of the lane that runs on hits, the hit tags t1 to t6 and the gates of
+stages L1 to L7 (specification, Lane pipeline). Its enable is any of the
+hit tags t0 to t6, all of them registers. At idle (pedestal noise, no
+sample above threshold) the tiles' trees then end at 24 lane gates and 24
+L0 gates (six of each a tile), the constants' gates and the few ungated tag
+and flag registers. L0's gate and t0 stay on the tile's tree, because the
+gate's enable and t0's input are the hit decoded at the sample pins. That path is the one the L0
+gate had before with ``in_valid`` alone, now with one 8-bit compare against
+each of the four thresholds and the depth select behind it. The input delay
+is 2.5 ns, and the L0 gate is clocked ahead of its registers, so the
+enable has about 3.3 ns at the slow corner against about 1 ns of logic.
+The stage registers now sit two gates deep, so the tile's tree places its
+buffers up to 800 um apart (500 um before), which keeps the tile's insertion
+delay at 1.62 to 1.73 ns. At 500 um it grew to 1.95 to 2.05 ns, the top's
+tree, balanced to it, put every top register 0.5 ns later, and the top
+missed setup on the SRAM inputs and the reset recovery into the link strip.
+
 Two things cross between the clocks: the configuration handshake
 (request, acknowledge, held address and data, held read data) and the
 ``clk_tp`` reset state, which the APB slave sees through a synchronizer.

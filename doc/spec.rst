@@ -326,8 +326,8 @@ all four. Each stage is one ``clk_tp`` cycle.
 =====  ===================================================================
 stage  work
 =====  ===================================================================
-L0     tile input register; hit decoded from the input pins with the
-       channel's threshold and registered with the sample
+L0     tile input register, loaded only with a hit; hit decoded from the
+       input pins with the channel's threshold
 L1     linearize; select the depth's channel constants
 L2     subtract the pedestal of the sample's capacitor ID, clamp at 0
 L3     gain multiply, first half; leading one ``p`` and fraction ``f``
@@ -338,11 +338,23 @@ L6     corrected time, window compare, prompt or late
 L7     prompt, late and deep accumulators
 =====  ===================================================================
 
-Valid, depth and hit travel in ungated tag registers. The data registers of
-each stage load only when the stage before holds a hit. Each lane keeps an
-ungated frame-hit flag that restarts at depth 0 and is set by any hit of the
-frame. The accumulators load on the frame's first hit and add on later
-hits, and a lane's sums read as zero while its flag is clear. The sums stand
+A hit enters a lane in a cycle when ``in_valid`` is high and the sample's
+code is above the threshold of the depth on ``in_depth``. Valid and depth
+travel in ungated tag registers, once for the tile, and each lane has hit
+tags t0 to t6 beside its data. L0's clock gate is opened by the entering
+hit, so L0 loads a sample only when it is a hit, and t0 takes the entering
+hit in every cycle. The gate of stage Lk (k = 1 to 7) is opened by
+t(k-1). The tags t1 to t6 and the gates of L1 to L7 sit behind one lane
+clock gate, which is open in a cycle when any of t0 to t6 is set. A lane
+with nothing above threshold therefore stops its clock at that gate, and
+only t0 and L0's gate see the tile's clock. A sample that is not a hit is
+never read from L0, since L1 loads only behind t0.
+
+Each lane keeps an ungated frame-hit flag that restarts with every valid
+depth-0 word and is set by any hit of the frame. L7 loads on a hit of a
+depth-0 word or on any hit while the flag is clear, and adds on the other
+hits. A load puts 0 into each sum that the hit does not feed. A lane's sums
+read as zero while its flag is clear. The sums stand
 for one cycle, after depth 3 has left L7, together with the flag.
 
 Configuration

@@ -120,9 +120,12 @@ set repair(hold_margin) 0.04
 # Clock tree
 # Leaves take eight sinks at most, the kit's fanout limit. With buffers 300 um
 # apart or closer the tree grew by two to nine levels and up to 0.5 ns of
-# latency, with no less skew, so the distance is a third of the tile's width.
+# latency, with no less skew. The lane gates put the stage registers two gates
+# deep, and at 500 um the insertion delay grew from 1.58-1.67 to 1.95-2.05 ns,
+# which the top's tree is balanced to; at 800 um (about half the tile's width)
+# it is 1.62-1.73 ns again.
 set cts(cluster_size) 8
-set cts(buffer_distance) 500
+set cts(buffer_distance) 800
 # The tree builder's own skew bound comes from the tool settings, if it has one
 set cts(tool_args) [expr {[info exists ::env(PNR_CTS_ARGS)] ? $::env(PNR_CTS_ARGS) : ""}]
 

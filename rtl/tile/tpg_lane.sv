@@ -1,11 +1,12 @@
 // One tower: the four depth channels of a tower through stages L0 to L7
 //
-// A sample enters L0 together with its hit bit, decoded from the tile input
-// pins against the channel threshold. From L1 on, the data registers of each
-// stage sit behind one clock gate opened by the hit tag of the stage before,
-// and the hit tags themselves run ungated. Channel constants are muxed at the
-// stage that uses them, selected by the depth copy in that stage's gated data
-// registers, so the constant muxes only move on hits.
+// A hit is decoded from the tile input pins against the channel threshold,
+// and only a hit loads L0. From L1 on, the data registers of each stage sit
+// behind a clock gate opened by the hit tag of the stage before, and those
+// gates and the later hit tags sit behind one lane gate that is open while any
+// hit tag is set. Channel constants are muxed at the stage that uses them,
+// selected by the depth copy in that stage's gated data registers, so the
+// constant muxes only move on hits.
 module tpg_lane (
     input  logic             clk_tp,
     input  logic             rst_tp_n,
@@ -52,27 +53,7 @@ module tpg_lane (
         .slew      (slew)
     );
 
-    // Stage clocks
-    logic [6:0] hit;
-    logic [7:0] stage_clk;
-
-    tpg_clock_gate u_l0_gate (
-        .clk        (clk_tp),
-        .enable     (in_valid),
-        .test_enable(scan_en),
-        .gated_clk  (stage_clk[0])
-    );
-
-    for (genvar stage = 1; stage < 8; stage++) begin : g_stage_gate
-        tpg_clock_gate u_gate (
-            .clk        (clk_tp),
-            .enable     (hit[stage - 1]),
-            .test_enable(scan_en),
-            .gated_clk  (stage_clk[stage])
-        );
-    end
-
-    // Hit tags
+    // Entering hit
     // The code is compared with all four thresholds and in_depth only picks the
     // result, so the late-arriving depth pins drive six small muxes instead of
     // every threshold mux of the tile.
@@ -85,11 +66,54 @@ module tpg_lane (
 
     assign hit_in = in_valid & above_threshold[in_depth];
 
+    // Stage clocks
+    // L0's gate and the first hit tag take the hit from the pins, so they stay
+    // on the tile's clock. The lane gate's enable comes from registers only.
+    logic       hit_entered;
+    logic [6:1] hit_tag;
+    logic [6:0] hit;
+    logic       pipeline_clk;
+    logic [7:0] stage_clk;
+
+    assign hit = {hit_tag, hit_entered};
+
+    tpg_clock_gate u_l0_gate (
+        .clk        (clk_tp),
+        .enable     (hit_in),
+        .test_enable(scan_en),
+        .gated_clk  (stage_clk[0])
+    );
+
+    tpg_clock_gate u_pipeline_gate (
+        .clk        (clk_tp),
+        .enable     (|hit),
+        .test_enable(scan_en),
+        .gated_clk  (pipeline_clk)
+    );
+
+    for (genvar stage = 1; stage < 8; stage++) begin : g_stage_gate
+        tpg_clock_gate u_gate (
+            .clk        (pipeline_clk),
+            .enable     (hit[stage - 1]),
+            .test_enable(scan_en),
+            .gated_clk  (stage_clk[stage])
+        );
+    end
+
+    // Hit tags
     always_ff @(posedge clk_tp or negedge rst_tp_n) begin
         if (!rst_tp_n) begin
-            hit <= '0;
+            hit_entered <= 1'b0;
         end else begin
-            hit <= {hit[5:0], hit_in};
+            hit_entered <= hit_in;
+        end
+    end
+
+    always_ff @(posedge pipeline_clk or negedge rst_tp_n) begin
+        if (!rst_tp_n) begin
+            hit_tag <= '0;
+        end else begin
+            hit_tag <= hit[5:0];
         end
     end
 
