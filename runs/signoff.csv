@@ -1,18 +1,18 @@
 name,figure,value
 tpg_tile,bench_cycles,2992
-tpg_tile,cell_area_um2,489280
+tpg_tile,cell_area_um2,486401
 tpg_tile,core_area_um2,677548
 tpg_tile,die_area_um2,692647
 tpg_tile,excepted_endpoints,24
 tpg_tile,exceptions,6
-tpg_tile,hold_slack_ns,0.129499
+tpg_tile,hold_slack_ns,0.113452
 tpg_tile,max_delays_ns,6.666
 tpg_tile,period_ns,6.666
-tpg_tile,power_mw,15.2599
-tpg_tile,setup_slack_ns,0.488829
-tpg_tile,synth_cells,20521
-tpg_tile,timed_endpoints,27788
-tpg_tile,wire_length_um,1.45191e+06
+tpg_tile,power_mw,14.3796
+tpg_tile,setup_slack_ns,0.485706
+tpg_tile,synth_cells,20505
+tpg_tile,timed_endpoints,27800
+tpg_tile,wire_length_um,1.46444e+06
 tpg_top,bench_frame_cycles,4
 tpg_top,bench_idle_end_ns,20738
 tpg_top,bench_idle_start_ns,4740
@@ -23,16 +23,16 @@ tpg_top,bench_partial_end_ns,79172
 tpg_top,bench_partial_start_ns,63174
 tpg_top,bench_workload_end_ns,90371
 tpg_top,bench_workload_start_ns,63707
-tpg_top,cell_area_um2,693435
+tpg_top,cell_area_um2,706531
 tpg_top,core_area_um2,5.59e+06
 tpg_top,die_area_um2,5.69509e+06
 tpg_top,excepted_endpoints,10340
 tpg_top,exceptions,20
-tpg_top,hold_slack_ns,0.078423
+tpg_top,hold_slack_ns,0.147245
 tpg_top,max_delays_ns,6.666
 tpg_top,period_ns,6.666
-tpg_top,power_mw,90.5509
-tpg_top,setup_slack_ns,0.281569
+tpg_top,power_mw,86.8519
+tpg_top,setup_slack_ns,0.271521
 tpg_top,synth_cells,29360
 tpg_top,timed_endpoints,31466
-tpg_top,wire_length_um,3.63087e+06
+tpg_top,wire_length_um,3.62471e+06
