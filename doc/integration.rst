@@ -8,8 +8,8 @@ cell, joins its two supplies on TopMetal2 and connects the ports of the
 interface description. The tile's own views come with it for flat timing
 and for reference, but the chip never places a tile.
 
-The figures below come from the layouts of release 1.1, which both pass
-sign-off, and from the hand-off run on them (record "Release 1.1"), unless
+The figures below come from the layouts of release 1.2, which both pass
+sign-off, and from the hand-off run on them (record "Release 1.2"), unless
 a line names another run or record.
 
 Views
@@ -115,16 +115,16 @@ it, so the chip's wire to any input is protected by the diode's 2.02 um2 of
 diffusion whatever its length. Outputs are driven from the diffusion of the
 driving cell. Both LEF views give every signal pin its partial metal area
 on each layer, and its gate and diffusion areas (``make handoff-antenna``
-checks that no pin lacks them). On the hand-off of release 1.1:
+checks that no pin lacks them). On the hand-off of release 1.2:
 
 =========  =======  ====  ===============  ===============  ================
 view       pins     of    gate area, um2   diffusion, um2   partial metal,
                                                             um2
 =========  =======  ====  ===============  ===============  ================
-tpg_top    inputs   489   0.109 to 2.176   2.015 to 6.046   0.88 to 166.11
-tpg_top    outputs  259   none             0.632 to 0.709   0.42 to 144.08
-tpg_tile   inputs   149   0.109 to 1.631   2.015            0.31 to 51.59
-tpg_tile   outputs  331   none             0.709            0.48 to 18.60
+tpg_top    inputs   489   0.109 to 1.535   2.015 to 8.062   1.13 to 168.67
+tpg_top    outputs  259   none             0.632 to 0.709   0.87 to 142.69
+tpg_tile   inputs   149   0.109 to 1.451   2.015            0.38 to 43.86
+tpg_tile   outputs  331   none             0.709            0.48 to 47.23
 =========  =======  ====  ===============  ===============  ================
 
 The four unread inputs (``apb_penable``, ``apb_pprot``) reach no gate and
@@ -135,9 +135,11 @@ puts a diode at its receiver.
 
 The stricter antenna check on the merged GDS holds every net that reaches
 an input port to a cumulative ratio of 150 at most, three quarters of the
-kit's 200. On release 1.1 no gate on such a net is above 150 (493 nets
-from 493 input ports, 982 cells); the worst ratio on the die, 199.7, is on
-a net inside the core. The gates on input ports' nets are held in place
+kit's 200. On release 1.2 one gate on such a net is above it: the buffer
+of ``link_data[124]`` reads 167.3 (493 nets from 493 input ports, 984
+cells), because legalization put its diode two rows away in the crowded
+link strip (open item). The worst ratio on the die, 199.5, is on Metal3,
+below the kit's limit. The gates on input ports' nets are held in place
 and size while the repairs after global route run, so that each stays
 beside its diode.
 
@@ -168,30 +170,30 @@ held at the ideal supply. The chip should therefore land on every strap at
 many points, and its own drop down to the pins comes on top of the
 macro's.
 
-Under full load the macro draws about 375 mW at the typical corner:
-265.5 mW in cells and clock tree (37.8 mW of it in the tree) and 109.5 mW
+Under full load the macro draws about 373 mW at the typical corner:
+263.3 mW in cells and clock tree (34.3 mW of it in the tree) and 109.5 mW
 in the twelve SRAMs. With the links running and no hits (bench
-``test=idle``) the cells draw 42.0 mW and the SRAMs 108.8 mW. The SRAM
+``test=idle``) the cells draw 33.3 mW and the SRAMs 108.8 mW. The SRAM
 figures are estimates from the internal power tables of the SRAM's
 Liberty at the activity of each run. The figures come from the power ratio
 run on the final layouts (``make power-routed``,
-``build/power/routed/ratios.txt``).
+``build/power/routed/ratios.txt``; release 1.2).
 
 The cooling budget should take the worst corner. ``make power-corners``
 repeats the run with the slow and fast cell and SRAM views, on the
 extraction times 1.12 (slow) and 0.88 (fast), with the same activity. On
-the release 1.1 layouts, in mW:
+the release 1.2 layouts, in mW:
 
 ==========  ================  ========  =====  ======  ==========  ==========
 corner      full, cells and   partial   idle   SRAMs   partial of  idle of
             clock tree                         (full)  full        full
 ==========  ================  ========  =====  ======  ==========  ==========
-slow        224.9             84.6      35.5   91.8    37.6%       15.8%
-typical     265.5             99.8      42.0   109.5   37.6%       15.8%
-fast        322.3             120.4     50.1   140.4   37.4%       15.6%
+slow        223.2             80.9      28.4   91.8    36.2%       12.7%
+typical     263.3             95.3      33.3   109.5   36.2%       12.7%
+fast        319.4             114.7     39.5   140.4   35.9%       12.4%
 ==========  ================  ========  =====  ======  ==========  ==========
 
-The fast corner, at 1.32 V, gives the most: about 463 mW for the macro at
+The fast corner, at 1.32 V, gives the most: about 460 mW for the macro at
 full load. Both ratio limits of the specification hold at every corner.
 
 Clocks and resets
@@ -209,33 +211,34 @@ clock       function    shift   setup uncertainty           hold uncertainty
 ``pclk``    20 ns       40 ns   0.6 ns (1.2 ns in shift)    0.05 ns
 ==========  ==========  ======  ==========================  ================
 
-The Liberty views of release 1.1 (``make handoff`` in the clean checkout
-of the record "Release 1.1", second cut) give these clock figures for the
-rising edge, at the smallest input slew of their tables:
+The Liberty views of release 1.2 (``make handoff`` in the clean checkout
+of the record "Release 1.2") give these clock figures for the rising edge,
+at the smallest input slew of their tables:
 
 ==========  =======  ================  ===============  ==================
 clock       corner   insertion, ns     minimum period,  minimum pulse,
                                        ns               high / low, ns
 ==========  =======  ================  ===============  ==================
-``clk_tp``  slow     1.892 to 2.866    6.587            0.923 / 0.734
-``clk_tp``  typical  1.238 to 1.858    4.144            0.695 / 0.584
-``clk_tp``  fast     0.857 to 1.291    2.808            0.539 / 0.473
-``pclk``    slow     0.446 to 0.606    4.738            0.389 / 0.321
-``pclk``    typical  0.285 to 0.394    3.129            0.243 / 0.201
-``pclk``    fast     0.191 to 0.270    2.196            0.153 / 0.126
+``clk_tp``  slow     1.839 to 2.831    6.585            0.811 / 0.710
+``clk_tp``  typical  1.196 to 1.853    4.191            0.538 / 0.516
+``clk_tp``  fast     0.824 to 1.296    2.824            0.380 / 0.388
+``pclk``    slow     0.585 to 0.638    4.195            0.420 / 0.386
+``pclk``    typical  0.375 to 0.410    2.856            0.268 / 0.243
+``pclk``    fast     0.251 to 0.281    2.076            0.172 / 0.160
 ==========  =======  ================  ===============  ==================
 
 The insertion delay spans the earliest to the latest sink. At the slow
 corner (flat timing, midway between early and late arrival) the top's
-registers arrive from 2.50 to 3.07 ns and the tiles' from 2.64 to 2.81 ns;
+registers arrive from 2.44 to 2.87 ns and the tiles' from 2.51 to 2.68 ns;
 each tile's clock pin is buffered so that its registers sit between the
 top registers that launch into it and those that capture from it, and
-register pairs across a tile's edge are at most 0.243 ns apart (0.227 ns
+register pairs across a tile's edge are at most 0.186 ns apart (0.146 ns
 at the fast corner; the project's clock spread check allows 0.3 ns). The
 SRAM clock pins are the earliest on purpose, because they are clocked
 ahead of their read data registers, and the latest are top registers.
-The slow minimum period of ``clk_tp`` leaves 0.079 ns of the 6.666 ns
-period; its path is a clock gate's enable in the link logic.
+The slow minimum period of ``clk_tp`` leaves 0.081 ns of the 6.666 ns
+period; its path runs inside the link logic, from the read controller's
+freed count into a holding register.
 
 Both resets, ``rst_tp_n`` and ``presetn``, are active low, asserted
 asynchronously and released through two-flop synchronizers inside the
@@ -368,7 +371,7 @@ Read-back check
 kit's LEF and Liberty (and, at the top, the tile's and the SRAM's), one
 mode's SDC and one corner's SPEF, and times it at the slow, the typical
 and the fast corner, twelve sessions in all (the typical ones since the
-second cut of release 1.1). A session fails on a missing file, an
+second cut of release 1.1; figures of release 1.2). A session fails on a missing file, an
 instance without LEF or Liberty, an SDC line that is not plain SDC or a
 lookup that finds nothing, a loaded net without parasitics, or negative
 slack. It also checks the collected files against their checksum lists.
@@ -378,16 +381,16 @@ the constraints file that calls the sign-off helper, and each must fail.
 ========  =====  ===========  ===========  ===========================
 level     mode   setup, slow  hold, fast   setup / hold, typical
 ========  =====  ===========  ===========  ===========================
-tpg_tile  func   +0.226 ns    +0.113 ns    +1.315 ns / +0.189 ns
-tpg_tile  shift  +18.868 ns   +0.113 ns    +19.419 ns / +0.188 ns
-tpg_top   func   +0.079 ns    +0.067 ns    +1.903 ns / +0.204 ns
-tpg_top   shift  +1.060 ns    +0.069 ns    +3.387 ns / +0.166 ns
+tpg_tile  func   +0.124 ns    +0.093 ns    +1.324 ns / +0.172 ns
+tpg_tile  shift  +18.736 ns   +0.093 ns    +19.360 ns / +0.172 ns
+tpg_top   func   +0.081 ns    +0.105 ns    +2.213 ns / +0.255 ns
+tpg_top   shift  +0.769 ns    +0.127 ns    +3.080 ns / +0.255 ns
 ========  =====  ===========  ===========  ===========================
 
 The parasitics of the views include the metal fill. The sign-off's own
 extraction leaves the fill out (it gives the same slack with and without
-fill), so its figures on the same layouts (tile +0.489 and +0.130 ns, top
-+0.282 and +0.078 ns) stand above these, also because the sign-off reads an older
+fill), so its figures on the same layouts (tile +0.486 and +0.113 ns, top
++0.272 and +0.147 ns) stand above these, also because the sign-off reads an older
 revision of the cell Liberty (open items).
 
 Scan and test modes
@@ -478,7 +481,8 @@ Open items
 * Capture mode (``scan_mode`` 1, ``scan_en`` 0) has no SDC of its own, and
   no test patterns or fault coverage have been produced.
 * The top's routine sign-off leaves the kit's extra DRC decks out; they were
-  run once on the release's filled GDS (record "Release 1.1").
+  run once on each release's filled GDS (records "Release 1.1" and
+  "Release 1.2").
 * The SRAMs carry no fill of the macro's. The density windows over them
   pass with the fill around them, but the SRAM's own layout was not judged
   against the fill rules by this project.

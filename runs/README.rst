@@ -379,20 +379,20 @@ The record named in the last column holds the paths, causes and fixes.
      - Power recovery
    * - both
      - lane clock gating (L0 on hits, lane gate over the hit tags and stage
-       gates), tile and top rebuilt; then reset trees held in the ECO's slew
-       repair, then the reset release registers 0.5 ns earlier
-     - routed; top not closed, backed out
-     - tile +0.43 (flow); top -0.33 then -0.80 (flow, reset recovery)
+       gates), tile tree at 500 um; then reset trees held in the ECO, reset
+       release registers earlier, tiles on clock branches of their own
+     - routed; top not closed
+     - tile +0.43 (flow); top -0.33 to -1.40 (flow)
      - \-
-     - tile +0.10, top +0.12 (flow)
-     - \-
+     - tile +0.10, top +0.04 to +0.12 (flow)
+     - top 12,350 tracks with the branches
      - \-
      - idle 33.85 mW, 12.7% of full (266.4 mW)
      - Power recovery
    * - tile
-     - gain registered in L2 and the multiply in three parts; clock leaf
-       buffers resized; sizing recovery
-     - clock tree stage (gain), routed (leaves)
+     - gain registered in L2 (with and without a three-part multiply);
+       clock leaf buffers resized; sizing recovery
+     - tree stage (gain), routed (leaves)
      - +0.35 (gain, tree stage); +0.45 (leaves, flow)
      - \-
      - \-
@@ -401,3 +401,17 @@ The record named in the last column holds the paths, causes and fixes.
      - 47.9 against 56.2 mW a tile at full load (gain); -0.17 mW a tile
        (leaves)
      - Power recovery
+   * - both
+     - release 1.2: lane clock gating with the tile's tree at 800 um;
+       ``make signoff`` in a clean clone of dbf30cb, ``signoff run
+       --release`` at both levels, the kit's extra DRC rules and the stricter
+       antenna check on the top's filled GDS
+     - sign-off: SIGNOFF PASS at both levels; every own check of make
+       signoff passes; stricter antenna misses one port-net gate (167.3)
+     - tile +0.486, top +0.272; flat +0.081 with fill
+     - 0
+     - tile +0.113, top +0.147; flat +0.093 with fill
+     - \-
+     - 0
+     - tile 71.8%, top 66.1% outside the tiles; idle 12.7%, full 263.3 mW
+     - Release 1.2

@@ -2,18 +2,17 @@
 Power recovery
 ==============
 
-Release 1.1 meets the specification's power ratios (idle at most 16% of
-full load, 25% occupancy at most 45%), but idle stands at 15.8%. Release
-1.2 aims at an idle ratio of at most 14% and a full load of at most
-242 mW in cells and clock tree, with everything else of release 1.1 kept.
-This record gives the breakdown that the changes were chosen from, the
-attempts and their figures, and why none of them is in the RTL yet. The
-design on main is still release 1.1 (tile GDS ``d2c765c1``, top GDS
-``7239873f``), so the targets of release 1.2 stay open.
+Release 1.1 met the specification's power ratios, but with idle at 15.8% of
+full load against 16%. Release 1.2 aims at an idle ratio of at most 14%
+and a full load of at most 242 mW in cells and clock tree. This record
+gives the breakdown that the changes were chosen from and every attempt
+with its figures. What went into the release, and its sign-off, is in the
+record "Release 1.2".
 
-The issue's starting figure of 254.77 mW is release 1.0's routed run.
-Release 1.1 measures 265.54 mW, because its layouts carry metal fill and the
-flow's extraction counts it, so 242 mW is 8.9% below release 1.1, not 5%.
+The starting figure of 254.77 mW in the release 1.2 targets is release
+1.0's routed run. Release 1.1 measures 265.54 mW, because its layouts carry
+metal fill and the flow's extraction counts it, so 242 mW lies 8.9% below
+release 1.1, not 5%.
 
 Method
 ------
@@ -21,8 +20,7 @@ Method
 Unchanged from release 1.1 (record "Power estimate and gating share"):
 ``make power-routed`` on the routed netlists and extraction, typical corner,
 activity of the locked testbench's windows on every flop, clock gate and
-port, propagated through the logic as transition densities. Two additions
-came with this work:
+port, propagated through the logic as transition densities. Two additions:
 
 * ``scripts/power_ratio.tcl`` writes every cell's power beside the report,
   and ``scripts/power_breakdown.py`` sums it by unit and by kind. A cell
@@ -30,19 +28,19 @@ came with this work:
   that its output reaches through logic, shared evenly over them. The kind
   comes from the cell and its place in the clock network (tree up to the
   gates, leaves behind gates, ungated leaves, gates, gated and ungated
-  flops, hold and repair buffers, logic, SRAMs). ``make power-routed`` now
-  writes ``breakdown.txt``. The script stops with ``FAIL`` on an instance
-  that is not in the netlists and on an unparsed line.
+  flops, hold and repair buffers, logic, SRAMs). The breakdown also lists
+  every cell whose output reaches nothing. ``make power-routed`` writes
+  ``breakdown.txt``. The script stops with ``FAIL`` on an instance that is
+  not in the netlists and on an unparsed line.
 * ``make power-corners`` repeats the estimate at the slow corner (maximum
   RC, the extraction times 1.12) and the fast corner (minimum RC, times
-  0.88), with both ratio limits checked at each. It is one of the sign-off
-  checks now.
+  0.88), with both ratio limits checked at each. It is a sign-off check.
 
 Breakdown of release 1.1
 ------------------------
 
 Clean clone of 796d035 (release 1.1 layouts), scripts of 323aa31, mW, four
-tiles summed, SRAMs included in the totals:
+tiles summed:
 
 ============================  =======  =======  =====
 unit                          full     partial  idle
@@ -65,6 +63,7 @@ tower finishing               13.41    7.71     1.62
 stream output                 4.17     3.14     1.94
 configuration and resets      0.31     0.31     0.30
 other (tile pins, scan)       0.52     0.47     0.46
+cells and clock tree          265.54   99.84    42.01
 SRAM macros                   109.49   109.23   108.84
 ============================  =======  =======  =====
 
@@ -80,23 +79,11 @@ ungated flops       2.98    3.54     2.64
 hold buffers        3.98    2.97     2.05
 repair buffers      17.03   7.83     4.16
 logic               110.35  28.44    4.26
-cells and tree      265.54  99.84    42.01
 ==================  ======  =======  =====
 
-No cell drives nothing: the breakdown found no output that reaches no
-register, gate, macro or port on the release 1.1 netlists. The six leaf
-buffers without sinks of the release 1.0 record (``clkbuf_leaf_31`` and
-others) drive registers in release 1.1.
-
-At the slow and fast corners (same run):
-
-==========  =============  ============  ==============  ====  =======
-corner      full (+SRAM)   partial       idle            idle  partial
-==========  =============  ============  ==============  ====  =======
-slow        224.89 (91.79) 84.58         35.54           15.8% 37.6%
-typical     265.54 (109.49) 99.84        42.01           15.8% 37.6%
-fast        322.34 (140.44) 120.41       50.13           15.6% 37.4%
-==========  =============  ============  ==============  ====  =======
+No cell of the release 1.1 netlists drives nothing. The six leaf buffers
+without sinks of the release 1.0 record (``clkbuf_leaf_31`` and others)
+drive registers in release 1.1.
 
 What the breakdown shows:
 
@@ -109,92 +96,92 @@ What the breakdown shows:
   logic and 29.7 mW in its 37 product flops a lane. The propagated activity
   at those flops' D pins is 1.0e9 to 1.7e9 transitions a second (7 to 11 a
   cycle), while their Q pins toggle about 0.5 times a cycle in simulation.
-  The estimate propagates densities through the multiplier's XOR trees, and
-  a flop pays internal power for each D transition (about 27 uW against
-  4.3 uW for a flop with a quiet D).
+  The estimate propagates densities through the multiplier's XOR trees,
+  and a flop pays internal power for each D transition (about 27 uW
+  against 4.3 uW for a flop clocked every cycle with a quiet D).
 
-Attempt 1: clock gating of the lanes (routed)
----------------------------------------------
+Attempt 1: clock gating of the lanes (in the release)
+-----------------------------------------------------
 
 L0 loads only a hit (the valid hit decoded at the pins opens its gate),
 and a lane gate, opened by any hit tag, clocks the hit tags t1 to t6 and
 the gates of L1 to L7. The changed specification and plan were reviewed
-before the RTL (design review, G rows, kept with the patches below) and a
-directed testbench was written from the documents
-(``tb/tile/tpg_tile_hits_tb.sv``, ``make tile-hits``). It passes on that RTL
-and on release 1.1's, and failed on each of three planted faults (entering
-hit without ``in_valid``, lane gate blind to the last tag, first tag
-behind the lane gate). The locked top and tile benches passed on it.
+before the RTL (design review, rows G1 to G4), and a directed testbench was
+written from the documents by an author other than the RTL's
+(``tb/tile/tpg_tile_hits_tb.sv``, ``make tile-hits``). It passes on this RTL
+and on release 1.1's and fails on each of three planted faults
+(``make tile-hits-faults``).
 
-Routed power of that layout (tile and top of the same run, the top's
-timing not closed, see below):
+With the tile's tree as it was (buffers up to 500 um apart) the tile's
+insertion delay grew from 1.58-1.67 to 1.95-2.05 ns, the top's tree,
+balanced to it, clocked every top register 0.47 ns later, and the top
+missed setup on the SRAM write inputs and the reset recovery into the link
+strip (-0.91 ns at the start of the ECO stage). That layout still gave the
+power figures: full 266.40 mW, partial 97.02 mW (36.4%), idle 33.85 mW
+(12.7%). Three ways to close the top were tried on it, and the fourth was
+kept:
 
-==========  ======  =======  =====  =====
-            full    partial  idle   idle
-==========  ======  =======  =====  =====
-release 1.1 265.54  99.84    42.01  15.8%
-attempt 1   266.40  97.02    33.85  12.7%
-==========  ======  =======  =====  =====
+================================================  ==========================================
+change                                            outcome
+================================================  ==========================================
+reset trees held during the ECO's slew and setup  a reset tree no longer strung through 60
+repair                                            buffers (-7.29 ns); final -0.33 ns, reset
+                                                  recovery into link 3
+reset release registers moved up the tree until   global route +0.17 ns, but the ECO ended at
+0.5 ns earlier, and a second setup round after    -1.40 ns on SRAM inputs after its rerouting
+the ECO's rerouting
+tiles' clock pins on branches of their own from   +0.19 ns at the tree stage, but global route
+the port, the top's tree delayed at its root      overflowed 5 times as much (12,350 tracks,
+until it meets the tiles                          1,900 more hold cells), and the rerouted
+                                                  wires ended at -0.66 ns
+the tile's tree with buffers up to 800 um apart   insertion 1.62-1.73 ns, the top's flow of
+(kept)                                            release 1.1 unchanged: flow +0.15/+0.12 ns,
+                                                  flat +0.081/+0.093 ns, clock spread 0.186 ns
+================================================  ==========================================
 
-Idle fell by 8.2 mW (L0 3.9 to 0.9, hit tags 2.3 to 0.7, L1 1.5 to 0.3,
-stages L2 to L6 to about zero, clock tree 6.4 to 4.0), so this change alone
-meets the idle target. The tile closed in the flow (setup +0.43 ns, hold
-+0.10 ns), but its registers sit one gate level deeper: insertion 1.95 to
-2.05 ns against 1.58 to 1.67 ns. The top's tree is balanced to the tiles'
-insertion, so every top register moved about 0.47 ns later (latency up to
-3.07 ns against 2.60 ns), and the top's ECO stage started at -0.91 ns on
-the SRAM write inputs and the reset recovery into the link strip. Two
-fixes were tried on that top:
+Before the distance was changed, the tile's tree was tried with other
+settings at the tree stage, 15 s each. Without non-default rules the
+insertion delay did not change, larger sink clusters took 0.07 ns off and a
+lower slew aim added 0.24 ns. A sixteen times root buffer alone took
+0.12 ns off, and the distance of 800 um 0.33 ns.
 
-* Reset trees held during the ECO's slew repair, which had strung the
-  reset of link 3 through 60 buffers in series (-7.29 ns). The final stage
-  then read -0.33 ns, all of it reset recovery from
-  ``release_n[4]`` to link 3's holding registers.
-* The six reset release registers moved up the tree until 0.5 ns earlier
-  (they went 0.6 to 1.5 ns earlier). Global route then read +0.17 ns, but
-  the ECO's setup repair ended at -0.80 ns on the reset recovery into link 4
-  and left the SRAM write inputs near -0.1 ns.
+Attempt 2: the gain registered in L2 (measured, not in the release)
+-------------------------------------------------------------------
 
-The change was therefore backed out of main (commit 2286e1d). The RTL, the
-documents with the review rows and the two top flow changes are kept as
-``runs/power_recovery/lane.patch`` (which also holds attempt 2),
-``documents.patch`` and ``top_flow.patch``, with the three faults as
-``fault_*.patch``. What closes it is a top tree that drives the tiles'
-clock pins earlier, so that the top's own registers stay where release 1.1
-had them.
+The depth's gain is taken from the constants while the sample is in L1 and
+registered beside it in L2, with a gain write of that cycle forwarded so
+that the write offset stays -2 (review rows H1 and H2). The multiplier then
+starts from registers. A split of the multiply in three parts came with it
+first, and a clock gate for each L7 accumulator. The patch of the gain
+register alone, on the released RTL, is ``runs/power_recovery/gain_register.patch``.
 
-Attempt 2: gain registered in L2, multiply in three parts (placed)
-------------------------------------------------------------------
+=====================================================  ========  =========  =======
+variant                                                full      idle       idle of
+                                                       (mW)      (mW)       full
+=====================================================  ========  =========  =======
+release 1.1 RTL, synthesis estimate                    215.16    25.22      11.7%
+gain registered, synthesis estimate                    184.88    25.22      13.6%
+gain registered, split in three, accumulator gates     178.17    25.57      14.4%
+one tile at the tree stage, release 1.1 RTL            56.20     \-         \-
+one tile at the tree stage, all three parts            47.90     \-         \-
+with the lane gating, routed top before the ECO's      237.03    34.73      14.7%
+fill (no fill in the extraction)
+=====================================================  ========  =========  =======
 
-The depth's gain is taken from the constants while the sample is in L1
-and registered beside it in L2, with a gain write of that cycle forwarded
-so the write offset stays -2, and the multiply is split by gain bits 3:0,
-6:4 and 9:7 (three registered products, added in L4). The multiplier then
-starts from registers, and each product sees about half the propagated
-activity. A review of the changed text, from the requirements and the
-documents alone, found that it did not fix the cycle of the read and of the forward (the
-RTL has the only timing that keeps the offset) nor which writes are
-forwarded (the RTL takes the lane's own decoded write); the text was not
-yet corrected. A third part, one clock gate per L7 accumulator, saved
-another 1.2 mW per tile but left two mutants that only open a gate more
-often and cannot change an output, so it was dropped.
-
-===================================  ==========  ==========  ======
-estimate                             release 1.1  attempt 2  change
-===================================  ==========  ==========  ======
-block at synthesis, full             215.16       183.68     -31.5
-block at synthesis, idle ratio       11.7%        13.7%
-one tile at the clock tree stage     56.20        about 48   -8
-===================================  ==========  ==========  ======
-
-The tile figure is for the variant with the L7 gates (47.9 mW); without
-them it is about 1 mW higher. The locked benches, the tile bench's runs
-with live writes, the coverage and mutants of the tile passed, and an
-exhaustive comparison of the new multiply with the old over every charge
-and gain (2^26 pairs) and 5 million random cycles with writes found no
-difference. It was not routed, and it raises the idle ratio: with attempt
-1's idle of 33.85 mW and about 30 mW less at full load the ratio would be
-near 14.3%.
+The locked benches, the tile bench's live-write runs, the tile's and the
+top's coverage and mutants passed with the gain registered, and an
+exhaustive comparison of the multiply (every charge and gain, 2^26 pairs)
+and 5 million random cycles with writes found no difference from the
+release 1.1 lane. It was left out of the release for three reasons. The
+split in three made the tile's tree 0.7 ns longer. Under this method the
+idle ratio rises when full load falls (the routed layout gave 14.7% before
+fill), so together with the lane gating it meets neither target. And with
+fill the full load would be about 4% higher (the fill added 4.2% from
+release 1.0 to 1.1), near 246 mW. The accumulator gates left two mutants
+that only open a gate more often and cannot change an output, so they were
+dropped. A variant with the stage gates left on the tile's tree (review rows
+J1 and J2) and the gain registered did not route at the top (1,069 router
+violations after ten rounds).
 
 Attempt 3: clock tree sizing (routed) and power recovery (placed)
 -----------------------------------------------------------------
@@ -211,15 +198,12 @@ Attempt 3: clock tree sizing (routed) and power recovery (placed)
 * Sizing recovery on paths with slack (``repair_timing -recover_power``)
   after the tile's tree: 0.3 mW a tile. Not pursued.
 
-Open
-----
+What limits the full load
+-------------------------
 
-* Idle ratio 15.8% against 14% and full load 265.5 mW against 242 mW, both
-  listed in ``signoff/pending``. The best routed idle figure is attempt 1's
-  12.7%; the best full-load estimate is attempt 2's (not routed).
-* Glitches are not counted, and the propagated densities inside the
-  multiplier are far above what a gate can do in a cycle, so the full-load
-  figure overstates the arithmetic and the ranking of attempt 2 rests on
-  this method. A gate-level activity was not made.
-* The breakdown's units for the new lane gate (``u_pipeline_gate``) fall
-  under "lane other".
+Full load stays at 263.34 mW against 242 mW. Under this method most of it
+is the arithmetic of the lanes, inflated by the propagated densities, and
+the one change that takes 30 mW off (attempt 2) raises the idle ratio
+above 14% with the gating of attempt 1. The target stands in
+``signoff/pending``. Glitches are not counted, and a gate-level activity
+was not made, so how much of the multiplier's figure is real is not known.
