@@ -111,6 +111,8 @@ def tile_unit(name):
             return f"lane L{gate.group(1)}"
         if rest.startswith("u_l0_gate"):
             return "lane L0"
+        if rest.startswith("u_pipeline_gate"):
+            return "lane gate"
         return "lane other"
     if re.match(r"(valid_tag|depth_tag|sum_valid)", name):
         return "tile tags"
