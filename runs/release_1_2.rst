@@ -140,8 +140,13 @@ kit's 200; the sign-off's antenna check passes. Moving each port gate next
 to its diode at global route was tried: 126 gates were more than 4 um from
 their diodes, two rounds of moves and legalization still left one 16.6 um
 away, and the moved gates cost the top 0.034 ns of setup after fill
-(layout gate failed), so it was not kept. The item stands in
-``signoff/pending``.
+(layout gate failed), so it was not kept. A second diode beside each such
+gate in the ECO stage was tried next (138 gates): the top closed (+0.087 /
++0.110 ns after fill), but legalization put the new diodes on the nearest
+free sites, up to 250 um away, and the stricter check then failed on
+another port net (156.3). Neither change is in the flow, and the item
+stands in ``signoff/pending``. A fix needs free sites kept beside the port
+gates before the diodes go in.
 
 Not checked
 -----------
