@@ -130,6 +130,19 @@ power ratios                    slow, typical and fast corners pass (table above
 planted faults of each check    each failed as it must
 ==============================  ===================================================
 
+``signoff run --release`` on the same build, with the locked limits
+compared: SIGNOFF PASS ``tpg_tile`` (28 items, lock included) and
+``tpg_top`` (31 items, lock, the die-area goal and the record included);
+excerpts in ``runs/signoff/*_release.txt``. The kit's extra DRC rules on
+the top's filled GDS (``--only drc`` with a build-folder copy of the
+configuration that sets ``extra_rules``): 862 rules and density, pass,
+2,245 s. The tile's run them in every sign-off.
+
+CI (``.ci/run``, empty home folder, clean clones) passed on dbf30cb in
+948 s and on 158736f, which adds records only, in 973 s. An earlier CI
+attempt stopped when the disk filled up (no space left for the top's fill
+stage); old build folders were deleted and it was run again.
+
 The stricter antenna check (``make strict-antenna``, on the same GDS,
 15 minutes on one core) failed. One gate on a port net is over 150: the
 buffer ``input6920`` of ``link_data[124]`` reads 167.3 from Metal3 up. Its
