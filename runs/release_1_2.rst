@@ -55,20 +55,19 @@ Breakdown before and after
 
 mW, four tiles summed, typical corner:
 
-============================  ==============  ==============  ===============
-unit                          full, 1.1/1.2   partial         idle
-============================  ==============  ==============  ===============
-lane L0                       4.37 / 4.56     4.18 / 1.84     3.93 / 0.89
-lane L1                       8.57 / 8.29     3.59 / 2.62     1.49 / 0.32
-lane L2 to L6                 181.68 / 180.02 41.90 / 40.76   2.50 / 0.04
-lane L7                       18.39 / 18.00   6.13 / 6.14     0.55 / 0.31
-lane hit tags and lane gate   2.51 / 3.06     3.08 / 3.77     2.31 / 1.35
-lane constants                1.69 / 1.63     1.00 / 0.81     0.71 / 0.51
-tile tags and configuration   1.85 / 1.82     1.76 / 1.77     1.71 / 1.75
-top: links, SRAM pins, read,  28.91 / 28.51   27.37 / 26.91   25.25 / 24.68
-alignment, configuration
-tower finishing and streams   17.58 / 17.44   10.85 / 10.67   3.56 / 3.47
-============================  ==============  ==============  ===============
+======================================  =================  ===============  ===============
+unit                                    full, 1.1 / 1.2    partial          idle
+======================================  =================  ===============  ===============
+lane L0                                 4.37 / 4.56        4.18 / 1.84      3.93 / 0.89
+lane L1                                 8.57 / 8.29        3.59 / 2.62      1.49 / 0.32
+lane L2 to L6                           181.68 / 180.02    41.90 / 40.76    2.50 / 0.04
+lane L7                                 18.39 / 18.00      6.13 / 6.14      0.55 / 0.31
+lane hit tags and lane gate             2.51 / 3.06        3.08 / 3.77      2.31 / 1.35
+lane constants                          1.69 / 1.63        1.00 / 0.81      0.71 / 0.51
+tile tags and configuration             1.85 / 1.82        1.76 / 1.77      1.71 / 1.75
+links, SRAM pins, read, configuration   28.91 / 28.51      27.37 / 26.91    25.25 / 24.68
+tower finishing and streams             17.58 / 17.44      10.85 / 10.67    3.56 / 3.47
+======================================  =================  ===============  ===============
 
 ==================  ===============  ===============  =============
 kind                full, 1.1/1.2    partial          idle
