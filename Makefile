@@ -90,9 +90,11 @@ early-top: $(TOP_PLACED_DEF)
 
 # Full sign-off, tile first since the top reads its views
 # The own checks cover the targets that the sign-off command does not measure
-SIGNOFF_CHECKS += check-floorplan scan-shift xcheck gating-share power-routed power-corners
+# Every check runs, and the target fails at the end if any of them failed
+SIGNOFF_CHECKS += check-floorplan scan-shift xcheck gating-share power-routed power-routed-propagated power-corners \
+	power-methods
 
 signoff: synth tile-final top-final
 	signoff run signoff/tpg_tile.toml --out build/signoff/tpg_tile -j $(THREADS)
 	signoff run signoff/tpg_top.toml --out build/signoff/tpg_top -j $(THREADS)
-	$(MAKE) $(SIGNOFF_CHECKS)
+	$(MAKE) -k $(SIGNOFF_CHECKS)

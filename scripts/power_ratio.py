@@ -374,20 +374,32 @@ def check(arguments):
         figures[workload] = standard_cell_power(getattr(arguments, workload))
     full = figures["full"]["cells"]
     limits = {"full": None, "partial": arguments.partial_limit, "idle": arguments.idle_limit}
+    margins = {"full": None, "partial": arguments.partial_limit, "idle": arguments.idle_margin}
     failed = False
-    print(f"{'workload':<10} {'cells mW':>9} {'clock mW':>9} {'SRAM mW':>8} {'pins from dump':>15} {'of full':>8} {'limit':>6}")
+    print(f"{'workload':<10} {'cells mW':>9} {'clock mW':>9} {'SRAM mW':>8} {'pins annotated':>15} {'of full':>8} "
+          f"{'limit':>6} {'target':>7}")
     for workload, power in figures.items():
         ratio = power["cells"] / full if full > 0 else float("inf")
-        limit = limits[workload]
+        limit, margin = limits[workload], margins[workload]
         verdict = ""
         if limit is not None:
-            verdict = "ok" if ratio <= limit else "FAIL"
-            failed |= ratio > limit
-        dumped = f"{100 * power['annotated'] / power['pins']:.1f}%" if power["pins"] else "none"
+            if ratio > limit:
+                verdict = "FAIL, over the limit"
+            elif ratio > margin:
+                verdict = "FAIL, over the target"
+            else:
+                verdict = "ok"
+            failed |= ratio > min(limit, margin)
+        share = power["annotated"] / power["pins"] if power["pins"] else 0.0
         print(f"{workload:<10} {1e3 * power['cells']:>9.2f} {1e3 * power['clock']:>9.2f} {1e3 * power['macro']:>8.2f} "
-              f"{dumped:>15} {100 * ratio:>7.1f}% {'' if limit is None else f'{100 * limit:.0f}%':>6} {verdict}")
+              f"{100 * share:>14.1f}% {100 * ratio:>7.1f}% {'' if limit is None else f'{100 * limit:.0f}%':>6} "
+              f"{'' if margin is None else f'{100 * margin:.0f}%':>7} {verdict}")
         if not power["annotated"]:
             print(f"{workload}: FAIL, no pin has activity from the testbench")
+            failed = True
+        elif share < arguments.least_annotated:
+            print(f"{workload}: FAIL, {100 * share:.1f}% of pins have activity from the testbench, "
+                  f"under {100 * arguments.least_annotated:.0f}%")
             failed = True
     print("power ratios: " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
@@ -410,7 +422,10 @@ def main():
     ratios.add_argument("--partial", required=True)
     ratios.add_argument("--idle", required=True)
     ratios.add_argument("--partial-limit", type=float, default=0.45)
-    ratios.add_argument("--idle-limit", type=float, default=0.16)
+    ratios.add_argument("--idle-limit", type=float, default=0.16, help="the specification's limit")
+    ratios.add_argument("--idle-margin", type=float, default=0.14, help="this project's target under the limit")
+    ratios.add_argument("--least-annotated", type=float, default=0.0,
+                        help="share of pins whose activity must come from the activity file")
 
     estimate = commands.add_parser("tree", help="netlist copies with an estimated clock tree")
     estimate.add_argument("--netlist", action="append", required=True)

@@ -53,8 +53,8 @@ check_placement
 global_connect
 check_antennas -report_file $reports/groute_antennas.rpt
 
-# Reports
-estimate_parasitics -global_routing
+# Reports, and the wires estimated from the routes for the power estimate
+estimate_parasitics -global_routing -spef_file $build/6_global_route.spef
 report_design_area
 report_worst_slack -max
 report_tns -max
@@ -63,3 +63,4 @@ report_tns -min
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} > $reports/groute_checks.rpt
 
 write_db $build/6_global_route.odb
+write_verilog $build/6_global_route.v

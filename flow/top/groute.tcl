@@ -99,8 +99,8 @@ check_placement
 global_connect
 check_antennas -report_file $reports/4_groute_antennas.rpt
 
-# Reports
-estimate_parasitics -global_routing
+# Reports, and the wires estimated from the routes for the power estimate
+estimate_parasitics -global_routing -spef_file $build/4_groute.spef
 report_design_area
 report_worst_slack -max
 report_tns -max
@@ -110,3 +110,4 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 > $reports/4_groute_hold.rpt
 
 write_db $build/4_groute.odb
+write_verilog $build/4_groute.v
