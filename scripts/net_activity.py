@@ -199,6 +199,11 @@ def window(arguments):
         raise ValueError(f"module {arguments.top} is not in the netlists")
     pins = {}
     pins_of(modules, arguments.top, (), pins)
+    for direction, name, msb, lsb in modules[arguments.top]["ports"]:
+        bits = [None] if msb is None else range(min(msb, lsb), max(msb, lsb) + 1)
+        for bit in bits:
+            port = name if bit is None else f"{name}[{bit}]"
+            pins[((), port)] = ((), port)
     annotated = {}
     counts = defaultdict(int)
     missing = defaultdict(int)
@@ -230,7 +235,7 @@ def window(arguments):
     share = counts["from the simulation"] / total if total else 0.0
     print(f"window {arguments.window}: {start_ns} to {end_ns} ns ({duration} {timescale} units), both runs passed")
     print(f"nets in the simulation: {len(nets)} ({x_nets} unknown for part of the window)")
-    print(f"cell pins: {total}")
+    print(f"cell pins and ports: {total}")
     for label, count in sorted(counts.items()):
         print(f"  {label}: {count}")
     for net, count in sorted(missing.items(), key=lambda item: -item[1])[:10]:
