@@ -157,13 +157,17 @@ power-corners:
 	exit $$status
 
 # Typical breakdown by both methods side by side
+power_label_full = full
+power_label_partial = part
+power_label_idle = idle
+
 power-methods:
 	$(MAKE) $(foreach workload,full partial idle,build/power/routed/$(workload).rpt) POWER_STAGE=routed
 	$(MAKE) $(foreach workload,full partial idle,build/power/routed_propagated/$(workload).rpt) POWER_STAGE=routed \
 		POWER_ACTIVITY=propagated
 	python3 scripts/power_breakdown.py --netlist build/tile/tpg_tile.v --netlist build/top/tpg_top.v \
-		$(foreach workload,full partial idle,--power $(workload)=build/power/routed/$(workload).cells.tsv \
-			--power $(workload)/prop=build/power/routed_propagated/$(workload).cells.tsv) \
+		$(foreach workload,full partial idle,--power $(power_label_$(workload))=build/power/routed/$(workload).cells.tsv \
+			--power $(power_label_$(workload))/prop=build/power/routed_propagated/$(workload).cells.tsv) \
 		> build/power/methods.txt || { cat build/power/methods.txt; exit 1; }
 	sed -n '/^Power by unit,/,/^total/p' build/power/methods.txt
 
