@@ -40,15 +40,16 @@ $(TOP_BUILD)/1_floorplan.def: $(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/mac
 	$(call top_stage,floorplan)
 
 $(TOP_BUILD)/2_place.def: $(TOP_SCRIPTS) flow/top/place.tcl flow/top/reset_nets.tcl flow/top/read_registers.tcl flow/top/scan_stitch.tcl \
-		$(TOP_BUILD)/1_floorplan.def
+		flow/top/port_loads.tcl $(TOP_BUILD)/1_floorplan.def
 	$(call top_stage,place)
 
 $(TOP_BUILD)/3_1_clock_tree.odb: $(TOP_SCRIPTS) flow/top/clock_tree.tcl flow/top/sram_clocks.tcl flow/top/reset_nets.tcl flow/top/hold_margins.tcl \
-		$(TOP_TILE_VIEWS) \
+		flow/top/port_loads.tcl $(TOP_TILE_VIEWS) \
 		$(TOP_BUILD)/2_place.def
 	$(call top_stage,clock_tree)
 
-$(TOP_BUILD)/3_clock_tree.odb: $(TOP_SCRIPTS) flow/top/shift_hold.tcl flow/top/hold_margins.tcl constraints/tpg_top_shift.sdc $(TOP_BUILD)/3_1_clock_tree.odb
+$(TOP_BUILD)/3_clock_tree.odb: $(TOP_SCRIPTS) flow/top/shift_hold.tcl flow/top/hold_margins.tcl flow/top/port_loads.tcl \
+		constraints/tpg_top_shift.sdc $(TOP_BUILD)/3_1_clock_tree.odb
 	$(call top_stage,shift_hold)
 
 $(TOP_BUILD)/4_groute.odb: $(TOP_SCRIPTS) flow/top/groute.tcl flow/top/reset_nets.tcl flow/top/hold_margins.tcl flow/top/port_loads.tcl \

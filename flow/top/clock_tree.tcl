@@ -61,6 +61,8 @@ set_dont_touch [reset_tree nets]
 repair_timing -setup -setup_margin $repair(setup_margin)
 unset_dont_touch [reset_tree nets]
 repair_timing -hold -hold_margin $repair(hold_margin)
+source flow/top/port_loads.tcl
+pad_port_loads
 detailed_placement
 check_placement -verbose
 

@@ -38,6 +38,7 @@ source flow/top/tile_clocks.tcl
 # Repair
 source flow/top/port_loads.tcl
 set port_loads [hold_port_loads]
+set port_cells [lock_port_diodes]
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin)
 # The registers behind the input ports keep the extra hold uncertainty of the earlier repairs, since the
@@ -123,6 +124,8 @@ if {$sram_buffers} {
 } else {
     global_route -end_incremental
 }
+check_port_diodes
+unlock_port_diodes $port_cells
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_electrical.rpt

@@ -12,9 +12,10 @@ hook_extraction_rules $extraction_rules
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $antenna(diode)]
 set diodes 0
-proc add_diode {net x y {prefix tile_diode}} {
+proc add_diode {net x y {prefix tile_diode} {orientation R0}} {
     global block diode diodes
     set inst [odb::dbInst_create $block $diode "${prefix}_$diodes"]
+    $inst setOrient $orientation
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
@@ -43,28 +44,33 @@ foreach tile [$block getInsts] {
 }
 puts "Diodes at the tiles' edges: $diodes"
 
+# Tile diodes legalized around the port gates' free sites
+source flow/top/port_loads.tcl
+set port_gates [pad_port_loads]
+detailed_placement
+
 # Diodes at the input ports
 # The chip's own routing adds metal to every net that reaches an input port, on the same gates, so each
-# gate on such a net gets a diode beside it, whatever ratio the block's wiring gives it.
+# gate on such a net gets a diode beside it, whatever ratio the block's wiring gives it. The diode takes
+# the sites that the gate has kept free since placement, in the gate's row, and needs no legalization.
 set tile_diodes $diodes
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
+set_placement_padding -instances $port_gates -right 0 -left 0
+set spans [row_spans]
+foreach net [port_nets] {
     # Port nets are held after buffering; the hold is lifted for the diode alone
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
-    foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-            add_diode $net {*}[[$load getInst] getLocation] port_diode
-        }
+    foreach gate [port_gates $net] {
+        set box [$gate getBBox]
+        set x [expr {[diode_side $gate $spans] eq "right" ? [$box xMax] : [$box xMin] - [diode_width]}]
+        add_diode $net $x [$box yMin] port_diode [dict get {R0 R0 MY R0 MX MX R180 MX} [$gate getOrient]]
     }
     $net setDoNotTouch $held
 }
 puts "Diodes at the input ports: [expr {$diodes - $tile_diodes}]"
-detailed_placement
 check_placement
+check_port_diodes
+set port_cells [lock_port_diodes]
 global_connect
 
 # Global route
@@ -80,7 +86,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 global_route -start_incremental
 source flow/top/reset_nets.tcl
-source flow/top/port_loads.tcl
 set port_loads [hold_port_loads]
 repair_design
 set_dont_touch [reset_tree nets]
@@ -98,6 +103,8 @@ repair_antennas $antenna(diode) -ratio_margin $antenna(ratio_margin)
 check_placement
 global_connect
 check_antennas -report_file $reports/4_groute_antennas.rpt
+check_port_diodes
+unlock_port_diodes $port_cells
 
 # Reports
 estimate_parasitics -global_routing

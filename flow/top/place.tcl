@@ -50,6 +50,8 @@ set_dont_touch [reset_tree nets]
 estimate_parasitics -placement
 repair_timing -setup -max_passes 10
 unset_dont_touch [reset_tree nets]
+source flow/top/port_loads.tcl
+pad_port_loads $cts(clock_ports)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

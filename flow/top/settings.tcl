@@ -195,6 +195,8 @@ set repair(port_hold_uncertainty) 0.15
 # The margin leaves room for the wires that detailed routing adds.
 set antenna(diode) sg13g2_antennanp
 set antenna(ratio_margin) 30
+# Largest gap between a port gate and its diode, outline to outline, from global route on
+set antenna(port_diode_distance) 1.0
 
 # Detailed route
 set route(threads) 8

@@ -19,6 +19,8 @@ report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin $repair(setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin)
+source flow/top/port_loads.tcl
+pad_port_loads
 detailed_placement
 check_placement
 
