@@ -4,6 +4,8 @@ include tools/glitch.mk
 
 .PHONY: power-glitch power-glitch-fault
 
+SIGNOFF_CHECKS += power-glitch power-glitch-fault
+
 # Routed layouts; GLITCH_LAYOUT=/path/to/build points the runs at another build's tile/ and top/
 GLITCH_LAYOUT ?= build
 GLITCH_TILE_DB ?= $(GLITCH_LAYOUT)/tile/tpg_tile.odb
