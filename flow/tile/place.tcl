@@ -12,20 +12,6 @@ set_routing_layers -signal $routing(signal_layers) -clock $routing(signal_layers
 # Port buffers, so that the top sees one cell at each pin
 buffer_ports
 
-# Sample port buffers held small
-set sample_buffer [[ord::get_db] findMaster $ports(sample_buffer)]
-set held 0
-foreach port [[ord::get_db_block] getBTerms] {
-    if {![string match $ports(sample) [$port getName]]} continue
-    foreach iterm [[$port getNet] getITerms] {
-        set inst [$iterm getInst]
-        $inst swapMaster $sample_buffer
-        $inst setDoNotTouch 1
-        incr held
-    }
-}
-puts "Sample port buffers held: $held"
-
 # Electrical repair
 # The scan enable is held by case analysis in the functional constraints, so
 # its four thousand loads get a buffer tree only through the tool's hook.

@@ -68,12 +68,6 @@ set pins(lanes) 6
 set pins(lane_width) 16
 set pins(control_span) 12.0
 
-# Sample port buffers
-# The sample inputs carry pedestal noise every cycle, at idle too, so their port
-# buffers are held at the smallest size through every later repair.
-set ports(sample) in_sample*
-set ports(sample_buffer) sg13g2_buf_1
-
 # Power grid
 # Each Metal4 strap takes vertical tracks, and its via stacks take Metal2 and
 # Metal3 at every rail, so the straps are narrow and 140 sites apart. At 210
