@@ -415,3 +415,15 @@ The record named in the last column holds the paths, causes and fixes.
      - 0
      - tile 71.8%, top 66.1% outside the tiles; idle 12.7%, full 263.3 mW
      - Release 1.2
+   * - both
+     - tile's sample port buffers held at buf_1 through every repair
+       (backed out)
+     - global route
+     - tile +0.39, top -0.01 (flow)
+     - top -0.01
+     - tile +0.08, top +0.01 (flow)
+     - \-
+     - \-
+     - idle 35.47 mW, 22.7% of full (156.43 mW), against 31.88 mW, 21.7%
+       (147.22 mW) rebuilt from 736b4a1
+     - Idle power: buffers on the data nets that toggle at idle
