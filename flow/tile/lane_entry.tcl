@@ -48,6 +48,21 @@ for {set lane 0} {$lane < $pins(lanes)} {incr lane} {
         if {$register eq "NULL"} { error "Lane entry: no L0 register $bit in lane $lane" }
         lappend registers $register
     }
+
+    # Threshold registers
+    # Left free, they sit between the compare and the read-back mux, and both
+    # sides of every threshold bit cross the lane. In the fence only the first
+    # read-back mux level crosses.
+    for {set depth 0} {$depth < 4} {incr depth} {
+        for {set bit 0} {$bit < 8} {incr bit} {
+            set name "$prefix.u_constants.g_depth\[$depth\].threshold_field\[$bit\]"
+            set register [$block findInst "$name\$_DFF_PN0_"]
+            if {$register eq "NULL"} { set register [$block findInst "$name\$_DFF_PN1_"] }
+            if {$register eq "NULL"} { error "Lane entry: no threshold register $depth.$bit in lane $lane" }
+            lappend registers $register
+        }
+    }
+
     set lane_cells($lane) [lane_entry_cone [list [$gate findITerm GATE] [$tag findITerm D]]]
     foreach name [dict keys $lane_cells($lane)] { dict lappend owners $name $lane }
     foreach register $registers { dict set lane_cells($lane) [$register getName] $register }
