@@ -104,15 +104,6 @@ set abstract(blocked_layers) {Metal1 Metal2 Metal3 Metal4}
 # without overflow, and 0.75 overflowed one of them.
 set place(density) 0.70
 
-# Lane entry fences
-# Each lane's threshold registers and compare, depth select, hit decode, L0
-# registers, L0 gate and first hit tag are held beside the lane's sample pins
-# during global placement, so that the sample nets, which toggle at idle, stay
-# short and the long wires run behind L0, which loads only on hits. A lane's
-# entry is about 3,810 um2 of cells, and its fence takes the rows of its pin
-# slot (14 or 15) at 280 sites, so it is half full.
-set lane_entry(sites) 280
-
 # Repair
 # Setup is repaired at the slow corner and hold at the fast one, in one session.
 # After the tree, setup is repaired to 0.2 ns, since sign-off's extraction at
