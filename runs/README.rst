@@ -427,3 +427,17 @@ The record named in the last column holds the paths, causes and fixes.
      - idle 35.47 mW, 22.7% of full (156.43 mW), against 31.88 mW, 21.7%
        (147.22 mW) rebuilt from 736b4a1
      - Idle power: buffers on the data nets that toggle at idle
+   * - both
+     - each lane's entry (compare, depth select, hit decode, L0, L0 gate,
+       first hit tag) fenced beside its sample pins in global placement,
+       then with the threshold registers inside as well (backed out)
+     - global route; routed top fails its layout gate
+     - tile +0.38, top +0.21 (flow, global route); routed top -2.341
+       (layout gate, a reset branch)
+     - routed top -89.3
+     - tile +0.08, top +0.03 (flow, global route)
+     - tile 1,191 edges over adjusted capacity, against 73
+     - tile 0
+     - idle 30.86 mW, 20.6% of full (149.46 mW) at global route, against
+       31.88 mW, 21.7% (147.22 mW); 21.1% against 21.9% on the failed routed layout
+     - Idle power: each lane's entry beside its sample pins
