@@ -10,6 +10,9 @@ runs in every workload. On the release 1.2 layouts it takes 4.62 mW of the
 32.99 mW that cells and clock tree draw at idle. This record tests whether
 holding those gates next to the root of the tree, so that the always-running
 part stays short, moves that power into the gated branches.
+The change was not kept (section Results). Its commit, named 48d437b below,
+stays on a side branch and is not part of the repository's history; the
+section Change describes its script.
 
 Method
 ------
@@ -22,10 +25,11 @@ and hold at the fast one, in ns. The runs are named as follows.
 * *Release groute*: the release 1.2 databases of both levels taken through
   the present global-route stages, then ``make power-estimate
   POWER_STAGE=groute`` with the netlists and SPEF files of those runs. The
-  figures quoted for release 1.2 at global route (151.56, 71.53 and
-  32.39 mW) came from an earlier run and could not be reproduced here. This
-  run gives 147.22, 69.75 and 31.88 mW, and every global-route comparison
-  below is made against it.
+  figures first taken for release 1.2 at global route (151.56, 71.53 and
+  32.39 mW) came from a scratch script that read the databases without the
+  stage's extraction settings, and are not used. This run gives 147.22,
+  69.75 and 31.88 mW, and every global-route comparison below is made
+  against it.
 * *Tile trials*: the tile's clock tree and global route stages run on the
   release placement, with the top of *release groute*.
 * *Groute run*: ``make top-groute``, then ``make power-estimate
