@@ -441,3 +441,43 @@ The record named in the last column holds the paths, causes and fixes.
      - idle 30.86 mW, 20.6% of full (149.46 mW) at global route, against
        31.88 mW, 21.7% (147.22 mW); 21.1% against 21.9% on the failed routed layout
      - Idle power: each lane's entry beside its sample pins
+   * - tile
+     - the 21 clock gates closed at idle (L0, lane, lane constants,
+       configuration) held at the centre of their registers while the tree
+       is built (not kept)
+     - tile routed; top's ECO stopped (234 router violations)
+     - tile +0.51 (flow, global route); flat -0.901 with the new tile in
+       the release 1.2 top
+     - \-
+     - tile +0.09 (flow, global route); flat +0.095
+     - \-
+     - top 234 in the ECO
+     - idle 30.97 mW, 20.8% of full (149.22 mW) at global route, against
+       31.88 mW, 21.7%; routed tile in the release top 21.0% against 21.9%
+     - Idle power: clock gates at the root
+   * - top
+     - each port gate padded by a diode's width from placement on, its
+       diode put into those sites at global route, gates and diodes locked
+       through the repairs
+     - filled GDS
+     - top +0.14 (flow, after fill), flat +0.124, sign-off +0.275
+     - \-
+     - top +0.09 (flow), flat +0.090, sign-off +0.117
+     - 1,808 edges at the first global route, against 2,072
+     - 0
+     - strict antenna: worst port net 59.4 (``link_data[245]``), against
+       167.3; worst on the die 199.9
+     - Top: port diodes beside their gates
+   * - both
+     - glitch power of one tile's lanes, flat testbench run with the
+       tile's typical SDF (clock network ideal) against zero delay, on the
+       release 1.2 layouts
+     - simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lanes of ``u_tile_0``: full load 26.22 mW zero-delay, 32.06 mW with
+       delays (+22.3%); idle +0.6%
+     - Glitch power of the lanes
