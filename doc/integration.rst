@@ -135,13 +135,13 @@ puts a diode at its receiver.
 
 The stricter antenna check on the merged GDS holds every net that reaches
 an input port to a cumulative ratio of 150 at most, three quarters of the
-kit's 200. On release 1.2 one gate on such a net is above it: the buffer
-of ``link_data[124]`` reads 167.3 (493 nets from 493 input ports, 984
-cells), because legalization put its diode two rows away in the crowded
-link strip (open item). The worst ratio on the die, 199.5, is on Metal3,
-below the kit's limit. The gates on input ports' nets are held in place
-and size while the repairs after global route run, so that each stays
-beside its diode.
+kit's 200. Each gate on such a net keeps a diode's width of free sites
+beside it from placement on, its diode is put into those sites at global
+route, and gate and diode are locked through the later repairs, so every
+port gate abuts its diode in the final layout (492 of 492 on release 1.3).
+The worst port net of release 1.3 reads 59.4 (``link_data[245]``), and the
+worst ratio on the die is 199.9, on Metal4 of a net inside the top, below
+the kit's limit (record "Top: port diodes beside their gates").
 
 Supplies
 ========
@@ -170,31 +170,58 @@ held at the ideal supply. The chip should therefore land on every strap at
 many points, and its own drop down to the pins comes on top of the
 macro's.
 
-Under full load the macro draws about 373 mW at the typical corner:
-263.3 mW in cells and clock tree (34.3 mW of it in the tree) and 109.5 mW
+Under full load the macro draws about 361 mW at the typical corner:
+151.3 mW in cells and clock tree (34.7 mW of it in the tree) and 109.6 mW
 in the twelve SRAMs. With the links running and no hits (bench
-``test=idle``) the cells draw 33.3 mW and the SRAMs 108.8 mW. The SRAM
-figures are estimates from the internal power tables of the SRAM's
-Liberty at the activity of each run. The figures come from the power ratio
-run on the final layouts (``make power-routed``,
-``build/power/routed/ratios.txt``; release 1.2).
+``test=idle``) the cells draw 33.1 mW and the SRAMs 108.9 mW. These
+figures take the activity of every net from a simulation of the routed
+netlists (the top and its four tiles, flat, with scan, clock trees and
+repair buffers) under the top testbench, over the window that the bench
+marks for each workload, with the routed parasitics (``make
+power-routed``). The cells carry no delays in that simulation, so glitches
+are left out. In one tile's lanes, simulated with the tile's extracted
+delays at the typical corner, glitches add 22.3% at full load and 0.6% at
+idle (``make power-glitch``, record "Glitch power of the lanes"); the
+top's glitches were not measured. The SRAM figures are estimates from the
+internal power tables of the SRAM's Liberty at the activity of each run.
 
 The cooling budget should take the worst corner. ``make power-corners``
-repeats the run with the slow and fast cell and SRAM views, on the
+repeats the estimate with the slow and fast cell and SRAM views, on the
 extraction times 1.12 (slow) and 0.88 (fast), with the same activity. On
-the release 1.2 layouts, in mW:
+the release 1.3 layouts, in mW (cells and clock tree; SRAMs at full load
+apart):
 
-==========  ================  ========  =====  ======  ==========  ==========
-corner      full, cells and   partial   idle   SRAMs   partial of  idle of
-            clock tree                         (full)  full        full
-==========  ================  ========  =====  ======  ==========  ==========
-slow        223.2             80.9      28.4   91.8    36.2%       12.7%
-typical     263.3             95.3      33.3   109.5   36.2%       12.7%
-fast        319.4             114.7     39.5   140.4   35.9%       12.4%
-==========  ================  ========  =====  ======  ==========  ==========
+==========  ======  ========  =====  ======  ==========  ==========
+corner      full    partial   idle   SRAMs   partial of  idle of
+                                             full        full
+==========  ======  ========  =====  ======  ==========  ==========
+slow        127.3   61.0      28.2   91.9    47.9%       22.2%
+typical     151.3   72.1      33.1   109.6   47.7%       21.9%
+fast        182.2   86.1      39.1   140.6   47.3%       21.5%
+==========  ======  ========  =====  ======  ==========  ==========
 
-The fast corner, at 1.32 V, gives the most: about 460 mW for the macro at
-full load. Both ratio limits of the specification hold at every corner.
+The fast corner, at 1.32 V, gives the most: about 323 mW for the macro
+at full load, and about 350 mW if the four tiles glitch as the measured
+one does at the typical corner (22% in the lanes). Neither ratio limit of the specification holds: idle is over 16%
+and 25% occupancy over 45% at every corner (open items). The idle floor is
+the links' path itself, since every link word goes through the input
+register, the SRAM, the read data register and across the die into the
+tiles' threshold compares whether or not it carries a hit.
+
+Before release 1.3 the estimate took the testbench's activity on
+registers, clock gates and ports only and propagated it through the logic
+(``make power-routed-propagated``). That method counts far more
+transitions in the lanes' arithmetic than the simulation shows, which
+inflates full load and so lowers both ratios:
+
+==========  ======  ========  =====  ==========  ==========
+corner      full    partial   idle   partial of  idle of
+                                     full        full
+==========  ======  ========  =====  ==========  ==========
+slow        223.5   81.1      28.5   36.3%       12.7%
+typical     263.7   95.6      33.4   36.2%       12.7%
+fast        319.9   115.0     39.6   36.0%       12.4%
+==========  ======  ========  =====  ==========  ==========
 
 Clocks and resets
 =================
