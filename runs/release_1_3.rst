@@ -205,12 +205,12 @@ build's bit for bit (tile d9b2d32d5a84, the release 1.2 tile; top
   listed, so ``make signoff`` ends with an error.
 * ``signoff run --release`` on the clean build: SIGNOFF PASS ``tpg_tile`` (28 items, the lock included) and ``tpg_top`` (31 items, lock, die-area goal and record included), excerpts in ``runs/signoff/*_release.txt``.
 * The kit's extra DRC rules on the top's filled GDS (a build-folder copy of
-  the configuration with ``extra_rules`` set, ``--only drc``): started on
-  the clean build; the maximal deck had printed nothing beyond its input
-  warnings after 100 minutes on one thread (14 GB), against 34 minutes in
-  all on release 1.2's GDS, and was still running when this record was
-  written. The extra rules are therefore not checked on release 1.3's
-  top; the tile is release 1.2's, which passed them.
+  the configuration with ``extra_rules`` set, ``--only drc``, four cores):
+  862 rules and density, no error, 1,180 s, with the tile as a black box
+  that passed in its own sign-off. A first run, started before the tile's
+  sign-off existed in that build, merged the whole tile into the checked
+  GDS and had not finished its maximal deck after 100 minutes on one core;
+  it was stopped and run again once the tile had passed.
 * ``make strict-antenna`` on the clean build: PASS, no gate on a port net over 150, worst ratio on the die 199.9 (Metal4), 1,386 markers over 150 all inside the tile or off port nets and under 220 (18 minutes, one core). The surveys at 100 and 50 that name the worst port net (59.4) were run on the same GDS in the record "Top: port diodes beside their gates".
 * CI (``.ci/run`` from a clean clone with an empty home folder): passed on
   3cf4a8c in 1,167 s while the sign-off record ran beside it, and on
@@ -219,7 +219,6 @@ build's bit for bit (tile d9b2d32d5a84, the release 1.2 tile; top
 Not checked
 -----------
 
-* The kit's extra DRC rules on release 1.3's top (above).
 * Glitches in the top, and in the tiles other than ``u_tile_0`` (taken as
   alike), and the partial-load window with delays.
 * Power with the activity of the slow or fast corner's own timing; every
