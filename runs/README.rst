@@ -481,3 +481,16 @@ The record named in the last column holds the paths, causes and fixes.
      - lanes of ``u_tile_0``: full load 26.22 mW zero-delay, 32.06 mW with
        delays (+22.3%); idle +0.6%
      - Glitch power of the lanes
+   * - both
+     - release 1.3: clean make signoff of 2e6e306 (power on simulated
+       activity, port diodes beside their gates)
+     - sign-off
+     - tile +0.486, top +0.275 (sign-off); flat +0.124 with fill
+     - 0
+     - tile +0.113, top +0.117 (sign-off); flat +0.090
+     - \-
+     - 0
+     - simulated: full 151.29 mW, partial 47.7%, idle 21.9% (typical);
+       propagated 263.73 mW, 36.2%, 12.7%; strict antenna worst port net
+       59.4
+     - Release 1.3
