@@ -19,8 +19,13 @@ requirements and those documents alone, by working the cases of the lane
 pipeline cycle by cycle (G rows). Two other changes were reviewed the same
 way and built, but are not in the RTL (record "Power recovery"): the gain
 registered in L2 (H rows), and the same gating with the stage gates left on
-the tile's tree (J rows). The table keeps every finding, what was done
-about it, and the test or run that covers it.
+the tile's tree (J rows). For release 1.4 the plan moved the hit decision
+to the links' arrival, to cut idle power measured on simulated activity
+(P rows, from the plan's own review), and the changed specification and
+plan were reviewed again before the RTL, from the requirements and those
+documents alone, by working the write, reset, loss and scan cases cycle by
+cycle (K rows). The table keeps every finding, what was done about it, and
+the test or run that covers it.
 Bench runs are named by their plusargs (the design description lists them); records
 under ``runs/`` by their title.
 
@@ -533,3 +538,45 @@ under ``runs/`` by their title.
      - None needed: the specification (Resets) returns every ``clk_tp``
        register to its reset value, and the RTL resets every tag.
      - ``make tile-hits`` (reset in flight)
+   * - P1
+     - Deciding hits after the read data register removes only the tile
+       inputs, L0 and the hit tags (0.90 + 3.37 + 1.08 mW at idle in
+       release 1.3), less the new compares, which switch with the raw word.
+       Idle stays near 27.7 mW, 18.3% of 151.3 mW, against 24.2 mW for 16%.
+     - critical
+     - The hit is decided at arrival, before the input register and the
+       SRAM (specification, Hit; plan, Zero suppression at arrival).
+     - ``make power-estimate POWER_STAGE=groute`` and ``make
+       power-corners`` (both ratios at three corners); record "Release 1.4"
+   * - P2
+     - At arrival a lowered threshold cannot reach words that already wait
+       in a leading link's SRAM. Link 0 leads by 256 cycles, channel 0 goes
+       from 40 to 10 while code-20 samples are in flight, and the lanes miss
+       energy that the model counts for about 65 frames, past the third
+       output frame after ``PREADY``. Holding ``PREADY`` instead would break
+       the fixed wait states.
+     - critical
+     - New rule for a write that lowers a threshold: exact from the third
+       output frame after ``PREADY`` or from the first frame whose words
+       all arrived after ``PREADY``, whichever is later (specification,
+       Writes while traffic runs). The top bench's write window follows it
+       for such writes only.
+     - bench ``test=lanes``; ``make suppress`` (leads of 0, 6, 254, 255
+       and 256, lowered and raised); ``make window-fault``
+   * - P3
+     - Gating the read data register while it holds zeros needs a nonzero
+       decode of the SRAM output, which has 0.54 ns of slack into that
+       register behind a gate clocked about 0.7 ns ahead. The enable would
+       miss by about 0.5 ns at the slow corner.
+     - high
+     - The read data register stays gated by valid alone.
+     - top sign-off timing at the slow corner; record "Release 1.4"
+   * - P4
+     - The plan put the link input register seven cycles before L0. It is
+       four edges before L0 at every depth, so the top's compare runs L + 4
+       cycles before the lane's for a link leading by L cycles.
+     - low
+     - Corrected in the plan and in the interface description's offset
+       table (the top's copy at the west ports, offset 0 against +1 at
+       the tile pins four or more cycles later).
+     - ``make suppress`` (write cases at every lead)

@@ -45,7 +45,9 @@ mode ``scan_en`` and ``scan_mode`` are 0.
 Links
 -----
 
-Each link word is registered as it enters. ``link_frame`` counts only with
+Each link word is compared with the top's copy of the thresholds as it
+arrives and registered as it enters, with every sample that is not a hit
+set to 0 (specification, Hit). ``link_frame`` counts only with
 ``link_valid``. The alignment rules (common start, loss, skew) are in the
 specification's Alignment section. Link words are ignored while ``rst_tp_n``
 is low or its synchronizer has not yet released.
@@ -335,17 +337,22 @@ Writes during traffic
 A write in cycle n changes its word at the end of cycle n. Each sample
 uses a constant at the lane stage that needs it, so a sample on the pins
 in cycle m uses the new value when m is at least n plus the offset below,
-and the old value otherwise.
+and the old value otherwise. The top's copy of the threshold is loaded
+with the configuration bus register, at the end of cycle n - 1, and judges
+a word on the west ports in cycle p, so its offset counts p instead of m.
+A word reaches the tile pins in cycle p + 4 at the earliest (the latest
+link), later by the lead of a leading link.
 
-==============================  ======
-word                            offset
-==============================  ======
-``GAIN`` threshold, bits 23:16  +1
-``PEDESTAL``                    -1
-``GAIN`` gain, bits 9:0         -2
-``SLEW_LO``, ``SLEW_HI``        -3
-``WINDOWd``                     -5
-==============================  ======
+========================================  ==============  ======
+word                                      cycle counted   offset
+========================================  ==============  ======
+``GAIN`` threshold, top's copy            p, west ports   0
+``GAIN`` threshold, bits 23:16            m, tile pins    +1
+``PEDESTAL``                              m, tile pins    -1
+``GAIN`` gain, bits 9:0                   m, tile pins    -2
+``SLEW_LO``, ``SLEW_HI``                  m, tile pins    -3
+``WINDOWd``                               m, tile pins    -5
+========================================  ==============  ======
 
 A frame whose depth-0 word is in cycle n + 1 or later uses only new
 values, and one whose depth-3 word is in cycle n - 6 or earlier

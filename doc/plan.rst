@@ -213,6 +213,71 @@ held words still cost one cycle each, so word 3 leaves in cycle 22 or 23 at
 leads of 255 and 256, and in cycle 21 after every other loss. Cell counts
 are from ``make synth`` of each RTL.
 
+Zero suppression at arrival
+===========================
+
+Measured with the activity of every net simulated (record "Release 1.3"),
+idle drew 33.1 mW of 151.3 mW at full load, 21.9% against the 16% limit.
+Pedestal noise moves every bit of every link word in every cycle, and the
+word went through the link input register, the SRAM, the read data register
+and across the die to the lanes, where the threshold compare finally
+dropped it. Those units drew 25.3 mW at idle. The top therefore decides
+hits where the words arrive and passes every sample that is not a hit on
+as 0 (specification, Hit). Deciding after the read data register instead
+would keep every sample's threshold consistent at any skew, but it saves
+only the tile inputs, L0 and the hit tags (about 5 mW) and needs a pipeline
+stage, which puts word 3 at the bound of 24 cycles after a loss at a lead
+of 256.
+
+Each link has, in the west strip beside its input register:
+
+* its part of the threshold copy, the eight thresholds of its two towers
+  (64 flops), behind one link clock gate opened by a threshold write to
+  that link and one gate per channel behind it, so that the copy's clock
+  stops at twelve gates at idle;
+* a 2-bit arrival depth count (specification, Alignment) whose value
+  selects the four thresholds that apply to the word now on the ports;
+* two 8-bit compares, one per sample, and the gating of the input
+  register's two halves: a half loads when its new sample is a hit or when
+  it holds a nonzero sample, so at idle the half keeps its zero and its
+  clock stops. The marker bit has a plain flop.
+
+The holding registers keep their gates and load only when their new half
+or their held half is nonzero, decided from registers. The read data
+register stays gated by valid alone: a nonzero decode of the SRAM output
+would add about 0.3 ns to a path with 0.54 ns of slack, behind a gate that
+is clocked about 0.7 ns ahead of its registers. At idle it still takes
+its clock and loads zeros.
+
+The copy is loaded at the edge that loads the configuration bus register,
+from the held write data and address, so it takes the same pclk-to-clk_tp
+crossing as that register (Clocks and modes). Its write strobe starts in
+the configuration block in the east strip and crosses the die in one
+``clk_tp`` cycle to the link gates' enables, about 3 mm of buffered wire.
+
+Timing at the slow corner. The links' input delay is 2.7 ns with 0.2 ns of
+setup uncertainty, which leaves about 3.7 ns from the port to an input
+register's D pin. The depth count is a register, so the threshold mux
+settles about 1 ns into the cycle, before the sample does, and only the
+8-bit compare and one AND stand between the port buffer and the D pin,
+about 1 ns. The half gates' enables add an OR and the gate's lead of about
+0.7 ns, which still leaves about 1.5 ns. If the enables missed, the halves
+would fall back to the valid gate, which keeps the zeros and loses only the
+clock saving.
+
+Port diodes. Every gate on an input port's net is padded by a diode's
+width from placement on and locked once its diode is placed beside it
+(record "Top: port diodes beside their gates"). The port net still ends at one input buffer
+per bit, and the compares and gates sit behind it, so the padding and the
+diodes are unchanged. The strip is 110 um wide, and the copies add about
+45,000 um2 of cells (768 scan flops, 108 gates, the muxes and compares) to
+the core outside the tiles, about 2.8 mm2.
+
+The change adds no pipeline stage, so the latency stays at 21 cycles, and
+at 22 and 23 at leads of 255 and 256 after a loss. At full load its cost
+is the copies' gates and the compares and muxes, which switch with the
+arriving words.
+
 Power grid and layers
 =====================
 

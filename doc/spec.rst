@@ -56,6 +56,18 @@ threshold code (unsigned 8-bit compare). A sample that is not a hit
 contributes nothing to any sum. A threshold of 255 therefore masks a
 channel.
 
+The compare is made twice. The top keeps its own copy of the 96 threshold
+codes and judges each sample when its word arrives on the west ports, and
+a sample that is not a hit there goes on as 0, into the input register,
+the SRAM and the tile. The lane judges the sample again with its own copy
+of the threshold (Lane pipeline). A sample is a hit only when both compares
+say so. A code of 0 is never a hit, so a sample set to 0 adds nothing
+whatever its other fields held. Both copies are written by the same
+``GAIN`` write and reset to the same default, so in steady operation the
+two compares agree and the sums are those of the rule above. They can
+disagree only for a while after a threshold write (Writes while traffic
+runs).
+
 Linearization
 -------------
 
@@ -176,7 +188,15 @@ Alignment
 =========
 
 Each link writes its own SRAM (256 words of 32 bits) at address
-``{depth, frame[5:0]}``, so the SRAM holds 64 frames. One read controller
+``{depth, frame[5:0]}``, so the SRAM holds 64 frames. The words are
+written as they leave the input register, with every sample that was not a
+hit at arrival set to 0 (Hit). The threshold used at arrival is that of
+the word's channel, so the top counts the depth of each arriving word: a
+valid word after a valid word with ``link_frame`` is depth 1, a valid word
+after another unmarked valid word is one depth on (modulo 4), and the first
+valid word after a cycle with ``link_valid`` low is depth 0. For every word
+of a started link that is not lost this is the word's true depth (Rules
+for a started link). One read controller
 reads depth ``d`` of frame ``R`` from all twelve SRAMs at one address, one
 depth per cycle, in the cycle after the latest enabled link has written it.
 The tiles therefore see each tower's four depths on four consecutive
@@ -307,6 +327,7 @@ it too leaves word 3 in cycle 21 (or later by that link's held words).
 ================================================  =========
 event                                             cycle
 ================================================  =========
+compare at arrival, depth 0 / depth 3             0 / 3
 link input register, depth 0 / depth 3            1 / 4
 SRAM write of depth 3                             5
 SRAM read of depth 3 (port B address)             6
@@ -383,6 +404,47 @@ two output frames around the write's completion, and exact from the third
 output frame after ``PREADY``. A link enable write takes effect only at the
 next resync.
 
+A ``GAIN`` write that lowers a threshold code has a longer rule, because
+the top judges a sample when it arrives (Hit) and a word of a leading link
+waits in the SRAM, and at a lead of 255 or 256 cycles in the holding
+register too, before the lanes see it. The top's copy takes the new value
+one cycle before the lane's, so every word that arrives from the cycle in
+which the write reaches the tile onwards is judged against the new value
+at both places. A word that arrived earlier was judged against the old,
+higher value at arrival, and a sample that the top set to 0 then cannot
+become a hit in the lane. Old and new values can therefore mix until every
+word of an output frame arrived after the write. The outputs of the
+written channel's tower are undefined in value (but well formed) from the
+write's completion, and exact from the third output frame after
+``PREADY`` or from the first output frame whose words all arrived on the
+west ports after ``PREADY``, whichever is later. Here a word arrives in
+the ``clk_tp`` cycle in which it is on the west ports with ``link_valid``,
+and after ``PREADY`` means in a cycle that begins after the ``pclk`` edge
+at which the write completes. Only the enabled links that are not lost
+count, and the leading one among them sets the bound.
+
+For example, take the links aligned except link 0, which leads the
+others by 200 cycles (50 frames), and channel 0 (tower 0, depth 0) with a
+threshold of 40 and samples of code 20. Software lowers the threshold to
+10. Output frame F leaves word 0 in cycle ``c + 18``, where ``c`` is the
+cycle of its depth-0 word on the latest link, and its link-0 words arrived
+in cycles ``c - 200`` to ``c - 197``. Every frame whose link-0 depth-0 word
+arrived before ``PREADY`` reached the top while the threshold there was
+still 40, so tower 0 of those frames can lack the energy of channel 0,
+which the new threshold counts. The first output frame after ``PREADY`` has
+``c`` just above ``R - 18``, where ``R`` is the cycle of ``PREADY``, and
+tower 0 is exact again from the first frame with ``c - 200`` above ``R``,
+which is about the 55th output frame after ``PREADY``. With all links
+aligned the bound is the first frame with ``c`` above ``R``, the fifth or
+sixth output frame after ``PREADY``, two or three frames later than the
+third.
+
+A ``GAIN`` write that raises the threshold, or writes it unchanged (a
+write of the gain alone), keeps the rule of the first paragraph. The
+lane's compare is then at least as strict as the top's, and it takes the
+new value at the same point as before. The other constants, the windows
+and the finishing settings keep that rule too.
+
 Resets
 ======
 
@@ -447,3 +509,9 @@ enable low. Each tile has four chains on its ``scan_in[3:0]`` and
 and ``scan_out[4t+c]``, and has four ``clk_tp`` chains (16 to 19) and one
 ``pclk`` chain (20) of its own. No chain mixes clocks, and no chain ends on
 a synchronizer's first stage.
+
+While ``scan_en`` is high every clock gate is open, so the top's threshold
+copy and the lanes' constants load whatever their inputs carry, and the two
+copies of a threshold need not agree afterwards. After any cycle with
+``scan_en`` high, assert ``rst_tp_n``, which returns both copies to their
+defaults, or write every ``GAIN`` word again.
