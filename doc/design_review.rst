@@ -24,7 +24,11 @@ to the links' arrival, to cut idle power measured on simulated activity
 (P rows, from the plan's own review), and the changed specification and
 plan were reviewed again before the RTL, from the requirements and those
 documents alone, by working the write, reset, loss and scan cases cycle by
-cycle (K rows). The table keeps every finding, what was done about it, and
+cycle (K rows). That pass worked, without a finding, lowering and raising
+at leads of 0, 6, 254, 255 and 256, a gain-only write, a resync and
+``rst_tp_n`` around a write, lost, disabled and unstarted links, the
+holding register, the common start, thresholds 0, 254 and 255 and codes 0
+and 255, the latency and the half gating. The table keeps every finding, what was done about it, and
 the test or run that covers it.
 Bench runs are named by their plusargs (the design description lists them); records
 under ``runs/`` by their title.
@@ -580,3 +584,105 @@ under ``runs/`` by their title.
        table (the top's copy at the west ports, offset 0 against +1 at
        the tile pins four or more cycles later).
      - ``make suppress`` (write cases at every lead)
+   * - K1
+     - A later write to a channel does not end an earlier lowering write's
+       span. Link 0 leads by 200, channel 0 holds code 30 at threshold 40,
+       a write lowers it to 10 and a second one 24 cycles later raises it
+       to 25 or rewrites the gain. Words zeroed against 40 reach the lane
+       after the second write, so tower 0 lacks channel 0's energy for
+       about 44 frames that the raising rule calls exact.
+     - medium
+     - Specification, Writes while traffic runs: a later write of any
+       word does not end the span, and a tower is exact only from the
+       latest bound of all writes to its channel. The top bench opens a
+       new write window only after the last one closed.
+     - ``make suppress`` (lower then raise, lower then gain only)
+   * - K2
+     - A lowering write that ``presetn`` withdraws after ``clk_tp`` took it
+       is performed but never completes, so the rule has no ``PREADY`` to
+       count from.
+     - medium
+     - Such a write counts as completed at the ``pclk`` edge at which
+       ``presetn`` rises (specification, Writes while traffic runs).
+     - not covered by a directed case; the top bench's ``presetn`` cases
+       write other words (listed in the record "Release 1.4")
+   * - K3
+     - The plan gave no split of the 25.3 mW that the change attacks and
+       no expected idle ratio, and left out that the new compares switch
+       with the noise at idle.
+     - medium
+     - Plan, Zero suppression at arrival: split from the release 1.3
+       breakdown and an estimate of about 19 mW, 13%.
+     - ``make power-estimate POWER_STAGE=groute``, ``make power-routed``,
+       ``make power-corners``; record "Release 1.4"
+   * - K4
+     - The plan gave held-word latency only for leads of 255 and 256. A
+       lag loss at the start also leaves one or two held words at leads of
+       254 and 255, so word 3 leaves in cycle 22 or 23 after a later loss.
+     - low
+     - Plan wording follows the specification (Skew and the holding
+       register).
+     - bench ``test=lead`` (leads 255 and 256); the lag-loss variants are
+       not a bench case
+   * - K5
+     - The lowering span started at the write's completion. In one frame
+       phase in four the output frame already on the ports then uses the
+       new gain on depth 3 and was called exact with the old constants.
+     - low
+     - The span starts at the output frame on the ports when the write
+       completes.
+     - ``make suppress`` (write at each frame phase)
+   * - K6
+     - Rewriting every ``GAIN`` word after a scan shift makes the two copies
+       agree but leaves the control state shifted, and the copy cannot be
+       read to check it.
+     - low
+     - Specification, Scan and test: ``rst_tp_n`` is required after any
+       cycle with ``scan_en`` high.
+     - ``make scan-shift`` (netlist shift, then reset)
+   * - K7
+     - The interface description said that a frame whose depth-0 word is
+       on the tile pins in cycle n + 1 or later uses only new values, which
+       is false at the top for a lowered threshold at a lead.
+     - low
+     - The sentence is limited to the tile's own constants, with the top's
+       extra condition after it.
+     - ``make suppress`` (lowered threshold at leads)
+   * - K8
+     - The example said every frame whose link-0 word arrived before
+       ``PREADY`` was judged against 40, which is wrong for the ten cycles
+       from the write to ``PREADY``.
+     - low
+     - Wording: can have been judged.
+     - none, wording only
+   * - K9
+     - The plan said the depth count selects four thresholds for a word;
+       one applies to each of its two samples.
+     - low
+     - Wording.
+     - none, wording only
+   * - K10
+     - The timing budget assumed the input registers in the strip, while
+       the placer puts most of them up to 0.8 mm east, which costs the D
+       path and the gated clock 0.3 to 0.5 ns.
+     - low
+     - The budget is restated with that distance (about 1 ns left on the
+       enables); the copies and gates are held in the strip.
+     - top timing at global route and sign-off (link ports to the input
+       registers and the half gates); record "Release 1.4"
+   * - K11
+     - The plan's 45,000 um2 for the change was below the copies' flops
+       alone.
+     - low
+     - Recounted from synthesis: 62,661 um2, 66.5% of the core outside
+       the tiles at final area.
+     - ``make synth``, ``make check-floorplan``
+   * - K12
+     - "Enabled links" in the bound could be read as the register's value.
+       A link whose enable was cleared without a resync still runs and
+       leads.
+     - low
+     - The bound counts the links enabled at the last common start that
+       are not lost.
+     - ``make suppress`` (enable cleared without resync, if the case is
+       built; see the record)

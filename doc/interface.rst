@@ -354,9 +354,13 @@ word                                      cycle counted   offset
 ``WINDOWd``                               m, tile pins    -5
 ========================================  ==============  ======
 
-A frame whose depth-0 word is in cycle n + 1 or later uses only new
-values, and one whose depth-3 word is in cycle n - 6 or earlier
-(``sum_valid`` in cycle n + 2 or earlier) uses only old ones. The frames in
+For the tile's own constants, a frame whose depth-0 word is in cycle n + 1
+or later uses only new values, and one whose depth-3 word is in cycle
+n - 6 or earlier (``sum_valid`` in cycle n + 2 or earlier) uses only old
+ones. At the top a lowered threshold also needs every word of the frame to
+have arrived on the west ports in cycle n or later, since a word that
+arrived earlier was judged against the old value (specification, Writes
+while traffic runs). The frames in
 between can mix old and new values word by word. For example, after a
 ``GAIN`` write in cycle n, a sample of that depth in cycle n - 1 is judged
 against the old threshold but scaled with the new gain.

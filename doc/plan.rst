@@ -163,7 +163,8 @@ beside the read controller that their write decision waits for.
 The width is what is left of the frozen area at this height: 6,041 sites
 (2,899.68 um of core), a die of 2,919.84 x 1,950.48 um, 5,695,073 um2,
 aspect 1.497. The own cells and the SRAMs at their final area fill 63.5% of
-the core outside the tiles by the outline rule, above the 62% floor. The
+the core outside the tiles by the outline rule, above the 62% floor, and
+66.5% since the threshold copies came in (Zero suppression at arrival). The
 east strip is 521 um wide.
 
 The record "Top: outline at 1.5:1" gives the attempts at global route that
@@ -209,8 +210,10 @@ boundary the controller waits while the latest remaining link is part way
 into the frame, drops it once it is complete, and resumes in step. Each
 link reports whether the word it writes in this cycle is the next one to be
 read (``in_step``), from the same unread count as the drop decision. The
-held words still cost one cycle each, so word 3 leaves in cycle 22 or 23 at
-leads of 255 and 256, and in cycle 21 after every other loss. Cell counts
+held words still cost one cycle each, so word 3 leaves in cycle 22 or 23
+when the leading link holds one or two words (a lead of 255 or 256, or of
+254 or 255 after a lag loss at the start), and in cycle 21 after every
+other loss. Cell counts
 are from ``make synth`` of each RTL.
 
 Zero suppression at arrival
@@ -236,7 +239,8 @@ Each link has, in the west strip beside its input register:
   that link and one gate per channel behind it, so that the copy's clock
   stops at twelve gates at idle;
 * a 2-bit arrival depth count (specification, Alignment) whose value
-  selects the four thresholds that apply to the word now on the ports;
+  selects, for each of the two samples of the word now on the ports, the
+  threshold of its channel out of its tower's four;
 * two 8-bit compares, one per sample, and the gating of the input
   register's two halves: a half loads when its new sample is a hit or when
   it holds a nonzero sample, so at idle the half keeps its zero and its
@@ -260,8 +264,14 @@ setup uncertainty, which leaves about 3.7 ns from the port to an input
 register's D pin. The depth count is a register, so the threshold mux
 settles about 1 ns into the cycle, before the sample does, and only the
 8-bit compare and one AND stand between the port buffer and the D pin,
-about 1 ns. The half gates' enables add an OR and the gate's lead of about
-0.7 ns, which still leaves about 1.5 ns. If the enables missed, the halves
+about 1.2 ns. The half gates' enables add an OR and the gate's lead of
+about 0.7 ns. The input registers are not held in the strip: the placer
+puts most of them in the pair channels and the spine, up to about 0.8 mm
+east of the ports, and that wire costs the D path and the gated clock
+about 0.3 to 0.5 ns, which leaves the enables about 1 ns. The copies, the
+arrival counts and all the new gates are held in the strip, since placed
+freely the copies spread over the whole die and their outputs crossed back
+to the ports (record "Release 1.4"). If the enables missed, the halves
 would fall back to the valid gate, which keeps the zeros and loses only the
 clock saving.
 
@@ -269,12 +279,31 @@ Port diodes. Every gate on an input port's net is padded by a diode's
 width from placement on and locked once its diode is placed beside it
 (record "Top: port diodes beside their gates"). The port net still ends at one input buffer
 per bit, and the compares and gates sit behind it, so the padding and the
-diodes are unchanged. The strip is 110 um wide, and the copies add about
-45,000 um2 of cells (768 scan flops, 108 gates, the muxes and compares) to
-the core outside the tiles, about 2.8 mm2.
+diodes are unchanged. The strip is 110 um wide (about 0.21 mm2). The
+change adds 792 flops (the copies and the arrival counts), 132 gates and
+the muxes, compares and ANDs, 62,661 um2 of synthesis area (``make
+synth``), about 87,000 um2 after the scan swap and the growth from tree and
+repair. That takes the own cells and SRAMs from 63.3% to 66.5% of the core
+outside the tiles at their final area (floorplan log), above the 62% floor,
+with the die unchanged.
+
+Expected saving at idle. The record "Release 1.3" splits the 25.3 mW of
+the raw-word units at idle, typical corner, as follows: link receive and
+SRAM write 16.96 mW (data flops 7.78, their clock leaves 3.66, hold and
+repair buffers 2.69, the rest clock tree, gates and control), the SRAMs'
+pins and clocks 2.94 mW, tile inputs 0.90 mW, lane L0 3.37 mW and hit tags
+1.08 mW. Of these the data toggles (about 6 mW in the input, holding and
+read data flops, 2.7 mW of buffers, 1.9 mW at the SRAM pins and the tile
+inputs, and about 3 mW in L0 and the tags) stop with the zeros, and the
+input halves' leaves (about 1.5 mW) with their gates. The SRAMs' own
+accesses, one write and one read a cycle, stay, and they are counted apart.
+The new compares, muxes and ANDs switch with the noise, which we put at
+about 1 mW. The estimate is idle near 19 mW, about 13% of full load, and
+it rests on the simulated activity of release 1.3's netlists.
 
 The change adds no pipeline stage, so the latency stays at 21 cycles, and
-at 22 and 23 at leads of 255 and 256 after a loss. At full load its cost
+at 22 or 23 after a loss when the leading link holds one or two words (a
+lead of 255 or 256, or of 254 or 255 after a lag loss at the start). At full load its cost
 is the copies' gates and the compares and muxes, which switch with the
 arriving words.
 

@@ -415,22 +415,28 @@ higher value at arrival, and a sample that the top set to 0 then cannot
 become a hit in the lane. Old and new values can therefore mix until every
 word of an output frame arrived after the write. The outputs of the
 written channel's tower are undefined in value (but well formed) from the
-write's completion, and exact from the third output frame after
-``PREADY`` or from the first output frame whose words all arrived on the
-west ports after ``PREADY``, whichever is later. Here a word arrives in
-the ``clk_tp`` cycle in which it is on the west ports with ``link_valid``,
-and after ``PREADY`` means in a cycle that begins after the ``pclk`` edge
-at which the write completes. Only the enabled links that are not lost
-count, and the leading one among them sets the bound.
+output frame on the east ports when the write completes, and exact from
+the third output frame after ``PREADY`` or from the first output frame
+whose words all arrived on the west ports after ``PREADY``, whichever is
+later. Here a word arrives in the ``clk_tp`` cycle in which it is on the
+west ports with ``link_valid``, and after ``PREADY`` means in a cycle that
+begins after the ``pclk`` edge at which the write completes. Only the links
+enabled at the last common start that are not lost count, and the leading
+one among them sets the bound. A later write to the same channel, of any
+word, does not end this span: the tower is exact only from the latest of
+the bounds of all writes to its channel. A lowering write that ``presetn``
+withdraws after ``clk_tp`` has taken it (``presetn`` alone) counts as
+completed at the ``pclk`` edge at which ``presetn`` rises.
 
 For example, take the links aligned except link 0, which leads the
 others by 200 cycles (50 frames), and channel 0 (tower 0, depth 0) with a
 threshold of 40 and samples of code 20. Software lowers the threshold to
 10. Output frame F leaves word 0 in cycle ``c + 18``, where ``c`` is the
 cycle of its depth-0 word on the latest link, and its link-0 words arrived
-in cycles ``c - 200`` to ``c - 197``. Every frame whose link-0 depth-0 word
-arrived before ``PREADY`` reached the top while the threshold there was
-still 40, so tower 0 of those frames can lack the energy of channel 0,
+in cycles ``c - 200`` to ``c - 197``. A frame whose link-0 depth-0 word
+arrived before ``PREADY`` can have reached the top while the threshold
+there was still 40, so tower 0 of such a frame can lack the energy of
+channel 0,
 which the new threshold counts. The first output frame after ``PREADY`` has
 ``c`` just above ``R - 18``, where ``R`` is the cycle of ``PREADY``, and
 tower 0 is exact again from the first frame with ``c - 200`` above ``R``,
@@ -510,8 +516,9 @@ and ``scan_out[4t+c]``, and has four ``clk_tp`` chains (16 to 19) and one
 ``pclk`` chain (20) of its own. No chain mixes clocks, and no chain ends on
 a synchronizer's first stage.
 
-While ``scan_en`` is high every clock gate is open, so the top's threshold
-copy and the lanes' constants load whatever their inputs carry, and the two
-copies of a threshold need not agree afterwards. After any cycle with
-``scan_en`` high, assert ``rst_tp_n``, which returns both copies to their
-defaults, or write every ``GAIN`` word again.
+While ``scan_en`` is high every clock gate is open and every flop loads
+in every cycle, so the control state, the top's threshold copy and the
+lanes' constants hold arbitrary values afterwards, and the two copies of a
+threshold need not agree. The copy cannot be read over APB. After any
+cycle with ``scan_en`` high, assert ``rst_tp_n``, which returns every
+``clk_tp`` register and both copies to their reset values.
