@@ -29,7 +29,8 @@ module tpg_config (
     output logic [3:0]   cfg_select,
     output logic [7:0]   cfg_addr,
     output logic [31:0]  cfg_wdata,
-    input  logic [127:0] cfg_rdata
+    input  logic [127:0] cfg_rdata,
+    output logic         threshold_write
 );
 
     localparam logic [31:0] ID_VALUE = 32'h5450_4701;
@@ -85,6 +86,10 @@ module tpg_config (
     assign control_write   = accepted & ~tile_access & held_write & (register_index == 3'd1);
     assign finish_write    = accepted & ~tile_access & held_write & (register_index == 3'd4);
     assign done_now        = start & ~tile_read_start;
+
+    // A GAIN write also loads the links' threshold copy, at the edge that
+    // loads the configuration bus register
+    assign threshold_write = tile_start & held_write & held_address[10] & (held_address[1:0] == 2'd1);
 
     // handshake and tile read wait
     always_ff @(posedge clk or negedge rst_n) begin

@@ -1,12 +1,16 @@
-// One link from its west port to its read data register. The input register
-// feeds the start and marker checks and then SRAM port A, either directly or
-// through a two-word holding register while the head word's slot is still
-// unread. The unread count is the link's written count minus the freed count
-// of the read controller (slots read or dropped), so a write may go ahead
-// while it is below 256. Port B reads at the shared read address, and the
-// read data register takes the SRAM output directly; the lost mask is
+// One link from its west port to its read data register. Each arriving sample
+// is compared with this link's copy of its channel's threshold and goes on as
+// 0 unless it is a hit, so that pedestal noise stops at the port. The input
+// register feeds the start and marker checks and then SRAM port A, either
+// directly or through a two-word holding register while the head word's slot
+// is still unread. The unread count is the link's written count minus the
+// freed count of the read controller (slots read or dropped), so a write may
+// go ahead while it is below 256. Port B reads at the shared read address, and
+// the read data register takes the SRAM output directly; the lost mask is
 // applied behind it.
-module tpg_link_in (
+module tpg_link_in #(
+    parameter int INDEX = 0
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -22,6 +26,10 @@ module tpg_link_in (
     input  logic [8:0]  freed_count,
     input  logic        drop,
     input  logic        sram_valid,
+    input  logic        threshold_write,
+    input  logic [5:0]  threshold_tower,
+    input  logic [1:0]  threshold_depth,
+    input  logic [7:0]  threshold_code,
     output logic        reach,
     output logic        running,
     output logic        waiting_alone,
@@ -33,7 +41,17 @@ module tpg_link_in (
     output logic        rd_lost
 );
 
-    logic        input_clock;
+    localparam logic [7:0] THRESHOLD_RESET = 8'd8;
+
+    logic        threshold_link;
+    logic        threshold_clock;
+    logic [7:0]  threshold [8];
+    logic [1:0]  arrival_depth;
+    logic [7:0]  threshold_now [2];
+    logic [1:0]  hit;
+    logic [31:0] arrival_data;
+    logic [1:0]  input_open;
+    logic [1:0]  input_clock;
     logic        input_valid;
     logic        input_frame;
     logic [31:0] input_data;
@@ -59,8 +77,10 @@ module tpg_link_in (
     logic        hold_second_load;
     logic        hold_first_open;
     logic        hold_second_open;
-    logic        hold_first_clock;
-    logic        hold_second_clock;
+    logic [1:0]  hold_first_half_open;
+    logic [1:0]  hold_second_half_open;
+    logic [1:0]  hold_first_clock;
+    logic [1:0]  hold_second_clock;
     logic [31:0] hold_first_next;
     logic [8:0]  unread_count;
     logic        unread_high;
@@ -84,29 +104,88 @@ module tpg_link_in (
     logic        read_data_clock;
     logic [31:0] read_word;
 
-    // input register
-    tpg_clock_gate u_input_gate (
+    // threshold copy
+    // One gate for the link in front of one gate per channel, so that the
+    // copy's clock stops at the link gate between writes.
+    assign threshold_link = threshold_write & (threshold_tower[5:1] == 5'(INDEX));
+
+    tpg_clock_gate u_threshold_gate (
         .clk        (clk),
-        .enable     (link_valid),
+        .enable     (threshold_link),
         .test_enable(scan_en),
-        .gated_clk  (input_clock)
+        .gated_clk  (threshold_clock)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            input_valid <= 1'b0;
-        end else begin
-            input_valid <= link_valid;
+    for (genvar c = 0; c < 8; c++) begin : g_channel
+        logic channel_clock;
+
+        tpg_clock_gate u_threshold_gate (
+            .clk        (threshold_clock),
+            .enable     (threshold_link & (threshold_tower[0] == c[2]) & (threshold_depth == c[1:0])),
+            .test_enable(scan_en),
+            .gated_clk  (channel_clock)
+        );
+
+        always_ff @(posedge channel_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                threshold[c] <= THRESHOLD_RESET;
+            end else begin
+                threshold[c] <= threshold_code;
+            end
         end
     end
 
-    always_ff @(posedge input_clock or negedge rst_n) begin
+    // arrival depth
+    // The depth of the word on the port, counted from the words before it, so
+    // that the threshold select is settled before the sample arrives.
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            input_frame <= 1'b0;
-            input_data  <= 32'd0;
+            arrival_depth <= 2'd0;
+        end else if (!link_valid) begin
+            arrival_depth <= 2'd0;
+        end else if (link_frame) begin
+            arrival_depth <= 2'd1;
         end else begin
+            arrival_depth <= arrival_depth + 2'd1;
+        end
+    end
+
+    // compare at arrival
+    for (genvar k = 0; k < 2; k++) begin : g_sample
+        assign threshold_now[k]       = threshold[4*k + int'(arrival_depth)];
+        assign hit[k]                 = link_data[16*k+:8] > threshold_now[k];
+        assign arrival_data[16*k+:16] = hit[k] ? link_data[16*k+:16] : 16'd0;
+    end
+
+    // input register
+    // A half loads a hit, or a zero over a hit, so at idle it keeps its zero
+    // and its clock stops.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid <= 1'b0;
+            input_frame <= 1'b0;
+        end else begin
+            input_valid <= link_valid;
             input_frame <= link_frame;
-            input_data  <= link_data;
+        end
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_input
+        assign input_open[k] = link_valid & (hit[k] | (|input_data[16*k+:8]));
+
+        tpg_clock_gate u_input_gate (
+            .clk        (clk),
+            .enable     (input_open[k]),
+            .test_enable(scan_en),
+            .gated_clk  (input_clock[k])
+        );
+
+        always_ff @(posedge input_clock[k] or negedge rst_n) begin
+            if (!rst_n) begin
+                input_data[16*k+:16] <= 16'd0;
+            end else begin
+                input_data[16*k+:16] <= arrival_data[16*k+:16];
+            end
         end
     end
 
@@ -207,33 +286,39 @@ module tpg_link_in (
     assign hold_first_open  = (hold_empty & good_word & (~slot_free | ~active)) | (~hold_empty & (good_word | hold_full));
     assign hold_second_open = good_word & ~hold_empty;
 
-    tpg_clock_gate u_hold_first_gate (
-        .clk        (clk),
-        .enable     (hold_first_open),
-        .test_enable(scan_en),
-        .gated_clk  (hold_first_clock)
-    );
+    // A half whose old and new samples are both zero keeps its clock stopped
+    for (genvar k = 0; k < 2; k++) begin : g_hold
+        assign hold_first_half_open[k]  = hold_first_open & ((|hold_first_next[16*k+:8]) | (|hold_first[16*k+:8]));
+        assign hold_second_half_open[k] = hold_second_open & ((|input_data[16*k+:8]) | (|hold_second[16*k+:8]));
 
-    always_ff @(posedge hold_first_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            hold_first <= 32'd0;
-        end else begin
-            hold_first <= hold_first_load ? hold_first_next : hold_first;
+        tpg_clock_gate u_hold_first_gate (
+            .clk        (clk),
+            .enable     (hold_first_half_open[k]),
+            .test_enable(scan_en),
+            .gated_clk  (hold_first_clock[k])
+        );
+
+        always_ff @(posedge hold_first_clock[k] or negedge rst_n) begin
+            if (!rst_n) begin
+                hold_first[16*k+:16] <= 16'd0;
+            end else begin
+                hold_first[16*k+:16] <= hold_first_load ? hold_first_next[16*k+:16] : hold_first[16*k+:16];
+            end
         end
-    end
 
-    tpg_clock_gate u_hold_second_gate (
-        .clk        (clk),
-        .enable     (hold_second_open),
-        .test_enable(scan_en),
-        .gated_clk  (hold_second_clock)
-    );
+        tpg_clock_gate u_hold_second_gate (
+            .clk        (clk),
+            .enable     (hold_second_half_open[k]),
+            .test_enable(scan_en),
+            .gated_clk  (hold_second_clock[k])
+        );
 
-    always_ff @(posedge hold_second_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            hold_second <= 32'd0;
-        end else begin
-            hold_second <= hold_second_load ? input_data : hold_second;
+        always_ff @(posedge hold_second_clock[k] or negedge rst_n) begin
+            if (!rst_n) begin
+                hold_second[16*k+:16] <= 16'd0;
+            end else begin
+                hold_second[16*k+:16] <= hold_second_load ? input_data[16*k+:16] : hold_second[16*k+:16];
+            end
         end
     end
 

@@ -57,6 +57,7 @@ module tpg_top (
     logic [7:0]   cfg_addr;
     logic [31:0]  cfg_wdata;
     logic [127:0] cfg_rdata;
+    logic         threshold_write;
     logic         rd_valid;
     logic [1:0]   rd_depth;
     logic [383:0] rd_data;
@@ -140,7 +141,8 @@ module tpg_top (
         .cfg_select     (cfg_select),
         .cfg_addr       (cfg_addr),
         .cfg_wdata      (cfg_wdata),
-        .cfg_rdata      (cfg_rdata)
+        .cfg_rdata      (cfg_rdata),
+        .threshold_write(threshold_write)
     );
 
     // alignment
@@ -154,6 +156,10 @@ module tpg_top (
         .link_frame    (link_frame),
         .link_enable   (link_enable),
         .resync        (resync_align),
+        .threshold_write(threshold_write),
+        .threshold_tower(held_address[9:4]),
+        .threshold_depth(held_address[3:2]),
+        .threshold_code (held_write_data[23:16]),
         .rd_valid      (rd_valid),
         .rd_depth      (rd_depth),
         .rd_data       (rd_data),
