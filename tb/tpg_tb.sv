@@ -184,6 +184,7 @@ module tpg_tb;
     int          window_undefined [TOWERS];
     int          window_frames_after;
     longint      window_ready_cycle;
+    bit          window_lowered;
     config_t     window_old_cfg;
     config_t     window_new_cfg;
 
@@ -458,7 +459,8 @@ module tpg_tb;
             return expected;
         if (observed == tower_word(in, window_old_cfg, tower) || observed == tower_word(in, window_new_cfg, tower))
             return observed;
-        if (window_undefined[tower] < 2 && observed[31:24] == expected[31:24] && observed[22:19] == expected[22:19]) begin
+        if ((window_undefined[tower] < 2 || window_lowered) && observed[31:24] == expected[31:24]
+            && observed[22:19] == expected[22:19]) begin
             window_undefined[tower]++;
             return observed;
         end
@@ -508,10 +510,11 @@ module tpg_tb;
             output_stopped = 1;
         end
 
-        // Write windows close with the third output frame after PREADY
+        // Write windows close with the third output frame after PREADY, and a lowered threshold's window
+        // not before the first frame whose words all arrived after PREADY
         if (window_open && window_ready && word0_cycle > window_ready_cycle) begin
             window_frames_after++;
-            if (window_frames_after >= 3)
+            if (window_frames_after >= 3 && !(window_lowered && arrived_before(full_number, window_ready_cycle)))
                 window_open = 0;
         end
 
@@ -793,10 +796,21 @@ module tpg_tb;
         return is_channel_address(addr) || is_window_address(addr) || addr == ADDR_FINISH;
     endfunction
 
+    // Whether a word of the frame on an enabled link that delivered it arrived at or before the cycle
+    function automatic bit arrived_before(longint number, longint at);
+        for (int l = 0; l < LINKS; l++)
+            if (epoch_enable[l] && frame_delivered(l, number) && link_start[l] + 4*number <= at)
+                return 1;
+        return 0;
+    endfunction
+
     function automatic void open_write_window(logic [15:0] addr, logic [31:0] data);
         window_old_cfg = cfg_model;
         window_new_cfg = cfg_model;
         register_write(window_new_cfg, addr, data);
+        window_lowered = is_channel_address(addr) && addr[3:2] == 2'(WORD_GAIN)
+                         && window_new_cfg.channel[channel_of(addr)][WORD_GAIN][23:16]
+                            < window_old_cfg.channel[channel_of(addr)][WORD_GAIN][23:16];
         for (int t = 0; t < TOWERS; t++) begin
             window_towers[t] = is_channel_address(addr) ? channel_of(addr) / 4 == t : 1'b1;
             window_undefined[t] = 0;
