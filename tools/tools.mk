@@ -39,6 +39,9 @@ SIM_OPTIONS = -nospecify -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)
 # Directed hit cases of the tile, on the RTL or a patched copy of it
 TILE_HITS_SIM = $(SIM) --top tpg_tile_hits_tb --threads $(THREADS) $(SIM_OPTIONS)
 
+# Directed cases of the top's arrival compare, on the RTL or a patched copy of it
+SUPPRESS_SIM = $(SIM) --top tpg_suppress_tb --threads $(THREADS) $(SIM_OPTIONS)
+
 # Equivalence
 EQUIV = eqcheck
 EQUIV_VERSION = eqcheck --version
