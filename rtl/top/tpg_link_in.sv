@@ -286,10 +286,13 @@ module tpg_link_in #(
     assign hold_first_open  = (hold_empty & good_word & (~slot_free | ~active)) | (~hold_empty & (good_word | hold_full));
     assign hold_second_open = good_word & ~hold_empty;
 
-    // A half whose old and new samples are both zero keeps its clock stopped
+    // A half whose old and new samples are both zero keeps its clock stopped.
+    // The second word only means something while the register is full, so a
+    // stale sample left there by a resync or a drop is cleared at once;
+    // otherwise its gate would stay open for good at a lead of 255.
     for (genvar k = 0; k < 2; k++) begin : g_hold
         assign hold_first_half_open[k]  = hold_first_open & ((|hold_first_next[16*k+:8]) | (|hold_first[16*k+:8]));
-        assign hold_second_half_open[k] = hold_second_open & ((|input_data[16*k+:8]) | (|hold_second[16*k+:8]));
+        assign hold_second_half_open[k] = (hold_second_open & (|input_data[16*k+:8])) | (|hold_second[16*k+:8]);
 
         tpg_clock_gate u_hold_first_gate (
             .clk        (clk),
@@ -317,7 +320,8 @@ module tpg_link_in #(
             if (!rst_n) begin
                 hold_second[16*k+:16] <= 16'd0;
             end else begin
-                hold_second[16*k+:16] <= hold_second_load ? input_data[16*k+:16] : hold_second[16*k+:16];
+                hold_second[16*k+:16] <= hold_second_load ? input_data[16*k+:16]
+                                         : hold_full ? hold_second[16*k+:16] : 16'd0;
             end
         end
     end
