@@ -602,10 +602,12 @@ under ``runs/`` by their title.
        is performed but never completes, so the rule has no ``PREADY`` to
        count from.
      - medium
-     - Such a write counts as completed at the ``pclk`` edge at which
-       ``presetn`` rises (specification, Writes while traffic runs).
-     - not covered by a directed case; the top bench's ``presetn`` cases
-       write other words (listed in the record "Release 1.4")
+     - The bound counts from the ``pclk`` edge at which ``presetn``
+       rises. The directed bench then found that frames leaving before that
+       edge already carry the new value, since ``clk_tp`` performs the write
+       earlier, so the span opens with the access's setup phase
+       (specification, Writes while traffic runs).
+     - ``make suppress`` (``write_presetn``, ``write_presetn_aligned``)
    * - K3
      - The plan gave no split of the 25.3 mW that the change attacks and
        no expected idle ratio, and left out that the new compares switch
@@ -622,8 +624,8 @@ under ``runs/`` by their title.
      - low
      - Plan wording follows the specification (Skew and the holding
        register).
-     - bench ``test=lead`` (leads 255 and 256); the lag-loss variants are
-       not a bench case
+     - bench ``test=lead`` (leads 255 and 256); ``make suppress``
+       (``lag_loss_lead``, leads 254 and 255)
    * - K5
      - The lowering span started at the write's completion. In one frame
        phase in four the output frame already on the ports then uses the

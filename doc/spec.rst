@@ -425,8 +425,11 @@ enabled at the last common start that are not lost count, and the leading
 one among them sets the bound. A later write to the same channel, of any
 word, does not end this span: the tower is exact only from the latest of
 the bounds of all writes to its channel. A lowering write that ``presetn``
-withdraws after ``clk_tp`` has taken it (``presetn`` alone) counts as
-completed at the ``pclk`` edge at which ``presetn`` rises.
+withdraws after ``clk_tp`` has taken it (``presetn`` alone) has no
+``PREADY``. Its tower is undefined from the output frame on the east ports
+when the access's setup phase begins, since ``clk_tp`` may perform the
+write at any time after that, and its bound counts from the ``pclk`` edge
+at which ``presetn`` rises in place of ``PREADY``.
 
 For example, take the links aligned except link 0, which leads the
 others by 200 cycles (50 frames), and channel 0 (tower 0, depth 0) with a
