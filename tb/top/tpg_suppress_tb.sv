@@ -60,6 +60,7 @@ module tpg_suppress_tb;
         bit     lowered;
         bit     must_close;
         bit     ready;
+        bit     withdrawn;
         longint ready_cycle;
         longint arrival_frame;
         int     frames_after;
@@ -755,6 +756,7 @@ module tpg_suppress_tb;
                          && data[23:16] < cfg_model.channel[channel_of(addr)][WORD_GAIN][23:16];
         window.must_close = must_close;
         window.ready = 0;
+        window.withdrawn = 0;
         window.frames_after = 0;
         window.differing = 0;
         window.differing_alone = 0;
@@ -762,11 +764,13 @@ module tpg_suppress_tb;
         return window.id;
     endfunction
 
-    // Frames that left the east ports before the cycle of completion keep the old values
-    function automatic void complete_window(int id, longint ready);
+    // Frames that left the east ports before the cycle `open_from` keep the old values, and the bound
+    // counts from `ready`, the first cycle after the completing edge
+    function automatic void complete_window(int id, longint ready, longint open_from, bit withdrawn = 0);
         foreach (windows[index])
             if (windows[index].id == id) begin
                 windows[index].ready = 1;
+                windows[index].withdrawn = withdrawn;
                 windows[index].ready_cycle = ready;
                 windows[index].arrival_frame = arrival_frame(ready);
                 if (windows[index].must_close)
@@ -776,10 +780,11 @@ module tpg_suppress_tb;
             held_check_t check = held_checks[index];
             if (check.window != id)
                 continue;
-            if (check.word3 < ready - 1 && check.observed != check.expected)
+            if (check.word3 < open_from - 1 && check.observed != check.expected)
                 fail($sformatf({"frame %0d tower %0d: got %08h, expected %08h with the old value; word 3 left in cycle %0d, ",
-                                "before the write completed in cycle %0d"}, check.frame, check.tower, check.observed,
-                               check.expected, check.word3, ready - 1));
+                                "before the %s in cycle %0d"}, check.frame, check.tower, check.observed,
+                               check.expected, check.word3,
+                               withdrawn ? "access's setup phase began" : "write completed", open_from - 1));
             held_checks.delete(index);
         end
     endfunction
@@ -877,10 +882,10 @@ module tpg_suppress_tb;
         end
         for (int index = closing.size() - 1; index >= 0; index--) begin
             window_t window = windows[closing[index]];
-            $display("figures write %s: PREADY before cycle %0d (frame phase %0d), exact from frame %0d, the %0d%s output frame after PREADY; the tower differed from the new model in %0d frames before, %0d of them under this write alone",
-                     window.label, window.ready_cycle, int'((window.ready_cycle - latest_start) % 4), full,
-                     window.frames_after, window.frames_after == 3 ? "rd" : "th", window.differing,
-                     window.differing_alone);
+            $display("figures write %s: %s before cycle %0d (frame phase %0d), exact from frame %0d, the %0d%s output frame after it; the tower differed from the new model in %0d frames before, %0d of them under this write alone",
+                     window.label, window.withdrawn ? "presetn high" : "PREADY", window.ready_cycle,
+                     int'((window.ready_cycle - latest_start) % 4), full, window.frames_after,
+                     window.frames_after == 3 ? "rd" : "th", window.differing, window.differing_alone);
             windows.delete(closing[index]);
         end
         for (int t = 0; t < TOWERS; t++)
@@ -1128,7 +1133,7 @@ module tpg_suppress_tb;
             fail($sformatf("write of %08h to %04h refused", data, addr));
         else
             register_write(cfg_model, addr, data);
-        complete_window(id, ready);
+        complete_window(id, ready, ready);
     endtask
 
     task automatic write_gain(int channel, logic [7:0] threshold, logic [9:0] gain, string label = "",
@@ -1576,16 +1581,20 @@ module tpg_suppress_tb;
         end_case();
     endtask
 
-    // A lowering write that presetn withdraws after clk_tp took it counts from the edge that sees presetn high
+    // A lowering write that presetn withdraws after clk_tp took it has no PREADY. Its tower is open from
+    // the frame on the east ports when the setup phase begins, and its bound counts from the pclk edge
+    // at which presetn rises.
     task automatic withdrawn_write(int channel, logic [7:0] threshold, string label);
         logic [15:0] addr = channel_address(channel / 4, channel % 4, WORD_GAIN);
         logic [31:0] data = {8'd0, threshold, 16'h03FF};
         int          id = open_window(addr, data, label, 1);
+        longint      setup;
         bus_pending = 1;
         bus_seen = 0;
         bus_addr = addr;
         bus_data = data;
         @(negedge pclk);
+        setup = cycle + 1;
         apb_psel    = 1'b1;
         apb_penable = 1'b0;
         apb_pwrite  = 1'b1;
@@ -1603,9 +1612,8 @@ module tpg_suppress_tb;
         #(8 * pclk_period_ns);
         @(negedge pclk);
         presetn = 1'b1;
-        @(posedge pclk);
         register_write(cfg_model, addr, data);
-        complete_window(id, cycle + 1);
+        complete_window(id, cycle + 1, setup, 1);
         #(6 * pclk_period_ns);
     endtask
 
