@@ -1,7 +1,9 @@
 // One link from its west port to its read data register. Each arriving sample
-// is compared with this link's copy of its channel's threshold and goes on as
-// 0 unless it is a hit, so that pedestal noise stops at the port. The input
-// register feeds the start and marker checks and then SRAM port A, either
+// is compared with this link's copy of its channel's threshold. The input
+// register loads a sample only when it is a hit, and the registered hit masks
+// it on the way out, so a non-hit goes on as 0 and pedestal noise stops at
+// the port. The input register feeds the start and marker checks and then
+// SRAM port A, either
 // directly or through a two-word holding register while the head word's slot
 // is still unread. The unread count is the link's written count minus the
 // freed count of the read controller (slots read or dropped), so a write may
@@ -49,8 +51,9 @@ module tpg_link_in #(
     logic [1:0]  arrival_depth;
     logic [7:0]  threshold_now [2];
     logic [1:0]  hit;
-    logic [31:0] arrival_data;
     logic [1:0]  input_open;
+    logic [1:0]  input_hit;
+    logic [31:0] input_word;
     logic [1:0]  input_clock;
     logic        input_valid;
     logic        input_frame;
@@ -152,26 +155,29 @@ module tpg_link_in #(
 
     // compare at arrival
     for (genvar k = 0; k < 2; k++) begin : g_sample
-        assign threshold_now[k]       = threshold[4*k + int'(arrival_depth)];
-        assign hit[k]                 = link_data[16*k+:8] > threshold_now[k];
-        assign arrival_data[16*k+:16] = hit[k] ? link_data[16*k+:16] : 16'd0;
+        assign threshold_now[k] = threshold[4*k + int'(arrival_depth)];
+        assign hit[k]           = link_data[16*k+:8] > threshold_now[k];
     end
 
     // input register
-    // A half loads a hit, or a zero over a hit, so at idle it keeps its zero
-    // and its clock stops.
+    // A half loads only a hit and keeps it while non-hits pass, so at idle its
+    // clock stops. Its registered hit masks it to 0 for those words. The mask
+    // comes after the register, because zeroing before it put the compare and
+    // a long wire on the port path and missed setup there.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             input_valid <= 1'b0;
             input_frame <= 1'b0;
+            input_hit   <= 2'b00;
         end else begin
             input_valid <= link_valid;
             input_frame <= link_frame;
+            input_hit   <= hit & {2{link_valid}};
         end
     end
 
     for (genvar k = 0; k < 2; k++) begin : g_input
-        assign input_open[k] = link_valid & (hit[k] | (|input_data[16*k+:8]));
+        assign input_open[k] = link_valid & hit[k];
 
         tpg_clock_gate u_input_gate (
             .clk        (clk),
@@ -184,9 +190,11 @@ module tpg_link_in #(
             if (!rst_n) begin
                 input_data[16*k+:16] <= 16'd0;
             end else begin
-                input_data[16*k+:16] <= arrival_data[16*k+:16];
+                input_data[16*k+:16] <= link_data[16*k+:16];
             end
         end
+
+        assign input_word[16*k+:16] = input_data[16*k+:16] & {16{input_hit[k]}};
     end
 
     // start and marker checks
@@ -267,7 +275,7 @@ module tpg_link_in #(
     assign hold_full        = hold_count == 2'd2;
     assign hold_first_load  = (hold_empty & good_word & ~write_now) | (~hold_empty & write_now & (good_word | hold_full));
     assign hold_second_load = good_word & (hold_full ? write_now : (~hold_empty & ~write_now));
-    assign hold_first_next  = hold_full ? hold_second : input_data;
+    assign hold_first_next  = hold_full ? hold_second : input_word;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -291,8 +299,9 @@ module tpg_link_in #(
     // stale sample left there by a resync or a drop is cleared at once;
     // otherwise its gate would stay open for good at a lead of 255.
     for (genvar k = 0; k < 2; k++) begin : g_hold
-        assign hold_first_half_open[k]  = hold_first_open & ((|hold_first_next[16*k+:8]) | (|hold_first[16*k+:8]));
-        assign hold_second_half_open[k] = (hold_second_open & (|input_data[16*k+:8])) | (|hold_second[16*k+:8]);
+        assign hold_first_half_open[k]  = hold_first_open & ((hold_full ? |hold_second[16*k+:8] : input_hit[k])
+                                                             | (|hold_first[16*k+:8]));
+        assign hold_second_half_open[k] = (hold_second_open & input_hit[k]) | (|hold_second[16*k+:8]);
 
         tpg_clock_gate u_hold_first_gate (
             .clk        (clk),
@@ -320,7 +329,7 @@ module tpg_link_in #(
             if (!rst_n) begin
                 hold_second[16*k+:16] <= 16'd0;
             end else begin
-                hold_second[16*k+:16] <= hold_second_load ? input_data[16*k+:16]
+                hold_second[16*k+:16] <= hold_second_load ? input_word[16*k+:16]
                                          : hold_full ? hold_second[16*k+:16] : 16'd0;
             end
         end
@@ -328,7 +337,7 @@ module tpg_link_in #(
 
     // write port
     assign write_address = {write_count[1:0], write_count[7:2]};
-    assign write_data    = hold_empty ? input_data : hold_first;
+    assign write_data    = hold_empty ? input_word : hold_first;
 
     // The written count runs modulo 512, one bit above the address, so that
     // the unread count reaches 256.
