@@ -46,8 +46,8 @@ Links
 -----
 
 Each link word is compared with the top's copy of the thresholds as it
-arrives and registered as it enters, with every sample that is not a hit
-set to 0 (specification, Hit). ``link_frame`` counts only with
+arrives and registered as it enters. Every sample that is not a hit goes on
+as 0 (specification, Hit). ``link_frame`` counts only with
 ``link_valid``. The alignment rules (common start, loss, skew) are in the
 specification's Alignment section. Link words are ignored while ``rst_tp_n``
 is low or its synchronizer has not yet released.

@@ -241,13 +241,20 @@ Each link has, in the west strip beside its input register:
 * a 2-bit arrival depth count (specification, Alignment) whose value
   selects, for each of the two samples of the word now on the ports, the
   threshold of its channel out of its tower's four;
-* two 8-bit compares, one per sample, and the gating of the input
-  register's two halves: a half loads when its new sample is a hit or when
-  it holds a nonzero sample, so at idle the half keeps its zero and its
-  clock stops. The marker bit has a plain flop.
+* two 8-bit compares, one per sample, whose results gate the input
+  register's two halves and are registered beside them: a half loads only
+  a hit, and its registered hit masks it to 0 on the way to the holding
+  registers and the SRAM, so at idle the halves keep their last hit, their
+  clocks stop and zeros go on. The marker bit has a plain flop.
 
-The holding registers keep their gates and load only when their new half
-or their held half is nonzero, decided from registers. The read data
+The zeroing sits behind the input register rather than before it. In front
+of it, the compare, the zeroing and a wire of up to 1 mm to the registers in
+the pair channels stood on the port path, and with the delay cells that
+hold at the ports needs, global route missed setup by 0.44 ns. Held in the
+strip instead, the registers sent their outputs along the pair channels,
+which then overflowed (record "Release 1.4"). The holding registers keep
+their gates and load only when their new half or their held half is
+nonzero, decided from registers. The read data
 register stays gated by valid alone: a nonzero decode of the SRAM output
 would add about 0.3 ns to a path with 0.54 ns of slack, behind a gate that
 is clocked about 0.7 ns ahead of its registers. At idle it still takes
@@ -263,17 +270,16 @@ Timing at the slow corner. The links' input delay is 2.7 ns with 0.2 ns of
 setup uncertainty, which leaves about 3.7 ns from the port to an input
 register's D pin. The depth count is a register, so the threshold mux
 settles about 1 ns into the cycle, before the sample does, and only the
-8-bit compare and one AND stand between the port buffer and the D pin,
-about 1.2 ns. The half gates' enables add an OR and the gate's lead of
-about 0.7 ns. The input registers are not held in the strip: the placer
-puts most of them in the pair channels and the spine, up to about 0.8 mm
-east of the ports, and that wire costs the D path and the gated clock
-about 0.3 to 0.5 ns, which leaves the enables about 1 ns. The copies, the
-arrival counts and all the new gates are held in the strip, since placed
-freely the copies spread over the whole die and their outputs crossed back
-to the ports (record "Release 1.4"). If the enables missed, the halves
-would fall back to the valid gate, which keeps the zeros and loses only the
-clock saving.
+8-bit compare stands between the port buffer and the registered hit and
+the half gates' enables, about 1.2 ns, and the gate's lead of about 0.7 ns
+leaves about 1.5 ns. The copies, the arrival counts, the registered hits,
+the compares and the half gates are held in the strip, since placed freely
+the copies spread over the whole die and their outputs crossed back to the
+ports (record "Release 1.4"). The input registers stay in the pair channels
+and the spine, as before, so the port's data path is unchanged, and only
+the gated clocks and the hits cross to them. If the enables missed, the
+halves would fall back to the valid gate, with the mask still passing
+zeros, and lose only the clock saving.
 
 Port diodes. Every gate on an input port's net is padded by a diode's
 width from placement on and locked once its diode is placed beside it

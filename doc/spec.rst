@@ -58,8 +58,9 @@ channel.
 
 The compare is made twice. The top keeps its own copy of the 96 threshold
 codes and judges each sample when its word arrives on the west ports, and
-a sample that is not a hit there goes on as 0, into the input register,
-the SRAM and the tile. The lane judges the sample again with its own copy
+a sample that is not a hit there goes on as 0 into the SRAM and the tile
+(the input register loads only hits, and the hit registered beside it
+masks the word on its way out). The lane judges the sample again with its own copy
 of the threshold (Lane pipeline). A sample is a hit only when both compares
 say so. A code of 0 is never a hit, so a sample set to 0 adds nothing
 whatever its other fields held. Both copies are written by the same
