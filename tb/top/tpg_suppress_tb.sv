@@ -610,7 +610,6 @@ module tpg_suppress_tb;
     bit     gates_on;
     bit     hold_checks;
     bit     hold_idle_rule;
-    bit     half_nonzero [LINKS][2];
     int     hits_since_reset [LINKS][2];
     longint last_hit_cycle [LINKS][2];
     int     last_hit_epoch [LINKS][2];
@@ -636,11 +635,8 @@ module tpg_suppress_tb;
                 if (hit && !open)
                     fail($sformatf("link %0d sample %0d: input gate closed with a hit on the port (depth %0d, code %0d, threshold %0d)",
                                    l, k, port_depth[l], code, threshold));
-                if (port_valid[l] && !hit && half_nonzero[l][k] && !open)
-                    fail($sformatf("link %0d sample %0d: input gate closed while a non-hit follows a hit (depth %0d, code %0d, threshold %0d)",
-                                   l, k, port_depth[l], code, threshold));
-                if (!hit && !half_nonzero[l][k] && probe_input_gate[l][k] !== 1'b0)
-                    fail($sformatf("link %0d sample %0d: input gate open at idle (valid %0d, depth %0d, code %0d, threshold %0d)",
+                if (!hit && probe_input_gate[l][k] !== 1'b0)
+                    fail($sformatf("link %0d sample %0d: input gate open without a hit on the port (valid %0d, depth %0d, code %0d, threshold %0d)",
                                    l, k, port_valid[l], port_depth[l], code, threshold));
                 count_check();
 
@@ -659,8 +655,6 @@ module tpg_suppress_tb;
                     count_check();
                 end
 
-                if (port_valid[l])
-                    half_nonzero[l][k] = hit;
                 if (hit) begin
                     hits_since_reset[l][k]++;
                     last_hit_cycle[l][k] = cycle;
@@ -1289,10 +1283,8 @@ module tpg_suppress_tb;
             link_continuous[l] = 0;
             expect_write[l].delete();
             arrival_depth[l] = 0;
-            for (int k = 0; k < 2; k++) begin
-                half_nonzero[l][k] = 0;
+            for (int k = 0; k < 2; k++)
                 hits_since_reset[l][k] = 0;
-            end
         end
         previous_known = 0;
     endtask
