@@ -22,15 +22,17 @@ Writes during traffic). The streams are compared with the reference model
 on the words that the links sent. A written tower is left open from the
 output frame on the east ports when the write completes until its exact
 frame, and frames that left before then must match the old constants. The
-enables of the new clock gates are probed in every cycle.
+enables of the new clock gates are probed in every cycle. An input half's
+gate must be open in a cycle with a hit on its port (``link_valid`` and a
+code above the copy's threshold for that word) and closed in every other
+cycle (specification, Hit; plan, Zero suppression at arrival).
 
 A lowering write that ``presetn`` withdraws follows the corrected text
 (specification, Writes while traffic runs): its tower is open from the
 frame on the east ports when the access's setup phase begins, and its
 bound counts from the ``pclk`` edge at which ``presetn`` rises. The bench
 drives the bus on the falling edge of ``pclk``, so these are the falling
-edges at which ``apb_psel`` and ``presetn`` rise. The earlier bench counted
-from the next rising edge, half a ``pclk`` cycle later.
+edges at which ``apb_psel`` and ``presetn`` rise.
 
 The run measured the write enable of a word one cycle after the word was on
 the west ports at leads up to 254 cycles, so the SRAM holds the word from
@@ -40,70 +42,42 @@ gives. A lead of 255 cycles added one cycle and a lead of 256 two.
 Results
 -------
 
-``make suppress suppress-faults THREADS=2`` passes on ffb2f41. All 26 cases
-pass in 28,403 ``clk_tp`` cycles and 4.6 s, and each of the five planted
-faults ends in ``SUPPRESS FAIL`` with cases failing that pass on the RTL.
-The faults took 34.5 s, including the run on the RTL. The first runs, on
-the RTL of 8e8214d and the earlier text of the specification, passed 23 of
-the 26 cases; a run of the earlier bench on 967503e, with the RTL of
-fd8df46, passed 24.
+``make suppress suppress-faults THREADS=2`` passes on 278c502, with the RTL
+of 2d403ed. All 26 cases pass in 28,403 ``clk_tp`` cycles and 5.0 s, and
+each of the five planted faults ends in ``SUPPRESS FAIL`` with cases failing
+that pass on the RTL; both targets took 36 s.
 
-=========================  ============  ==============  ===========
-run                        8e8214d       967503e         ffb2f41
-=========================  ============  ==============  ===========
-``gates_idle_after_hits``  fail          pass            pass
-``write_presetn``          fail          fail            pass
-``write_presetn_aligned``  fail          fail            pass
-other 23 cases             pass          pass            pass
-``suppress_off``           22 cases      not run         25 cases
-``suppress_copy_late``     20 cases      not run         22 cases
-``suppress_depth_off``     20 cases      not run         22 cases
-``suppress_gate_open``     23 cases      not run         26 cases
-``window_late_threshold``  13 cases      not run         15 cases
-=========================  ============  ==============  ===========
+=========================  ==========================================
+fault                      cases that fail on it and pass on the RTL
+=========================  ==========================================
+``suppress_off``           25, all but ``setup``
+``suppress_copy_late``     22
+``suppress_depth_off``     22
+``suppress_gate_open``     26
+``window_late_threshold``  15
+=========================  ==========================================
 
-The fault rows count the cases that fail on the fault and pass on the RTL,
-so the three cases that now pass add to them. On 967503e the withdrawn
-writes still failed with the earlier span::
+``suppress_off`` now also loads every valid word into the input register,
+since the register loads only hits, and its first errors are SRAM writes of
+non-hits (``sram_holding``: code 48 against a threshold of 200, written as
+``7f30``, expected ``0000``). ``make window-fault THREADS=2`` passes: the top
+bench fails at both seeds on ``window_late_threshold`` with a tower error
+(seed 31: frame 3783 tower 23, got ``c7300000``, expected ``c730000e``;
+seed 33: frame 2434 tower 14, got ``82200000``, expected ``82200005``), and
+passes at both seeds on the RTL. Each run took about 4 s.
 
-    case write_presetn: FAIL (2 errors; first: case write_presetn cycle 19921: frame 109
-      tower 16: got 6d00001e, expected 6d000000 with the old value; word 3 left in cycle
-      19919, before the write completed in cycle 19921)
-
-and on ffb2f41::
-
-    case write_presetn: pass
-    case write_presetn_aligned: pass
-    case gates_idle_after_hits: pass
-    SUPPRESS PASS
-    suppress-faults: window_late_threshold caught by sram_zeroing sram_write_offset
-      write_lead_0 write_lead_6 write_lead_254 write_lead_255 write_lead_256 write_gain_only
-      write_after_loss write_overlap write_enable_cleared write_presetn write_presetn_aligned
-      reset_tp gates_threshold
+The bench's earlier rule kept an input half's gate open for a non-hit that
+follows a hit, which the RTL before 2d403ed did and the specification never
+stated; on 2d403ed it failed 24 of the 26 cases. Before that, fd8df46 fixed
+a holding register gate left open at idle (``gates_idle_after_hits``), and
+the corrected span of a write that ``presetn`` withdraws made
+``write_presetn`` and ``write_presetn_aligned`` pass on ffb2f41.
 
 The bench followed 141 writes to their exact frame. A lowered threshold was
 exact from the 5th or 6th output frame after ``PREADY`` with the links
 aligned, from the 7th at a lead of 6 cycles, from the 55th at a lead of 200
 and from the 69th or 70th at leads of 254 to 256. At each lead, ``PREADY``
 fell at all four phases of the frame.
-
-Causes and fixes
-----------------
-
-Holding register gate at idle. At a lead of 255 cycles the second holding
-register never loads, and a hit that a resync left there during a run at
-256 kept both halves' gates of link 0 open in 126 cycles of idle traffic.
-fd8df46 clears a stale sample in the second half while the register is not
-full. ``gates_idle_after_hits`` now passes with the gates closed in every
-idle cycle, and the bench was not changed for it.
-
-Writes withdrawn by ``presetn``. The earlier text counted such a write as
-completed at ``presetn``'s rise and opened the tower only then, but
-``clk_tp`` performs the write about 27 cycles earlier, and two frames in
-each case already carried the new threshold. The specification now opens
-the span at the access's setup phase, and ffb2f41 follows it. The frames
-that left before the setup phase are still checked against the old
-constants.
 
 Review rows
 -----------
@@ -135,5 +109,7 @@ Not checked
 The bench runs the RTL only, at one phase between the clocks (``pclk``
 started 4.37 ns after ``clk_tp``), with one seed. The APB wait states are not
 checked here; the top bench does that. The holding registers' gates are
-checked for idle only in the gate cases. The withdrawn writes are checked
+checked for idle only in the gate cases. No gate is checked while
+``rst_tp_n`` is low or ``scan_en`` is high, nor in the four cycles after
+each release of ``rst_tp_n``. The withdrawn writes are checked
 at two frame phases in each case.
