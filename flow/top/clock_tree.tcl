@@ -56,13 +56,15 @@ report_worst_slack -min
 # Repair on the propagated clocks
 # The reset trees are held during setup repair, which otherwise strings their nets through buffer chains.
 source flow/top/reset_nets.tcl
-repair_design
+repair_design -max_wire_length $repair(max_wire_length)
 set_dont_touch [reset_tree nets]
 repair_timing -setup -setup_margin $repair(setup_margin)
 unset_dont_touch [reset_tree nets]
 repair_timing -hold -hold_margin $repair(hold_margin)
 source flow/top/port_loads.tcl
 pad_port_loads
+source flow/top/strip_followers.tcl
+hold_strip_followers
 detailed_placement
 check_placement -verbose
 

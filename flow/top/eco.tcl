@@ -39,7 +39,7 @@ source flow/top/tile_clocks.tcl
 source flow/top/port_loads.tcl
 set port_loads [hold_port_loads]
 set port_cells [lock_port_diodes]
-repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) -max_wire_length $repair(max_wire_length)
 repair_timing -setup -setup_margin $eco(setup_margin)
 # The registers behind the input ports keep the extra hold uncertainty of the earlier repairs, since the
 # setup repair above can speed up their paths (flat timing read -0.05 ns at the link inputs without)
@@ -51,6 +51,8 @@ source flow/top/hold_margins.tcl
 repair_timing -hold -hold_margin $eco(hold_margin)
 unset_dont_touch $port_loads
 
+source flow/top/strip_followers.tcl
+hold_strip_followers
 detailed_placement
 check_placement
 

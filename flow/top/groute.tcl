@@ -6,9 +6,7 @@ source flow/top/read_design.tcl
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 hook_extraction_rules $extraction_rules
 
-# Diodes at the tiles' edges
-# The tile abstract has no antenna areas, so a top wire into a tile input is checked against nothing, and a
-# gate that a tile output drives sees only the top's part of its wire. Each gets a diode beside it.
+# Diodes
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $antenna(diode)]
 set diodes 0
@@ -21,6 +19,37 @@ proc add_diode {net x y {prefix tile_diode} {orientation R0}} {
     [$inst findITerm A] connect $net
     incr diodes
 }
+
+# Port gates and their free sites
+source flow/top/port_loads.tcl
+set port_gates [pad_port_loads]
+
+# Diodes at the input ports
+# The chip's own routing adds metal to every net that reaches an input port, on the same gates, so each
+# gate on such a net gets a diode beside it, whatever ratio the block's wiring gives it. The diode takes
+# the sites that the gate has kept free since placement, in the gate's row, and needs no legalization.
+set_placement_padding -instances $port_gates -right 0 -left 0
+set spans [row_spans]
+foreach net [port_nets] {
+    # Port nets are held after buffering; the hold is lifted for the diode alone
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach gate [port_gates $net] {
+        set box [$gate getBBox]
+        set x [expr {[diode_side $gate $spans] eq "right" ? [$box xMax] : [$box xMin] - [diode_width]}]
+        add_diode $net $x [$box yMin] port_diode [dict get {R0 R0 MY R0 MX MX R180 MX} [$gate getOrient]]
+    }
+    $net setDoNotTouch $held
+}
+puts "Diodes at the input ports: $diodes"
+set port_diodes $diodes
+set port_cells [lock_port_diodes]
+
+# Diodes at the tiles' edges
+# The tile abstract has no antenna areas, so a top wire into a tile input is checked against nothing, and a
+# gate that a tile output drives sees only the top's part of its wire. Each gets a diode beside it.
+# They come after the port diodes, which are locked by then: a tile diode legalized first could take a port
+# gate's free site (one did, beside a scan_mode bypass mux at tile 3's reset pin).
 foreach tile [$block getInsts] {
     if {[[$tile getMaster] getName] ne $tile_cell} {
         continue
@@ -42,35 +71,11 @@ foreach tile [$block getInsts] {
         }
     }
 }
-puts "Diodes at the tiles' edges: $diodes"
+puts "Diodes at the tiles' edges: [expr {$diodes - $port_diodes}]"
 
-# Tile diodes legalized around the port gates' free sites
-source flow/top/port_loads.tcl
-set port_gates [pad_port_loads]
 detailed_placement
-
-# Diodes at the input ports
-# The chip's own routing adds metal to every net that reaches an input port, on the same gates, so each
-# gate on such a net gets a diode beside it, whatever ratio the block's wiring gives it. The diode takes
-# the sites that the gate has kept free since placement, in the gate's row, and needs no legalization.
-set tile_diodes $diodes
-set_placement_padding -instances $port_gates -right 0 -left 0
-set spans [row_spans]
-foreach net [port_nets] {
-    # Port nets are held after buffering; the hold is lifted for the diode alone
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    foreach gate [port_gates $net] {
-        set box [$gate getBBox]
-        set x [expr {[diode_side $gate $spans] eq "right" ? [$box xMax] : [$box xMin] - [diode_width]}]
-        add_diode $net $x [$box yMin] port_diode [dict get {R0 R0 MY R0 MX MX R180 MX} [$gate getOrient]]
-    }
-    $net setDoNotTouch $held
-}
-puts "Diodes at the input ports: [expr {$diodes - $tile_diodes}]"
 check_placement
 check_port_diodes
-set port_cells [lock_port_diodes]
 global_connect
 
 # Global route
@@ -87,13 +92,15 @@ report_worst_slack -max
 global_route -start_incremental
 source flow/top/reset_nets.tcl
 set port_loads [hold_port_loads]
-repair_design
+repair_design -max_wire_length $repair(max_wire_length)
 set_dont_touch [reset_tree nets]
 repair_timing -setup -setup_margin $repair(setup_margin)
 unset_dont_touch [reset_tree nets]
 source flow/top/hold_margins.tcl
 repair_timing -hold -hold_margin $repair(hold_margin)
 unset_dont_touch $port_loads
+source flow/top/strip_followers.tcl
+hold_strip_followers
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/4_groute_congestion_repaired.rpt

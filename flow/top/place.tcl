@@ -26,6 +26,24 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 
+# The link ports' buffers join the link strip, where the compares that they drive stand; outside the strip's
+# group they would be legalized east of it, and every link bit would cross the strip twice
+set strip_group [[ord::get_db_block] findGroup link_strip]
+set strip_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match link_* [$bterm getName]]} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [$inst getGroup] eq "NULL"} {
+            $strip_group addInst $inst
+            incr strip_buffers
+        }
+    }
+}
+puts "Link port buffers held in the link strip: $strip_buffers"
+
 # Reset trees
 # Timed placement strings each region's reset net through a series chain of buffers, up to 5 ns long, and
 # repair_design alone lays them as chains along the loads. So those buffers are taken out, and each net gets
@@ -45,13 +63,15 @@ puts "Reset tree buffers placed: [llength [reset_tree buffers]]"
 
 # Repair and legalize
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $repair(max_wire_length)
 set_dont_touch [reset_tree nets]
 estimate_parasitics -placement
 repair_timing -setup -max_passes 10
 unset_dont_touch [reset_tree nets]
 source flow/top/port_loads.tcl
 pad_port_loads $cts(clock_ports)
+source flow/top/strip_followers.tcl
+hold_strip_followers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -69,12 +69,19 @@ set sram(min_gap) [setting TOP_PAIR_GAP 1.9]
 
 # Floorplan: link strip
 # The link pins are spread along the west edge, and a strip between them and the SRAM column gives their
-# wires room to turn into the pair channels. The clock gates of the links' input, holding and write
-# registers and of the read controller are held in the strip. At global route that cut the gcell edges over
+# wires room to turn into the pair channels. The clock gates of the links' input, threshold and write
+# registers and of the read controller are held in the strip; at global route that cut the gcell edges over
 # capacity from 5,032 to 1,747 and raised the slack from +0.01 to +0.31 ns (record "Top: outline at 1.5:1").
+# The links' threshold copies, arrival depth counts and registered hits are held there too, and the compares
+# that feed them join them (link_strip.tcl). Placed freely, the copies spread over the whole die and their
+# 64 outputs a link crossed the pair channels back to the compares (record "Release 1.4"). The input and
+# holding registers stay east, beside the SRAM inputs that they feed, and the holding registers' gates with
+# them; gates and buffers that serve only the strip join it (strip_followers.tcl).
 set floorplan(west_strip) [setting TOP_WEST_STRIP 110.0]
-set floorplan(strip_cells) [setting TOP_STRIP_CELLS {u_align.g_link?*.u_link.u_input_gate.* u_align.g_link?*.u_link.u_hold_*_gate.*
-    u_align.g_link?*.u_link.u_write_count_gate.* u_align.u_read_ctrl.u_*_gate.*}]
+set floorplan(strip_cells) [setting TOP_STRIP_CELLS {u_align.g_link?*.u_link.g_input?*.u_input_gate.*
+    u_align.g_link?*.u_link.g_channel?*.u_threshold_gate.* u_align.g_link?*.u_link.u_threshold_gate.*
+    u_align.g_link?*.u_link.u_write_count_gate.* u_align.u_read_ctrl.u_*_gate.*
+    u_align.g_link?*.u_link.threshold?* u_align.g_link?*.u_link.arrival_depth?* u_align.g_link?*.u_link.input_hit?*}]
 
 # Floorplan: spine and tiles
 # Tile t stands beside SRAMs 3t to 3t+2, and the tiles stack from the north edge. The spine between the
@@ -181,6 +188,9 @@ set reset(buffer) sg13g2_buf_8
 # since a margin of 0.03 ns has been seen to leave nothing at sign-off on this kit.
 set repair(corners) {slow fast}
 set repair(setup_margin) 0.05
+# Wires across the die get repeaters: one gate shared by the configuration block's decode and the links'
+# threshold copies drove 2.3 mm to the west strip unbuffered, at a slew of 7 ns
+set repair(max_wire_length) [setting TOP_MAX_WIRE_LENGTH 1500]
 set repair(hold_margin) 0.1
 
 # Hold into the SRAMs came out 0.09 ns worse at sign-off than on the flow's wires, and into the registers

@@ -21,6 +21,8 @@ repair_timing -setup -setup_margin $repair(setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin)
 source flow/top/port_loads.tcl
 pad_port_loads
+source flow/top/strip_followers.tcl
+hold_strip_followers
 detailed_placement
 check_placement
 

@@ -1,0 +1,41 @@
+# Cells that serve only the strip
+# Buffers and delay cells that repairs and the tree add are in no group, so the fence would legalize them
+# east of the strip, and each net that they drive into it would cross its edge twice (the scan enable's
+# buffers did so, 305 nets). Before each legalization, a cell that is in no group and drives only cells of
+# the strip joins it, down whole buffer trees.
+proc hold_strip_followers {} {
+    set block [ord::get_db_block]
+    set group [$block findGroup link_strip]
+    set added 0
+    set more 1
+    while {$more} {
+        set more 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+                continue
+            }
+            set loads 0
+            set outside 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    if {![$load isInputSignal] || [$load getInst] eq $inst} {
+                        continue
+                    }
+                    incr loads
+                    if {[[$load getInst] getGroup] ne $group} {
+                        incr outside
+                    }
+                }
+            }
+            if {$loads && !$outside} {
+                $group addInst $inst
+                incr added
+                set more 1
+            }
+        }
+    }
+    puts "Cells that serve only the link strip, held in it: $added"
+}
