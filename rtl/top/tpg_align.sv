@@ -10,8 +10,8 @@ module tpg_align (
     input  logic [11:0]  link_frame,
     input  logic [11:0]  link_enable,
     input  logic         resync,
-    input  logic         threshold_write,
-    input  logic [5:0]   threshold_tower,
+    input  logic [11:0]  threshold_write,
+    input  logic         threshold_sample,
     input  logic [1:0]   threshold_depth,
     input  logic [7:0]   threshold_code,
     output logic         rd_valid,
@@ -40,9 +40,7 @@ module tpg_align (
     logic [11:0] in_step;
 
     for (genvar i = 0; i < 12; i++) begin : g_link
-        tpg_link_in #(
-            .INDEX(i)
-        ) u_link (
+        tpg_link_in u_link (
             .clk         (clk),
             .rst_n       (rst_n),
             .scan_en     (scan_en),
@@ -58,10 +56,10 @@ module tpg_align (
             .freed_count (freed_count),
             .drop        (drop),
             .sram_valid  (sram_valid),
-            .threshold_write(threshold_write),
-            .threshold_tower(threshold_tower),
-            .threshold_depth(threshold_depth),
-            .threshold_code (threshold_code),
+            .threshold_write (threshold_write[i]),
+            .threshold_sample(threshold_sample),
+            .threshold_depth (threshold_depth),
+            .threshold_code  (threshold_code),
             .reach       (reach[i]),
             .running      (running[i]),
             .waiting_alone(waiting_alone[i]),

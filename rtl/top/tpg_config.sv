@@ -30,7 +30,7 @@ module tpg_config (
     output logic [7:0]   cfg_addr,
     output logic [31:0]  cfg_wdata,
     input  logic [127:0] cfg_rdata,
-    output logic         threshold_write
+    output logic [11:0]  threshold_write
 );
 
     localparam logic [31:0] ID_VALUE = 32'h5450_4701;
@@ -87,9 +87,16 @@ module tpg_config (
     assign finish_write    = accepted & ~tile_access & held_write & (register_index == 3'd4);
     assign done_now        = start & ~tile_read_start;
 
-    // A GAIN write also loads the links' threshold copy, at the edge that
-    // loads the configuration bus register
-    assign threshold_write = tile_start & held_write & held_address[10] & (held_address[1:0] == 2'd1);
+    // A GAIN write also loads the threshold copy of the tower's link, at the
+    // edge that loads the configuration bus register. The link is decoded
+    // here, so that no decode gate is shared between this block and the
+    // links across the die.
+    always_comb begin
+        for (int link = 0; link < 12; link++) begin
+            threshold_write[link] = tile_start & held_write & held_address[10] & (held_address[1:0] == 2'd1)
+                                    & (held_address[9:5] == 5'(link));
+        end
+    end
 
     // handshake and tile read wait
     always_ff @(posedge clk or negedge rst_n) begin

@@ -10,9 +10,7 @@
 // go ahead while it is below 256. Port B reads at the shared read address, and
 // the read data register takes the SRAM output directly; the lost mask is
 // applied behind it.
-module tpg_link_in #(
-    parameter int INDEX = 0
-) (
+module tpg_link_in (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -29,7 +27,7 @@ module tpg_link_in #(
     input  logic        drop,
     input  logic        sram_valid,
     input  logic        threshold_write,
-    input  logic [5:0]  threshold_tower,
+    input  logic        threshold_sample,
     input  logic [1:0]  threshold_depth,
     input  logic [7:0]  threshold_code,
     output logic        reach,
@@ -45,7 +43,6 @@ module tpg_link_in #(
 
     localparam logic [7:0] THRESHOLD_RESET = 8'd8;
 
-    logic        threshold_link;
     logic        threshold_clock;
     logic [7:0]  threshold [8];
     logic [1:0]  arrival_depth;
@@ -110,11 +107,9 @@ module tpg_link_in #(
     // threshold copy
     // One gate for the link in front of one gate per channel, so that the
     // copy's clock stops at the link gate between writes.
-    assign threshold_link = threshold_write & (threshold_tower[5:1] == 5'(INDEX));
-
     tpg_clock_gate u_threshold_gate (
         .clk        (clk),
-        .enable     (threshold_link),
+        .enable     (threshold_write),
         .test_enable(scan_en),
         .gated_clk  (threshold_clock)
     );
@@ -124,7 +119,7 @@ module tpg_link_in #(
 
         tpg_clock_gate u_threshold_gate (
             .clk        (threshold_clock),
-            .enable     (threshold_link & (threshold_tower[0] == c[2]) & (threshold_depth == c[1:0])),
+            .enable     (threshold_write & (threshold_sample == c[2]) & (threshold_depth == c[1:0])),
             .test_enable(scan_en),
             .gated_clk  (channel_clock)
         );

@@ -57,7 +57,7 @@ module tpg_top (
     logic [7:0]   cfg_addr;
     logic [31:0]  cfg_wdata;
     logic [127:0] cfg_rdata;
-    logic         threshold_write;
+    logic [11:0]  threshold_write;
     logic         rd_valid;
     logic [1:0]   rd_depth;
     logic [383:0] rd_data;
@@ -157,7 +157,7 @@ module tpg_top (
         .link_enable   (link_enable),
         .resync        (resync_align),
         .threshold_write(threshold_write),
-        .threshold_tower(held_address[9:4]),
+        .threshold_sample(held_address[4]),
         .threshold_depth(held_address[3:2]),
         .threshold_code (held_write_data[23:16]),
         .rd_valid      (rd_valid),
