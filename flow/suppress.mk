@@ -6,7 +6,7 @@ FLOW_CI_TARGETS += suppress suppress-faults
 
 SUPPRESS_DIR := build/suppress
 SUPPRESS_BENCH := model/tpg_model_pkg.sv tb/top/tpg_suppress_tb.sv
-SUPPRESS_FAULTS := suppress_off suppress_copy_late suppress_depth_off suppress_gate_open window_late_threshold
+SUPPRESS_FAULTS := suppress_off suppress_copy_late suppress_depth_off suppress_gate_open window_late_threshold mutant_hit_stuck mutant_second_gate_empty mutant_first_half_held
 
 # The RTL lists are set after this file is read, so they appear in recipes only.
 # A failing run exits 1, and the last line decides either way.
