@@ -489,6 +489,8 @@ module tpg_suppress_tb;
     int     boundary_new;
     int     probe_channel = -1;
     int     probe_code_checks [256];
+    logic   written_nonzero [LINKS][2];
+    int     held_zero_after_hit [LINKS][2];
 
     function automatic int threshold_class(logic [7:0] threshold);
         case (threshold)
@@ -563,6 +565,9 @@ module tpg_suppress_tb;
                                     "(copy holds %0d)"}, l, k, item.word, depth, item.cycle, sample[7:0], threshold,
                                    probe_write_data[l][16*k +: 16], expected[16*k +: 16],
                                    probe_threshold[l][4*k + depth]));
+                if (cycle - item.cycle > WRITE_DELAY && written_nonzero[l][k] && expected[16*k +: 8] == 8'd0)
+                    held_zero_after_hit[l][k]++;
+                written_nonzero[l][k] = expected[16*k +: 8] != 8'd0;
             end
             if (probe_write_address[l] !== address)
                 fail($sformatf("link %0d: word %0d written at address %02h, expected %02h", l, item.word,
@@ -617,6 +622,7 @@ module tpg_suppress_tb;
     int     hold_opens [LINKS][2][2];
     int     hold_idle_open [LINKS][2][2];
     int     hold_idle_epoch [LINKS][2][2];
+    int     hold_closed_epoch [LINKS][2][2];
     bit     previous_link_gate [LINKS];
     bit     previous_channel_gate [LINKS][8];
     bit     previous_known;
@@ -655,6 +661,13 @@ module tpg_suppress_tb;
                     count_check();
                 end
 
+                // Holding gates of a link that holds no word
+                if (holds_none(l)) begin
+                    check_hold_closed(l, k, 0, probe_hold_first_gate[l][k]);
+                    check_hold_closed(l, k, 1, probe_hold_second_gate[l][k]);
+                    count_check();
+                end
+
                 if (hit) begin
                     hits_since_reset[l][k]++;
                     last_hit_cycle[l][k] = cycle;
@@ -678,6 +691,23 @@ module tpg_suppress_tb;
                            last_hit_epoch[l][k] == epoch_id ? $sformatf("since cycle %0d", last_hit_cycle[l][k])
                                                             : "since the run started"));
         end
+    endfunction
+
+    // At a lead of 254 cycles or less, without a lag loss at the start, a link never holds a word
+    function automatic bit holds_none(int l);
+        return epoch_open && !epoch_lag_loss && hold_expected[l] == 0;
+    endfunction
+
+    function automatic void check_hold_closed(int l, int k, int register, logic enable);
+        string name = register == 0 ? "first" : "second";
+        if (enable === 1'b0 || hold_closed_epoch[l][k][register] == epoch_id)
+            return;
+        hold_closed_epoch[l][k][register] = epoch_id;
+        fail($sformatf("link %0d sample %0d: %s holding register gate open while the link holds no word (%s, %s)",
+                       l, k, name, epoch_label,
+                       last_hit_epoch[l][k] == epoch_id ? $sformatf("last hit on this half in cycle %0d",
+                                                                    last_hit_cycle[l][k])
+                                                        : "no hit on this half since the run started"));
     endfunction
 
     // The copy's gates open only in the cycle in which a GAIN write loads the copy, the cycle before
@@ -1387,6 +1417,29 @@ module tpg_suppress_tb;
         end_case();
     endtask
 
+    // Every link leads in turn at 255 and 256 cycles, so that each holding register passes hits and non-hits
+    task automatic case_sram_holding_every_link();
+        string counts = "";
+        begin_case("sram_holding_every_link");
+        traffic = TRAFFIC_TABLE;
+        for (int l = 0; l < LINKS; l++)
+            for (int lead = 255; lead <= 256; lead++) begin
+                held_zero_after_hit = '{default: 0};
+                plan_lead(l, lead);
+                start_run();
+                wait_frames(20);
+                check_steady_delays(plan_label);
+                for (int k = 0; k < 2; k++)
+                    if (held_zero_after_hit[l][k] == 0)
+                        fail($sformatf("link %0d sample %0d: no held 0 written after a nonzero sample at %s", l, k,
+                                       plan_label));
+                counts = {counts, $sformatf(" %0d/%0d", held_zero_after_hit[l][0], held_zero_after_hit[l][1])};
+            end
+        $display("figures sram_holding_every_link: held 0 written after a nonzero sample, samples 0/1, each link at 255 then 256:%s",
+                 counts);
+        end_case();
+    endtask
+
     // Threshold writes during traffic, judged at the SRAM with the top's offset
     task automatic case_sram_write_offset();
         int channels [8] = '{1, 14, 27, 40, 53, 66, 79, 92};
@@ -1945,6 +1998,7 @@ module tpg_suppress_tb;
 
         case_sram_zeroing();
         case_sram_holding();
+        case_sram_holding_every_link();
         case_sram_write_offset();
         case_write_lead(0, 0, 0);
         case_write_lead(6, 5, 1);
