@@ -25,7 +25,13 @@ frame, and frames that left before then must match the old constants. The
 enables of the new clock gates are probed in every cycle. An input half's
 gate must be open in a cycle with a hit on its port (``link_valid`` and a
 code above the copy's threshold for that word) and closed in every other
-cycle (specification, Hit; plan, Zero suppression at arrival).
+cycle (specification, Hit; plan, Zero suppression at arrival). A link at a
+lead of 254 cycles or less, without a lag loss at the start, holds no word,
+and its holding register gates must stay closed in every cycle of the run,
+hits or not (specification, Skew and the holding register). In
+``sram_holding_every_link`` every link leads in turn at 255 and 256 cycles
+with the edge codes and the codes beside each threshold, and each half of
+the leader must write at least one held 0 right after a nonzero sample.
 
 A lowering write that ``presetn`` withdraws follows the corrected text
 (specification, Writes while traffic runs): its tower is open from the
@@ -42,20 +48,41 @@ gives. A lead of 255 cycles added one cycle and a lead of 256 two.
 Results
 -------
 
-``make suppress suppress-faults THREADS=2`` passes on 278c502, with the RTL
-of 2d403ed. All 26 cases pass in 28,403 ``clk_tp`` cycles and 5.0 s, and
-each of the five planted faults ends in ``SUPPRESS FAIL`` with cases failing
-that pass on the RTL; both targets took 36 s.
+``make suppress suppress-faults THREADS=2`` passes on ae7a16a, with the RTL
+of 2d403ed. All 27 cases pass in 37,717 ``clk_tp`` cycles and 6.2 s, and
+each of the eight planted faults ends in ``SUPPRESS FAIL`` with cases failing
+that pass on the RTL; both targets took 60 s.
 
-=========================  ==========================================
-fault                      cases that fail on it and pass on the RTL
-=========================  ==========================================
-``suppress_off``           25, all but ``setup``
-``suppress_copy_late``     22
-``suppress_depth_off``     22
-``suppress_gate_open``     26
-``window_late_threshold``  15
-=========================  ==========================================
+============================  ==========================================
+fault                         cases that fail on it and pass on the RTL
+============================  ==========================================
+``suppress_off``              26, all but ``setup``
+``suppress_copy_late``        23
+``suppress_depth_off``        23
+``suppress_gate_open``        27
+``window_late_threshold``     15
+``mutant_hit_stuck``          26, all but ``setup``
+``mutant_second_gate_empty``  23
+``mutant_first_half_held``    2
+============================  ==========================================
+
+The last three are the mutants of the link input that survived the sign-off
+mutant check on the top bench, each planted in its one link:
+
+============================  ======  ==============================================
+fault                         mutant  check that catches it
+============================  ======  ==============================================
+``mutant_hit_stuck``          14      SRAM write data and input gate, link 5 sample 0
+``mutant_second_gate_empty``  22      holding gates closed while no word is held
+``mutant_first_half_held``    101     SRAM write data of link 11's held words
+============================  ======  ==============================================
+
+Under ``mutant_second_gate_empty`` only the new gate rule fails, on link 9's
+second register in every case whose runs give link 9 hits at a lead of 254
+or less. ``mutant_first_half_held`` first writes word 257 of link 11 at a
+lead of 255 with the previous nonzero sample (``c6ff`` for code 0 against a
+threshold of 1); ``sram_write_offset`` fails only on words of link 11's run
+at 256 that are still written after it begins.
 
 ``suppress_off`` now also loads every valid word into the input register,
 since the register loads only hits, and its first errors are SRAM writes of
@@ -66,9 +93,12 @@ bench fails at both seeds on ``window_late_threshold`` with a tower error
 seed 33: frame 2434 tower 14, got ``82200000``, expected ``82200005``), and
 passes at both seeds on the RTL. Each run took about 4 s.
 
-The bench's earlier rule kept an input half's gate open for a non-hit that
-follows a hit, which the RTL before 2d403ed did and the specification never
-stated; on 2d403ed it failed 24 of the 26 cases. Before that, fd8df46 fixed
+The top bench cannot see these mutants, since the lanes compare again and
+its traffic never mixes hits and non-hits on a held link; the directed bench
+caught mutant 14 as it stood and needed the gate rule and the new case for
+22 and 101. The bench's earlier rule kept an input half's gate open for a
+non-hit that follows a hit, which the RTL before 2d403ed did and the
+specification never stated; on 2d403ed it failed 24 of the 26 cases. Before that, fd8df46 fixed
 a holding register gate left open at idle (``gates_idle_after_hits``), and
 the corrected span of a write that ``presetn`` withdraws made
 ``write_presetn`` and ``write_presetn_aligned`` pass on ffb2f41.
@@ -108,8 +138,8 @@ Not checked
 
 The bench runs the RTL only, at one phase between the clocks (``pclk``
 started 4.37 ns after ``clk_tp``), with one seed. The APB wait states are not
-checked here; the top bench does that. The holding registers' gates are
-checked for idle only in the gate cases. No gate is checked while
-``rst_tp_n`` is low or ``scan_en`` is high, nor in the four cycles after
-each release of ``rst_tp_n``. The withdrawn writes are checked
-at two frame phases in each case.
+checked here; the top bench does that. The holding registers' gates of a
+link that holds words are checked only at idle in the gate cases. No gate
+is checked while ``rst_tp_n`` is low or ``scan_en`` is high, nor in the
+four cycles after each release of ``rst_tp_n``. The withdrawn writes are
+checked at two frame phases in each case.
