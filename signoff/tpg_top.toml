@@ -61,7 +61,8 @@ reason = "the APB slave sees the clk_tp side in reset and answers with PSLVERR"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.held_write", "u_apb.held_error", "u_apb.held_address", "u_apb.held_write_data"]
+from = ["u_apb.held_write", "u_apb.held_error", "u_apb.held_address", "u_apb.held_link_address",
+        "u_apb.held_write_data"]
 reason = "held in pclk registers while the request is open, and read on clk_tp only after the request synchronizer"
 
 [[crossing]]

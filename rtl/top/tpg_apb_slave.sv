@@ -25,6 +25,7 @@ module tpg_apb_slave (
     output logic        held_write,
     output logic        held_error,
     output logic [10:0] held_address,
+    output logic [10:0] held_link_address,
     output logic [31:0] held_write_data
 );
 
@@ -179,10 +180,14 @@ module tpg_apb_slave (
         .gated_clk  (held_clock)
     );
 
+    // The links' threshold copies decode their own copy of the address, so
+    // that no decode gate is shared between the configuration block and the
+    // links across the die
     always_ff @(posedge held_clock) begin
-        held_write   <= pwrite;
-        held_error   <= access_error;
-        held_address <= paddr[12:2];
+        held_write        <= pwrite;
+        held_error        <= access_error;
+        held_address      <= paddr[12:2];
+        held_link_address <= paddr[12:2];
     end
 
     tpg_clock_gate u_held_data_gate (

@@ -13,6 +13,7 @@ module tpg_config (
     input  logic         held_write,
     input  logic         held_error,
     input  logic [10:0]  held_address,
+    input  logic [10:0]  held_link_address,
     input  logic [31:0]  held_write_data,
     input  logic [11:0]  status_started,
     input  logic [11:0]  status_lost,
@@ -89,12 +90,13 @@ module tpg_config (
 
     // A GAIN write also loads the threshold copy of the tower's link, at the
     // edge that loads the configuration bus register. The link is decoded
-    // here, so that no decode gate is shared between this block and the
-    // links across the die.
+    // from the slave's second copy of the address, since a decode gate shared
+    // with the tile decode above was placed between this block and the links
+    // and slowed both.
     always_comb begin
         for (int link = 0; link < 12; link++) begin
-            threshold_write[link] = tile_start & held_write & held_address[10] & (held_address[1:0] == 2'd1)
-                                    & (held_address[9:5] == 5'(link));
+            threshold_write[link] = tile_start & held_write & held_link_address[10]
+                                    & (held_link_address[1:0] == 2'd1) & (held_link_address[9:5] == 5'(link));
         end
     end
 

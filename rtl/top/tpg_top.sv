@@ -44,6 +44,7 @@ module tpg_top (
     logic         held_write;
     logic         held_error;
     logic [10:0]  held_address;
+    logic [10:0]  held_link_address;
     logic [31:0]  held_write_data;
     logic [11:0]  link_enable;
     logic         resync_align;
@@ -112,6 +113,7 @@ module tpg_top (
         .held_write     (held_write),
         .held_error     (held_error),
         .held_address   (held_address),
+        .held_link_address(held_link_address),
         .held_write_data(held_write_data)
     );
 
@@ -125,6 +127,7 @@ module tpg_top (
         .held_write     (held_write),
         .held_error     (held_error),
         .held_address   (held_address),
+        .held_link_address(held_link_address),
         .held_write_data(held_write_data),
         .status_started (status_started),
         .status_lost    (status_lost),
@@ -157,8 +160,8 @@ module tpg_top (
         .link_enable   (link_enable),
         .resync        (resync_align),
         .threshold_write(threshold_write),
-        .threshold_sample(held_address[4]),
-        .threshold_depth(held_address[3:2]),
+        .threshold_sample(held_link_address[4]),
+        .threshold_depth(held_link_address[3:2]),
         .threshold_code (held_write_data[23:16]),
         .rd_valid      (rd_valid),
         .rd_depth      (rd_depth),
