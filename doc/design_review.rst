@@ -28,7 +28,9 @@ cycle (K rows). That pass worked, without a finding, lowering and raising
 at leads of 0, 6, 254, 255 and 256, a gain-only write, a resync and
 ``rst_tp_n`` around a write, lost, disabled and unstarted links, the
 holding register, the common start, thresholds 0, 254 and 255 and codes 0
-and 255, the latency and the half gating. The table keeps every finding, what was done about it, and
+and 255, the latency and the half gating. Rows K13 to K15 were found
+after that review, by the directed bench, the layout and the sign-off's
+mutants. The table keeps every finding, what was done about it, and
 the test or run that covers it.
 Bench runs are named by their plusargs (the design description lists them); records
 under ``runs/`` by their title.
@@ -688,3 +690,38 @@ under ``runs/`` by their title.
        are not lost.
      - ``make suppress`` (enable cleared without resync, if the case is
        built; see the record)
+   * - K13
+     - Found by the directed bench after the review. The second holding
+       register half's gate opened whenever it held a nonzero sample. A
+       resync during a lead of 256 with hits left a hit there, and at a
+       following lead of 255, which never loads that register, both half
+       gates stayed open at idle for good.
+     - low
+     - The half clears a stale sample while the register is not full, and
+       its gate opens for a nonzero sample held there.
+     - ``make suppress`` (``gates_idle_after_hits``)
+   * - K14
+     - Found at global route. Zeroing in front of the input register put
+       the compare, the zeroing and a wire of up to 1 mm on the port path,
+       which missed setup by 0.44 ns with the hold delay that the ports
+       need; with the registers held in the link strip instead, their
+       outputs crowded the pair channels.
+     - medium
+     - The input register loads only hits and its registered hit masks the
+       word behind it (specification, Hit; plan, Zero suppression at
+       arrival).
+     - top timing at global route and sign-off; ``make suppress``
+   * - K15
+     - Found by the sign-off's mutants on the changed RTL. Three mutants of
+       the link input survived the top bench, which sees only the streams:
+       a hit stuck at 1, a holding gate open with nothing held, and a held
+       half that keeps a nonzero sample. The lanes' own compare hides the
+       first, and the others change only the clock or a held non-hit.
+     - low
+     - Each is a planted fault of the directed bench, which checks the SRAM
+       write data and the gates; the bench gained a rule that a link
+       holding no word keeps its holding gates closed, and a case in which
+       every link leads at 255 and 256 with held hits followed by
+       non-hits.
+     - ``make suppress-faults`` (``mutant_hit_stuck``,
+       ``mutant_second_gate_empty``, ``mutant_first_half_held``)

@@ -456,6 +456,38 @@ The SRAMs have no BIST connection (their BIST pins are tied off), so memory
 test has to use the functional path through the links and the read
 controller.
 
+Threshold writes while traffic runs
+===================================
+
+The top judges every sample against its own copy of the channel's
+threshold as the word arrives on the west ports, and the lanes judge it
+again (specification, Hit). Software sees one register (``GAIN``, bits
+23:16), and a ``GAIN`` write updates both copies. The copy at the top
+cannot be read back, so the only way to bring the two copies into step
+after a scan test is ``rst_tp_n``.
+
+For software that writes thresholds while the links run:
+
+* Raising a threshold, or writing ``GAIN`` with the threshold unchanged,
+  follows the rule of every other constant: the written tower is exact
+  from the third output frame after ``PREADY``.
+* Lowering a threshold takes longer when the links are skewed. Words that
+  arrived before the write were judged against the old, higher value and
+  set to 0 where they fell below it, and a leading link keeps up to 256
+  cycles of words in its SRAM. The tower is exact from the first output
+  frame whose words all arrived after ``PREADY``, or the third after
+  ``PREADY`` if that is later. With the links aligned that is the fifth or
+  sixth output frame after ``PREADY``; with a lead of L cycles add about
+  L/4 frames (about 69 frames at a lead of 256).
+* A later write to the same channel does not shorten that span.
+* A lowering write cut off by ``presetn`` is bounded from ``presetn``'s
+  rise instead of ``PREADY``.
+
+A simple rule that covers every case is to ignore the written tower for 70
+output frames after the ``PREADY`` of a threshold write, or to write
+thresholds only while the streams' output is not used (between runs, or
+before a resync).
+
 Latency
 =======
 
