@@ -29,49 +29,64 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 source flow/common/eco_nets.tcl
-set before [net_pins]
 
-# Tiles' clock pins against the top's registers, on these wires
-global_route -start_incremental
-source flow/top/tile_clocks.tcl
-
-# Repair
-source flow/top/port_loads.tcl
-set port_loads [hold_port_loads]
-set port_cells [lock_port_diodes]
-repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) -max_wire_length $repair(max_wire_length)
-repair_timing -setup -setup_margin $eco(setup_margin)
-# The registers behind the input ports keep the extra hold uncertainty of the earlier repairs, since the
-# setup repair above can speed up their paths (flat timing read -0.05 ns at the link inputs without)
-# The SRAMs' inputs are left out: delay cells before them broke an SRAM data pin's slew limit (0.641 ns
-# against 0.595 ns), and their hold was repaired with its margin in the earlier stages.
-set repair(port_hold_uncertainty) $eco(port_hold_uncertainty)
-set repair(sram_hold_uncertainty) 0.0
-source flow/top/hold_margins.tcl
-repair_timing -hold -hold_margin $eco(hold_margin)
-unset_dont_touch $port_loads
-
-source flow/top/strip_followers.tcl
-hold_strip_followers
-detailed_placement
-check_placement
-
-# Touched nets lose their wires and are routed again
-puts "ECO: [unroute_touched $before] nets touched"
-global_route -end_incremental
-
+# Two rounds of repair, each on the wires of the round before
+# One round left slew, capacitance and setup misses on nets that its own rerouting lengthened (a slew of
+# 2.67 ns against 2.51 ns and -0.05 ns on the layout with the links' threshold copies), so a second round
+# repairs on the rerouted wires.
 lassign $route(layers) bottom top
-detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-set antenna_violations [check_antennas -report_file $reports/5_eco_antennas.rpt]
-if {[file size $reports/5_eco_drc.rpt] || $antenna_violations} {
-    write_db $build/5_eco_failed.odb
-    error "ECO: router violations in $reports/5_eco_drc.rpt, $antenna_violations antenna violations"
-}
+foreach round {1 2} {
+    set suffix [expr {$round == 1 ? "" : "_round2"}]
+    set before [net_pins]
+    global_route -start_incremental
 
-# Timing after the round
-read_corner_parasitics 5_eco
-report_worst_slack -max
-report_worst_slack -min
+    # Tiles' clock pins against the top's registers, on these wires
+    if {$round == 1} {
+        source flow/top/tile_clocks.tcl
+    }
+
+    # Repair
+    source flow/top/port_loads.tcl
+    set port_loads [hold_port_loads]
+    set port_cells [lock_port_diodes]
+    repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) \
+        -max_wire_length $repair(max_wire_length)
+    repair_timing -setup -setup_margin $eco(setup_margin)
+    # The registers behind the input ports keep the extra hold uncertainty of the earlier repairs, since the
+    # setup repair above can speed up their paths (flat timing read -0.05 ns at the link inputs without)
+    # The SRAMs' inputs are left out: delay cells before them broke an SRAM data pin's slew limit (0.641 ns
+    # against 0.595 ns), and their hold was repaired with its margin in the earlier stages.
+    set repair(port_hold_uncertainty) $eco(port_hold_uncertainty)
+    set repair(sram_hold_uncertainty) 0.0
+    source flow/top/hold_margins.tcl
+    repair_timing -hold -hold_margin $eco(hold_margin)
+    unset_dont_touch $port_loads
+
+    source flow/top/strip_followers.tcl
+    hold_strip_followers
+    detailed_placement
+    check_placement
+
+    # Touched nets lose their wires and are routed again
+    puts "ECO: round $round, [unroute_touched $before] nets touched"
+    global_route -end_incremental
+
+    detailed_route -output_drc $reports/5_eco${suffix}_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+        -verbose 1
+    set antenna_violations [check_antennas -report_file $reports/5_eco${suffix}_antennas.rpt]
+    if {[file size $reports/5_eco${suffix}_drc.rpt] || $antenna_violations} {
+        write_db $build/5_eco_failed.odb
+        error "ECO: router violations in $reports/5_eco${suffix}_drc.rpt, $antenna_violations antenna violations"
+    }
+    unlock_port_diodes $port_cells
+
+    # Timing after the round
+    read_corner_parasitics 5_eco
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -violators
+}
+set port_cells [lock_port_diodes]
 
 # Long wires into SRAM inputs
 # Sizing a driver does not cut a long wire's own RC, and an SRAM data pin allows only 0.595 ns of slew. Which

@@ -76,7 +76,7 @@ set sram(min_gap) [setting TOP_PAIR_GAP 1.9]
 # that feed them join them (link_strip.tcl). Placed freely, the copies spread over the whole die and their
 # 64 outputs a link crossed the pair channels back to the compares (record "Release 1.4"). The input and
 # holding registers stay east, beside the SRAM inputs that they feed, and the holding registers' gates with
-# them; gates and buffers that serve only the strip join it (strip_followers.tcl).
+# them; gates and buffers beside the strip that serve only it join it (strip_followers.tcl).
 set floorplan(west_strip) [setting TOP_WEST_STRIP 110.0]
 set floorplan(strip_cells) [setting TOP_STRIP_CELLS {u_align.g_link?*.u_link.g_input?*.u_input_gate.*
     u_align.g_link?*.u_link.g_channel?*.u_threshold_gate.* u_align.g_link?*.u_link.u_threshold_gate.*
@@ -188,9 +188,10 @@ set reset(buffer) sg13g2_buf_8
 # since a margin of 0.03 ns has been seen to leave nothing at sign-off on this kit.
 set repair(corners) {slow fast}
 set repair(setup_margin) 0.05
-# Wires across the die get repeaters: one gate shared by the configuration block's decode and the links'
-# threshold copies drove 2.3 mm to the west strip unbuffered, at a slew of 7 ns
-set repair(max_wire_length) [setting TOP_MAX_WIRE_LENGTH 1500]
+# Wires across the die get repeaters. Without them the repair put its buffer beside the far loads and left
+# the driver on the whole wire: a decode gate and the APB slave's address copy drove 2.3 mm to the link
+# strip, and broke the flop's capacitance limit or missed setup by 2.18 ns.
+set repair(max_wire_length) [setting TOP_MAX_WIRE_LENGTH 1000]
 set repair(hold_margin) 0.1
 
 # Hold into the SRAMs came out 0.09 ns worse at sign-off than on the flow's wires, and into the registers

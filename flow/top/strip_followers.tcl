@@ -1,17 +1,24 @@
 # Cells that serve only the strip
 # Buffers and delay cells that repairs and the tree add are in no group, so the fence would legalize them
 # east of the strip, and each net that they drive into it would cross its edge twice (the scan enable's
-# buffers did so, 305 nets). Before each legalization, a cell that is in no group and drives only cells of
-# the strip joins it, down whole buffer trees.
-proc hold_strip_followers {} {
+# buffers did so, 305 nets). Before each legalization, a cell that is in no group, stands within reach of
+# the strip's east edge and drives only cells of the strip joins it. Cells further east are left where they
+# are: pulling whole chains in took the repeaters off long wires from the east and left them unbuffered.
+proc hold_strip_followers {{reach 50.0}} {
     set block [ord::get_db_block]
     set group [$block findGroup link_strip]
+    set east 0
+    foreach box [[$group getRegion] getBoundaries] {
+        set east [expr {max($east, [$box xMax])}]
+    }
+    set limit [expr {$east + [ord::microns_to_dbu $reach]}]
     set added 0
     set more 1
     while {$more} {
         set more 0
         foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]
+                || [lindex [$inst getLocation] 0] > $limit} {
                 continue
             }
             set loads 0
