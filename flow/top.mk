@@ -13,7 +13,7 @@ TILE_PLACED_DEF ?= build/tile/4_place.def
 
 TOP_ENV = TOP_NETLIST=$(TOP_NETLIST) TOP_SDC="$(TOP_SDC)" TOP_BUILD=$(TOP_BUILD) \
 	TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB)
-TOP_SCRIPTS = flow/top/settings.tcl flow/top/read_design.tcl flow/top/strip_followers.tcl flow/common/cut_resistance.tcl
+TOP_SCRIPTS = flow/top/settings.tcl flow/top/read_design.tcl flow/top/strip_followers.tcl flow/top/repeaters.tcl flow/common/cut_resistance.tcl
 
 # Runs one stage script and keeps its log; on failure the end of the log is shown
 define top_stage

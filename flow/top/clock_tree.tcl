@@ -57,6 +57,8 @@ report_worst_slack -min
 # The reset trees are held during setup repair, which otherwise strings their nets through buffer chains.
 source flow/top/reset_nets.tcl
 repair_design -max_wire_length $repair(max_wire_length)
+source flow/top/repeaters.tcl
+size_repeaters
 set_dont_touch [reset_tree nets]
 repair_timing -setup -setup_margin $repair(setup_margin)
 unset_dont_touch [reset_tree nets]

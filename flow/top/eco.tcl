@@ -51,6 +51,8 @@ foreach round {1 2} {
     set port_cells [lock_port_diodes]
     repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) \
         -max_wire_length $repair(max_wire_length)
+    source flow/top/repeaters.tcl
+    size_repeaters
     repair_timing -setup -setup_margin $eco(setup_margin)
     # The registers behind the input ports keep the extra hold uncertainty of the earlier repairs, since the
     # setup repair above can speed up their paths (flat timing read -0.05 ns at the link inputs without)

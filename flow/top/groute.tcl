@@ -93,6 +93,8 @@ global_route -start_incremental
 source flow/top/reset_nets.tcl
 set port_loads [hold_port_loads]
 repair_design -max_wire_length $repair(max_wire_length)
+source flow/top/repeaters.tcl
+size_repeaters
 set_dont_touch [reset_tree nets]
 repair_timing -setup -setup_margin $repair(setup_margin)
 unset_dont_touch [reset_tree nets]

@@ -64,6 +64,8 @@ puts "Reset tree buffers placed: [llength [reset_tree buffers]]"
 # Repair and legalize
 estimate_parasitics -placement
 repair_design -max_wire_length $repair(max_wire_length)
+source flow/top/repeaters.tcl
+size_repeaters
 set_dont_touch [reset_tree nets]
 estimate_parasitics -placement
 repair_timing -setup -max_passes 10

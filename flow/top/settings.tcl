@@ -192,6 +192,8 @@ set repair(setup_margin) 0.05
 # the driver on the whole wire: a decode gate and the APB slave's address copy drove 2.3 mm to the link
 # strip, and broke the flop's capacitance limit or missed setup by 2.18 ns.
 set repair(max_wire_length) [setting TOP_MAX_WIRE_LENGTH 1000]
+set repair(weak_buffers) {sg13g2_buf_1 sg13g2_buf_2}
+set repair(repeater) sg13g2_buf_4
 set repair(hold_margin) 0.1
 
 # Hold into the SRAMs came out 0.09 ns worse at sign-off than on the flow's wires, and into the registers
