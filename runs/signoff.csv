@@ -23,16 +23,16 @@ tpg_top,bench_partial_end_ns,79172
 tpg_top,bench_partial_start_ns,63174
 tpg_top,bench_workload_end_ns,90371
 tpg_top,bench_workload_start_ns,63707
-tpg_top,cell_area_um2,705965
+tpg_top,cell_area_um2,807524
 tpg_top,core_area_um2,5.59e+06
 tpg_top,die_area_um2,5.69509e+06
-tpg_top,excepted_endpoints,10340
+tpg_top,excepted_endpoints,15476
 tpg_top,exceptions,20
-tpg_top,hold_slack_ns,0.117307
+tpg_top,hold_slack_ns,0.112021
 tpg_top,max_delays_ns,6.666
 tpg_top,period_ns,6.666
-tpg_top,power_mw,86.7403
-tpg_top,setup_slack_ns,0.274746
-tpg_top,synth_cells,29360
-tpg_top,timed_endpoints,31466
-tpg_top,wire_length_um,3.57718e+06
+tpg_top,power_mw,89.1882
+tpg_top,setup_slack_ns,0.336616
+tpg_top,synth_cells,32275
+tpg_top,timed_endpoints,36694
+tpg_top,wire_length_um,4.0125e+06
