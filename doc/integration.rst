@@ -170,10 +170,10 @@ held at the ideal supply. The chip should therefore land on every strap at
 many points, and its own drop down to the pins comes on top of the
 macro's.
 
-Under full load the macro draws about 361 mW at the typical corner:
-151.3 mW in cells and clock tree (34.7 mW of it in the tree) and 109.6 mW
+Under full load the macro draws about 264 mW at the typical corner:
+154.9 mW in cells and clock tree (36.0 mW of it in the tree) and 109.6 mW
 in the twelve SRAMs. With the links running and no hits (bench
-``test=idle``) the cells draw 33.1 mW and the SRAMs 108.9 mW. These
+``test=idle``) the cells draw 23.1 mW and the SRAMs 107.1 mW. These
 figures take the activity of every net from a simulation of the routed
 netlists (the top and its four tiles, flat, with scan, clock trees and
 repair buffers) under the top testbench, over the window that the bench
@@ -188,39 +188,40 @@ internal power tables of the SRAM's Liberty at the activity of each run.
 The cooling budget should take the worst corner. ``make power-corners``
 repeats the estimate with the slow and fast cell and SRAM views, on the
 extraction times 1.12 (slow) and 0.88 (fast), with the same activity. On
-the release 1.3 layouts, in mW (cells and clock tree; SRAMs at full load
-apart):
+the release 1.4 layouts, in mW (cells and clock tree; SRAMs apart):
 
-==========  ======  ========  =====  ======  ==========  ==========
-corner      full    partial   idle   SRAMs   partial of  idle of
-                                             full        full
-==========  ======  ========  =====  ======  ==========  ==========
-slow        127.3   61.0      28.2   91.9    47.9%       22.2%
-typical     151.3   72.1      33.1   109.6   47.7%       21.9%
-fast        182.2   86.1      39.1   140.6   47.3%       21.5%
-==========  ======  ========  =====  ======  ==========  ==========
+==========  ======  ========  =====  ========================  ==========  ==========
+corner      full    partial   idle   SRAMs (full, partial,     partial of  idle of
+                                     idle)                     full        full
+==========  ======  ========  =====  ========================  ==========  ==========
+slow        130.3   56.7      19.5   91.9, 90.9, 90.0          43.5%       15.0%
+typical     154.9   67.3      23.1   109.6, 108.2, 107.1       43.4%       14.9%
+fast        186.4   80.6      27.5   140.6, 137.8, 135.6       43.2%       14.8%
+==========  ======  ========  =====  ========================  ==========  ==========
 
-The fast corner, at 1.32 V, gives the most: about 323 mW for the macro
-at full load, and about 350 mW if the four tiles glitch as the measured
-one does at the typical corner (22% in the lanes). Neither ratio limit of the specification holds: idle is over 16%
-and 25% occupancy over 45% at every corner (open items). The idle floor is
-the links' path itself, since every link word goes through the input
-register, the SRAM, the read data register and across the die into the
-tiles' threshold compares whether or not it carries a hit.
+The fast corner, at 1.32 V, gives the most: about 327 mW for the macro
+at full load, and about 355 mW if the four tiles glitch as the measured
+one does at the typical corner (22% in the lanes). Both ratio limits of
+the specification hold at every corner (idle 16%, 25% occupancy 45%);
+idle is over this project's target of 14% (open items). Since release
+1.4 the top compares every sample with its own copy of the thresholds as
+the words arrive, so a link running with no hits carries zeros into its
+SRAM and the tiles; what remains at idle is the clock tree and the gates
+that run every cycle, the SRAMs' accesses and the links' receive path.
 
-Before release 1.3 the estimate took the testbench's activity on
-registers, clock gates and ports only and propagated it through the logic
-(``make power-routed-propagated``). That method counts far more
-transitions in the lanes' arithmetic than the simulation shows, which
-inflates full load and so lowers both ratios:
+The propagated estimate of earlier releases takes the testbench's activity
+on registers, clock gates and ports only and propagates it through the
+logic (``make power-routed-propagated``). It counts far more transitions in
+the lanes' arithmetic than the simulation shows, which inflates full load
+and lowers both ratios:
 
 ==========  ======  ========  =====  ==========  ==========
 corner      full    partial   idle   partial of  idle of
                                      full        full
 ==========  ======  ========  =====  ==========  ==========
-slow        223.5   81.1      28.5   36.3%       12.7%
-typical     263.7   95.6      33.4   36.2%       12.7%
-fast        319.9   115.0     39.6   36.0%       12.4%
+slow        226.9   78.5      22.8   34.6%       10.1%
+typical     267.7   92.6      27.0   34.6%       10.1%
+fast        324.7   111.6     32.1   34.4%       9.9%
 ==========  ======  ========  =====  ==========  ==========
 
 Clocks and resets
@@ -432,9 +433,9 @@ chains      clock     flops                 ports
 ==========  ========  ====================  ====================================
 0 to 15     clk_tp    1,117 each            tile ``t`` chain ``c`` on
                                             ``scan_in[4t+c]``, ``scan_out[4t+c]``
-16 to 19    clk_tp    1,185, 1,186, 1,185,  ``scan_in[19:16]``, ``scan_out[19:16]``
-                      1,186
-20          pclk      91                    ``scan_in[20]``, ``scan_out[20]``
+16 to 19    clk_tp    1,389, 1,390, 1,389,  ``scan_in[19:16]``, ``scan_out[19:16]``
+                      1,390 (release 1.4)
+20          pclk      102 (release 1.4)     ``scan_in[20]``, ``scan_out[20]``
 ==========  ========  ====================  ====================================
 
 No chain mixes clocks, so there is no lockup latch, and no chain ends on a
@@ -519,6 +520,11 @@ and 255 (bench ``test=lead``).
 
 Open items
 ==========
+
+* Idle power is 14.9% of full load at the typical corner (15.0% slow),
+  under the specification's 16% but over this project's target of 14%
+  (``signoff/pending``), and the full load with the top's glitches counted
+  is not measured.
 
 * Two points of the loss rule are open in the design review. The
   specification does not fix the cycle of the first choice after a lag

@@ -289,9 +289,9 @@ diodes are unchanged. The strip is 110 um wide (about 0.21 mm2). The
 change adds 792 flops (the copies and the arrival counts), 132 gates and
 the muxes, compares and ANDs, 62,661 um2 of synthesis area (``make
 synth``), about 87,000 um2 after the scan swap and the growth from tree and
-repair. That takes the own cells and SRAMs from 63.3% to 66.5% of the core
-outside the tiles at their final area (floorplan log), above the 62% floor,
-with the die unchanged.
+repair by the outline rule. At sign-off the top's cells grew from 705,965
+to 807,524 um2, which takes the own cells and SRAMs from 66.0% to 69.6% of
+the core outside the tiles, above the 62% floor, with the die unchanged.
 
 Expected saving at idle. The record "Release 1.3" splits the 25.3 mW of
 the raw-word units at idle, typical corner, as follows: link receive and
@@ -305,7 +305,9 @@ input halves' leaves (about 1.5 mW) with their gates. The SRAMs' own
 accesses, one write and one read a cycle, stay, and they are counted apart.
 The new compares, muxes and ANDs switch with the noise, which we put at
 about 1 mW. The estimate is idle near 19 mW, about 13% of full load, and
-it rests on the simulated activity of release 1.3's netlists.
+it rests on the simulated activity of release 1.3's netlists. The routed
+layout measured 23.1 mW, 14.9%: the new gates and counts and their clock
+tree added about 1.9 mW at idle (record "Release 1.4").
 
 The change adds no pipeline stage, so the latency stays at 21 cycles, and
 at 22 or 23 after a loss when the leading link holds one or two words (a

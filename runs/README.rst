@@ -494,3 +494,28 @@ The record named in the last column holds the paths, causes and fixes.
        propagated 263.73 mW, 36.2%, 12.7%; strict antenna worst port net
        59.4
      - Release 1.3
+   * - top
+     - release 1.4: arrival compare, first layouts (copies placed freely,
+       then held in the link strip with their compares and port buffers)
+     - global route
+     - -2.18 (flow; shared decode gate), -0.44 (port path)
+     - \-
+     - \-
+     - first routes 169,936 to 67,773 tracks on 62,901 to 27,281 edges;
+       routes failed in five trials
+     - \-
+     - \-
+     - Release 1.4
+   * - top
+     - release 1.4: zeroing behind the input register, address copy,
+       followers within 50 um, repeaters over 1 mm sized to buf_4, two ECO
+       rounds
+     - GDS
+     - +0.16 (flow, global route and ECO), +0.11 with fill; flat +0.110
+     - 0
+     - +0.04 (ECO), +0.10 with fill; flat +0.082
+     - 3,086 tracks on 1,982 edges after repair at global route
+     - 0
+     - simulated: full 154.87 mW, partial 43.4%, idle 14.9% (typical);
+       groute 150.13 mW, 43.0%, 14.5%
+     - Release 1.4
