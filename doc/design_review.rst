@@ -643,7 +643,8 @@ under ``runs/`` by their title.
      - low
      - Specification, Scan and test: ``rst_tp_n`` is required after any
        cycle with ``scan_en`` high.
-     - ``make scan-shift`` (netlist shift, then reset)
+     - ``make suppress`` (``reset_tp``: ``scan_en``, then ``rst_tp_n``, on
+       the RTL); no netlist simulation of a shift followed by traffic
    * - K7
      - The interface description said that a frame whose depth-0 word is
        on the tile pins in cycle n + 1 or later uses only new values, which
@@ -688,8 +689,7 @@ under ``runs/`` by their title.
      - low
      - The bound counts the links enabled at the last common start that
        are not lost.
-     - ``make suppress`` (enable cleared without resync, if the case is
-       built; see the record)
+     - ``make suppress`` (``write_enable_cleared``)
    * - K13
      - Found by the directed bench after the review. The second holding
        register half's gate opened whenever it held a nonzero sample. A
