@@ -370,7 +370,8 @@ a8a1f74ddd97).
 * CI (``.ci/run`` from a clean clone with an empty home folder): failed on
   8da5a19 after 1,175 s, because ``suppress_copy_late`` no longer applied
   to the RTL (the target stops on a patch that fails, as it must); passed
-  on 33ef7e5 in 1,298 s.
+  on 33ef7e5 in 1,298 s and on fcbe27e (this record and the README) in
+  1,206 s.
 
 Not checked
 -----------
