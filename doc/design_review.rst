@@ -30,8 +30,13 @@ at leads of 0, 6, 254, 255 and 256, a gain-only write, a resync and
 holding register, the common start, thresholds 0, 254 and 255 and codes 0
 and 255, the latency and the half gating. Rows K13 to K15 were found
 after that review, by the directed bench, the layout and the sign-off's
-mutants. The table keeps every finding, what was done about it, and
-the test or run that covers it.
+mutants. For release 1.5 the plan gained a memory BIST and the capture
+mode; its own review gave rows B1 to B4, and the changed specification,
+interface and plan were reviewed before the RTL, from the requirements and
+those documents alone, by working the cases of a run, its start and its
+refusals, the resets and scan cycle by cycle (M rows). The table keeps
+every finding, what was done about it, and the test or run that covers
+it.
 Bench runs are named by their plusargs (the design description lists them); records
 under ``runs/`` by their title.
 
@@ -725,3 +730,60 @@ under ``runs/`` by their title.
        non-hits.
      - ``make suppress-faults`` (``mutant_hit_stuck``,
        ``mutant_second_gate_empty``, ``mutant_first_half_held``)
+   * - B1
+     - The compare reads the read data register, which is gated by the
+       read controller's valid and masks disabled links' words. With every
+       link disabled no valid rises, the register keeps 0, the solid
+       background's first reads of 0 pass, and the first read of 1
+       compares 0xFFFFFFFF with 0 and sets all twelve fail flags: every
+       good part would fail, and so would the self-check.
+     - critical
+     - A BIST read opens the read data register's gate in the next cycle,
+       and the collar compares the register ahead of the disabled-link
+       mask; the tiles keep their valid and the masked word from the read
+       controller (specification, Memory test; plan, Memory test and
+       capture mode). These are the only changes on the trigger path.
+     - top bench ``test=bist`` (a run on good memories passes in every
+       SRAM; traffic after a run and a resync is exact against the model);
+       setup and hold of the changed gate enable at sign-off
+   * - B2
+     - A start checked against ``CONTROL.LINK_ENABLE`` would accept a run
+       while twelve links still run, because an enable write takes effect
+       only at the next resync. The BIST would take the SRAMs while the
+       links write and read them, and frames carrying test patterns would
+       leave with ``stream_valid`` high.
+     - high
+     - A start is accepted only when the set of links taken at the last
+       common start is empty, after a resync with ``LINK_ENABLE`` at 0;
+       otherwise ``PSLVERR`` (specification, Memory test, Rules).
+     - top bench ``test=bist`` (a start with links running, and after
+       ``LINK_ENABLE`` was written 0 without a resync, is refused and the
+       traffic stays exact; a start after the resync is accepted)
+   * - B3
+     - Testing through the macro's BIST pins would leave about 600
+       functional SRAM input pins, their hold cells and the macro's
+       functional input leg untested, since scan disables the SRAMs and
+       nothing captures those pins. A hold cell stuck at 1 on a data pin
+       would pass and corrupt one bit of every sample of one channel.
+     - high
+     - The test accesses use the functional pins through a select ahead of
+       the hold cells; the macro's BIST pins stay tied off, which also
+       keeps its internal clock multiplexer still.
+     - directed bench ``make bist`` (an address bit and a data bit of one
+       SRAM's functional pins stuck, each detected in that SRAM alone);
+       setup at the slow corner on the selected paths at sign-off
+   * - B4
+     - The sign-off bench cannot reach inside the design and the SRAM
+       models are fault free, so a bench could only make all flags pass or
+       all fail. A compare bit stuck at 0, a fail flag that loses its hold
+       term and a background select stuck at solid would give the same
+       status in both cases.
+     - medium
+     - The self-check inverts the expected word of one SRAM or all, at one
+       address or all, in one bit or all, in one background or both; the
+       status keeps the first fail's SRAM, address, element, background and
+       failing bits, and gives the word read.
+     - top bench ``test=bist`` (self-check of one SRAM at one address sets
+       that flag alone and it holds to the end; the record field by field
+       in both backgrounds); ``make bist-faults``; sign-off mutants at
+       ``--release``

@@ -75,7 +75,12 @@ An access ends with ``PSLVERR`` high and does nothing when:
 * the address is not in the map below, or ``paddr[1:0]`` is not 0,
 * it writes a read-only register,
 * it writes with ``pstrb`` other than ``4'b1111``,
-* ``clk_tp`` logic is in reset (see the specification's Resets section).
+* ``clk_tp`` logic is in reset (see the specification's Resets section),
+* it writes ``BIST_CONTROL`` while a memory test run is busy or while a
+  link taken at the last common start remains (specification, Memory test,
+  Rules),
+* it writes ``CONTROL`` with ``RESYNC`` set while a memory test run is
+  busy.
 
 An erroring read returns ``PRDATA`` of 0. ``pprot`` is ignored, and so is
 ``pstrb`` on a read.
@@ -93,12 +98,19 @@ read of ``ID``, ``CONTROL``, ``STATUS``, ``DROPPED`` or ``FINISH``   4
 write of ``CONTROL`` or ``FINISH``                                   4
 read of a channel constant or ``WINDOWd``                            5
 write of a channel constant or ``WINDOWd``                           4
+read of ``BIST_CONTROL``, ``BIST_STATUS``, ``BIST_FAIL_BITS`` or     5
+``BIST_FAIL_WORD``
+write of ``BIST_CONTROL`` (start), accepted or refused               4
+write of ``CONTROL`` with ``RESYNC`` refused during a run            4
 refused for its address, direction or strobes                        4
 any access while ``clk_tp`` is in reset                              0
 ===================================================================  ===========
 
 The windows are kept in the tiles, so they behave as channel constants
-here. The figures hold for an access whose setup phase comes two or more
+here. The memory test registers are kept in the BIST controller beside the
+SRAM column and are read over the configuration bus as a tile's are, so
+their reads have the tile read's figure; a start write, and a write that
+the ``clk_tp`` side refuses, are answered as a global write. The figures hold for an access whose setup phase comes two or more
 idle cycles after the ``PREADY`` cycle of the access before it. After each
 access the slave waits until it has seen the acknowledge fall again, so an
 access whose setup phase follows the ``PREADY`` cycle directly has two wait
@@ -170,6 +182,41 @@ address    name          type  fields                                         re
 ``WINDOWd`` is the prompt window of depth ``d``, default ``lo = 0`` and
 ``hi = 24`` (12 ns).
 
+Memory test registers
+---------------------
+
+The memory test (specification, Memory test) has four registers. Their
+bits clear at ``rst_tp_n`` and are not changed by ``presetn``.
+
+=========  ===================  ====  ========================================  ==========
+address    name                 type  fields                                    reset
+=========  ===================  ====  ========================================  ==========
+0x0040     ``BIST_CONTROL``     RW    0 ``CHECK``; 1 ``CHECK_ALL_SRAMS``;       0x00000000
+                                      2 ``CHECK_ALL_ADDRESSES``;
+                                      3 ``CHECK_ALL_BITS``; 7:4
+                                      ``CHECK_SRAM``; 15:8 ``CHECK_ADDRESS``;
+                                      20:16 ``CHECK_BIT``; 24
+                                      ``CHECK_SOLID``; 25 ``CHECK_CHECKER``
+0x0044     ``BIST_STATUS``      RO    0 ``BUSY``; 1 ``DONE``; 2 ``FAIL``        0x00000000
+                                      (a fail is recorded); 15:4
+                                      ``SRAM_FAIL`` (bit 4 + s for SRAM s);
+                                      19:16 ``FIRST_SRAM``; 22:20
+                                      ``FIRST_ELEMENT``; 23
+                                      ``FIRST_BACKGROUND``; 31:24
+                                      ``FIRST_ADDRESS``
+0x0048     ``BIST_FAIL_BITS``   RO    31:0 failing bits of the first fail       0x00000000
+0x004C     ``BIST_FAIL_WORD``   RO    31:0 word read at the first fail          0x00000000
+=========  ===================  ====  ========================================  ==========
+
+A write of ``BIST_CONTROL`` starts a run with the self-check settings that
+it writes, and is refused as the APB section gives; an accepted write
+stores the settings and a refused one leaves them. ``BIST_CONTROL`` reads
+back the settings of the last accepted start. ``SRAM s`` is the SRAM of
+link ``s`` (``u_align.g_link[s]``). The record fields and the two words
+read 0 until ``FAIL`` is set. ``BIST_FAIL_WORD`` is computed when it is
+read, from the failing bits, the recorded address, element and background
+and the settings in ``BIST_CONTROL``.
+
 Channel constants
 -----------------
 
@@ -204,7 +251,21 @@ Where requests meet
 * ``DROPPED`` and ``STATUS`` are read as they stand when the read reaches
   ``clk_tp``. ``DROPPED`` and ``STATUS.LOST`` clear at a resync and reset.
 * In one SRAM a write and a read never use one address in one cycle, by
-  construction (specification, Alignment).
+  construction (specification, Alignment), and neither does a memory test
+  run, which issues one operation a cycle.
+* A memory test start against link traffic: while any link taken at the
+  last common start remains, the start is refused with ``PSLVERR`` and the
+  traffic is not disturbed. To test, write ``CONTROL`` with
+  ``LINK_ENABLE`` 0 and ``RESYNC`` 1 (which stops the streams as any
+  resync does), then start.
+* A resync during a run is refused with ``PSLVERR``, and so is a second
+  start. A ``CONTROL`` write without ``RESYNC`` during a run stores
+  ``LINK_ENABLE`` for the next resync and is not refused.
+* After a run, traffic resumes with a ``CONTROL`` write of ``LINK_ENABLE``
+  and ``RESYNC`` 1; the outputs from that common start are exact at any
+  lead.
+* Reads of the memory test registers during a run are served, and show
+  the run as it stands when the read reaches the controller.
 
 Tile ports (``tpg_tile``)
 =========================

@@ -12,16 +12,18 @@ clocking, with the sizes derived from the trial synthesis.
 Clocks and modes
 ================
 
-==========  ===========  ===========  ==========================================
-clock       func         shift        contents
-==========  ===========  ===========  ==========================================
-``clk_tp``  6.666 ns     40 ns        everything but the APB slave
-``pclk``    20 ns        40 ns        APB slave and the pclk half of the
-                                      configuration handshake
-==========  ===========  ===========  ==========================================
+==========  ===========  ===========  ===========  ===============================
+clock       func         capture      shift        contents
+==========  ===========  ===========  ===========  ===============================
+``clk_tp``  6.666 ns     6.666 ns     40 ns        everything but the APB slave
+``pclk``    20 ns        20 ns        40 ns        APB slave and the pclk half of
+                                                   the configuration handshake
+==========  ===========  ===========  ===========  ===============================
 
 The two clocks are asynchronous. In ``shift`` mode ``scan_en`` and
-``scan_mode`` are 1, in ``func`` both are 0. Setup uncertainty is 3% of the
+``scan_mode`` are 1, in ``func`` both are 0, and in ``capture`` (top only,
+section "Memory test and capture mode") ``scan_mode`` is 1 and ``scan_en``
+0. Setup uncertainty is 3% of the
 period and hold uncertainty 50 ps in every mode. Timing is signed off at the
 kit's slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners with 5%
 OCV.
@@ -314,6 +316,106 @@ at 22 or 23 after a loss when the leading link holds one or two words (a
 lead of 255 or 256, or of 254 or 255 after a lag loss at the start). At full load its cost
 is the copies' gates and the compares and muxes, which switch with the
 arriving words.
+
+Memory test and capture mode
+============================
+
+Release 1.5 adds a memory BIST (specification, Memory test) and times the
+capture mode. The tile does not change: it has no ``scan_mode`` input, so
+its ``func`` mode stands for its capture, and its sign-off limits keep the
+modes ``func`` and ``shift``. The top's limits gain ``capture``.
+
+Controller and collars. The controller (``tpg_bist_ctrl``, in
+``u_align``) holds the March sequence, the registers of the memory test,
+the fail flags and the first-fail record. It sits in the west link strip
+at the middle of the SRAM column, between pairs 2 and 3, so that no collar
+is more than about 1 mm away. Each link's collar (``tpg_bist_collar``, in
+the link's ``tpg_link_in``) sits in its pair's channel beside its SRAM's
+pins and its read data register. The macro's own BIST pins stay tied off,
+so the collars replace no tie cell; the selects are new cells on the
+functional pins.
+
+Broadcast. The controller's operation register (busy, write enable, read
+enable, address, the two bits of the write pattern) and, two cycles later,
+its compare register (compare valid, the two bits of the expected pattern,
+self-check hit) drive all twelve collars. Each collar registers them on
+arrival, so every broadcast wire is a path of one cycle from a register to
+a register of about 1 mm, and nothing crosses the column in one cycle
+between a broadcast and an SRAM pin. From the collar's registers a select
+(a 2-to-1 mux, selected by the collar's registered busy) stands in front
+of each of the SRAM's 50 functional input pins (address 8 and data 32 of
+port A, address 8 of port B, one enable net a port); the hold delay cells
+stay behind the select, next to the pins.
+
+Return. Each collar sends one registered bit a cycle to the controller, the
+read's fail, and, in the cycle after, its failing bits masked to zero
+unless it takes the record. A collar takes the record when it failed, no
+lower-numbered collar failed in the same read and no record is taken yet,
+so the twelve masked words are ORed on their way to the controller. The
+read data register holds its word for two cycles during a run (a read is
+always followed by a cycle without one), so this second stage reads a
+stable word.
+
+Budget at the slow corner. The select adds one mux, about 0.25 ns, to the
+write address and data paths (from the link's write count and holding
+registers) and to the read address path (from the read controller's
+address register across the column). Those paths end at SRAM input pins
+whose setup window is short against the clock-to-output of the read path;
+release 1.4's routed top met setup on them with more than 1 ns (record
+"Release 1.5" gives the figures before and after). The hold cells stay as
+they are, since the select is ahead of them. The read data register's gate
+enable gains an OR with the collar's registered read, which is a register
+next to the gate. The compare path (read data register, 32 XOR, an OR of
+32 into the fail register) stays inside the collar; the record path
+(failing bits AND take, OR of twelve, up to 1 mm, into the controller) is a
+one-cycle path from registers.
+
+Clock gates. The collars' registers are behind one gate per collar, open
+while the broadcast busy or the collar's own busy is set; the controller's
+sequence, record and flag registers have their own gates, open during a
+run, for a start or a read. At idle no BIST register takes a clock. The
+compares are isolated while idle: the read data register enters the XOR
+through an AND with the collar's compare window, so its functional words
+switch no XOR.
+
+Area. About 2,300 cells at synthesis: 600 selects, about 240 collar flops
+and 170 controller flops, 384 XOR and 384 AND for the compares, the OR
+trees, the March counters and the status mux; about 40,000 um2 after the
+scan swap and the growth from tree and repair (outline rule), 5% of the
+top's cells of release 1.4. The die does not change: the own cells and
+SRAMs grow from 69.6% to about 73% of the core outside the tiles.
+
+Power. Idle and full load move by the collars' and controller's gates'
+clock pins, leakage, and the selects, which switch with the functional
+address and data (the data only with hits). Expected at the typical
+corner: under 0.3 mW at idle and about 1 mW at full load, within the
+limits of 0.3 mW and 2 mW that the release gives itself.
+
+Capture mode and test protocol
+------------------------------
+
+=============  ========  ===========  ===========  =========================
+mode           scan_en   scan_mode    clocks       resets
+=============  ========  ===========  ===========  =========================
+``func``       0         0            6.666, 20    through the synchronizers
+``shift``      1         1            40, 40       held 1
+``capture``    0         1            6.666, 20    held 1, or pulsed with
+                                                   the clocks stopped
+=============  ========  ===========  ===========  =========================
+
+Capture (``constraints/tpg_top_capture.sdc``) times the top with
+``scan_mode`` 1 and ``scan_en`` 0 at the functional periods, with the same
+budgets on the link, stream and APB ports as ``func``. Under ``scan_mode``
+each reset port drives its reset tree directly (the synchronizers are
+bypassed), and every SRAM's enables are held low. The test protocol
+changes a reset port only while the clocks are stopped, so in capture the
+resets are asynchronous to the capture pulses and keep the functional
+bound of one ``clk_tp`` period from the port to every reset pin, without
+a hold check. This times the paths that only ``scan_mode`` opens: the
+reset ports through the bypass into the whole reset trees, and the SRAM
+enables, which are constants under ``scan_mode``. The scan ports are
+bounded as in ``func``, since the chains carry nothing while ``scan_en``
+is 0. The memory test runs in ``func``.
 
 Power grid and layers
 =====================

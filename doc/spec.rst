@@ -526,3 +526,162 @@ lanes' constants hold arbitrary values afterwards, and the two copies of a
 threshold need not agree. The copy cannot be read over APB. After any
 cycle with ``scan_en`` high, assert ``rst_tp_n``, which returns every
 ``clk_tp`` register and both copies to their reset values.
+
+Memory test
+===========
+
+The top tests its twelve SRAMs with a built-in self-test (BIST): one
+controller on ``clk_tp`` and one collar beside each SRAM. It runs on
+request over APB while no link is taken, and its result is read over APB.
+It does not change the trigger function, its latency or its throughput.
+
+Algorithm and backgrounds
+-------------------------
+
+A run applies March C- to all twelve SRAMs at once, with six elements over
+the 256 addresses (``a`` counts up in elements 0, 1, 2 and 5, down in 3
+and 4):
+
+=======  ==========  ============================================
+element  order       operations at each address
+=======  ==========  ============================================
+0        up          write 0
+1        up          read 0, write 1
+2        up          read 1, write 0
+3        down        read 0, write 1
+4        down        read 1, write 0
+5        up          read 0
+=======  ==========  ============================================
+
+A run applies the six elements twice, first with the solid background and
+then with the checkerboard background. The word that stands for 0 at
+address ``a`` is ``0x00000000`` in the solid background. In the
+checkerboard background it is ``0x55555555`` when the eight bits of ``a``
+have an even number of ones and ``0xAAAAAAAA`` when they have an odd
+number, so neighbouring bits of a word differ and so do words whose
+addresses differ in one bit. The word for 1 is the complement of the word
+for 0. Writes go through port A and reads through port B, as in the
+function.
+
+Each operation takes one ``clk_tp`` cycle, and at most one operation is
+issued in a cycle. A read is followed by one cycle without a read: in
+elements 1 to 4 by the write to the same address, in element 5 by an idle
+cycle. An element therefore takes 256 cycles (element 0) or 512 cycles
+(elements 1 to 5), a background 2,816 cycles and a run 5,632 operation
+cycles. Every operation of a run happens in every SRAM in the same cycle.
+
+Timing of a run
+---------------
+
+The run starts at the ``clk_tp`` edge at which the accepted start write
+reaches the BIST (Registers below). At that edge ``BUSY`` rises and
+``DONE``, the fail flags and the first-fail record are cleared. This edge
+comes before ``PREADY`` of the start write, so any later read of the
+status shows ``BUSY`` or ``DONE``. The SRAMs take the first operation at
+the third edge after the start edge, and the result of the last read is in the status
+5,636 cycles after the start edge, when ``BUSY`` falls and ``DONE`` rises
+at the same edge. A run lasts 5,636 ``clk_tp`` cycles, 37.57 us at
+150 MHz, and ``DONE`` is set at the latest 5,636 ``clk_tp`` cycles after
+``PREADY`` of the start write.
+
+Self-check
+----------
+
+The start write also sets the self-check. With ``CHECK`` set, the collar
+inverts bits of the word that it expects, for the SRAMs, addresses, bits
+and backgrounds that the start write selects: one SRAM (``CHECK_SRAM``) or
+all (``CHECK_ALL_SRAMS``), one address (``CHECK_ADDRESS``) or all
+(``CHECK_ALL_ADDRESSES``), one bit (``CHECK_BIT``) or all 32
+(``CHECK_ALL_BITS``), and the solid background (``CHECK_SOLID``), the
+checkerboard background (``CHECK_CHECKER``) or both. Every read that
+matches the selection then fails on a good memory, in the selected bits
+only. A tester that has seen each collar's flag and each bit of the record
+report a fail in this way can trust a pass. A ``CHECK_SRAM`` value of 12
+to 15 selects no SRAM unless ``CHECK_ALL_SRAMS`` is set.
+
+Fail flags and first-fail record
+--------------------------------
+
+Each collar compares every word that its SRAM returns for a BIST read with
+the word that it expects, bit by bit. A difference in any bit sets that
+SRAM's fail flag, which stays set until the next accepted start or
+``rst_tp_n``. The first read of a run that fails in any SRAM is recorded:
+the SRAM (the lowest-numbered one if several fail in the same read), the
+address, the March element (1 to 5), the background (0 solid, 1
+checkerboard) and the failing bits (the bitwise difference that the
+collar's compare found). The record is not changed by later fails in the
+same run. The word read is the failing bits XOR the expected word,
+inversion by the self-check included, and is given beside them. ``FAIL``
+is set with the record.
+
+A fail flag and the record take their values two ``clk_tp`` edges after
+the read data register takes the word, so they are settled when ``DONE``
+rises.
+
+Faults detected
+---------------
+
+The collar compares the read data register, which takes the SRAM's output
+directly, so a run tests each SRAM's cells, the macro's functional input
+and output pins, the select in front of those pins, the delay cells that
+hold them, and the read data register, through these paths:
+
+* write port: ``A_ADDR``, ``A_DIN``, and ``A_MEN`` and ``A_WEN`` (one net),
+  from the select through the hold cells;
+* read port: ``B_ADDR``, and ``B_MEN`` and ``B_REN`` (one net), from the
+  select, and ``B_DOUT`` into the read data register.
+
+March C- detects, in each SRAM and in either background: a cell stuck at 0
+or at 1; a transition fault in either direction; address decoder faults on
+either port, among them two addresses that reach one row and an address
+that reaches no cell; and coupling faults (inversion, idempotent and state)
+between cells of different words, among them neighbouring rows. A coupling
+fault between two cells of one word is detected when the two bits hold
+different values, which the checkerboard background gives for bits whose
+numbers differ in parity; between two bits of equal parity, which are
+written with equal values and change together in both backgrounds, it is
+not detected. An input pin stuck at 0 or 1 behaves as a fault of the
+array: an address bit as an address decoder fault of its port, a data bit
+as a cell stuck in that bit of every word, an enable as a port that never
+(or always) acts. Faults that need a pause (data retention) or a read
+right after a write of the other port to another address in the same
+cycle are not targeted. The macro's own BIST pins and its BIST multiplexer
+stay tied off and are not tested.
+
+Rules
+-----
+
+* Start condition. A write of ``BIST_CONTROL`` is a start request. It is
+  accepted only when no run is busy and the set of links taken at the last
+  common start is empty: after a resync written with ``LINK_ENABLE`` at 0,
+  until the next resync or ``rst_tp_n``. After ``rst_tp_n`` every link is
+  taken (``LINK_ENABLE`` resets to 0xFFF), so a start needs that resync
+  first. A write of
+  ``LINK_ENABLE`` alone takes effect at the next resync and so does not
+  make a start possible. A refused start ends with ``PSLVERR``, changes
+  nothing, and a run that is busy goes on.
+* During a run, a start and a ``CONTROL`` write with ``RESYNC`` set are
+  refused with ``PSLVERR`` and change nothing (``LINK_ENABLE`` is not
+  written either). A ``CONTROL`` write without ``RESYNC`` is performed: it
+  changes ``LINK_ENABLE``, which takes effect at the next resync.
+  Every other access behaves as without a run; reads of the BIST
+  registers show the run as it stands.
+* While a run is busy and until the next resync, no link is taken, so the
+  links' words are dropped, the streams stay invalid, and the tiles see no
+  valid word. The BIST owns both ports of every SRAM while it is busy.
+* ``rst_tp_n`` during a run aborts it and clears ``BUSY``, ``DONE``, the
+  fail flags, the record and ``BIST_CONTROL``; the SRAMs hold undefined
+  data. The links then start as after any reset, and no word written by
+  the BIST reaches a tile, since a slot is read only after a link has
+  written it.
+* ``presetn`` alone does not stop a run or change its status. A start
+  write that ``presetn`` withdraws is performed if ``clk_tp`` had taken it
+  and not otherwise (``presetn`` alone); the status shows which.
+* After a run the SRAMs hold test data and the read data registers hold
+  test words. Traffic needs a resync with the links enabled, as after any
+  change of ``LINK_ENABLE``; from that common start on the outputs are as
+  without a run, at any lead.
+* Under ``scan_mode`` every SRAM's enables are held low, whatever the
+  BIST's state. A run that is busy when ``scan_en`` or ``scan_mode`` rises
+  gives no meaningful result, and after any cycle with ``scan_en`` high
+  ``rst_tp_n`` is required (Scan and test), which clears the BIST.

@@ -12,13 +12,13 @@ top_supply_layer = "TopMetal2"     # top grid on TopMetal1 and TopMetal2
 
 [[timing.clock]]
 name = "clk_tp"
-modes = ["func"]
-period_ns = 6.666                  # 150 MHz
+modes = ["func", "capture"]
+period_ns = 6.666                  # 150 MHz, capture at the functional clocks
 uncertainty_ns = [0.05, 0.2]       # hold 50 ps, setup 3% of the period
 
 [[timing.clock]]
 name = "pclk"
-modes = ["func"]
+modes = ["func", "capture"]
 period_ns = 20.0                   # 50 MHz, asynchronous to clk_tp
 uncertainty_ns = [0.05, 0.6]
 
@@ -30,17 +30,17 @@ uncertainty_ns = [0.05, 1.2]
 
 [[timing.port]]
 name = ["link_*"]                  # west edge
-modes = ["func", "shift"]
+modes = ["func", "capture", "shift"]
 input_ns = [0.0, 2.7]
 
 [[timing.port]]
 name = ["stream_*"]                # east edge
-modes = ["func", "shift"]
+modes = ["func", "capture", "shift"]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["apb_*"]                   # south edge, on pclk
-modes = ["func", "shift"]
+modes = ["func", "capture", "shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
