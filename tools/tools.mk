@@ -42,6 +42,10 @@ TILE_HITS_SIM = $(SIM) --top tpg_tile_hits_tb --threads $(THREADS) $(SIM_OPTIONS
 # Directed cases of the top's arrival compare, on the RTL or a patched copy of it
 SUPPRESS_SIM = $(SIM) --top tpg_suppress_tb --threads $(THREADS) $(SIM_OPTIONS)
 
+# Directed memory test cases, with the bench's own SRAM model in place of the kit's
+BIST_SIM = $(SIM) --top tpg_bist_tb --threads $(THREADS) -nospecify -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v --timescale 1ns/1ps
+
 # Equivalence
 EQUIV = eqcheck
 EQUIV_VERSION = eqcheck --version
