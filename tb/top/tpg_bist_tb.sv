@@ -1,0 +1,783 @@
+// Directed cases of the memory test, one SRAM fault a run, through the top's ports
+`timescale 1ns / 1ps
+
+module tpg_bist_tb;
+
+    import tpg_sram_fault_pkg::*;
+
+    localparam logic [15:0] ADDR_ID             = 16'h0000;
+    localparam logic [15:0] ADDR_CONTROL        = 16'h0004;
+    localparam logic [15:0] ADDR_BIST_CONTROL   = 16'h0040;
+    localparam logic [15:0] ADDR_BIST_STATUS    = 16'h0044;
+    localparam logic [15:0] ADDR_BIST_FAIL_BITS = 16'h0048;
+    localparam logic [15:0] ADDR_BIST_FAIL_WORD = 16'h004C;
+    localparam logic [31:0] ID_VALUE            = 32'h5450_4701;
+    localparam logic [31:0] RESYNC              = 32'h0001_0000;
+
+    // BIST_CONTROL fields
+    localparam logic [31:0] CHECK               = 32'h0000_0001;
+    localparam logic [31:0] CHECK_ALL_SRAMS     = 32'h0000_0002;
+    localparam logic [31:0] CHECK_ALL_ADDRESSES = 32'h0000_0004;
+    localparam logic [31:0] CHECK_ALL_BITS      = 32'h0000_0008;
+    localparam logic [31:0] CHECK_SOLID         = 32'h0100_0000;
+    localparam logic [31:0] CHECK_CHECKER       = 32'h0200_0000;
+    localparam logic [31:0] CONTROL_BITS        = 32'h031F_FFFF;
+
+    // BIST_STATUS fields
+    localparam logic [31:0] BUSY = 32'h0000_0001;
+    localparam logic [31:0] DONE = 32'h0000_0002;
+    localparam logic [31:0] FAIL = 32'h0000_0004;
+
+    localparam int BACKGROUND_CYCLES    = 2816;
+    localparam int RUN_CYCLES           = 5636;
+    localparam int FIRST_OPERATION_EDGE = 3;
+    localparam int APB_WAITS_MOST       = 40;
+
+    // Wait states of each kind of access (interface, APB4)
+    localparam int WAITS_GLOBAL    = 4;
+    localparam int WAITS_BIST_READ = 5;
+
+    typedef struct {
+        int          offset;
+        bit          write;
+        int          address;
+        logic [31:0] data;
+        int          element;
+        int          background;
+    } scheduled_t;
+
+    typedef struct {
+        bit          failed;
+        int          sram;
+        int          address;
+        int          element;
+        int          background;
+        logic [31:0] bits;
+        logic [31:0] word;
+        logic [11:0] flags;
+    } outcome_t;
+
+    // Clocks
+
+    real    clk_period_ns  = 6.666;
+    real    pclk_period_ns = 20.0;
+    real    pclk_phase_ns  = 4.37;
+    real    watchdog_us    = 3000.0;
+    int     errors_shown   = 6;
+    string  only_case      = "";
+    logic   clk_tp   = 1'b0;
+    logic   pclk     = 1'b0;
+    logic   rst_tp_n = 1'b1;
+    logic   presetn  = 1'b1;
+    longint cycle    = 0;
+
+    initial begin
+        void'($value$plusargs("pclk_phase_ns=%f", pclk_phase_ns));
+        forever #(clk_period_ns / 2.0) clk_tp = ~clk_tp;
+    end
+
+    initial begin
+        #(pclk_phase_ns);
+        forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+    end
+
+    always @(posedge clk_tp)
+        cycle <= cycle + 1;
+
+    // Design, with the links idle
+
+    logic [383:0] link_data  = '0;
+    logic [11:0]  link_valid = '0;
+    logic [11:0]  link_frame = '0;
+    logic [191:0] stream_data;
+    logic [5:0]   stream_valid;
+    logic [5:0]   stream_frame;
+    logic         apb_psel    = 1'b0;
+    logic         apb_penable = 1'b0;
+    logic         apb_pwrite  = 1'b0;
+    logic [15:0]  apb_paddr   = '0;
+    logic [31:0]  apb_pwdata  = '0;
+    logic [3:0]   apb_pstrb   = '0;
+    logic [2:0]   apb_pprot   = '0;
+    logic [31:0]  apb_prdata;
+    logic         apb_pready;
+    logic         apb_pslverr;
+    logic         scan_en   = 1'b0;
+    logic         scan_mode = 1'b0;
+    logic [20:0]  scan_in   = '0;
+    logic [20:0]  scan_out;
+
+    tpg_top dut (
+        .clk_tp      (clk_tp),
+        .rst_tp_n    (rst_tp_n),
+        .pclk        (pclk),
+        .presetn     (presetn),
+        .link_data   (link_data),
+        .link_valid  (link_valid),
+        .link_frame  (link_frame),
+        .stream_data (stream_data),
+        .stream_valid(stream_valid),
+        .stream_frame(stream_frame),
+        .apb_psel    (apb_psel),
+        .apb_penable (apb_penable),
+        .apb_pwrite  (apb_pwrite),
+        .apb_paddr   (apb_paddr),
+        .apb_pwdata  (apb_pwdata),
+        .apb_pstrb   (apb_pstrb),
+        .apb_pprot   (apb_pprot),
+        .apb_prdata  (apb_prdata),
+        .apb_pready  (apb_pready),
+        .apb_pslverr (apb_pslverr),
+        .scan_en     (scan_en),
+        .scan_mode   (scan_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // The streams stay invalid, since no link is ever started
+    always @(posedge clk_tp)
+        if (rst_tp_n && stream_valid !== '0)
+            fail($sformatf("stream_valid %b with the links idle", stream_valid));
+
+    // Cases and reporting
+
+    string case_names [$];
+    int    case_errors [$];
+    int    case_checks [$];
+    string case_first [$];
+    int    current = -1;
+    bit    finished;
+
+    // Wait-state differences are kept apart, so that the fault cases judge the memory test alone
+    int    wait_checks;
+    int    wait_errors;
+    string wait_first;
+
+    function automatic void begin_case(string name);
+        case_names.push_back(name);
+        case_errors.push_back(0);
+        case_checks.push_back(0);
+        case_first.push_back("");
+        current = case_names.size() - 1;
+    endfunction
+
+    function automatic void fail(string message);
+        string line;
+        if (finished || current < 0)
+            return;
+        line = $sformatf("cycle %0d: %s", cycle, message);
+        if (case_first[current] == "")
+            case_first[current] = line;
+        case_errors[current]++;
+        if (case_errors[current] <= errors_shown)
+            $display("ERROR case %s %s", case_names[current], line);
+    endfunction
+
+    function automatic void count_check();
+        if (current >= 0)
+            case_checks[current]++;
+    endfunction
+
+    function automatic void end_case();
+        string name = case_names[current];
+        $display("figures %s: %0d checks, %0d errors, up to cycle %0d", name, case_checks[current],
+                 case_errors[current], cycle);
+        if (case_errors[current] > 0)
+            $display("case %s: FAIL %s (%0d errors)", name, case_first[current], case_errors[current]);
+        else if (case_checks[current] == 0)
+            $display("case %s: FAIL nothing was checked", name);
+        else
+            $display("case %s: pass", name);
+    endfunction
+
+    function automatic void finish_run(string reason);
+        bit failed = 0;
+        if (finished)
+            return;
+        if (reason != "") begin
+            fail(reason);
+            end_case();
+        end
+        begin_case("apb_wait_states");
+        case_checks[current] = wait_checks;
+        case_errors[current] = wait_errors;
+        case_first[current] = wait_first;
+        end_case();
+        finished = 1;
+        for (int index = 0; index < case_names.size(); index++)
+            if (case_errors[index] > 0 || case_checks[index] == 0)
+                failed = 1;
+        if (reason != "" || failed) begin
+            // The error sets the exit code, and the fail line still comes last
+            $error("memory test cases failed");
+            $display("BIST FAIL");
+        end else begin
+            $display("BIST PASS");
+        end
+        $finish;
+    endfunction
+
+    initial begin
+        void'($value$plusargs("watchdog_us=%f", watchdog_us));
+        void'($value$plusargs("errors_shown=%d", errors_shown));
+        void'($value$plusargs("case=%s", only_case));
+        #(watchdog_us * 1000.0);
+        finish_run("watchdog expired");
+    end
+
+    // APB
+
+    task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                              input int expected_waits, output logic [31:0] rdata, output bit error,
+                              output realtime ready_at);
+        int waits = 0;
+
+        // Three idle cycles, so that the access has its figure
+        repeat (3) @(negedge pclk);
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = write;
+        apb_paddr   = addr;
+        apb_pwdata  = data;
+        apb_pstrb   = write ? 4'b1111 : 4'b0000;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        while (apb_pready !== 1'b1 && waits <= APB_WAITS_MOST) begin
+            @(negedge pclk);
+            waits++;
+        end
+        if (waits > APB_WAITS_MOST)
+            fail($sformatf("APB access to %04h never ended", addr));
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        @(posedge pclk);
+        ready_at = $realtime;
+        @(negedge pclk);
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b0;
+        apb_paddr   = '0;
+        apb_pwdata  = '0;
+        apb_pstrb   = '0;
+
+        wait_checks++;
+        if (waits != expected_waits) begin
+            wait_errors++;
+            if (wait_first == "")
+                wait_first = $sformatf("cycle %0d: %s of %04h took %0d wait states, the interface gives %0d", cycle,
+                                       write ? "write" : "read", addr, waits, expected_waits);
+        end
+    endtask
+
+    function automatic int read_waits(logic [15:0] addr);
+        return addr >= ADDR_BIST_CONTROL && addr <= ADDR_BIST_FAIL_WORD ? WAITS_BIST_READ : WAITS_GLOBAL;
+    endfunction
+
+    task automatic read_register(input logic [15:0] addr, output logic [31:0] value);
+        bit      error;
+        realtime ready_at;
+        apb_access(0, addr, '0, read_waits(addr), value, error, ready_at);
+        count_check();
+        if (error)
+            fail($sformatf("read of %04h refused", addr));
+    endtask
+
+    task automatic expect_register(input logic [15:0] addr, input logic [31:0] expected, input string label);
+        logic [31:0] value;
+        read_register(addr, value);
+        if (value !== expected)
+            fail($sformatf("%s: %04h reads %08h, expected %08h", label, addr, value, expected));
+    endtask
+
+    // A write with the answer that the rules give, and the time of its PREADY
+    task automatic write_expect(input logic [15:0] addr, input logic [31:0] data, input bit refused,
+                                input string label, output realtime ready_at);
+        logic [31:0] rdata;
+        bit          error;
+        apb_access(1, addr, data, WAITS_GLOBAL, rdata, error, ready_at);
+        count_check();
+        if (error !== refused)
+            fail($sformatf("%s: write of %08h to %04h %s", label, data, addr,
+                           refused ? "accepted, expected PSLVERR" : "refused"));
+    endtask
+
+    task automatic write_register(input logic [15:0] addr, input logic [31:0] data, input string label);
+        realtime ready_at;
+        write_expect(addr, data, 0, label, ready_at);
+    endtask
+
+    task automatic wait_until(realtime at);
+        while ($realtime < at)
+            @(posedge clk_tp);
+    endtask
+
+    // Resets
+
+    task automatic assert_tp_reset();
+        @(negedge clk_tp);
+        rst_tp_n = 1'b0;
+    endtask
+
+    // Low for ten pclk cycles, released on clk_tp, then eight pclk cycles for the synchronizers
+    task automatic pulse_tp_reset();
+        if (rst_tp_n)
+            assert_tp_reset();
+        #(10 * pclk_period_ns);
+        @(negedge clk_tp);
+        rst_tp_n = 1'b1;
+        #(8 * pclk_period_ns);
+    endtask
+
+    // The specification's algorithm
+
+    function automatic logic [31:0] zero_word(int background, int address);
+        if (background == 0)
+            return 32'h0000_0000;
+        return $countones(8'(address)) % 2 == 0 ? 32'h5555_5555 : 32'hAAAA_AAAA;
+    endfunction
+
+    function automatic int element_address(int element, int step);
+        return element == 3 || element == 4 ? WORDS - 1 - step : step;
+    endfunction
+
+    function automatic bit element_writes_one(int element);
+        return element == 1 || element == 3;
+    endfunction
+
+    function automatic bit element_reads_one(int element);
+        return element == 2 || element == 4;
+    endfunction
+
+    function automatic logic [31:0] check_mask(logic [31:0] control, int sram, int address, int background);
+        bit sram_hit;
+        bit address_hit;
+        bit background_hit;
+        if (!control[0])
+            return '0;
+        sram_hit = control[1] || int'(control[7:4]) == sram;
+        address_hit = control[2] || int'(control[15:8]) == address;
+        background_hit = background == 0 ? control[24] : control[25];
+        if (!(sram_hit && address_hit && background_hit))
+            return '0;
+        return control[3] ? 32'hFFFF_FFFF : 32'h1 << control[20:16];
+    endfunction
+
+    scheduled_t schedule [$];
+
+    // Operations of one SRAM in a run, by cycle from the first
+    function automatic void build_schedule();
+        for (int background = 0; background < 2; background++)
+            for (int element = 0; element < 6; element++)
+                for (int step = 0; step < WORDS; step++) begin
+                    int          address = element_address(element, step);
+                    logic [31:0] zero = zero_word(background, address);
+                    int          base = background * BACKGROUND_CYCLES + (element == 0 ? 0 : 256 + 512 * (element - 1));
+                    if (element == 0) begin
+                        schedule.push_back('{base + step, 1, address, zero, element, background});
+                    end else begin
+                        schedule.push_back('{base + 2 * step, 0, address, 'x, element, background});
+                        if (element < 5)
+                            schedule.push_back('{base + 2 * step + 1, 1, address,
+                                                 element_writes_one(element) ? ~zero : zero, element, background});
+                    end
+                end
+    endfunction
+
+    // March C- in both backgrounds on the model arrays with the fault in place: the flags and the
+    // first failing read, the lowest SRAM first within one read
+    function automatic outcome_t predict(fault_t f, int unsigned seed, logic [31:0] control);
+        outcome_t    result = '{failed: 0, default: 0};
+        int          first_read = -1;
+        logic [31:0] memory [WORDS];
+
+        for (int sram = 0; sram < SRAMS; sram++) begin
+            int read_index = 0;
+            array_fill(memory, f, sram == f.sram, seed, sram);
+            for (int background = 0; background < 2; background++)
+                for (int element = 0; element < 6; element++)
+                    for (int step = 0; step < WORDS; step++) begin
+                        int          address = element_address(element, step);
+                        logic [31:0] zero = zero_word(background, address);
+                        if (element > 0) begin
+                            logic [31:0] expected = (element_reads_one(element) ? ~zero : zero) ^
+                                                    check_mask(control, sram, address, background);
+                            logic [31:0] word = array_read(memory, f, sram == f.sram, 8'(address));
+                            if (word !== expected) begin
+                                result.flags[sram] = 1'b1;
+                                if (first_read < 0 || read_index < first_read) begin
+                                    first_read = read_index;
+                                    result.failed = 1;
+                                    result.sram = sram;
+                                    result.address = address;
+                                    result.element = element;
+                                    result.background = background;
+                                    result.bits = word ^ expected;
+                                    result.word = word;
+                                end
+                            end
+                            read_index++;
+                        end
+                        if (element < 5)
+                            array_write(memory, f, sram == f.sram, 8'(address),
+                                        element_writes_one(element) ? ~zero : zero, '1);
+                    end
+        end
+        return result;
+    endfunction
+
+    function automatic logic [31:0] status_word(outcome_t outcome, bit busy);
+        logic [31:0] status = busy ? BUSY : DONE;
+        if (outcome.failed) begin
+            status |= FAIL;
+            status[15:4] = outcome.flags;
+            status[19:16] = 4'(outcome.sram);
+            status[22:20] = 3'(outcome.element);
+            status[23] = 1'(outcome.background);
+            status[31:24] = 8'(outcome.address);
+        end
+        return status;
+    endfunction
+
+    function automatic string describe_status(logic [31:0] status);
+        return $sformatf("busy %b done %b fail %b flags %03h sram %0d element %0d background %0d address %0d",
+                         status[0], status[1], status[2], status[15:4], status[19:16], status[22:20], status[23],
+                         status[31:24]);
+    endfunction
+
+    function automatic string describe_fault(fault_t f);
+        case (f.kind)
+            FAULT_NONE:       return "no fault";
+            FAULT_STUCK:      return $sformatf("SRAM %0d address %0d bit %0d stuck at %0d", f.sram, f.address,
+                                               f.bit_index, f.value);
+            FAULT_TRANSITION: return $sformatf("SRAM %0d address %0d bit %0d cannot %s", f.sram, f.address,
+                                               f.bit_index, f.value ? "fall" : "rise");
+            FAULT_DECODER:    return $sformatf("SRAM %0d address %0d reaches the row of address %0d", f.sram,
+                                               f.address, f.aggressor_address);
+            FAULT_COUPLING: begin
+                string cause = f.coupling == COUPLING_STATE ? $sformatf("holds %0d", f.state)
+                                                            : f.rising ? "rises" : "falls";
+                string effect = f.coupling == COUPLING_INVERSION ? "inverts" : $sformatf("sets to %0d", f.value);
+                return $sformatf("SRAM %0d: when address %0d bit %0d %s, it %s address %0d bit %0d", f.sram,
+                                 f.aggressor_address, f.aggressor_bit, cause, effect, f.address, f.bit_index);
+            end
+            FAULT_A_ADDRESS_PIN: return $sformatf("SRAM %0d A_ADDR[%0d] stuck at %0d", f.sram, f.bit_index, f.value);
+            FAULT_B_ADDRESS_PIN: return $sformatf("SRAM %0d B_ADDR[%0d] stuck at %0d", f.sram, f.bit_index, f.value);
+            FAULT_A_DATA_PIN:    return $sformatf("SRAM %0d A_DIN[%0d] stuck at %0d", f.sram, f.bit_index, f.value);
+            FAULT_A_ENABLE_PIN:  return $sformatf("SRAM %0d A_MEN/A_WEN stuck at %0d", f.sram, f.value);
+            default:             return "unknown fault";
+        endcase
+    endfunction
+
+    // SRAM pins against the schedule: every SRAM, every operation, in the same cycles
+    function automatic void check_operations(realtime start_ready, realtime after);
+        operation_t by_sram [SRAMS][$];
+        realtime    origin;
+
+        foreach (operations[k])
+            if (operations[k].at > after && operations[k].sram >= 0 && operations[k].sram < SRAMS)
+                by_sram[operations[k].sram].push_back(operations[k]);
+
+        for (int sram = 0; sram < SRAMS; sram++) begin
+            int count = by_sram[sram].size() < schedule.size() ? by_sram[sram].size() : schedule.size();
+            count_check();
+            if (by_sram[sram].size() != schedule.size())
+                fail($sformatf("SRAM %0d took %0d operations, the run has %0d", sram, by_sram[sram].size(),
+                               schedule.size()));
+            if (count == 0)
+                continue;
+            if (sram == 0) begin
+                origin = by_sram[0][0].at;
+                if (origin > start_ready + FIRST_OPERATION_EDGE * clk_period_ns + 0.01)
+                    fail($sformatf("first operation %.3f ns after PREADY of the start, later than the third edge after the start",
+                                   origin - start_ready));
+            end else if (by_sram[sram][0].at != origin) begin
+                fail($sformatf("SRAM %0d starts %.3f ns after SRAM 0", sram, by_sram[sram][0].at - origin));
+            end
+            for (int k = 0; k < count; k++) begin
+                operation_t seen = by_sram[sram][k];
+                scheduled_t due = schedule[k];
+                int         offset = $rtoi((seen.at - by_sram[sram][0].at) / clk_period_ns + 0.5);
+                if (seen.write != due.write || seen.address != due.address || offset != due.offset ||
+                    (due.write && seen.data !== due.data)) begin
+                    fail($sformatf({"SRAM %0d operation %0d (background %0d element %0d): expected %s of address %0d",
+                                    " data %08h in cycle %0d, seen %s of address %0d data %08h in cycle %0d"},
+                                   sram, k, due.background, due.element, due.write ? "write" : "read", due.address,
+                                   due.data, due.offset, seen.write ? "write" : "read", seen.address, seen.data,
+                                   offset));
+                    break;
+                end
+            end
+        end
+    endfunction
+
+    function automatic void check_violations();
+        count_check();
+        foreach (violations[k])
+            fail(violations[k]);
+        violations.delete();
+    endfunction
+
+    // One run
+
+    task automatic start_run(input logic [31:0] control, output realtime ready_at);
+        write_register(ADDR_CONTROL, RESYNC, "resync with every link disabled");
+        write_expect(ADDR_BIST_CONTROL, control, 0, "start", ready_at);
+    endtask
+
+    task automatic check_result(outcome_t expected, logic [31:0] control);
+        logic [31:0] status;
+        logic [31:0] bits;
+        logic [31:0] word;
+        logic [31:0] expected_status = status_word(expected, 0);
+
+        read_register(ADDR_BIST_STATUS, status);
+        read_register(ADDR_BIST_FAIL_BITS, bits);
+        read_register(ADDR_BIST_FAIL_WORD, word);
+        if (status !== expected_status)
+            fail($sformatf("BIST_STATUS %08h (%s), expected %08h (%s)", status, describe_status(status),
+                           expected_status, describe_status(expected_status)));
+        if (bits !== (expected.failed ? expected.bits : 32'h0))
+            fail($sformatf("BIST_FAIL_BITS %08h, expected %08h", bits, expected.failed ? expected.bits : 32'h0));
+        if (word !== (expected.failed ? expected.word : 32'h0))
+            fail($sformatf("BIST_FAIL_WORD %08h, expected %08h", word, expected.failed ? expected.word : 32'h0));
+        expect_register(ADDR_BIST_CONTROL, control & CONTROL_BITS, "settings of the start");
+        $display("figures %s: record %s bits %08h word %08h", case_names[current], describe_status(status), bits, word);
+    endtask
+
+    int unsigned case_seed = 32'h5EED_0000;
+
+    // Reset, resync with no link, start, wait out the run, then the status against the prediction
+    task automatic run_case(string name, fault_t f, bit detected = 1, logic [31:0] control = '0);
+        outcome_t    expected;
+        logic [31:0] status;
+        realtime     ready_at;
+        realtime     reset_done;
+
+        if (only_case != "" && only_case != name)
+            return;
+        begin_case(name);
+        fault = f;
+        fill_seed = case_seed++;
+        fill_generation++;
+        pulse_tp_reset();
+        reset_done = $realtime;
+        check_violations();
+        operations.delete();
+
+        expected = predict(f, fill_seed, control);
+        count_check();
+        if (expected.failed != detected)
+            fail($sformatf("the bench's prediction %s the fault, the specification says it is %s",
+                           expected.failed ? "detects" : "misses", detected ? "detected" : "not detected"));
+        if (f.kind != FAULT_NONE && control == '0 && expected.flags != 12'(expected.failed) << f.sram)
+            fail($sformatf("the bench's prediction flags %03h for a fault in SRAM %0d", expected.flags, f.sram));
+        $display("figures %s: %s; expected %s bits %08h word %08h", name, describe_fault(f),
+                 describe_status(status_word(expected, 0)), expected.bits, expected.word);
+
+        start_run(control, ready_at);
+        read_register(ADDR_BIST_STATUS, status);
+        if (status !== BUSY)
+            fail($sformatf("status after the start %08h (%s), expected busy alone", status, describe_status(status)));
+
+        wait_until(ready_at + RUN_CYCLES * clk_period_ns);
+        check_result(expected, control);
+        check_operations(ready_at, reset_done);
+        check_violations();
+        end_case();
+    endtask
+
+    // Faults
+
+    function automatic fault_t no_fault();
+        return '{kind: FAULT_NONE, sram: -1, default: 0};
+    endfunction
+
+    function automatic fault_t cell_fault(fault_kind_t kind, int sram, int address, int bit_index, bit value);
+        fault_t f = no_fault();
+        f.kind = kind;
+        f.sram = sram;
+        f.address = address;
+        f.bit_index = bit_index;
+        f.value = value;
+        return f;
+    endfunction
+
+    function automatic fault_t decoder_fault(int sram, int address, int row);
+        fault_t f = cell_fault(FAULT_DECODER, sram, address, 0, 0);
+        f.aggressor_address = row;
+        return f;
+    endfunction
+
+    function automatic fault_t coupling_fault(int sram, coupling_t coupling, int aggressor_address,
+                                              int aggressor_bit, bit rising_or_state, int address, int bit_index,
+                                              bit value);
+        fault_t f = cell_fault(FAULT_COUPLING, sram, address, bit_index, value);
+        f.coupling = coupling;
+        f.aggressor_address = aggressor_address;
+        f.aggressor_bit = aggressor_bit;
+        f.rising = rising_or_state;
+        f.state = rising_or_state;
+        return f;
+    endfunction
+
+    // A victim bit that takes the aggressor's state while the aggressor holds it, so the two must
+    // differ for the fault to show
+    function automatic fault_t word_coupling(int sram, int address, int aggressor_bit, int victim_bit, bit state);
+        return coupling_fault(sram, COUPLING_STATE, address, aggressor_bit, state, address, victim_bit, state);
+    endfunction
+
+    // Rules of the start
+
+    task automatic case_rules();
+        realtime     ready_at;
+        realtime     start_ready;
+        realtime     reset_at;
+        logic [31:0] status;
+        logic [31:0] first = CHECK | 32'h0000_3A50 | CHECK_SOLID;
+        logic [31:0] second = CHECK | CHECK_ALL_SRAMS | CHECK_ALL_ADDRESSES | CHECK_ALL_BITS | CHECK_SOLID;
+
+        if (only_case != "" && only_case != "rules")
+            return;
+        begin_case("rules");
+        fault = no_fault();
+        fill_seed = case_seed++;
+        fill_generation++;
+        pulse_tp_reset();
+        check_violations();
+        operations.delete();
+
+        // Every link is taken after the reset
+        expect_register(ADDR_BIST_STATUS, 32'h0, "status after rst_tp_n");
+        write_expect(ADDR_BIST_CONTROL, 32'h0, 1, "start after rst_tp_n without a resync", ready_at);
+        write_register(ADDR_CONTROL, 32'h0, "link enable cleared without a resync");
+        write_expect(ADDR_BIST_CONTROL, 32'h0, 1, "start after a link enable write without a resync", ready_at);
+        write_register(ADDR_CONTROL, RESYNC | 32'h1, "resync with link 0 enabled");
+        write_expect(ADDR_BIST_CONTROL, 32'h0, 1, "start after a resync that took link 0", ready_at);
+        expect_register(ADDR_BIST_STATUS, 32'h0, "status after refused starts");
+        expect_register(ADDR_BIST_CONTROL, 32'h0, "settings after refused starts");
+        count_check();
+        if (operations.size() != 0)
+            fail($sformatf("%0d SRAM operations before any accepted start", operations.size()));
+
+        // A run, and the requests that it refuses or takes
+        write_register(ADDR_CONTROL, RESYNC, "resync with every link disabled");
+        write_expect(ADDR_BIST_CONTROL, first, 0, "start", start_ready);
+        write_expect(ADDR_BIST_CONTROL, second, 1, "second start during a run", ready_at);
+        write_expect(ADDR_CONTROL, RESYNC | 32'h0A5, 1, "resync during a run", ready_at);
+        expect_register(ADDR_CONTROL, 32'h0, "link enable after a refused resync");
+        write_register(ADDR_CONTROL, 32'h0F0, "link enable during a run");
+        expect_register(ADDR_CONTROL, 32'h0F0, "link enable written during a run");
+        expect_register(ADDR_BIST_CONTROL, first, "settings after a refused second start");
+        read_register(ADDR_BIST_STATUS, status);
+        if (status[1:0] !== 2'b01)
+            fail($sformatf("status during the run %08h (%s)", status, describe_status(status)));
+        wait_until(start_ready + RUN_CYCLES * clk_period_ns);
+        check_result(predict(no_fault(), fill_seed, first), first);
+        check_operations(start_ready, 0.0);
+
+        // The link enable write took no link, so a start is still possible; rst_tp_n then aborts it
+        write_expect(ADDR_BIST_CONTROL, second, 0, "start after a run and a link enable write", ready_at);
+        wait_until(ready_at + 600 * clk_period_ns);
+        begin
+            outcome_t so_far = predict(no_fault(), fill_seed, second);
+            so_far.flags = '1;
+            read_register(ADDR_BIST_STATUS, status);
+            if (status !== status_word(so_far, 1))
+                fail($sformatf("status 600 cycles into a self-checked run %08h (%s), expected %08h (%s)", status,
+                               describe_status(status), status_word(so_far, 1),
+                               describe_status(status_word(so_far, 1))));
+        end
+        assert_tp_reset();
+        reset_at = $realtime;
+        pulse_tp_reset();
+        count_check();
+        foreach (operations[k])
+            if (operations[k].at > reset_at + clk_period_ns) begin
+                fail($sformatf("SRAM %0d %s of address %0d at %.3f ns, after rst_tp_n aborted the run",
+                               operations[k].sram, operations[k].write ? "write" : "read", operations[k].address,
+                               operations[k].at));
+                break;
+            end
+        expect_register(ADDR_BIST_STATUS, 32'h0, "status after rst_tp_n during a run");
+        expect_register(ADDR_BIST_FAIL_BITS, 32'h0, "failing bits after rst_tp_n during a run");
+        expect_register(ADDR_BIST_FAIL_WORD, 32'h0, "word after rst_tp_n during a run");
+        expect_register(ADDR_BIST_CONTROL, 32'h0, "settings after rst_tp_n during a run");
+        check_violations();
+        end_case();
+    endtask
+
+    // Sequence
+
+    initial begin
+        build_schedule();
+        begin_case("setup");
+
+        // Registers behind clock gates reset only on a falling edge, so the resets start high
+        #1;
+        rst_tp_n = 1'b0;
+        presetn  = 1'b0;
+        #(10 * pclk_period_ns);
+        @(negedge clk_tp);
+        rst_tp_n = 1'b1;
+        presetn  = 1'b1;
+        #(8 * pclk_period_ns);
+        expect_register(ADDR_ID, ID_VALUE, "identification");
+        count_check();
+        for (int sram = 0; sram < SRAMS; sram++)
+            if (!instance_seen[sram])
+                fail($sformatf("no SRAM model instance found for link %0d", sram));
+        check_violations();
+        end_case();
+
+        run_case("good", no_fault(), 0);
+
+        run_case("stuck0_first", cell_fault(FAULT_STUCK, 0, 0, 5, 0));
+        run_case("stuck0_middle", cell_fault(FAULT_STUCK, 1, 128, 31, 0));
+        run_case("stuck0_last", cell_fault(FAULT_STUCK, 2, 255, 16, 0));
+        run_case("stuck1_first", cell_fault(FAULT_STUCK, 3, 0, 0, 1));
+        run_case("stuck1_middle", cell_fault(FAULT_STUCK, 4, 128, 14, 1));
+        run_case("stuck1_last", cell_fault(FAULT_STUCK, 5, 255, 27, 1));
+
+        run_case("rise_first", cell_fault(FAULT_TRANSITION, 6, 0, 9, 0));
+        run_case("rise_middle", cell_fault(FAULT_TRANSITION, 7, 128, 20, 0));
+        run_case("rise_last", cell_fault(FAULT_TRANSITION, 8, 255, 3, 0));
+        run_case("fall_first", cell_fault(FAULT_TRANSITION, 9, 0, 30, 1));
+        run_case("fall_middle", cell_fault(FAULT_TRANSITION, 10, 128, 1, 1));
+        run_case("fall_last", cell_fault(FAULT_TRANSITION, 11, 255, 12, 1));
+
+        run_case("decoder_first", decoder_fault(11, 0, 1));
+        run_case("decoder_middle", decoder_fault(0, 128, 136));
+        run_case("decoder_last", decoder_fault(5, 255, 127));
+
+        run_case("word_coupling_first", word_coupling(2, 0, 4, 7, 1));
+        run_case("word_coupling_middle", word_coupling(8, 128, 31, 0, 0));
+        run_case("word_coupling_last", word_coupling(10, 255, 10, 21, 1));
+        run_case("word_coupling_even_first", word_coupling(3, 0, 2, 6, 1), 0);
+        run_case("word_coupling_even_middle", word_coupling(6, 128, 17, 31, 0), 0);
+        run_case("word_coupling_even_last", word_coupling(9, 255, 8, 0, 1), 0);
+        run_case("word_coupling_even_opposite",
+                 coupling_fault(1, COUPLING_STATE, 128, 12, 1, 128, 14, 0));
+
+        run_case("row_coupling_first", coupling_fault(4, COUPLING_IDEMPOTENT, 0, 3, 1, 1, 3, 0));
+        run_case("row_coupling_middle", coupling_fault(7, COUPLING_INVERSION, 129, 25, 0, 128, 26, 0));
+        run_case("row_coupling_last", coupling_fault(1, COUPLING_STATE, 254, 18, 0, 255, 18, 1));
+
+        run_case("pin_a_address0", cell_fault(FAULT_A_ADDRESS_PIN, 6, 0, 0, 1));
+        run_case("pin_a_address7", cell_fault(FAULT_A_ADDRESS_PIN, 10, 0, 7, 0));
+        run_case("pin_b_address3", cell_fault(FAULT_B_ADDRESS_PIN, 2, 0, 3, 1));
+        run_case("pin_b_address6", cell_fault(FAULT_B_ADDRESS_PIN, 9, 0, 6, 0));
+        run_case("pin_a_data0", cell_fault(FAULT_A_DATA_PIN, 11, 0, 0, 0));
+        run_case("pin_a_data30", cell_fault(FAULT_A_DATA_PIN, 3, 0, 30, 1));
+        run_case("pin_a_enable", cell_fault(FAULT_A_ENABLE_PIN, 8, 0, 0, 0));
+
+        // Self-check on a good memory
+        run_case("self_check_one", no_fault(), 1, CHECK | 32'h0000_9C70 | (32'd22 << 16) | CHECK_CHECKER | 32'h4000_0000);
+        run_case("self_check_all", no_fault(), 1,
+                 CHECK | CHECK_ALL_SRAMS | CHECK_ALL_ADDRESSES | CHECK_ALL_BITS | CHECK_SOLID | CHECK_CHECKER);
+        run_case("self_check_no_sram", no_fault(), 0, CHECK | 32'h0000_00D0 | CHECK_ALL_ADDRESSES | CHECK_SOLID);
+
+        case_rules();
+        finish_run("");
+    end
+
+endmodule
