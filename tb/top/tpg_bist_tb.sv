@@ -671,6 +671,13 @@ module tpg_bist_tb;
         read_register(ADDR_BIST_STATUS, status);
         if (status[1:0] !== 2'b01)
             fail($sformatf("status during the run %08h (%s)", status, describe_status(status)));
+
+        // presetn alone leaves the run alone
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (8) @(negedge pclk);
+        presetn = 1'b1;
+        repeat (6) @(negedge pclk);
         wait_until(start_ready + RUN_CYCLES * clk_period_ns);
         check_result(predict(no_fault(), fill_seed, first), first);
         check_operations(start_ready, 0.0);
@@ -702,6 +709,39 @@ module tpg_bist_tb;
         expect_register(ADDR_BIST_FAIL_BITS, 32'h0, "failing bits after rst_tp_n during a run");
         expect_register(ADDR_BIST_FAIL_WORD, 32'h0, "word after rst_tp_n during a run");
         expect_register(ADDR_BIST_CONTROL, 32'h0, "settings after rst_tp_n during a run");
+        check_violations();
+        end_case();
+    endtask
+
+    // Under scan_mode the SRAM enables stay low, even in a run
+    task automatic case_scan_mode();
+        realtime ready_at;
+        realtime from;
+
+        if (only_case != "" && only_case != "scan_mode")
+            return;
+        begin_case("scan_mode");
+        fault = no_fault();
+        fill_seed = case_seed++;
+        fill_generation++;
+        pulse_tp_reset();
+        check_violations();
+        start_run('0, ready_at);
+        wait_until(ready_at + 1000 * clk_period_ns);
+        @(negedge clk_tp);
+        scan_mode = 1'b1;
+        from = $realtime;
+        repeat (200) @(negedge clk_tp);
+        count_check();
+        foreach (operations[k])
+            if (operations[k].at > from) begin
+                fail($sformatf("SRAM %0d %s of address %0d at %.3f ns under scan_mode", operations[k].sram,
+                               operations[k].write ? "write" : "read", operations[k].address, operations[k].at));
+                break;
+            end
+        scan_mode = 1'b0;
+        pulse_tp_reset();
+        expect_register(ADDR_BIST_STATUS, 32'h0, "status after scan_mode and rst_tp_n");
         check_violations();
         end_case();
     endtask
@@ -776,7 +816,15 @@ module tpg_bist_tb;
                  CHECK | CHECK_ALL_SRAMS | CHECK_ALL_ADDRESSES | CHECK_ALL_BITS | CHECK_SOLID | CHECK_CHECKER);
         run_case("self_check_no_sram", no_fault(), 0, CHECK | 32'h0000_00D0 | CHECK_ALL_ADDRESSES | CHECK_SOLID);
 
+        // A fault and a self-check in two SRAMs: the lower one takes a shared read's record alone, and a
+        // flag stays set while only the other SRAM fails later
+        run_case("two_srams_same_read", cell_fault(FAULT_STUCK, 6, 77, 13, 1), 1,
+                 CHECK | (32'd2 << 4) | (32'd77 << 8) | (32'd4 << 16) | CHECK_SOLID);
+        run_case("two_srams_later_read", cell_fault(FAULT_STUCK, 9, 0, 5, 0), 1,
+                 CHECK | (32'd4 << 4) | (32'd255 << 8) | CHECK_ALL_BITS | CHECK_CHECKER);
+
         case_rules();
+        case_scan_mode();
         finish_run("");
     end
 
