@@ -227,6 +227,8 @@ module tpg_bist_tb;
 
     // APB
 
+    realtime setup_at;
+
     task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
                               input int expected_waits, output logic [31:0] rdata, output bit error,
                               output realtime ready_at);
@@ -234,6 +236,7 @@ module tpg_bist_tb;
 
         // Three idle cycles, so that the access has its figure
         repeat (3) @(negedge pclk);
+        setup_at    = $realtime;
         apb_psel    = 1'b1;
         apb_penable = 1'b0;
         apb_pwrite  = write;
@@ -544,6 +547,51 @@ module tpg_bist_tb;
         $display("figures %s: record %s bits %08h word %08h", case_names[current], describe_status(status), bits, word);
     endtask
 
+    // Status reads around the end of the run. DONE rises 5,633 cycles after the first SRAM operation,
+    // with the final flags and record, and a read can reach the controller at any time between its setup
+    // phase and its PREADY.
+    task automatic poll_done(outcome_t expected, realtime start_ready, realtime after);
+        realtime     done_at = -1.0;
+        logic [31:0] status;
+        logic [31:0] final_status = status_word(expected, 0);
+
+        foreach (operations[k])
+            if (operations[k].at > after) begin
+                done_at = operations[k].at + (RUN_CYCLES - FIRST_OPERATION_EDGE) * clk_period_ns;
+                break;
+            end
+        if (done_at < 0.0) begin
+            fail("no SRAM operation in the run");
+            wait_until(start_ready + RUN_CYCLES * clk_period_ns);
+            return;
+        end
+
+        wait_until(done_at - 70 * clk_period_ns);
+        for (int poll = 0; poll < 8; poll++) begin
+            realtime ready_at;
+            bit      error;
+            apb_access(0, ADDR_BIST_STATUS, '0, WAITS_BIST_READ, status, error, ready_at);
+            count_check();
+            if (error)
+                fail("status read refused");
+            if (status[1] === 1'b1) begin
+                if (ready_at < done_at)
+                    fail($sformatf("DONE read %.3f ns before the run's last result is due", done_at - ready_at));
+                if (status !== final_status)
+                    fail($sformatf("first status with DONE %08h (%s), expected %08h (%s)", status,
+                                   describe_status(status), final_status, describe_status(final_status)));
+                return;
+            end
+            if (status[0] !== 1'b1)
+                fail($sformatf("status %08h near the end of the run, neither busy nor done", status));
+            if (setup_at > done_at)
+                fail($sformatf("read set up %.3f ns after the run's last result is due still shows busy",
+                               setup_at - done_at));
+        end
+        fail("DONE never seen");
+        wait_until(start_ready + RUN_CYCLES * clk_period_ns);
+    endtask
+
     int unsigned case_seed = 32'h5EED_0000;
 
     // Reset, resync with no link, start, wait out the run, then the status against the prediction
@@ -579,7 +627,7 @@ module tpg_bist_tb;
         if (status !== BUSY)
             fail($sformatf("status after the start %08h (%s), expected busy alone", status, describe_status(status)));
 
-        wait_until(ready_at + RUN_CYCLES * clk_period_ns);
+        poll_done(expected, ready_at, reset_done);
         check_result(expected, control);
         check_operations(ready_at, reset_done);
         check_violations();
