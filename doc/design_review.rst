@@ -787,3 +787,142 @@ under ``runs/`` by their title.
        that flag alone and it holds to the end; the record field by field
        in both backgrounds); ``make bist-faults``; sign-off mutants at
        ``--release``
+   * - M1
+     - The first-fail record is taken in the cycle after the fail bits, and
+       a collar decides whether it takes the record from the fail bits of
+       every lower-numbered collar, up to about 1.6 mm away, then sends its
+       masked bits up to 1 mm to the controller: about 3 mm of wire in one
+       cycle, against the plan's broadcast figure of 1 mm.
+     - high
+     - Kept as a one-cycle path from registers: the read data register
+       holds its word for two cycles, so a further stage would move the
+       record past the word and past ``DONE``. The path is timed at sign-
+       off like any other, and the plan gives its length and slack (plan,
+       Memory test and capture mode).
+     - top timing at global route and sign-off (record "Release 1.5");
+       directed bench case with a fault in one SRAM and the self-check in a
+       lower-numbered one on the same read
+   * - M2
+     - The specification claimed inversion and idempotent coupling between
+       two bits of one word. After element 0 every write complements the
+       whole word, so no write changes an aggressor while the victim keeps
+       its value.
+     - medium
+     - Claim narrowed: state coupling inside a word between bits of
+       different parity; inversion and idempotent coupling inside a word
+       only where element 0 of the checkerboard raises the aggressor
+       (specification, Memory test, Faults detected).
+     - directed bench coupling cases (different and equal parity)
+   * - M3
+     - An enable stuck active and a read address that reaches no cell were
+       claimed as detected; the collar observes no read in a cycle without
+       one, and a held output can match in the solid background.
+     - medium
+     - Claims narrowed to an enable stuck inactive and to write addresses
+       that reach no cell.
+     - directed bench pin cases
+   * - M4
+     - The self-check always recorded element 1, so two bits of the element
+       field could never be set, and with all SRAMs selected a broken
+       priority among collars is hidden.
+     - medium
+     - ``CHECK_ELEMENT`` added (1 to 5, or 0 for all). The specification
+       states that the choice among several failing collars is seen only
+       with a real fault in one SRAM and the self-check in another, and
+       that with neither background bit no read is inverted.
+     - top bench ``test=bist`` (record field by field, element and
+       background); directed bench case with a fault and the self-check in
+       two SRAMs
+   * - M5
+     - ``BIST_FAIL_WORD`` was described as computed without the recorded
+       SRAM, which is wrong when a real fail in one SRAM and a self-check
+       fail in another meet in one read.
+     - medium
+     - The interface names the recorded SRAM among the inputs; the
+       controller uses it.
+     - directed bench case of row M1
+   * - M6
+     - The interface refused a start while a taken link "remains", which in
+       the specification's terms means not lost; the specification refuses
+       it until a resync with ``LINK_ENABLE`` at 0.
+     - medium
+     - Both say: while any link was taken at the last common start, lost or
+       not.
+     - top bench ``test=bist`` (refused starts)
+   * - M7
+     - The first access after ``presetn`` while ``rst_tp_n`` is still low,
+       or rises a few cycles later, has no figure, and the specification's
+       window of three cycles and the interface's five edges differ.
+     - medium
+     - Not part of this change: the rules of the APB section stand as in
+       release 1.4, which give no figure there and refuse such an access;
+       listed, not changed.
+     - top bench ``test=resets`` (as in release 1.4); not swept over the
+       release offsets
+   * - M8
+     - After scan only ``rst_tp_n`` was required, but the ``pclk`` chain
+       shifts the APB slave and the handshake; and ``scan_mode`` alone
+       during a run leaves a status that can look valid.
+     - medium
+     - Both resets are required after any cycle with ``scan_en`` or
+       ``scan_mode`` high, and a run during which either is high has no
+       result (specification, Scan and test; Memory test, Rules).
+     - scan shift simulation (``make scan-shift``); the rule itself is a
+       protocol and is not simulated
+   * - M9
+     - The plan's broadcast did not carry the self-check's SRAM and bit
+       selections to the collars.
+     - low
+     - The controller decodes the settings into twelve SRAM selects and a
+       32-bit mask, static during a run and timed as one-cycle paths from
+       its registers (plan).
+     - top timing at sign-off
+   * - M10
+     - The outcome of a start or a resync that reaches ``clk_tp`` as the
+       run ends was not given.
+     - low
+     - The ``clk_tp`` side decides from ``BUSY`` in the cycle in which it
+       takes the access (specification, Memory test, Rules; interface,
+       Where requests meet).
+     - not simulated at the boundary cycle; the rule follows from the RTL's
+       decode
+   * - M11
+     - At the ports the start edge cannot be seen, and "the status shows
+       which" for a withdrawn start holds only during the run.
+     - low
+     - The specification gives the port-level bound (``DONE`` within 5,636
+       cycles of ``PREADY``, never before 5,636 cycles after the setup
+       phase).
+     - top bench ``test=bist`` (``FIGURE bist_cycles``)
+   * - M12
+     - The run tests the select's test input and output only; its
+       functional input is tested by the function, and the position of the
+       ``scan_mode`` hold was not stated.
+     - low
+     - Stated: the enables are held low behind the select, and the
+       functional input is covered by traffic only.
+     - RTL (``tpg_sram_2p``); directed bench
+   * - M13
+     - The external select duplicates the macro's own BIST multiplexer
+       without a written reason.
+     - low
+     - The reason is B3: the macro's multiplexer sits behind its pins, so
+       testing through it leaves the functional pins and their hold cells
+       untested (plan).
+     - none beyond B3's
+   * - M14
+     - The plan's utilization arithmetic (73%) did not hold, it cited
+       figures of a record that did not exist yet, and the gate enable path
+       had no figure.
+     - low
+     - The plan gives the measured cells, area and utilization after the
+       layout, and the slack of the new paths, from the record "Release
+       1.5".
+     - top layout and sign-off
+   * - M15
+     - The new buses along the SRAM column had no place in the floorplan.
+     - low
+     - The collars sit in the spine and the pair channels beside their
+       SRAMs and the controller in the west strip; the buses run in the
+       spine, which is widened for them (plan, record "Release 1.5").
+     - top global route

@@ -76,9 +76,9 @@ An access ends with ``PSLVERR`` high and does nothing when:
 * it writes a read-only register,
 * it writes with ``pstrb`` other than ``4'b1111``,
 * ``clk_tp`` logic is in reset (see the specification's Resets section),
-* it writes ``BIST_CONTROL`` while a memory test run is busy or while a
-  link taken at the last common start remains (specification, Memory test,
-  Rules),
+* it writes ``BIST_CONTROL`` while a memory test run is busy or while any
+  link was taken at the last common start, lost or not (specification,
+  Memory test, Rules),
 * it writes ``CONTROL`` with ``RESYNC`` set while a memory test run is
   busy.
 
@@ -196,7 +196,8 @@ address    name                 type  fields                                    
                                       3 ``CHECK_ALL_BITS``; 7:4
                                       ``CHECK_SRAM``; 15:8 ``CHECK_ADDRESS``;
                                       20:16 ``CHECK_BIT``; 24
-                                      ``CHECK_SOLID``; 25 ``CHECK_CHECKER``
+                                      ``CHECK_SOLID``; 25 ``CHECK_CHECKER``;
+                                      30:28 ``CHECK_ELEMENT``
 0x0044     ``BIST_STATUS``      RO    0 ``BUSY``; 1 ``DONE``; 2 ``FAIL``        0x00000000
                                       (a fail is recorded); 15:4
                                       ``SRAM_FAIL`` (bit 4 + s for SRAM s);
@@ -214,8 +215,8 @@ stores the settings and a refused one leaves them. ``BIST_CONTROL`` reads
 back the settings of the last accepted start. ``SRAM s`` is the SRAM of
 link ``s`` (``u_align.g_link[s]``). The record fields and the two words
 read 0 until ``FAIL`` is set. ``BIST_FAIL_WORD`` is computed when it is
-read, from the failing bits, the recorded address, element and background
-and the settings in ``BIST_CONTROL``.
+read, from the failing bits, the recorded SRAM, address, element and
+background and the settings in ``BIST_CONTROL``.
 
 Channel constants
 -----------------
@@ -253,13 +254,15 @@ Where requests meet
 * In one SRAM a write and a read never use one address in one cycle, by
   construction (specification, Alignment), and neither does a memory test
   run, which issues one operation a cycle.
-* A memory test start against link traffic: while any link taken at the
-  last common start remains, the start is refused with ``PSLVERR`` and the
+* A memory test start against link traffic: while any link was taken at
+  the last common start, lost or not, the start is refused with ``PSLVERR`` and the
   traffic is not disturbed. To test, write ``CONTROL`` with
   ``LINK_ENABLE`` 0 and ``RESYNC`` 1 (which stops the streams as any
   resync does), then start.
 * A resync during a run is refused with ``PSLVERR``, and so is a second
-  start. A ``CONTROL`` write without ``RESYNC`` during a run stores
+  start. The ``clk_tp`` side decides from ``BUSY`` in the cycle in which it
+  takes the access, so one taken at or after the edge at which ``BUSY``
+  falls is served. A ``CONTROL`` write without ``RESYNC`` during a run stores
   ``LINK_ENABLE`` for the next resync and is not refused.
 * After a run, traffic resumes with a ``CONTROL`` write of ``LINK_ENABLE``
   and ``RESYNC`` 1; the outputs from that common start are exact at any

@@ -341,7 +341,13 @@ its compare register (compare valid, the two bits of the expected pattern,
 self-check hit) drive all twelve collars. Each collar registers them on
 arrival, so every broadcast wire is a path of one cycle from a register to
 a register of about 1 mm, and nothing crosses the column in one cycle
-between a broadcast and an SRAM pin. From the collar's registers a select
+between a broadcast and an SRAM pin. The self-check settings reach the
+collars as twelve SRAM selects and a 32-bit bit mask, decoded from the
+controller's settings register, which changes only at a start. The select
+stands ahead of the macro's pins rather than using the macro's own BIST
+multiplexer, which sits behind them, so that the test covers the
+functional pins and their hold cells (review row B3). Under ``scan_mode``
+the enables are held low behind the select. From the collar's registers a select
 (a 2-to-1 mux, selected by the collar's registered busy) stands in front
 of each of the SRAM's 50 functional input pins (address 8 and data 32 of
 port A, address 8 of port B, one enable net a port); the hold delay cells
@@ -354,7 +360,10 @@ lower-numbered collar failed in the same read and no record is taken yet,
 so the twelve masked words are ORed on their way to the controller. The
 read data register holds its word for two cycles during a run (a read is
 always followed by a cycle without one), so this second stage reads a
-stable word.
+stable word. The take decision and the OR run the length of the column in
+that cycle, from registers to registers: up to about 1.6 mm from the
+furthest lower-numbered collar and 1 mm to the controller, against a
+period of 6.666 ns (review row M1).
 
 Budget at the slow corner. The select adds one mux, about 0.25 ns, to the
 write address and data paths (from the link's write count and holding

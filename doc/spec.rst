@@ -523,9 +523,11 @@ a synchronizer's first stage.
 While ``scan_en`` is high every clock gate is open and every flop loads
 in every cycle, so the control state, the top's threshold copy and the
 lanes' constants hold arbitrary values afterwards, and the two copies of a
-threshold need not agree. The copy cannot be read over APB. After any
-cycle with ``scan_en`` high, assert ``rst_tp_n``, which returns every
-``clk_tp`` register and both copies to their reset values.
+threshold need not agree. The copy cannot be read over APB. The ``pclk``
+chain shifts the APB slave and its half of the handshake too. After any
+cycle with ``scan_en`` or ``scan_mode`` high, assert ``rst_tp_n`` and
+``presetn``, which return every register and both copies to their reset
+values.
 
 Memory test
 ===========
@@ -588,16 +590,26 @@ Self-check
 ----------
 
 The start write also sets the self-check. With ``CHECK`` set, the collar
-inverts bits of the word that it expects, for the SRAMs, addresses, bits
-and backgrounds that the start write selects: one SRAM (``CHECK_SRAM``) or
-all (``CHECK_ALL_SRAMS``), one address (``CHECK_ADDRESS``) or all
-(``CHECK_ALL_ADDRESSES``), one bit (``CHECK_BIT``) or all 32
-(``CHECK_ALL_BITS``), and the solid background (``CHECK_SOLID``), the
-checkerboard background (``CHECK_CHECKER``) or both. Every read that
-matches the selection then fails on a good memory, in the selected bits
-only. A tester that has seen each collar's flag and each bit of the record
-report a fail in this way can trust a pass. A ``CHECK_SRAM`` value of 12
-to 15 selects no SRAM unless ``CHECK_ALL_SRAMS`` is set.
+inverts bits of the word that it expects, for the SRAMs, addresses, bits,
+elements and backgrounds that the start write selects: one SRAM
+(``CHECK_SRAM``) or all (``CHECK_ALL_SRAMS``), one address
+(``CHECK_ADDRESS``) or all (``CHECK_ALL_ADDRESSES``), one bit
+(``CHECK_BIT``) or all 32 (``CHECK_ALL_BITS``), one element
+(``CHECK_ELEMENT`` 1 to 5) or all (``CHECK_ELEMENT`` 0), and the solid
+background (``CHECK_SOLID``), the checkerboard background
+(``CHECK_CHECKER``) or both. Every read that matches the selection then
+fails on a good memory, in the selected bits only. A ``CHECK_SRAM`` value
+of 12 to 15 selects no SRAM unless ``CHECK_ALL_SRAMS`` is set, a
+``CHECK_ELEMENT`` of 6 or 7 selects no element, and with neither
+background bit set no read is inverted.
+
+On a good memory the self-check therefore makes each collar's compare fail
+in any chosen bit, each fail flag rise alone, and the record take every
+value of its SRAM, address, element, background and failing-bits fields.
+It cannot make two collars fail in one read with different bits, so the
+choice of the lowest-numbered SRAM among several is seen only with a real
+fault (or a fault in a simulation model) in one SRAM and the self-check in
+another.
 
 Fail flags and first-fail record
 --------------------------------
@@ -633,33 +645,42 @@ hold them, and the read data register, through these paths:
 
 March C- detects, in each SRAM and in either background: a cell stuck at 0
 or at 1; a transition fault in either direction; address decoder faults on
-either port, among them two addresses that reach one row and an address
-that reaches no cell; and coupling faults (inversion, idempotent and state)
-between cells of different words, among them neighbouring rows. A coupling
-fault between two cells of one word is detected when the two bits hold
-different values, which the checkerboard background gives for bits whose
-numbers differ in parity; between two bits of equal parity, which are
-written with equal values and change together in both backgrounds, it is
-not detected. An input pin stuck at 0 or 1 behaves as a fault of the
-array: an address bit as an address decoder fault of its port, a data bit
-as a cell stuck in that bit of every word, an enable as a port that never
-(or always) acts. Faults that need a pause (data retention) or a read
-right after a write of the other port to another address in the same
-cycle are not targeted. The macro's own BIST pins and its BIST multiplexer
-stay tied off and are not tested.
+either port in which two addresses reach one row or one address reaches
+two rows, and a write address that reaches no cell; and coupling faults
+(inversion, idempotent and state) between cells of different words, among
+them neighbouring rows. Inside one word, every write after element 0
+writes the complement of the word, so every bit changes together. State
+coupling between two bits of one word is detected when the bits are held
+at different values, which the checkerboard background gives for bits
+whose numbers differ in parity. Inversion and idempotent coupling inside a
+word is detected only where element 0 of the checkerboard background
+raises the aggressor and leaves the victim (the bits of one parity rise
+over the zeros of the solid background), and is not claimed otherwise. An
+input pin stuck at 0 or 1 behaves as a fault of the array: an address bit
+as two addresses of its port that reach one row, a data bit as a cell
+stuck in that bit of every word, an enable stuck inactive as a port that
+never acts. An enable stuck active is not claimed, since the collar
+observes no read in a cycle without one. Faults that need a pause (data
+retention) are not targeted. The macro's own BIST pins and its BIST
+multiplexer stay tied off and are not tested. The run tests the select's
+test input and its output; its functional input is tested by the function
+only, since the SRAM input pins are not observed in capture either. Under
+``scan_mode`` the enables are held low behind the select.
 
 Rules
 -----
 
 * Start condition. A write of ``BIST_CONTROL`` is a start request. It is
   accepted only when no run is busy and the set of links taken at the last
-  common start is empty: after a resync written with ``LINK_ENABLE`` at 0,
+  common start, lost links included, is empty: after a resync written with ``LINK_ENABLE`` at 0,
   until the next resync or ``rst_tp_n``. After ``rst_tp_n`` every link is
   taken (``LINK_ENABLE`` resets to 0xFFF), so a start needs that resync
   first. A write of
   ``LINK_ENABLE`` alone takes effect at the next resync and so does not
   make a start possible. A refused start ends with ``PSLVERR``, changes
-  nothing, and a run that is busy goes on.
+  nothing, and a run that is busy goes on. The ``clk_tp`` side decides from
+  ``BUSY`` in the cycle in which it takes the access: a start or a resync
+  taken at or after the edge at which ``BUSY`` falls is served.
 * During a run, a start and a ``CONTROL`` write with ``RESYNC`` set are
   refused with ``PSLVERR`` and change nothing (``LINK_ENABLE`` is not
   written either). A ``CONTROL`` write without ``RESYNC`` is performed: it
@@ -682,6 +703,10 @@ Rules
   change of ``LINK_ENABLE``; from that common start on the outputs are as
   without a run, at any lead.
 * Under ``scan_mode`` every SRAM's enables are held low, whatever the
-  BIST's state. A run that is busy when ``scan_en`` or ``scan_mode`` rises
-  gives no meaningful result, and after any cycle with ``scan_en`` high
-  ``rst_tp_n`` is required (Scan and test), which clears the BIST.
+  BIST's state. A run during which ``scan_en`` or ``scan_mode`` is high
+  gives no result (its status is undefined), and after any cycle with
+  either high both resets are required (Scan and test), which clear the
+  BIST.
+* At the ports, ``DONE`` is set at the latest 5,636 ``clk_tp`` cycles after
+  ``PREADY`` of the start write and never earlier than 5,636 cycles after
+  its setup phase began; the start edge itself is inside the handshake.
