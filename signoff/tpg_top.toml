@@ -70,6 +70,11 @@ scheme = "qualified"
 from = ["u_config.read_data"]
 reason = "held on clk_tp until the acknowledge, and loaded into PRDATA only after the acknowledge synchronizer"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.refused"]
+reason = "loaded on clk_tp with the acknowledge and held until the next access, and read into PSLVERR only after the acknowledge synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

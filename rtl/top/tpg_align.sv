@@ -1,5 +1,6 @@
 // Alignment of the twelve links: one input, SRAM and read data path per link
-// and one read controller that reads all SRAMs at a shared address.
+// and one read controller that reads all SRAMs at a shared address, with the
+// memory test controller beside them.
 module tpg_align (
     input  logic         clk,
     input  logic         rst_n,
@@ -14,6 +15,13 @@ module tpg_align (
     input  logic         threshold_sample,
     input  logic [1:0]   threshold_depth,
     input  logic [7:0]   threshold_code,
+    input  logic         test_start,
+    input  logic         test_read,
+    input  logic [1:0]   test_read_address,
+    input  logic [30:0]  test_settings,
+    output logic [31:0]  test_read_data,
+    output logic         test_busy,
+    output logic         none_taken,
     output logic         rd_valid,
     output logic [1:0]   rd_depth,
     output logic [383:0] rd_data,
@@ -38,6 +46,36 @@ module tpg_align (
     logic [11:0] waiting_alone;
     logic [11:0] drop_blocked;
     logic [11:0] in_step;
+    logic        op_busy;
+    logic        op_write;
+    logic        op_read;
+    logic [7:0]  op_address;
+    logic [1:0]  op_pattern;
+    logic        compare_valid;
+    logic [1:0]  compare_pattern;
+    logic        compare_check;
+    logic [11:0] check_sram;
+    logic [31:0] check_mask;
+    logic        recorded;
+    logic [11:0] fail_now;
+    logic [31:0] fail_bits [12];
+    logic [31:0] fail_bits_any;
+    logic [11:0] lower_fail;
+
+    // The memory test may start only while no link is taken
+    assign none_taken = ~|enabled;
+
+    // A collar takes the first-fail record only if no lower-numbered collar failed in the same read
+    always_comb begin
+        lower_fail[0] = 1'b0;
+        for (int s = 1; s < 12; s++) begin
+            lower_fail[s] = lower_fail[s-1] | fail_now[s-1];
+        end
+        fail_bits_any = '0;
+        for (int s = 0; s < 12; s++) begin
+            fail_bits_any = fail_bits_any | fail_bits[s];
+        end
+    end
 
     for (genvar i = 0; i < 12; i++) begin : g_link
         tpg_link_in u_link (
@@ -60,6 +98,21 @@ module tpg_align (
             .threshold_sample(threshold_sample),
             .threshold_depth (threshold_depth),
             .threshold_code  (threshold_code),
+            .test_run        (test_busy),
+            .test_busy       (op_busy),
+            .test_write      (op_write),
+            .test_read       (op_read),
+            .test_address    (op_address),
+            .test_pattern    (op_pattern),
+            .test_compare    (compare_valid),
+            .test_expect     (compare_pattern),
+            .test_check      (compare_check),
+            .test_check_sram (check_sram[i]),
+            .test_check_mask (check_mask),
+            .test_lower_fail (lower_fail[i]),
+            .test_recorded   (recorded),
+            .test_fail       (fail_now[i]),
+            .test_fail_bits  (fail_bits[i]),
             .reach       (reach[i]),
             .running      (running[i]),
             .waiting_alone(waiting_alone[i]),
@@ -98,6 +151,31 @@ module tpg_align (
         .rd_gap        (rd_gap),
         .status_running(status_running),
         .status_dropped(status_dropped)
+    );
+
+    tpg_bist_ctrl u_bist (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .start          (test_start),
+        .read           (test_read),
+        .read_address   (test_read_address),
+        .settings       (test_settings),
+        .read_data      (test_read_data),
+        .busy           (test_busy),
+        .op_busy        (op_busy),
+        .op_write       (op_write),
+        .op_read        (op_read),
+        .op_address     (op_address),
+        .op_pattern     (op_pattern),
+        .compare_valid  (compare_valid),
+        .compare_pattern(compare_pattern),
+        .compare_check  (compare_check),
+        .check_sram     (check_sram),
+        .check_mask     (check_mask),
+        .recorded       (recorded),
+        .fail_now       (fail_now),
+        .fail_bits      (fail_bits_any)
     );
 
 endmodule

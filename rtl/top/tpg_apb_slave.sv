@@ -19,6 +19,7 @@ module tpg_apb_slave (
     output logic        pready,
     output logic        pslverr,
     input  logic        tp_rst_n,
+    input  logic        tp_refused,
     output logic        request,
     input  logic        acknowledge,
     input  logic [31:0] tp_read_data,
@@ -51,6 +52,7 @@ module tpg_apb_slave (
     logic [3:0]  register_index;
     logic        global_page;
     logic        channel_page;
+    logic        test_page;
     logic        global_mapped;
     logic        read_only;
     logic        access_error;
@@ -99,10 +101,12 @@ module tpg_apb_slave (
     assign register_index = paddr[5:2];
     assign global_page    = (paddr[15:12] == 4'h0) & (paddr[11:6] == 6'd0);
     assign channel_page   = (paddr[15:12] == 4'h1) & (paddr[11:6] < 6'd24);
+    assign test_page      = (paddr[15:12] == 4'h0) & (paddr[11:6] == 6'd1) & (register_index[3:2] == 2'b00);
     assign global_mapped  = global_page & ((register_index <= 4'd4) | (register_index[3:2] == 2'b10));
-    assign read_only      = global_page & ((register_index == 4'd0) | (register_index == 4'd2) | (register_index == 4'd3));
+    assign read_only      = (global_page & ((register_index == 4'd0) | (register_index == 4'd2) | (register_index == 4'd3)))
+                          | (test_page & (register_index[1:0] != 2'd0));
     assign access_error   = (paddr[1:0] != 2'd0)
-                          | ~(global_mapped | channel_page)
+                          | ~(global_mapped | channel_page | test_page)
                           | (pwrite & read_only)
                           | (pwrite & (pstrb != 4'hF));
 
@@ -142,7 +146,7 @@ module tpg_apb_slave (
                 end else if (ack_seen) begin
                     request_next  = 1'b0;
                     respond       = 1'b1;
-                    respond_error = held_error;
+                    respond_error = held_error | tp_refused;
                     state_next    = DRAIN;
                 end
             end

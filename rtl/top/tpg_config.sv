@@ -19,6 +19,12 @@ module tpg_config (
     input  logic [11:0]  status_lost,
     input  logic         status_running,
     input  logic [15:0]  status_dropped,
+    input  logic         test_busy,
+    input  logic         none_taken,
+    output logic         test_start,
+    output logic         test_read,
+    input  logic [31:0]  test_read_data,
+    output logic         refused,
     output logic [11:0]  link_enable,
     output logic         resync_align,
     output logic         resync_finish,
@@ -45,6 +51,12 @@ module tpg_config (
     logic        tile_access;
     logic        tile_start;
     logic        tile_read_start;
+    logic        test_access;
+    logic        test_read_start;
+    logic        reading_test;
+    logic        resync_write;
+    logic        refuse;
+    logic        global_access;
     logic        global_read;
     logic        control_write;
     logic        finish_write;
@@ -74,19 +86,27 @@ module tpg_config (
         .sync_out(request_seen)
     );
 
-    assign read_busy = cfg_read | read_wait1 | read_wait2;
+    assign read_busy = cfg_read | test_read | read_wait1 | read_wait2;
     assign start     = request_seen & ~acknowledge & ~read_busy;
-    assign accepted  = start & ~held_error;
 
     // decode
     assign register_index  = held_address[2:0];
     assign tile_access     = held_address[10] | held_address[3];
+    assign test_access     = ~tile_access & held_address[4];
+    assign global_access   = ~tile_access & ~held_address[4];
     assign tile_start      = accepted & tile_access;
     assign tile_read_start = tile_start & ~held_write;
-    assign global_read     = accepted & ~tile_access & ~held_write;
-    assign control_write   = accepted & ~tile_access & held_write & (register_index == 3'd1);
-    assign finish_write    = accepted & ~tile_access & held_write & (register_index == 3'd4);
-    assign done_now        = start & ~tile_read_start;
+    assign test_read_start = accepted & test_access & ~held_write;
+    assign global_read     = accepted & global_access & ~held_write;
+    assign control_write   = accepted & global_access & held_write & (register_index == 3'd1);
+    assign finish_write    = accepted & global_access & held_write & (register_index == 3'd4);
+    assign done_now        = start & ~tile_read_start & ~test_read_start;
+
+    // A memory test start is refused while a run is busy or a link is taken, and so is a resync during a
+    // run, since the test owns both ports of every SRAM.
+    assign resync_write = global_access & held_write & (register_index == 3'd1) & held_write_data[16];
+    assign refuse       = ((test_access & held_write) & (test_busy | ~none_taken)) | (resync_write & test_busy);
+    assign accepted     = start & ~held_error & ~refuse;
 
     // A GAIN write also loads the threshold copy of the tower's link, at the
     // edge that loads the configuration bus register. The link is decoded
@@ -108,8 +128,30 @@ module tpg_config (
             read_wait2  <= 1'b0;
         end else begin
             acknowledge <= done_now | read_wait2 | (acknowledge & request_seen);
-            read_wait1  <= cfg_read;
+            read_wait1  <= cfg_read | test_read;
             read_wait2  <= read_wait1;
+        end
+    end
+
+    // The refusal is held beside the acknowledge until the next access, and the slave reads it after
+    // the acknowledge synchronizer.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            refused      <= 1'b0;
+            reading_test <= 1'b0;
+        end else if (start) begin
+            refused      <= refuse & ~held_error;
+            reading_test <= test_read_start;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            test_start <= 1'b0;
+            test_read  <= 1'b0;
+        end else begin
+            test_start <= accepted & test_access & held_write;
+            test_read  <= test_read_start;
         end
     end
 
@@ -190,7 +232,7 @@ module tpg_config (
     // falls, and a clear at that moment could return a wrong or metastable word.
     always_ff @(posedge read_data_clock) begin
         if (read_wait2) begin
-            read_data <= tile_value;
+            read_data <= reading_test ? test_read_data : tile_value;
         end else begin
             read_data <= global_value;
         end

@@ -9,7 +9,8 @@
 // freed count of the read controller (slots read or dropped), so a write may
 // go ahead while it is below 256. Port B reads at the shared read address, and
 // the read data register takes the SRAM output directly; the lost mask is
-// applied behind it.
+// applied behind it. The link's memory test collar sits between the SRAM's
+// pins and its read data register.
 module tpg_link_in (
     input  logic        clk,
     input  logic        rst_n,
@@ -30,6 +31,21 @@ module tpg_link_in (
     input  logic        threshold_sample,
     input  logic [1:0]  threshold_depth,
     input  logic [7:0]  threshold_code,
+    input  logic        test_run,
+    input  logic        test_busy,
+    input  logic        test_write,
+    input  logic        test_read,
+    input  logic [7:0]  test_address,
+    input  logic [1:0]  test_pattern,
+    input  logic        test_compare,
+    input  logic [1:0]  test_expect,
+    input  logic        test_check,
+    input  logic        test_check_sram,
+    input  logic [31:0] test_check_mask,
+    input  logic        test_lower_fail,
+    input  logic        test_recorded,
+    output logic        test_fail,
+    output logic [31:0] test_fail_bits,
     output logic        reach,
     output logic        running,
     output logic        waiting_alone,
@@ -103,6 +119,12 @@ module tpg_link_in (
     logic        sram_masked;
     logic        read_data_clock;
     logic [31:0] read_word;
+    logic        test_select;
+    logic        test_sram_write;
+    logic        test_sram_read;
+    logic [7:0]  test_sram_address;
+    logic [31:0] test_sram_data;
+    logic        test_read_open;
 
     // threshold copy
     // One gate for the link in front of one gate per channel, so that the
@@ -358,6 +380,11 @@ module tpg_link_in (
     tpg_sram_2p u_sram (
         .clk         (clk),
         .scan_mode   (scan_mode),
+        .test_select (test_select),
+        .test_write  (test_sram_write),
+        .test_read   (test_sram_read),
+        .test_addr   (test_sram_address),
+        .test_data   (test_sram_data),
         .write_enable(write_now),
         .write_addr  (write_address),
         .write_data  (write_data),
@@ -379,9 +406,10 @@ module tpg_link_in (
         end
     end
 
+    // A memory test read opens the gate in the cycle after its SRAM access, whatever the mask says.
     tpg_clock_gate u_read_data_gate (
         .clk        (clk),
-        .enable     (sram_valid & ~sram_masked),
+        .enable     ((sram_valid & ~sram_masked) | test_read_open),
         .test_enable(scan_en),
         .gated_clk  (read_data_clock)
     );
@@ -395,5 +423,34 @@ module tpg_link_in (
     end
 
     assign rd_data = read_word & {32{~rd_lost}};
+
+    // memory test
+    tpg_bist_collar u_collar (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .run            (test_run),
+        .op_busy        (test_busy),
+        .op_write       (test_write),
+        .op_read        (test_read),
+        .op_address     (test_address),
+        .op_pattern     (test_pattern),
+        .compare_valid  (test_compare),
+        .compare_pattern(test_expect),
+        .compare_check  (test_check),
+        .check_sram     (test_check_sram),
+        .check_mask     (test_check_mask),
+        .lower_fail     (test_lower_fail),
+        .recorded       (test_recorded),
+        .read_word      (read_word),
+        .select         (test_select),
+        .sram_write     (test_sram_write),
+        .sram_read      (test_sram_read),
+        .sram_address   (test_sram_address),
+        .sram_data      (test_sram_data),
+        .read_open      (test_read_open),
+        .fail_now       (test_fail),
+        .fail_bits      (test_fail_bits)
+    );
 
 endmodule

@@ -1,5 +1,6 @@
 // Kermanshah-TPG block top: reset synchronizers, the APB slave and its
-// clk_tp half, link alignment, the four tiles, and tower finishing.
+// clk_tp half, link alignment with the memory test, the four tiles, and
+// tower finishing.
 module tpg_top (
     input  logic         clk_tp,
     input  logic         rst_tp_n,
@@ -59,6 +60,12 @@ module tpg_top (
     logic [31:0]  cfg_wdata;
     logic [127:0] cfg_rdata;
     logic [11:0]  threshold_write;
+    logic         test_start;
+    logic         test_read;
+    logic [31:0]  test_read_data;
+    logic         test_busy;
+    logic         none_taken;
+    logic         refused;
     logic         rd_valid;
     logic [1:0]   rd_depth;
     logic [383:0] rd_data;
@@ -107,6 +114,7 @@ module tpg_top (
         .pready         (apb_pready),
         .pslverr        (apb_pslverr),
         .tp_rst_n       (tp_rst_n[5]),
+        .tp_refused     (refused),
         .request        (request),
         .acknowledge    (acknowledge),
         .tp_read_data   (tp_read_data),
@@ -133,6 +141,12 @@ module tpg_top (
         .status_lost    (status_lost),
         .status_running (status_running),
         .status_dropped (status_dropped),
+        .test_busy      (test_busy),
+        .none_taken     (none_taken),
+        .test_start     (test_start),
+        .test_read      (test_read),
+        .test_read_data (test_read_data),
+        .refused        (refused),
         .link_enable    (link_enable),
         .resync_align   (resync_align),
         .resync_finish  (resync_finish),
@@ -163,6 +177,13 @@ module tpg_top (
         .threshold_sample(held_link_address[4]),
         .threshold_depth(held_link_address[3:2]),
         .threshold_code (held_write_data[23:16]),
+        .test_start    (test_start),
+        .test_read     (test_read),
+        .test_read_address(held_address[1:0]),
+        .test_settings (held_write_data[30:0]),
+        .test_read_data(test_read_data),
+        .test_busy     (test_busy),
+        .none_taken    (none_taken),
         .rd_valid      (rd_valid),
         .rd_depth      (rd_depth),
         .rd_data       (rd_data),
