@@ -21,7 +21,7 @@ module tpg_bist_tb;
     localparam logic [31:0] CHECK_ALL_BITS      = 32'h0000_0008;
     localparam logic [31:0] CHECK_SOLID         = 32'h0100_0000;
     localparam logic [31:0] CHECK_CHECKER       = 32'h0200_0000;
-    localparam logic [31:0] CONTROL_BITS        = 32'h031F_FFFF;
+    localparam logic [31:0] CONTROL_BITS        = 32'h731F_FFFF;
 
     // BIST_STATUS fields
     localparam logic [31:0] BUSY = 32'h0000_0001;
@@ -351,16 +351,19 @@ module tpg_bist_tb;
         return element == 2 || element == 4;
     endfunction
 
-    function automatic logic [31:0] check_mask(logic [31:0] control, int sram, int address, int background);
+    function automatic logic [31:0] check_mask(logic [31:0] control, int sram, int address, int element,
+                                               int background);
         bit sram_hit;
         bit address_hit;
+        bit element_hit;
         bit background_hit;
         if (!control[0])
             return '0;
         sram_hit = control[1] || int'(control[7:4]) == sram;
         address_hit = control[2] || int'(control[15:8]) == address;
+        element_hit = control[30:28] == 3'd0 || int'(control[30:28]) == element;
         background_hit = background == 0 ? control[24] : control[25];
-        if (!(sram_hit && address_hit && background_hit))
+        if (!(sram_hit && address_hit && element_hit && background_hit))
             return '0;
         return control[3] ? 32'hFFFF_FFFF : 32'h1 << control[20:16];
     endfunction
@@ -403,7 +406,7 @@ module tpg_bist_tb;
                         logic [31:0] zero = zero_word(background, address);
                         if (element > 0) begin
                             logic [31:0] expected = (element_reads_one(element) ? ~zero : zero) ^
-                                                    check_mask(control, sram, address, background);
+                                                    check_mask(control, sram, address, element, background);
                             logic [31:0] word = array_read(memory, f, sram == f.sram, 8'(address));
                             if (word !== expected) begin
                                 result.flags[sram] = 1'b1;
@@ -682,7 +685,7 @@ module tpg_bist_tb;
         realtime     reset_at;
         logic [31:0] status;
         logic [31:0] first = CHECK | 32'h0000_3A50 | CHECK_SOLID;
-        logic [31:0] second = CHECK | CHECK_ALL_SRAMS | CHECK_ALL_ADDRESSES | CHECK_ALL_BITS | CHECK_SOLID;
+        logic [31:0] second = CHECK | (32'd3 << 4) | CHECK_ALL_ADDRESSES | CHECK_ALL_BITS | CHECK_SOLID;
 
         if (only_case != "" && only_case != "rules")
             return;
@@ -735,12 +738,12 @@ module tpg_bist_tb;
         check_result(predict(no_fault(), fill_seed, first), first);
         check_operations(start_ready, 0.0);
 
-        // The link enable write took no link, so a start is still possible; rst_tp_n then aborts it
+        // The link enable write took no link, so a start is still possible. It clears the first run's flag
+        // and record, and rst_tp_n then aborts it.
         write_expect(ADDR_BIST_CONTROL, second, 0, "start after a run and a link enable write", ready_at);
         wait_until(ready_at + 600 * clk_period_ns);
         begin
             outcome_t so_far = predict(no_fault(), fill_seed, second);
-            so_far.flags = '1;
             read_register(ADDR_BIST_STATUS, status);
             if (status !== status_word(so_far, 1))
                 fail($sformatf("status 600 cycles into a self-checked run %08h (%s), expected %08h (%s)", status,
@@ -793,8 +796,17 @@ module tpg_bist_tb;
                 break;
             end
         scan_mode = 1'b0;
-        pulse_tp_reset();
-        expect_register(ADDR_BIST_STATUS, 32'h0, "status after scan_mode and rst_tp_n");
+
+        // Both resets after a cycle with scan_mode
+        @(negedge clk_tp);
+        rst_tp_n = 1'b0;
+        presetn  = 1'b0;
+        #(10 * pclk_period_ns);
+        @(negedge clk_tp);
+        rst_tp_n = 1'b1;
+        presetn  = 1'b1;
+        #(8 * pclk_period_ns);
+        expect_register(ADDR_BIST_STATUS, 32'h0, "status after scan_mode and both resets");
         check_violations();
         end_case();
     endtask
@@ -851,6 +863,9 @@ module tpg_bist_tb;
         run_case("word_coupling_even_opposite",
                  coupling_fault(1, COUPLING_STATE, 128, 12, 1, 128, 14, 0));
 
+        run_case("word_coupling_idempotent",
+                 coupling_fault(7, COUPLING_IDEMPOTENT, 0, 2, 1, 0, 9, 1));
+
         run_case("row_coupling_first", coupling_fault(4, COUPLING_IDEMPOTENT, 0, 3, 1, 1, 3, 0));
         run_case("row_coupling_middle", coupling_fault(7, COUPLING_INVERSION, 129, 25, 0, 128, 26, 0));
         run_case("row_coupling_last", coupling_fault(1, COUPLING_STATE, 254, 18, 0, 255, 18, 1));
@@ -864,10 +879,14 @@ module tpg_bist_tb;
         run_case("pin_a_enable", cell_fault(FAULT_A_ENABLE_PIN, 8, 0, 0, 0));
 
         // Self-check on a good memory
-        run_case("self_check_one", no_fault(), 1, CHECK | 32'h0000_9C70 | (32'd22 << 16) | CHECK_CHECKER | 32'h4000_0000);
+        run_case("self_check_one", no_fault(), 1,
+                 CHECK | 32'h0000_9C70 | (32'd22 << 16) | CHECK_CHECKER | (32'd3 << 28) | 32'h8000_0000);
         run_case("self_check_all", no_fault(), 1,
                  CHECK | CHECK_ALL_SRAMS | CHECK_ALL_ADDRESSES | CHECK_ALL_BITS | CHECK_SOLID | CHECK_CHECKER);
         run_case("self_check_no_sram", no_fault(), 0, CHECK | 32'h0000_00D0 | CHECK_ALL_ADDRESSES | CHECK_SOLID);
+        run_case("self_check_no_element", no_fault(), 0,
+                 CHECK | CHECK_ALL_SRAMS | CHECK_ALL_ADDRESSES | CHECK_SOLID | CHECK_CHECKER | (32'd6 << 28));
+        run_case("self_check_no_background", no_fault(), 0, CHECK | CHECK_ALL_SRAMS | CHECK_ALL_ADDRESSES);
 
         // A fault and a self-check in two SRAMs: the lower one takes a shared read's record alone, and a
         // flag stays set while only the other SRAM fails later
