@@ -769,6 +769,89 @@ module tpg_bist_tb;
         end_case();
     endtask
 
+    // A start write that presetn withdraws after `access_cycles` cycles of its access phase. The request
+    // rises at the end of the first access cycle and is acknowledged within the next, so a withdrawal in
+    // the first cycle must leave no run and one in the fourth must leave a run; in between the status
+    // must agree with the SRAM pins.
+    task automatic start_withdrawn(int access_cycles, logic [31:0] control);
+        outcome_t    expected = predict(no_fault(), fill_seed, control);
+        logic [31:0] status;
+        realtime     withdrawn_at;
+        realtime     after;
+        bit          performed;
+
+        after = $realtime;
+        operations.delete();
+        write_register(ADDR_CONTROL, RESYNC, "resync with every link disabled");
+        repeat (3) @(negedge pclk);
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b1;
+        apb_paddr   = ADDR_BIST_CONTROL;
+        apb_pwdata  = control;
+        apb_pstrb   = 4'b1111;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        repeat (access_cycles) begin
+            @(negedge pclk);
+            if (apb_pready === 1'b1)
+                fail($sformatf("PREADY after %0d access cycles of a start", access_cycles));
+        end
+        presetn      = 1'b0;
+        withdrawn_at = $realtime;
+        apb_psel     = 1'b0;
+        apb_penable  = 1'b0;
+        apb_pwrite   = 1'b0;
+        apb_paddr    = '0;
+        apb_pwdata   = '0;
+        apb_pstrb    = '0;
+        repeat (8) @(negedge pclk);
+        presetn = 1'b1;
+        repeat (8) @(negedge pclk);
+
+        read_register(ADDR_BIST_STATUS, status);
+        performed = status[0] === 1'b1 || status[1] === 1'b1;
+        count_check();
+        if (access_cycles == 0 && performed)
+            fail("start withdrawn in its first access cycle was performed");
+        if (access_cycles == 3 && !performed)
+            fail("start withdrawn after its acknowledge was not performed");
+        $display("figures %s: start withdrawn after %0d access cycles %s", case_names[current], access_cycles,
+                 performed ? "performed" : "not performed");
+        // A request already inside the clk_tp synchronizer when presetn falls is still taken, up to three
+        // edges later
+        if (performed) begin
+            poll_done(expected, withdrawn_at, after);
+            check_result(expected, control);
+            check_operations(withdrawn_at + 3 * clk_period_ns, after);
+        end else begin
+            if (status !== 32'h0)
+                fail($sformatf("status %08h after a withdrawn start", status));
+            expect_register(ADDR_BIST_CONTROL, 32'h0, "settings after a withdrawn start");
+            count_check();
+            if (operations.size() != 0)
+                fail($sformatf("%0d SRAM operations after a withdrawn start", operations.size()));
+        end
+    endtask
+
+    task automatic case_start_presetn();
+        logic [31:0] control = CHECK | (32'd10 << 4) | (32'd200 << 8) | (32'd13 << 16) | CHECK_CHECKER;
+
+        if (only_case != "" && only_case != "start_presetn")
+            return;
+        begin_case("start_presetn");
+        fault = no_fault();
+        for (int access_cycles = 0; access_cycles < 4; access_cycles++) begin
+            fill_seed = case_seed++;
+            fill_generation++;
+            pulse_tp_reset();
+            check_violations();
+            start_withdrawn(access_cycles, control);
+        end
+        check_violations();
+        end_case();
+    endtask
+
     // Under scan_mode the SRAM enables stay low, even in a run
     task automatic case_scan_mode();
         realtime ready_at;
@@ -896,6 +979,7 @@ module tpg_bist_tb;
                  CHECK | (32'd4 << 4) | (32'd255 << 8) | CHECK_ALL_BITS | CHECK_CHECKER);
 
         case_rules();
+        case_start_presetn();
         case_scan_mode();
         finish_run("");
     end
