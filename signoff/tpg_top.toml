@@ -14,6 +14,10 @@ sdc = ["constraints/tpg_top_drivers.sdc", "constraints/tpg_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/tpg_top_drivers.sdc", "constraints/tpg_top_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tpg_top_drivers.sdc", "constraints/tpg_top_capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -33,17 +37,18 @@ reason = "each reset port reaches only the reset synchronizers of both domains"
 [[crossing]]
 scheme = "other"
 from = ["rst_tp_n", "presetn"]
-modes = ["shift"]
-reason = "under scan_mode each reset port drives its reset tree directly and is held inactive while shifting"
+modes = ["shift", "capture"]
+reason = "under scan_mode each reset port drives its reset tree directly, and the test protocol holds it while shifting and moves it only with the clocks stopped"
 
-# Configuration handshake between pclk and clk_tp
+# Scan data into the tiles
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]
 to = ["u_tile_*.scan_in"]
-modes = ["func"]
-reason = "scan data into the tiles' chains, read only while scan_en is 1, which the functional mode holds at 0"
+modes = ["func", "capture"]
+reason = "scan data into the tiles' chains, read only while scan_en is 1, which the functional and capture modes hold at 0"
 
+# Configuration handshake between pclk and clk_tp
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request"]
