@@ -15,7 +15,8 @@ FLAT_TOP_NETLIST ?= build/top/tpg_top.v
 FLAT_TILE_SPEF ?= build/tile/tpg_tile.spef
 FLAT_TOP_SPEF ?= build/top/tpg_top.spef
 FLAT_TILES ?= u_tile_0 u_tile_1 u_tile_2 u_tile_3
-FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
+FLAT_MODES = func shift capture
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(mode)_slow $(mode)_fast)
 
 # Capacitance by corner
 # Both levels extract once with the kit's nominal rules. The copies for the slow and fast corners scale
@@ -64,7 +65,7 @@ $(FLAT_DIR)/$(1)_$(2)/session.log: scripts/flat_timing.tcl scripts/clock_spread.
 	    test -s $$(@D)/clock_spread.txt || { tail -n 20 $$(@D)/session.tmp; exit 1; }
 	@mv $$(@D)/session.tmp $$@
 endef
-$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_session,$(mode),$(corner)))))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(eval $(call flat_session,$(mode),$(corner)))))
 
 FLAT_LOGS = $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/session.log)
 
