@@ -6,7 +6,9 @@ TOP_TILE_LIB ?= build/tile/tpg_tile_slow.lib
 TOP_VIEW_SDC ?= constraints/tpg_top_func.sdc
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_MODES = func shift
+# The tile has no scan_mode input, so its functional mode stands for its capture too.
+HANDOFF_MODES_tpg_tile = func shift
+HANDOFF_MODES_tpg_top = func shift capture
 
 .PHONY: handoff handoff-tile handoff-top top-views handoff-check handoff-check-faults
 
@@ -73,7 +75,7 @@ $(TOP_BUILD)/tpg_top_%.sdc: flow/top/handoff_sdc.tcl flow/common/handoff_sdc.tcl
 
 # Collected views, with a checksum list
 handoff_files = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
-	$(foreach rc,$(RC_CORNERS),$(1)_$(rc).spef) $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+	$(foreach rc,$(RC_CORNERS),$(1)_$(rc).spef) $(foreach mode,$(HANDOFF_MODES_$(notdir $(1))),$(1)_$(mode).sdc)
 
 handoff: handoff-tile handoff-top
 
@@ -124,10 +126,10 @@ $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3)/session.log: flow/handoff_check.tcl handoff
 	    grep -q "^handoff check: FAIL" $$(@D)/check.txt || { tail -n 20 $$(@D)/session.tmp; exit 1; }
 	@mv $$(@D)/session.tmp $$@
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
 	$(eval $(call handoff_check_session,$(level),$(mode),$(corner))))))
 
-HANDOFF_CHECK_LOGS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+HANDOFF_CHECK_LOGS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),\
 	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/$(level)_$(mode)_$(corner)/session.log)))
 
 # Every collected file present and unchanged since collection
