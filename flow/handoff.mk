@@ -73,9 +73,22 @@ $(TOP_BUILD)/tpg_top_%.sdc: flow/top/handoff_sdc.tcl flow/common/handoff_sdc.tcl
 	    HANDOFF_SPEFS="$(call handoff_spefs,$(TOP_BUILD)/tpg_top)" $(PNR) flow/top/handoff_sdc.tcl \
 	    > $(TOP_BUILD)/logs/handoff_sdc_$*.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/handoff_sdc_$*.log; exit 1; }
 
+# Scan chains of each level, from its final DEF and stitch listing, every link checked in the DEF
+scan_describe = python3 scripts/scan_shift.py describe $(foreach lef,$(STDCELL_LEF) $(SRAM_LEF),--lef $(lef)) \
+	--tile-def $(1) --tile-report $(TILE_BUILD)/reports/scan_chains.txt
+
+$(TILE_BUILD)/tpg_tile_scan_chains.txt: scripts/scan_shift.py $(TILE_BUILD)/tpg_tile.def
+	$(call scan_describe,$(TILE_BUILD)/tpg_tile.def) --level tile -o $@
+
+$(TOP_BUILD)/tpg_top_scan_chains.txt: scripts/scan_shift.py $(TOP_BUILD)/tpg_top.def $(TILE_BUILD)/tpg_tile.def \
+		$(TILE_BUILD)/tpg_tile.lef
+	$(call scan_describe,$(TILE_BUILD)/tpg_tile.def) --level top --def $(TOP_BUILD)/tpg_top.def \
+		--report $(TOP_BUILD)/reports/scan_chains.txt --tile-lef $(TILE_BUILD)/tpg_tile.lef -o $@
+
 # Collected views, with a checksum list
 handoff_files = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
-	$(foreach rc,$(RC_CORNERS),$(1)_$(rc).spef) $(foreach mode,$(HANDOFF_MODES_$(notdir $(1))),$(1)_$(mode).sdc)
+	$(foreach rc,$(RC_CORNERS),$(1)_$(rc).spef) $(foreach mode,$(HANDOFF_MODES_$(notdir $(1))),$(1)_$(mode).sdc) \
+	$(1)_scan_chains.txt
 
 handoff: handoff-tile handoff-top
 
@@ -178,6 +191,22 @@ handoff-check-faults: flow/handoff_check.tcl tests/cases/handoff_unknown_cell.py
 	$(call handoff_fault,tile_sdc,HANDOFF_SDC=$(HANDOFF_DIR)/tpg_tile/tpg_tile_func.sdc,^FAIL unmatched:)
 	$(call handoff_fault,short_period,HANDOFF_SDC=$(HANDOFF_FAULTS)/short_period/tpg_top_func.sdc,^FAIL setup slack)
 	@echo "handoff-check-faults: every planted fault failed the check"
+
+# The chain description must refuse a tile whose chain is cut, and name the chain
+.PHONY: scan-chains-fault
+FLOW_CI_TARGETS += scan-chains-fault
+SCAN_CHAINS_FAULT = $(HANDOFF_CHECK_DIR)/scan_chains_fault
+
+scan-chains-fault: scripts/scan_shift.py tests/cases/scan_cut_link.py $(TILE_BUILD)/tpg_tile.def
+	rm -rf $(SCAN_CHAINS_FAULT)
+	mkdir -p $(SCAN_CHAINS_FAULT)
+	python3 tests/cases/scan_cut_link.py --def $(TILE_BUILD)/tpg_tile.def --report $(TILE_BUILD)/reports/scan_chains.txt \
+		--chain $(SCAN_FAULT_CHAIN) -o $(SCAN_CHAINS_FAULT)/tpg_tile.def
+	! $(call scan_describe,$(SCAN_CHAINS_FAULT)/tpg_tile.def) --level tile -o $(SCAN_CHAINS_FAULT)/tpg_tile_scan_chains.txt \
+		> $(SCAN_CHAINS_FAULT)/describe.txt
+	grep "chain $(SCAN_FAULT_CHAIN) flop .*SCD is driven by nothing" $(SCAN_CHAINS_FAULT)/describe.txt
+	test ! -e $(SCAN_CHAINS_FAULT)/tpg_tile_scan_chains.txt
+	@echo "scan-chains-fault: the cut chain failed as it must"
 
 # Antenna figures of each pin in both LEF views, with what the chip's routing may add
 .PHONY: handoff-antenna handoff-antenna-fault

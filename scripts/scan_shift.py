@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Chain table of the scan shift testbench, and its verdict from the simulation log."""
+"""Chain table and verdict of the scan shift testbench, and the chain description of the hand-off."""
 
 import argparse
 import re
@@ -14,6 +14,11 @@ SHIFT_LINE = re.compile(r"^SCAN shifted \d+ cycles on (clk_tp|pclk)$")
 CLOCKS = ("clk_tp", "pclk")
 TILES = 4
 TILE_CHAINS = 4
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+# Cells that repair and synthesis may leave on a chain link or a clock branch; inverters must come in pairs
+DATA_FOLLOWERS = re.compile(r"^sg13g2_(buf_|dlygate|inv_)")
+CLOCK_FOLLOWERS = re.compile(r"^sg13g2_(buf_|inv_|slgcp_|lgcp_)")
+INVERTER = re.compile(r"^sg13g2_inv_")
 
 
 class ScanError(Exception):
@@ -77,6 +82,191 @@ def compare_members(level, report_names, netlist_names):
         raise ScanError(f"{level}: {len(missing)} scan flops on no chain, first {missing[0]}")
     if extra:
         raise ScanError(f"{level}: {len(extra)} chain members not in the netlist, first {extra[0]}")
+
+
+class Layout:
+    """Cells, ports and connections of a DEF, with pin directions from the LEF files."""
+
+    def __init__(self, def_path, lef_paths):
+        self.path = def_path
+        self.outputs = {}
+        for lef in lef_paths:
+            macro = pin = None
+            for line in Path(lef).read_text().splitlines():
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                    self.outputs.setdefault(macro, set())
+                elif words[:1] == ["PIN"] and macro:
+                    pin = words[1]
+                elif words[:2] == ["DIRECTION", "OUTPUT"] and macro and pin:
+                    self.outputs[macro].add(pin)
+                elif words[:1] == ["END"] and len(words) == 2 and words[1] == macro:
+                    macro = None
+
+        self.cells = {}
+        self.inputs = set()
+        self.net_of = {}
+        self.terms = {}
+        section = None
+        net = None
+        for line in Path(def_path).read_text().splitlines():
+            text = line.strip().replace("\\", "")
+            words = text.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "PINS", "NETS") and section is None:
+                section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section == "COMPONENTS" and words[0] == "-":
+                self.cells[words[1]] = words[2]
+            elif section == "PINS" and words[0] == "-":
+                if "DIRECTION INPUT" in text:
+                    self.inputs.add(words[1])
+            elif section == "NETS":
+                if words[0] == "-":
+                    net = words[1]
+                    self.terms[net] = []
+                    text = text.split(None, 2)[2] if len(words) > 2 else ""
+                elif words[0] in ("+", "NEW", ";"):
+                    net = None
+                if net is None:
+                    continue
+                for owner, pin in CONNECTION.findall(text.split(" + ")[0]):
+                    term = ("PIN", pin) if owner == "PIN" else (owner, pin)
+                    self.net_of[term] = net
+                    self.terms[net].append(term)
+                if " + " in text or text.endswith(";"):
+                    net = None
+        if not self.cells or not self.terms:
+            raise ScanError(f"{def_path}: no components or nets")
+
+    def driver(self, term):
+        """The output pin or input port that drives the net of a pin or port."""
+        net = self.net_of.get(term)
+        if net is None:
+            return None
+        for owner, pin in self.terms[net]:
+            if owner == "PIN":
+                if pin in self.inputs:
+                    return (owner, pin)
+            elif pin in self.outputs.get(self.cells.get(owner), ()):
+                return (owner, pin)
+        return None
+
+    def source(self, term, followers, inputs=("A",)):
+        """The driver of a pin or port behind any buffers, delay cells and inverter pairs."""
+        inversions = 0
+        for _ in range(64):
+            driver = self.driver(term)
+            if driver is None or driver[0] == "PIN" or not followers.match(self.cells[driver[0]]):
+                break
+            pins = [pin for pin in inputs if (driver[0], pin) in self.net_of]
+            if not pins:
+                break
+            inversions += bool(INVERTER.match(self.cells[driver[0]]))
+            term = (driver[0], pins[0])
+        else:
+            raise ScanError(f"{self.path}: no end to the buffers behind {term}")
+        if inversions % 2:
+            raise ScanError(f"{self.path}: {inversions} inverters between {show(driver)} and {show(term)}")
+        return driver
+
+    def clock(self, instance, pin="CLK"):
+        root = self.source((instance, pin), CLOCK_FOLLOWERS, ("CLK", "A"))
+        return root[1] if root and root[0] == "PIN" else None
+
+    def scan_flops(self):
+        return [name for name, cell in self.cells.items() if cell.startswith("sg13g2_sdf")]
+
+
+def show(term):
+    if term is None:
+        return "nothing"
+    return f"port {term[1]}" if term[0] == "PIN" else f"{term[0]}/{term[1]}"
+
+
+def check_chain(layout, index, clock, names, scan_in, scan_out):
+    """Each link of one chain in the layout: port, every flop's Q into the next SCD, port."""
+    expected = ("PIN", scan_in)
+    for position, name in enumerate(names):
+        found = layout.source((name, "SCD"), DATA_FOLLOWERS)
+        if found != expected:
+            raise ScanError(f"{layout.path}: chain {index} flop {position} ({name}): SCD is driven by "
+                            f"{show(found)}, expected {show(expected)}")
+        if layout.clock(name) != clock:
+            raise ScanError(f"{layout.path}: chain {index} flop {position} ({name}): "
+                            f"clocked from {layout.clock(name)}, expected {clock}")
+        expected = (name, "Q")
+    found = layout.source(("PIN", scan_out), DATA_FOLLOWERS)
+    if found != expected:
+        raise ScanError(f"{layout.path}: chain {index}: {scan_out} is driven by {show(found)}, expected {show(expected)}")
+
+
+def level_chains(layout, report, module):
+    chains = read_report(report)
+    compare_members(module, [name for _, names in chains.values() for name in names], layout.scan_flops())
+    for index, (clock, names) in sorted(chains.items()):
+        check_chain(layout, index, clock, names, f"scan_in[{index}]", f"scan_out[{index}]")
+    return chains
+
+
+def describe_command(arguments):
+    tile = Layout(arguments.tile_def, arguments.lef)
+    tile_chains = level_chains(tile, arguments.tile_report, "tpg_tile")
+    if sorted(tile_chains) != list(range(TILE_CHAINS)):
+        raise ScanError(f"{arguments.tile_report}: tile chains are {sorted(tile_chains)}")
+
+    # Rows of (chain, clock, scan_in, scan_out, cells in shift order)
+    rows = []
+    if arguments.level == "tile":
+        design, source = "tpg_tile", arguments.tile_def
+        for index, (clock, names) in sorted(tile_chains.items()):
+            rows.append((index, clock, f"scan_in[{index}]", f"scan_out[{index}]", names))
+    else:
+        design, source = "tpg_top", arguments.def_file
+        top = Layout(arguments.def_file, arguments.lef + [arguments.tile_lef])
+        for tile_index in range(TILES):
+            instance = f"u_tile_{tile_index}"
+            if top.cells.get(instance) != "tpg_tile":
+                raise ScanError(f"{arguments.def_file}: no tile instance {instance}")
+            for chain, (clock, names) in sorted(tile_chains.items()):
+                index = TILE_CHAINS * tile_index + chain
+                scan_in, scan_out = f"scan_in[{index}]", f"scan_out[{index}]"
+                entry = top.source((instance, f"scan_in[{chain}]"), DATA_FOLLOWERS)
+                exit_pin = top.source(("PIN", scan_out), DATA_FOLLOWERS)
+                if entry != ("PIN", scan_in):
+                    raise ScanError(f"{arguments.def_file}: chain {index}: {instance}/scan_in[{chain}] is driven by "
+                                    f"{show(entry)}, expected port {scan_in}")
+                if exit_pin != (instance, f"scan_out[{chain}]"):
+                    raise ScanError(f"{arguments.def_file}: chain {index}: {scan_out} is driven by {show(exit_pin)}, "
+                                    f"expected {instance}/scan_out[{chain}]")
+                if top.clock(instance, clock) != clock:
+                    raise ScanError(f"{arguments.def_file}: {instance}/{clock} is clocked from {top.clock(instance, clock)}")
+                rows.append((index, clock, scan_in, scan_out, [f"{instance}/{name}" for name in names]))
+        for index, (clock, names) in sorted(level_chains(top, arguments.report, "tpg_top").items()):
+            if index < TILES * TILE_CHAINS:
+                raise ScanError(f"{arguments.report}: chain {index} is a tile chain")
+            rows.append((index, clock, f"scan_in[{index}]", f"scan_out[{index}]", names))
+
+    rows.sort()
+    if [row[0] for row in rows] != list(range(len(rows))):
+        raise ScanError(f"chain indices {[row[0] for row in rows]} are not contiguous from 0")
+
+    lines = [f"# {design} scan chains, written by scripts/scan_shift.py describe from {source}",
+             "# chain clock scan_in scan_out length, then the cells from scan_in to scan_out"]
+    for index, clock, scan_in, scan_out, names in rows:
+        lines.append(f"chain {index} {clock} {scan_in} {scan_out} {len(names)}")
+        lines.extend(f"  {name}" for name in names)
+    Path(arguments.output).write_text("\n".join(lines) + "\n")
+
+    print(f"{'chain':>5}  {'clock':<6}  {'scan_in':<12}  {'scan_out':<12}  {'cells':>5}")
+    for index, clock, scan_in, scan_out, names in rows:
+        print(f"{index:>5}  {clock:<6}  {scan_in:<12}  {scan_out:<12}  {len(names):>5}")
+    print(f"scan chains {design}: {len(rows)} chains, {sum(len(row[4]) for row in rows)} cells, every link found in the layout")
 
 
 def chains_command(arguments):
@@ -181,8 +371,23 @@ def main():
     check.add_argument("--log", required=True)
     check.add_argument("--status", type=int, required=True)
 
+    describe = commands.add_parser("describe", help="chain description from the final layouts, each link checked")
+    describe.add_argument("--level", choices=("tile", "top"), required=True)
+    describe.add_argument("--def", dest="def_file", help="final top DEF")
+    describe.add_argument("--report", help="top stitch report")
+    describe.add_argument("--tile-def", required=True)
+    describe.add_argument("--tile-report", required=True)
+    describe.add_argument("--tile-lef", help="the tile's abstract, for the top")
+    describe.add_argument("--lef", action="append", required=True, help="LEF with the cells' pin directions")
+    describe.add_argument("-o", "--output", required=True)
+
     arguments = parser.parse_args()
     try:
+        if arguments.command == "describe":
+            if arguments.level == "top" and not (arguments.def_file and arguments.report and arguments.tile_lef):
+                raise ScanError("the top needs --def, --report and --tile-lef")
+            describe_command(arguments)
+            return 0
         if arguments.command == "chains":
             if arguments.level == "top" and not (arguments.netlist and arguments.report):
                 raise ScanError("the top needs --netlist and --report")
@@ -190,7 +395,7 @@ def main():
             return 0
         return check_command(arguments)
     except (ScanError, OSError) as error:
-        print(f"scan shift: FAIL: {error}")
+        print(f"scan {'chains' if arguments.command == 'describe' else 'shift'}: FAIL: {error}")
         return 1
 
 

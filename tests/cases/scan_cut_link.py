@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a routed netlist with one scan chain cut at its middle flop."""
+"""Copy of a routed netlist or DEF with one scan chain cut at its middle flop."""
 
 import argparse
 import re
@@ -7,7 +7,9 @@ import sys
 from pathlib import Path
 
 parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("--netlist", required=True)
+source = parser.add_mutually_exclusive_group(required=True)
+source.add_argument("--netlist")
+source.add_argument("--def", dest="def_file")
 parser.add_argument("--report", required=True)
 parser.add_argument("--chain", type=int, required=True)
 parser.add_argument("-o", "--output", required=True)
@@ -25,7 +27,18 @@ if not members:
     sys.exit(f"chain {arguments.chain} not in {arguments.report}")
 victim = members[len(members) // 2]
 
-# Its scan data pin tied low instead of the previous flop's output
+# In a DEF, its scan data pin taken off the previous flop's net
+if arguments.def_file:
+    text = Path(arguments.def_file).read_text()
+    pattern = re.compile(r" \(\s*(\S+)\s+SCD\s*\)")
+    cuts = [match for match in pattern.finditer(text) if match.group(1).replace("\\", "") == victim]
+    if len(cuts) != 1:
+        sys.exit(f"{victim}/SCD found {len(cuts)} times in {arguments.def_file}")
+    Path(arguments.output).write_text(text[:cuts[0].start()] + text[cuts[0].end():])
+    print(f"chain {arguments.chain} cut at flop {len(members) // 2} of {len(members)}: {victim}")
+    sys.exit(0)
+
+# In a netlist, its scan data pin tied low instead of the previous flop's output
 lines = Path(arguments.netlist).read_text().splitlines(keepends=True)
 header = re.compile(r"^\s*sg13g2_sdf\w+\s+\\?" + re.escape(victim) + r"\s*\(")
 start = next((number for number, line in enumerate(lines) if header.match(line)), None)
