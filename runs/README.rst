@@ -519,3 +519,15 @@ The record named in the last column holds the paths, causes and fixes.
      - simulated: full 154.87 mW, partial 43.4%, idle 14.9% (typical);
        groute 150.13 mW, 43.0%, 14.5%
      - Release 1.4
+   * - top
+     - capture mode (``scan_mode`` 1, ``scan_en`` 0) on the release 1.4
+       layouts: timing and crossings checks, flat timing, hand-off
+       read-back, scan chain description
+     - sign-off (timing and crossings)
+     - capture +0.337 (sign-off), flat +0.110, read-back +0.110
+     - 0
+     - capture +0.138 (sign-off), flat +0.082, read-back +0.116
+     - \-
+     - \-
+     - \-
+     - Capture mode
