@@ -34,7 +34,9 @@ SPEF      ``tpg_top_min.spef``,             ``tpg_tile_min.spef``,
           ``tpg_top_nom.spef``,             ``tpg_tile_nom.spef``,
           ``tpg_top_max.spef``              ``tpg_tile_max.spef``
 SDC       ``tpg_top_func.sdc``,             ``tpg_tile_func.sdc``,
-          ``tpg_top_shift.sdc``             ``tpg_tile_shift.sdc``
+          ``tpg_top_shift.sdc``,            ``tpg_tile_shift.sdc``
+          ``tpg_top_capture.sdc``
+scan      ``tpg_top_scan_chains.txt``       ``tpg_tile_scan_chains.txt``
 ========  ================================  ================================
 
 The netlists hold every placed cell, fill included, without supply
@@ -302,22 +304,22 @@ that clock, so the chip's launch and capture registers should be clocked
 as close to that arrival as its tree allows. Every input is timed as driven
 by ``sg13g2_buf_4`` and every output with a 10 fF load.
 
-=======================================  ======  ======  ===============  =====
-ports                                    mode    clock   delay, ns        min
-=======================================  ======  ======  ===============  =====
-``link_*``                               both    clk_tp  input 2.7        0
-``stream_*``                             both    clk_tp  output 3.0       0
-APB4 inputs                              both    pclk    input 10.0       0
-APB4 outputs                             both    pclk    output 10.0      0
-``scan_in[19:0]``, ``scan_en``,          shift   clk_tp  input 16.0       0
+=======================================  ========  ======  ===============  =====
+ports                                    mode      clock   delay, ns        min
+=======================================  ========  ======  ===============  =====
+``link_*``                               all       clk_tp  input 2.7        0
+``stream_*``                             all       clk_tp  output 3.0       0
+APB4 inputs                              all       pclk    input 10.0       0
+APB4 outputs                             all       pclk    output 10.0      0
+``scan_in[19:0]``, ``scan_en``,          shift     clk_tp  input 16.0       0
 ``scan_mode``
-``scan_out[19:0]``                       shift   clk_tp  output 16.0      0
-``scan_in[20]``, ``scan_out[20]``        shift   pclk    16.0 each way    0
-``scan_in``, ``scan_out``                func    none    6.666 at most,   none
-                                                         no hold check
-``rst_tp_n``, ``presetn``                both    none    6.666 at most,   none
-                                                         no hold check
-=======================================  ======  ======  ===============  =====
+``scan_out[19:0]``                       shift     clk_tp  output 16.0      0
+``scan_in[20]``, ``scan_out[20]``        shift     pclk    16.0 each way    0
+``scan_in``, ``scan_out``                func,     none    6.666 at most,   none
+                                         capture           no hold check
+``rst_tp_n``, ``presetn``                all       none    6.666 at most,   none
+                                                           no hold check
+=======================================  ========  ======  ===============  =====
 
 Stream outputs leave their registers through one to three buffers. Each
 link input reaches its input register, or the enable of that register's
@@ -392,32 +394,40 @@ timing the macro with its netlist and SPEF. A chip run that uses the
 Liberty views needs only the chip's own constraints at the macro's ports,
 set from the budgets above.
 
+The top has three modes (``func``, ``shift`` and ``capture``) and the tile
+two. The tile has no ``scan_mode`` input, so it has no capture view, and
+its ``func`` file also times its capture cycles.
+
 Read-back check
 ===============
 
 ``make handoff-check`` loads each level from its hand-off netlist with the
 kit's LEF and Liberty (and, at the top, the tile's and the SRAM's), one
 mode's SDC and one corner's SPEF, and times it at the slow, the typical
-and the fast corner, twelve sessions in all (the typical ones since the
-second cut of release 1.1; figures of release 1.2). A session fails on a missing file, an
+and the fast corner, fifteen sessions in all (the typical ones since the
+second cut of release 1.1, and the top's capture mode since release 1.5).
+The rows of release 1.4 come from the hand-off run on its layouts with the
+capture SDC (record "Capture mode"). A session fails on a missing file, an
 instance without LEF or Liberty, an SDC line that is not plain SDC or a
 lookup that finds nothing, a loaded net without parasitics, or negative
 slack. It also checks the collected files against their checksum lists.
 ``make handoff-check-faults`` plants seven faults, from a missing SPEF to
 the constraints file that calls the sign-off helper, and each must fail.
 
-========  =====  ===========  ===========  ===========================
-level     mode   setup, slow  hold, fast   setup / hold, typical
-========  =====  ===========  ===========  ===========================
-tpg_tile  func   +0.124 ns    +0.093 ns    +1.324 ns / +0.172 ns
-tpg_tile  shift  +18.736 ns   +0.093 ns    +19.360 ns / +0.172 ns
-tpg_top   func   +0.081 ns    +0.105 ns    +2.213 ns / +0.255 ns
-tpg_top   shift  +0.769 ns    +0.127 ns    +3.080 ns / +0.255 ns
-========  =====  ===========  ===========  ===========================
+========  =======  ========  ===========  ===========  ===========================
+level     mode     layouts   setup, slow  hold, fast   setup / hold, typical
+========  =======  ========  ===========  ===========  ===========================
+tpg_tile  func     1.2       +0.124 ns    +0.093 ns    +1.324 ns / +0.172 ns
+tpg_tile  shift    1.2       +18.736 ns   +0.093 ns    +19.360 ns / +0.172 ns
+tpg_top   func     1.2       +0.081 ns    +0.105 ns    +2.213 ns / +0.255 ns
+tpg_top   shift    1.2       +0.769 ns    +0.127 ns    +3.080 ns / +0.255 ns
+tpg_top   func     1.4       +0.110 ns    +0.100 ns    +1.601 ns / +0.240 ns
+tpg_top   capture  1.4       +0.110 ns    +0.116 ns    +1.601 ns / +0.240 ns
+========  =======  ========  ===========  ===========  ===========================
 
 The parasitics of the views include the metal fill. The sign-off's own
 extraction leaves the fill out (it gives the same slack with and without
-fill), so its figures on the same layouts (tile +0.486 and +0.113 ns, top
+fill), so its figures on the release 1.2 layouts (tile +0.486 and +0.113 ns, top
 +0.272 and +0.147 ns) stand above these, also because the sign-off reads an older
 revision of the cell Liberty (open items).
 
@@ -441,21 +451,98 @@ chains      clock     flops                 ports
 No chain mixes clocks, so there is no lockup latch, and no chain ends on a
 synchronizer's first stage. In the shift simulation chain 20 was shifted on
 ``pclk`` alone and the others on ``clk_tp`` alone, at the 40 ns shift
-period.
-
-=======  ===========  =============  ==================================
-mode     ``scan_en``  ``scan_mode``  timed by
-=======  ===========  =============  ==================================
-func     0            0              ``*_func.sdc``, the Liberty views
-shift    1            1              ``*_shift.sdc``
-capture  0            1              no SDC (open items)
-=======  ===========  =============  ==================================
-
-Every chain was shifted through in simulation of the final netlists
+period. Every chain was shifted through in simulation of the final netlists
 (``make scan-shift``, 21 of 21 chains at the top and 4 of 4 in the tile).
 The SRAMs have no BIST connection (their BIST pins are tied off), so memory
 test has to use the functional path through the links and the read
 controller.
+
+Test modes
+----------
+
+The pins are set as follows in each mode:
+
+=======  ===========  =============  ======================  ==============================
+mode     ``scan_en``  ``scan_mode``  ``clk_tp`` / ``pclk``   ``rst_tp_n``, ``presetn``
+=======  ===========  =============  ======================  ==============================
+func     0            0              6.666 ns / 20 ns        asserted at any time, released
+                                                             through the synchronizers
+shift    1            1              40 ns / 40 ns           held high
+capture  0            1              6.666 ns / 20 ns        held high, or pulsed while
+                                                             both clocks are stopped
+=======  ===========  =============  ======================  ==============================
+
+In capture the reset ports drive the reset trees directly through the
+synchronizer bypass, so a reset port may change only while both clocks are
+stopped.
+
+Each mode has its own constraints:
+
+=======  ==============================  ==============================
+mode     ``tpg_top``                     ``tpg_tile``
+=======  ==============================  ==============================
+func     ``tpg_top_func.sdc``,           ``tpg_tile_func.sdc``,
+         the Liberty views               the Liberty views
+shift    ``tpg_top_shift.sdc``           ``tpg_tile_shift.sdc``
+capture  ``tpg_top_capture.sdc``         ``tpg_tile_func.sdc``
+=======  ==============================  ==============================
+
+The capture SDC keeps the functional clocks, uncertainties and port budgets
+and sets ``scan_mode`` to 1. The reset ports keep the bound of 6.666 ns to
+every reset pin, tiles included, and have no hold or removal check, since
+they move only with the clocks stopped. The SRAM enables are constant 0, so
+nothing is timed into the SRAMs' address, data and enable pins, while their
+read data still reaches the read data registers. The chain ports carry
+nothing while ``scan_en`` is 0 and are bounded as in ``func``. The Liberty
+views cover ``func`` only, so a chip run that times capture uses the
+netlist, the SPEF and the capture SDC.
+
+On the release 1.4 layouts the capture mode meets timing with these
+margins (record "Capture mode"):
+
+========================  ===========  ===========  =========================
+run                       setup, slow  hold, fast   reset ports, slow
+========================  ===========  ===========  =========================
+sign-off timing           +0.337 ns    +0.138 ns    +1.037 ns (recovery)
+flat timing               +0.110 ns    +0.082 ns    +0.127 ns (into the tiles)
+hand-off read-back        +0.110 ns    +0.116 ns    \-
+========================  ===========  ===========  =========================
+
+The sign-off times the tiles by their Liberty views, while the flat timing
+links their netlists and reaches the reset pins inside them. The worst
+capture setup path is the same as in ``func`` in every run.
+
+Chain description
+-----------------
+
+``make handoff`` writes the chains of each level into its hand-off folder,
+``tpg_top_scan_chains.txt`` and ``tpg_tile_scan_chains.txt``. The order
+comes from the listing that the stitch step leaves, and every link is
+checked in the final DEF before the file is written: the first flop's
+``SCD`` must be driven by the chain's ``scan_in``, every other ``SCD`` by
+the previous flop's ``Q``, and the chain's ``scan_out`` by the last flop's
+``Q``. A link may pass through buffers, hold delay cells and inverter
+pairs, and nothing else. Every flop must be clocked from its chain's clock
+port, and every scan flop of the level must be on one chain. If any of
+this fails, no file is written. ``make scan-chains-fault`` cuts chain 2 of
+the tile in a copy of its DEF, and the writer must refuse it.
+
+The first line names the generator and the second the columns. Each chain
+then has a line with its number, clock, ``scan_in`` and ``scan_out`` ports
+and length, followed by its cells, one a line, from ``scan_in`` to
+``scan_out``. After as many shift cycles as the chain is long, the first
+bit shifted in sits in the last cell and appears at ``scan_out``. Cell
+names are the netlist's instance names without escapes, and the top's
+file gives the tiles' cells under their instance. The start of the top's
+file:
+
+.. code-block:: text
+
+   # tpg_top scan chains, written by scripts/scan_shift.py describe from build/top/tpg_top.def
+   # chain clock scan_in scan_out length, then the cells from scan_in to scan_out
+   chain 0 clk_tp scan_in[0] scan_out[0] 1117
+     u_tile_0/g_lane[2].g_used.u_lane.prompt_sum[15]$_DFF_PN0_
+     u_tile_0/g_lane[2].g_used.u_lane.prompt_sum[14]$_DFF_PN0_
 
 Threshold writes while traffic runs
 ===================================
@@ -543,8 +630,8 @@ Open items
   still met.
 * The corner SPEF files are the nominal extraction scaled, not extractions
   with corner rules, and crosstalk is not analysed.
-* Capture mode (``scan_mode`` 1, ``scan_en`` 0) has no SDC of its own, and
-  no test patterns or fault coverage have been produced.
+* No test patterns or fault coverage have been produced for the capture
+  mode, and no capture cycle has been simulated.
 * The top's routine sign-off leaves the kit's extra DRC decks out; they were
   run once on each release's filled GDS (records "Release 1.1" and
   "Release 1.2").
