@@ -21,10 +21,12 @@ module tpg_sram_2p (
     logic [31:0] port_a_data;
     logic [7:0]  port_b_addr;
 
-    // The memory test takes the functional pins ahead of their hold cells, so that it tests them too.
-    // Memory enables are held low under scan so that shifting never touches the array.
-    assign write_access = (test_select ? test_write : write_enable) & ~scan_mode;
-    assign read_access  = (test_select ? test_read : read_enable) & ~scan_mode;
+    // The memory test takes the functional pins ahead of their hold cells, so that it tests them too. The
+    // function's enables are low while a test runs (a test starts only with no link taken), so the
+    // enables are ORed rather than selected, which keeps a mux off the write enable, the top's tightest
+    // path. Memory enables are held low under scan so that shifting never touches the array.
+    assign write_access = (write_enable | test_write) & ~scan_mode;
+    assign read_access  = (read_enable | test_read) & ~scan_mode;
     assign port_a_addr  = test_select ? test_addr : write_addr;
     assign port_a_data  = test_select ? test_data : write_data;
     assign port_b_addr  = test_select ? test_addr : read_addr;

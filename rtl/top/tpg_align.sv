@@ -16,8 +16,7 @@ module tpg_align (
     input  logic [1:0]   threshold_depth,
     input  logic [7:0]   threshold_code,
     input  logic         test_start,
-    input  logic         test_read,
-    input  logic [1:0]   test_read_address,
+    input  logic [3:0]   test_read,
     input  logic [30:0]  test_settings,
     output logic [31:0]  test_read_data,
     output logic         test_busy,
@@ -56,24 +55,18 @@ module tpg_align (
     logic        compare_check;
     logic [11:0] check_sram;
     logic [31:0] check_mask;
-    logic        recorded;
     logic [11:0] fail_now;
-    logic [31:0] fail_bits [12];
-    logic [31:0] fail_bits_any;
-    logic [11:0] lower_fail;
+    logic [31:0] fail_word [12];
+    logic [31:0] fail_word_any;
 
     // The memory test may start only while no link is taken
     assign none_taken = ~|enabled;
 
-    // A collar takes the first-fail record only if no lower-numbered collar failed in the same read
+    // words read by the failing collars
     always_comb begin
-        lower_fail[0] = 1'b0;
-        for (int s = 1; s < 12; s++) begin
-            lower_fail[s] = lower_fail[s-1] | fail_now[s-1];
-        end
-        fail_bits_any = '0;
+        fail_word_any = '0;
         for (int s = 0; s < 12; s++) begin
-            fail_bits_any = fail_bits_any | fail_bits[s];
+            fail_word_any = fail_word_any | fail_word[s];
         end
     end
 
@@ -109,10 +102,8 @@ module tpg_align (
             .test_check      (compare_check),
             .test_check_sram (check_sram[i]),
             .test_check_mask (check_mask),
-            .test_lower_fail (lower_fail[i]),
-            .test_recorded   (recorded),
             .test_fail       (fail_now[i]),
-            .test_fail_bits  (fail_bits[i]),
+            .test_fail_word  (fail_word[i]),
             .reach       (reach[i]),
             .running      (running[i]),
             .waiting_alone(waiting_alone[i]),
@@ -159,7 +150,6 @@ module tpg_align (
         .scan_en        (scan_en),
         .start          (test_start),
         .read           (test_read),
-        .read_address   (test_read_address),
         .settings       (test_settings),
         .read_data      (test_read_data),
         .busy           (test_busy),
@@ -173,9 +163,8 @@ module tpg_align (
         .compare_check  (compare_check),
         .check_sram     (check_sram),
         .check_mask     (check_mask),
-        .recorded       (recorded),
         .fail_now       (fail_now),
-        .fail_bits      (fail_bits_any)
+        .fail_word      (fail_word_any)
     );
 
 endmodule

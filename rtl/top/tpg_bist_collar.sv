@@ -1,7 +1,7 @@
 // Memory BIST collar of one SRAM. It registers the controller's broadcast and drives the SRAM's
 // functional pins through the wrapper's select while a run is busy. For a read it opens the read data
 // register's gate in the next cycle, compares the register with the expected word one cycle later, and in
-// the cycle after that sends its failing bits if it takes the first-fail record.
+// the cycle after a fail sends the word that it read to the first-fail record.
 module tpg_bist_collar (
     input  logic        clk,
     input  logic        rst_n,
@@ -17,8 +17,6 @@ module tpg_bist_collar (
     input  logic        compare_check,
     input  logic        check_sram,
     input  logic [31:0] check_mask,
-    input  logic        lower_fail,
-    input  logic        recorded,
     input  logic [31:0] read_word,
     output logic        select,
     output logic        sram_write,
@@ -27,7 +25,7 @@ module tpg_bist_collar (
     output logic [31:0] sram_data,
     output logic        read_open,
     output logic        fail_now,
-    output logic [31:0] fail_bits
+    output logic [31:0] fail_word
 );
 
     logic        collar_clock;
@@ -37,6 +35,7 @@ module tpg_bist_collar (
     logic [1:0]  expect_pattern;
     logic        expect_check;
     logic        compare_open;
+    logic [31:0] compared_word;
     logic [31:0] expected;
     logic [31:0] difference;
 
@@ -69,8 +68,8 @@ module tpg_bist_collar (
     assign sram_data = {16{data_pattern}};
 
     // compare
-    // The expected pattern is held from one read to the next, since the record stage compares the same
-    // word again in the cycle after the fail bit.
+    // The expected pattern is held from one read to the next, and the read data register holds its word
+    // for the cycle after the fail bit too, in which the word goes to the first-fail record.
     always_ff @(posedge collar_clock or negedge rst_n) begin
         if (!rst_n) begin
             compare_now    <= 1'b0;
@@ -90,9 +89,10 @@ module tpg_bist_collar (
     end
 
     // The register enters the compare through an AND, so that its functional words switch no XOR at idle.
-    assign compare_open = compare_now | compare_after;
-    assign expected     = {16{expect_pattern}} ^ (check_mask & {32{expect_check & check_sram}});
-    assign difference   = (read_word & {32{compare_open}}) ^ expected;
-    assign fail_bits    = difference & {32{fail_now & ~lower_fail & ~recorded}};
+    assign compare_open  = compare_now | compare_after;
+    assign expected      = {16{expect_pattern}} ^ (check_mask & {32{expect_check & check_sram}});
+    assign compared_word = read_word & {32{compare_open}};
+    assign difference    = compared_word ^ expected;
+    assign fail_word     = compared_word & {32{fail_now}};
 
 endmodule

@@ -1,15 +1,14 @@
 // Memory BIST controller. A run applies March C- to the twelve SRAMs at once, solid background first and
 // checkerboard second, one operation a cycle, and broadcasts each operation to the collars. Two cycles
 // after a read we send its expected pattern, the collars compare and return a fail bit, and in the cycle
-// after that the failing bits of the first fail, which we keep with the read's address, element and
-// background for the status registers.
+// after that the word that a failing collar read, which we keep for the first fail with the read's
+// address, element and background for the status registers.
 module tpg_bist_ctrl (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
     input  logic         start,
-    input  logic         read,
-    input  logic [1:0]   read_address,
+    input  logic [3:0]   read,
     input  logic [30:0]  settings,
     output logic [31:0]  read_data,
     output logic         busy,
@@ -23,13 +22,13 @@ module tpg_bist_ctrl (
     output logic         compare_check,
     output logic [11:0]  check_sram,
     output logic [31:0]  check_mask,
-    output logic         recorded,
     input  logic [11:0]  fail_now,
-    input  logic [31:0]  fail_bits
+    input  logic [31:0]  fail_word
 );
 
     localparam logic [30:0] SETTINGS_BITS = 31'h731F_FFFF;
 
+    logic        begin_run;
     logic        run_clock;
     logic        record_clock;
     logic        settings_clock;
@@ -69,6 +68,7 @@ module tpg_bist_ctrl (
     logic [7:0]  first_address;
     logic [2:0]  first_element;
     logic        first_background;
+    logic        recorded;
     logic [31:0] first_bits;
     logic [31:0] first_word;
     logic        first_parity;
@@ -78,25 +78,38 @@ module tpg_bist_ctrl (
     logic [31:0] status;
     logic [31:0] read_value;
 
-    // settings
-    assign check_mask = control[3] ? 32'hFFFF_FFFF : 32'd1 << control[20:16];
-
-    for (genvar s = 0; s < 12; s++) begin : g_check
-        assign check_sram[s] = control[0] & (control[1] | (control[7:4] == 4'(s)));
+    // start
+    // The configuration block's strobe crosses the die, so it is registered here before it fans out to the
+    // sequence, the settings and the record. BUSY rises one edge after the strobe.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            begin_run <= 1'b0;
+        end else begin
+            begin_run <= start;
+        end
     end
 
+    // settings
+    // The SRAM selects and the bit mask of the self-check are decoded into registers at the start, since
+    // they reach every collar's compare along the column.
     tpg_clock_gate u_settings_gate (
         .clk        (clk),
-        .enable     (start),
+        .enable     (begin_run),
         .test_enable(scan_en),
         .gated_clk  (settings_clock)
     );
 
     always_ff @(posedge settings_clock or negedge rst_n) begin
         if (!rst_n) begin
-            control <= '0;
+            control    <= '0;
+            check_mask <= '0;
+            check_sram <= '0;
         end else begin
-            control <= settings & SETTINGS_BITS;
+            control    <= settings & SETTINGS_BITS;
+            check_mask <= settings[3] ? 32'hFFFF_FFFF : 32'd1 << settings[20:16];
+            for (int s = 0; s < 12; s++) begin
+                check_sram[s] <= settings[0] & (settings[1] | (settings[7:4] == 4'(s)));
+            end
         end
     end
 
@@ -110,7 +123,7 @@ module tpg_bist_ctrl (
 
     tpg_clock_gate u_run_gate (
         .clk        (clk),
-        .enable     (busy | start),
+        .enable     (busy | begin_run),
         .test_enable(scan_en),
         .gated_clk  (run_clock)
     );
@@ -125,7 +138,7 @@ module tpg_bist_ctrl (
             element    <= 3'd0;
             step       <= 8'd0;
             second     <= 1'b0;
-        end else if (start) begin
+        end else if (begin_run) begin
             busy       <= 1'b1;
             done       <= 1'b0;
             running    <= 1'b1;
@@ -229,7 +242,7 @@ module tpg_bist_ctrl (
 
     tpg_clock_gate u_record_gate (
         .clk        (clk),
-        .enable     (start | any_fail),
+        .enable     (begin_run | any_fail),
         .test_enable(scan_en),
         .gated_clk  (record_clock)
     );
@@ -242,15 +255,15 @@ module tpg_bist_ctrl (
             first_address    <= 8'd0;
             first_element    <= 3'd0;
             first_background <= 1'b0;
-            first_bits       <= '0;
-        end else if (start) begin
+            first_word       <= '0;
+        end else if (begin_run) begin
             sram_fail        <= '0;
             recorded         <= 1'b0;
             first_sram       <= 4'd0;
             first_address    <= 8'd0;
             first_element    <= 3'd0;
             first_background <= 1'b0;
-            first_bits       <= '0;
+            first_word       <= '0;
         end else begin
             sram_fail <= sram_fail | fail_now;
             if (!recorded) begin
@@ -259,12 +272,12 @@ module tpg_bist_ctrl (
                 first_address    <= stage4_info[7:0];
                 first_element    <= stage4_info[10:8];
                 first_background <= stage4_info[11];
-                first_bits       <= fail_bits;
+                first_word       <= fail_word;
             end
         end
     end
 
-    // word read at the first fail
+    // failing bits of the first fail
     assign first_parity   = ^first_address;
     assign first_value    = (first_element == 3'd2) | (first_element == 3'd4);
     assign first_checked  = control[0] & (control[1] | (control[7:4] == first_sram))
@@ -274,23 +287,22 @@ module tpg_bist_ctrl (
     assign first_expected = (first_background ? {16{first_parity ^ first_value, ~first_parity ^ first_value}}
                                               : {32{first_value}})
                           ^ (check_mask & {32{first_checked}});
-    assign first_word     = recorded ? first_bits ^ first_expected : 32'd0;
+    assign first_bits     = recorded ? first_word ^ first_expected : 32'd0;
 
     // register read
     assign status = {first_address, first_background, first_element, first_sram, sram_fail, 1'b0, recorded, done, busy};
 
     always_comb begin
-        case (read_address)
-            2'd0:    read_value = {1'b0, control};
-            2'd1:    read_value = status;
-            2'd2:    read_value = first_bits;
-            default: read_value = first_word;
-        endcase
+        read_value = '0;
+        if (read[0]) read_value = read_value | {1'b0, control};
+        if (read[1]) read_value = read_value | status;
+        if (read[2]) read_value = read_value | first_bits;
+        if (read[3]) read_value = read_value | first_word;
     end
 
     tpg_clock_gate u_read_gate (
         .clk        (clk),
-        .enable     (read),
+        .enable     (|read),
         .test_enable(scan_en),
         .gated_clk  (read_clock)
     );

@@ -22,7 +22,7 @@ module tpg_config (
     input  logic         test_busy,
     input  logic         none_taken,
     output logic         test_start,
-    output logic         test_read,
+    output logic [3:0]   test_read,
     input  logic [31:0]  test_read_data,
     output logic         refused,
     output logic [11:0]  link_enable,
@@ -54,6 +54,7 @@ module tpg_config (
     logic        test_access;
     logic        test_read_start;
     logic        reading_test;
+    logic        test_read_now;
     logic        resync_write;
     logic        refuse;
     logic        global_access;
@@ -86,7 +87,7 @@ module tpg_config (
         .sync_out(request_seen)
     );
 
-    assign read_busy = cfg_read | test_read | read_wait1 | read_wait2;
+    assign read_busy = cfg_read | test_read_now | read_wait1 | read_wait2;
     assign start     = request_seen & ~acknowledge & ~read_busy;
 
     // decode
@@ -128,7 +129,7 @@ module tpg_config (
             read_wait2  <= 1'b0;
         end else begin
             acknowledge <= done_now | read_wait2 | (acknowledge & request_seen);
-            read_wait1  <= cfg_read | test_read;
+            read_wait1  <= cfg_read | test_read_now;
             read_wait2  <= read_wait1;
         end
     end
@@ -145,13 +146,17 @@ module tpg_config (
         end
     end
 
+    // One read strobe for each register, so that the controller needs no copy of the address. The strobes
+    // cross to the spine, so the read wait here runs from a copy of its own.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            test_start <= 1'b0;
-            test_read  <= 1'b0;
+            test_start    <= 1'b0;
+            test_read     <= 4'd0;
+            test_read_now <= 1'b0;
         end else begin
-            test_start <= accepted & test_access & held_write;
-            test_read  <= test_read_start;
+            test_start    <= accepted & test_access & held_write;
+            test_read     <= {4{test_read_start}} & (4'd1 << held_address[1:0]);
+            test_read_now <= test_read_start;
         end
     end
 

@@ -42,10 +42,8 @@ module tpg_link_in (
     input  logic        test_check,
     input  logic        test_check_sram,
     input  logic [31:0] test_check_mask,
-    input  logic        test_lower_fail,
-    input  logic        test_recorded,
     output logic        test_fail,
-    output logic [31:0] test_fail_bits,
+    output logic [31:0] test_fail_word,
     output logic        reach,
     output logic        running,
     output logic        waiting_alone,
@@ -440,8 +438,6 @@ module tpg_link_in (
         .compare_check  (test_check),
         .check_sram     (test_check_sram),
         .check_mask     (test_check_mask),
-        .lower_fail     (test_lower_fail),
-        .recorded       (test_recorded),
         .read_word      (read_word),
         .select         (test_select),
         .sram_write     (test_sram_write),
@@ -450,7 +446,7 @@ module tpg_link_in (
         .sram_data      (test_sram_data),
         .read_open      (test_read_open),
         .fail_now       (test_fail),
-        .fail_bits      (test_fail_bits)
+        .fail_word      (test_fail_word)
     );
 
 endmodule

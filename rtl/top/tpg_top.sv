@@ -61,7 +61,7 @@ module tpg_top (
     logic [127:0] cfg_rdata;
     logic [11:0]  threshold_write;
     logic         test_start;
-    logic         test_read;
+    logic [3:0]   test_read;
     logic [31:0]  test_read_data;
     logic         test_busy;
     logic         none_taken;
@@ -179,7 +179,6 @@ module tpg_top (
         .threshold_code (held_write_data[23:16]),
         .test_start    (test_start),
         .test_read     (test_read),
-        .test_read_address(held_address[1:0]),
         .test_settings (held_write_data[30:0]),
         .test_read_data(test_read_data),
         .test_busy     (test_busy),
