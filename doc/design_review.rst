@@ -794,14 +794,17 @@ under ``runs/`` by their title.
        masked bits up to 1 mm to the controller: about 3 mm of wire in one
        cycle, against the plan's broadcast figure of 1 mm.
      - high
-     - Kept as a one-cycle path from registers: the read data register
-       holds its word for two cycles, so a further stage would move the
-       record past the word and past ``DONE``. The path is timed at sign-
-       off like any other, and the plan gives its length and slack (plan,
-       Memory test and capture mode).
+     - First kept as a one-cycle path (a further stage would move the
+       record past the read data register's word and past ``DONE``); it
+       missed setup by 0.62 ns at the trial global route. The priority
+       among collars was then dropped: each failing collar sends its word,
+       the controller keeps the OR of the first failing read's words and
+       names the lowest-numbered SRAM, and computes the failing bits when
+       they are read (specification, Memory test, Fail flags and first-fail
+       record).
      - top timing at global route and sign-off (record "Release 1.5");
-       directed bench case with a fault in one SRAM and the self-check in a
-       lower-numbered one on the same read
+       directed bench cases ``two_srams_same_read`` and
+       ``two_srams_later_read``
    * - M2
      - The specification claimed inversion and idempotent coupling between
        two bits of one word. After element 0 every write complements the

@@ -349,21 +349,31 @@ multiplexer, which sits behind them, so that the test covers the
 functional pins and their hold cells (review row B3). Under ``scan_mode``
 the enables are held low behind the select. From the collar's registers a select
 (a 2-to-1 mux, selected by the collar's registered busy) stands in front
-of each of the SRAM's 50 functional input pins (address 8 and data 32 of
-port A, address 8 of port B, one enable net a port); the hold delay cells
-stay behind the select, next to the pins.
+of each of the SRAM's 48 functional address and data pins (address 8 and
+data 32 of port A, address 8 of port B), and an OR in front of each
+port's enable net, since the function's enables are low during a run. The
+write enable comes from the links' drop and slot decision and was the
+top's tightest path in release 1.4 (+0.16 ns at global route); a mux there
+cost 0.75 ns at the trial global route, the OR about 0.15 ns. The hold
+delay cells stay behind the select, next to the pins.
 
 Return. Each collar sends one registered bit a cycle to the controller, the
-read's fail, and, in the cycle after, its failing bits masked to zero
-unless it takes the record. A collar takes the record when it failed, no
-lower-numbered collar failed in the same read and no record is taken yet,
-so the twelve masked words are ORed on their way to the controller. The
-read data register holds its word for two cycles during a run (a read is
+read's fail, and, in the cycle after a fail, the word that it read; the
+twelve words are ORed on their way to the controller, which keeps the
+first and computes the failing bits from it when they are read. The read
+data register holds its word for two cycles during a run (a read is
 always followed by a cycle without one), so this second stage reads a
-stable word. The take decision and the OR run the length of the column in
-that cycle, from registers to registers: up to about 1.6 mm from the
-furthest lower-numbered collar and 1 mm to the controller, against a
-period of 6.666 ns (review row M1).
+stable word. At the trial placement a priority among the collars (only
+the lowest-numbered failing collar sending its bits) put a chain of
+about 1.6 mm of fail bits and 1 mm of OR into one cycle and missed setup by
+0.6 ns at global route; without it, the path is a fail register and a read
+data register, an AND, and the OR of twelve over up to 1 mm to the
+controller (review row M1). When several SRAMs fail in one read, the
+record names the lowest-numbered and its word is the OR of their words.
+The start strobe from the configuration block is registered once more in
+the controller before it fans out to about 120 registers, and the reads
+use one strobe per register, so that the controller needs no copy of the
+address.
 
 Budget at the slow corner. The select adds one mux, about 0.25 ns, to the
 write address and data paths (from the link's write count and holding
@@ -375,8 +385,8 @@ release 1.4's routed top met setup on them with more than 1 ns (record
 they are, since the select is ahead of them. The read data register's gate
 enable gains an OR with the collar's registered read, which is a register
 next to the gate. The compare path (read data register, 32 XOR, an OR of
-32 into the fail register) stays inside the collar; the record path
-(failing bits AND take, OR of twelve, up to 1 mm, into the controller) is a
+32 into the fail register) stays inside the collar; the record path (the
+word AND the fail bit, OR of twelve, up to 1 mm, into the controller) is a
 one-cycle path from registers.
 
 Clock gates. The collars' registers are behind one gate per collar, open

@@ -638,10 +638,16 @@ directly, so a run tests each SRAM's cells, the macro's functional input
 and output pins, the select in front of those pins, the delay cells that
 hold them, and the read data register, through these paths:
 
-* write port: ``A_ADDR``, ``A_DIN``, and ``A_MEN`` and ``A_WEN`` (one net),
-  from the select through the hold cells;
-* read port: ``B_ADDR``, and ``B_MEN`` and ``B_REN`` (one net), from the
-  select, and ``B_DOUT`` into the read data register.
+* write port: ``A_ADDR`` and ``A_DIN`` from the select, and ``A_MEN`` and
+  ``A_WEN`` (one net) from an OR with the function's enable, through the
+  hold cells;
+* read port: ``B_ADDR`` from the select, ``B_MEN`` and ``B_REN`` (one net)
+  from an OR with the function's enable, and ``B_DOUT`` into the read data
+  register.
+
+The function's enables are low while a run is busy, because a run starts
+only with no link taken, so an OR serves the enables and keeps a mux off
+the write enable path.
 
 March C- detects, in each SRAM and in either background: a cell stuck at 0
 or at 1; a transition fault in either direction; address decoder faults on

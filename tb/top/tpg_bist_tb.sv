@@ -390,10 +390,12 @@ module tpg_bist_tb;
     endfunction
 
     // March C- in both backgrounds on the model arrays with the fault in place: the flags and the
-    // first failing read, the lowest SRAM first within one read
+    // first failing read, the lowest SRAM first within one read, and the word as the OR of the words of
+    // every SRAM that fails in that read
     function automatic outcome_t predict(fault_t f, int unsigned seed, logic [31:0] control);
         outcome_t    result = '{failed: 0, default: 0};
         int          first_read = -1;
+        logic [31:0] first_expected;
         logic [31:0] memory [WORDS];
 
         for (int sram = 0; sram < SRAMS; sram++) begin
@@ -412,6 +414,7 @@ module tpg_bist_tb;
                                 result.flags[sram] = 1'b1;
                                 if (first_read < 0 || read_index < first_read) begin
                                     first_read = read_index;
+                                    first_expected = expected;
                                     result.failed = 1;
                                     result.sram = sram;
                                     result.address = address;
@@ -419,6 +422,9 @@ module tpg_bist_tb;
                                     result.background = background;
                                     result.bits = word ^ expected;
                                     result.word = word;
+                                end else if (read_index == first_read) begin
+                                    result.word = result.word | word;
+                                    result.bits = result.word ^ first_expected;
                                 end
                             end
                             read_index++;
@@ -819,11 +825,11 @@ module tpg_bist_tb;
         $display("figures %s: start withdrawn after %0d access cycles %s", case_names[current], access_cycles,
                  performed ? "performed" : "not performed");
         // A request already inside the clk_tp synchronizer when presetn falls is still taken, up to three
-        // edges later
+        // edges later, and BUSY rises two edges after the clk_tp side takes a start
         if (performed) begin
             poll_done(expected, withdrawn_at, after);
             check_result(expected, control);
-            check_operations(withdrawn_at + 3 * clk_period_ns, after);
+            check_operations(withdrawn_at + 4 * clk_period_ns, after);
         end else begin
             if (status !== 32'h0)
                 fail($sformatf("status %08h after a withdrawn start", status));
@@ -971,8 +977,8 @@ module tpg_bist_tb;
                  CHECK | CHECK_ALL_SRAMS | CHECK_ALL_ADDRESSES | CHECK_SOLID | CHECK_CHECKER | (32'd6 << 28));
         run_case("self_check_no_background", no_fault(), 0, CHECK | CHECK_ALL_SRAMS | CHECK_ALL_ADDRESSES);
 
-        // A fault and a self-check in two SRAMs: the lower one takes a shared read's record alone, and a
-        // flag stays set while only the other SRAM fails later
+        // A fault and a self-check in two SRAMs: the lower one names a shared read's record, whose word is the
+        // OR of both words, and a flag stays set while only the other SRAM fails later
         run_case("two_srams_same_read", cell_fault(FAULT_STUCK, 6, 77, 13, 1), 1,
                  CHECK | (32'd2 << 4) | (32'd77 << 8) | (32'd4 << 16) | CHECK_SOLID);
         run_case("two_srams_later_read", cell_fault(FAULT_STUCK, 9, 0, 5, 0), 1,
