@@ -453,9 +453,9 @@ synchronizer's first stage. In the shift simulation chain 20 was shifted on
 ``pclk`` alone and the others on ``clk_tp`` alone, at the 40 ns shift
 period. Every chain was shifted through in simulation of the final netlists
 (``make scan-shift``, 21 of 21 chains at the top and 4 of 4 in the tile).
-The SRAMs have no BIST connection (their BIST pins are tied off), so memory
-test has to use the functional path through the links and the read
-controller.
+The SRAMs are not on the chains and scan holds them disabled. They are
+tested by the memory BIST (Memory test below), through their functional
+pins; the macros' own BIST pins stay tied off.
 
 Test modes
 ----------
@@ -543,6 +543,40 @@ file:
    chain 0 clk_tp scan_in[0] scan_out[0] 1117
      u_tile_0/g_lane[2].g_used.u_lane.prompt_sum[15]$_DFF_PN0_
      u_tile_0/g_lane[2].g_used.u_lane.prompt_sum[14]$_DFF_PN0_
+
+Memory test
+-----------
+
+The memory BIST runs March C- over all twelve SRAMs, solid background and
+then checkerboard, in 5,636 ``clk_tp`` cycles (37.6 us at 150 MHz), in
+``func`` mode at the functional clocks (specification, Memory test). A
+tester runs it over APB:
+
+1. Release both resets, with ``scan_en`` and ``scan_mode`` at 0.
+2. Write ``CONTROL`` = 0x00010000 (every link disabled, resync). A start
+   is refused with ``PSLVERR`` until the links taken at the last common
+   start are none.
+3. Self-check, to see each collar fail before a pass is trusted: write
+   ``BIST_CONTROL`` with ``CHECK``, one SRAM (or ``CHECK_ALL_SRAMS``), one
+   address, one bit or all, one element or all, and one background bit.
+   Poll ``BIST_STATUS`` until ``DONE`` (at most 5,636 ``clk_tp`` cycles
+   after ``PREADY``) and check that only the chosen SRAMs' flags are set and
+   that the record holds the chosen address, element, background and bits.
+   Twelve runs with one SRAM each and all bits, or 32 runs with
+   ``CHECK_ALL_SRAMS`` and one bit each, cover every collar or every bit of
+   the compare.
+4. Test: write ``BIST_CONTROL`` = 0 and poll until ``DONE``. A pass has
+   ``FAIL`` and every flag at 0. On a fail, ``BIST_STATUS`` names the
+   first failing read (SRAM, address, element, background) and
+   ``BIST_FAIL_WORD`` and ``BIST_FAIL_BITS`` give the word read and the
+   bits that differ, for the failure map.
+5. Return to traffic with ``CONTROL`` = ``LINK_ENABLE`` and ``RESYNC``; the
+   SRAMs hold test data until the links write them again.
+
+A start or a resync during a run is refused, and ``rst_tp_n`` aborts a run
+and clears its status. A run during which ``scan_en`` or ``scan_mode`` is
+high has no result, and both resets must follow it. The BIST adds no port
+and no timing mode: its paths are timed in ``func``.
 
 Threshold writes while traffic runs
 ===================================
