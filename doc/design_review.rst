@@ -797,11 +797,11 @@ under ``runs/`` by their title.
      - First kept as a one-cycle path (a further stage would move the
        record past the read data register's word and past ``DONE``); it
        missed setup by 0.62 ns at the trial global route. The priority
-       among collars was then dropped: each failing collar sends its word,
-       the controller keeps the OR of the first failing read's words and
-       names the lowest-numbered SRAM, and computes the failing bits when
-       they are read (specification, Memory test, Fail flags and first-fail
-       record).
+       among collars was then dropped: each failing collar sends its
+       failing bits, the controller keeps the OR of the first failing
+       read's bits and names the lowest-numbered SRAM, and computes the word
+       read when it is read (specification, Memory test, Fail flags and
+       first-fail record).
      - top timing at global route and sign-off (record "Release 1.5");
        directed bench cases ``two_srams_same_read`` and
        ``two_srams_later_read``

@@ -206,9 +206,9 @@ address    name                 type  fields                                    
                                       ``FIRST_BACKGROUND``; 31:24
                                       ``FIRST_ADDRESS``
 0x0048     ``BIST_FAIL_BITS``   RO    31:0 failing bits of the first fail       0x00000000
-0x004C     ``BIST_FAIL_WORD``   RO    31:0 word read at the first fail (the     0x00000000
-                                      OR of the words of every SRAM that
-                                      fails in that read)
+                                      (the OR over every SRAM that fails in
+                                      that read)
+0x004C     ``BIST_FAIL_WORD``   RO    31:0 word read at the first fail          0x00000000
 =========  ===================  ====  ========================================  ==========
 
 A write of ``BIST_CONTROL`` starts a run with the self-check settings that
@@ -216,8 +216,8 @@ it writes, and is refused as the APB section gives; an accepted write
 stores the settings and a refused one leaves them. ``BIST_CONTROL`` reads
 back the settings of the last accepted start. ``SRAM s`` is the SRAM of
 link ``s`` (``u_align.g_link[s]``). The record fields and the two words
-read 0 until ``FAIL`` is set. ``BIST_FAIL_BITS`` is computed when it is
-read, from the word read, the recorded SRAM, address, element and
+read 0 until ``FAIL`` is set. ``BIST_FAIL_WORD`` is computed when it is
+read, from the failing bits, the recorded SRAM, address, element and
 background and the settings in ``BIST_CONTROL``.
 
 Channel constants

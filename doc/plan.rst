@@ -358,18 +358,21 @@ cost 0.75 ns at the trial global route, the OR about 0.15 ns. The hold
 delay cells stay behind the select, next to the pins.
 
 Return. Each collar sends one registered bit a cycle to the controller, the
-read's fail, and, in the cycle after a fail, the word that it read; the
-twelve words are ORed on their way to the controller, which keeps the
-first and computes the failing bits from it when they are read. The read
+read's fail, and, in the cycle after a fail, its failing bits; the twelve
+words are ORed on their way to the controller, which keeps the first and
+computes the word read from it when it is read. The read
 data register holds its word for two cycles during a run (a read is
 always followed by a cycle without one), so this second stage reads a
 stable word. At the trial placement a priority among the collars (only
 the lowest-numbered failing collar sending its bits) put a chain of
 about 1.6 mm of fail bits and 1 mm of OR into one cycle and missed setup by
-0.6 ns at global route; without it, the path is a fail register and a read
-data register, an AND, and the OR of twelve over up to 1 mm to the
-controller (review row M1). When several SRAMs fail in one read, the
-record names the lowest-numbered and its word is the OR of their words.
+0.6 ns at global route; without it, the path is the compare (read data
+register and the collar's expected pattern and mask), an AND with the fail
+register, and the OR of twelve over up to 1 mm to the controller (review
+row M1). When several SRAMs fail in one read, the record names the
+lowest-numbered and its failing bits are the OR of their differences. The
+mask has one register for each half of the column, so that no mask wire
+runs the whole column.
 The start strobe from the configuration block is registered once more in
 the controller before it fans out to about 120 registers, and the reads
 use one strobe per register, so that the controller needs no copy of the
@@ -386,8 +389,8 @@ they are, since the select is ahead of them. The read data register's gate
 enable gains an OR with the collar's registered read, which is a register
 next to the gate. The compare path (read data register, 32 XOR, an OR of
 32 into the fail register) stays inside the collar; the record path (the
-word AND the fail bit, OR of twelve, up to 1 mm, into the controller) is a
-one-cycle path from registers.
+difference AND the fail bit, OR of twelve, up to 1 mm, into the controller)
+is a one-cycle path from registers.
 
 Clock gates. The collars' registers are behind one gate per collar, open
 while the broadcast busy or the collar's own busy is set; the controller's

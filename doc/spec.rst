@@ -622,9 +622,11 @@ the SRAM (the lowest-numbered one if several fail in the same read), the
 address, the March element (1 to 5), the background (0 solid, 1
 checkerboard) and the failing bits (the bitwise difference that the
 collar's compare found). The record is not changed by later fails in the
-same run. The word read is the failing bits XOR the expected word,
-inversion by the self-check included, and is given beside them. ``FAIL``
-is set with the record.
+same run. The word read is the failing bits XOR the word that the recorded
+SRAM expected, inversion by the self-check included, and is given beside
+them. If several SRAMs fail in the same read, the failing bits are the OR
+of their differences, and the word read is computed from that OR; with
+one failing SRAM both are exact. ``FAIL`` is set with the record.
 
 A fail flag and the record take their values two ``clk_tp`` edges after
 the read data register takes the word, so they are settled when ``DONE``

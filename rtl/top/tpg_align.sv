@@ -54,19 +54,20 @@ module tpg_align (
     logic [1:0]  compare_pattern;
     logic        compare_check;
     logic [11:0] check_sram;
-    logic [31:0] check_mask;
+    logic [31:0] check_mask_north;
+    logic [31:0] check_mask_south;
     logic [11:0] fail_now;
-    logic [31:0] fail_word [12];
-    logic [31:0] fail_word_any;
+    logic [31:0] fail_bits [12];
+    logic [31:0] fail_bits_any;
 
     // The memory test may start only while no link is taken
     assign none_taken = ~|enabled;
 
-    // words read by the failing collars
+    // failing bits of the failing collars
     always_comb begin
-        fail_word_any = '0;
+        fail_bits_any = '0;
         for (int s = 0; s < 12; s++) begin
-            fail_word_any = fail_word_any | fail_word[s];
+            fail_bits_any = fail_bits_any | fail_bits[s];
         end
     end
 
@@ -101,9 +102,9 @@ module tpg_align (
             .test_expect     (compare_pattern),
             .test_check      (compare_check),
             .test_check_sram (check_sram[i]),
-            .test_check_mask (check_mask),
+            .test_check_mask (i < 6 ? check_mask_north : check_mask_south),
             .test_fail       (fail_now[i]),
-            .test_fail_word  (fail_word[i]),
+            .test_fail_bits  (fail_bits[i]),
             .reach       (reach[i]),
             .running      (running[i]),
             .waiting_alone(waiting_alone[i]),
@@ -162,9 +163,10 @@ module tpg_align (
         .compare_pattern(compare_pattern),
         .compare_check  (compare_check),
         .check_sram     (check_sram),
-        .check_mask     (check_mask),
+        .check_mask_north(check_mask_north),
+        .check_mask_south(check_mask_south),
         .fail_now       (fail_now),
-        .fail_word      (fail_word_any)
+        .fail_bits      (fail_bits_any)
     );
 
 endmodule

@@ -1,7 +1,7 @@
 // Memory BIST collar of one SRAM. It registers the controller's broadcast and drives the SRAM's
 // functional pins through the wrapper's select while a run is busy. For a read it opens the read data
 // register's gate in the next cycle, compares the register with the expected word one cycle later, and in
-// the cycle after a fail sends the word that it read to the first-fail record.
+// the cycle after a fail sends its failing bits to the first-fail record.
 module tpg_bist_collar (
     input  logic        clk,
     input  logic        rst_n,
@@ -25,7 +25,7 @@ module tpg_bist_collar (
     output logic [31:0] sram_data,
     output logic        read_open,
     output logic        fail_now,
-    output logic [31:0] fail_word
+    output logic [31:0] fail_bits
 );
 
     logic        collar_clock;
@@ -69,7 +69,7 @@ module tpg_bist_collar (
 
     // compare
     // The expected pattern is held from one read to the next, and the read data register holds its word
-    // for the cycle after the fail bit too, in which the word goes to the first-fail record.
+    // for the cycle after the fail bit too, in which the failing bits go to the first-fail record.
     always_ff @(posedge collar_clock or negedge rst_n) begin
         if (!rst_n) begin
             compare_now    <= 1'b0;
@@ -93,6 +93,6 @@ module tpg_bist_collar (
     assign expected      = {16{expect_pattern}} ^ (check_mask & {32{expect_check & check_sram}});
     assign compared_word = read_word & {32{compare_open}};
     assign difference    = compared_word ^ expected;
-    assign fail_word     = compared_word & {32{fail_now}};
+    assign fail_bits     = difference & {32{fail_now}};
 
 endmodule

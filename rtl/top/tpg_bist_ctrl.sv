@@ -1,7 +1,7 @@
 // Memory BIST controller. A run applies March C- to the twelve SRAMs at once, solid background first and
 // checkerboard second, one operation a cycle, and broadcasts each operation to the collars. Two cycles
 // after a read we send its expected pattern, the collars compare and return a fail bit, and in the cycle
-// after that the word that a failing collar read, which we keep for the first fail with the read's
+// after that the failing bits of every failing collar, which we keep for the first fail with the read's
 // address, element and background for the status registers.
 module tpg_bist_ctrl (
     input  logic         clk,
@@ -21,9 +21,10 @@ module tpg_bist_ctrl (
     output logic [1:0]   compare_pattern,
     output logic         compare_check,
     output logic [11:0]  check_sram,
-    output logic [31:0]  check_mask,
+    output logic [31:0]  check_mask_north,
+    output logic [31:0]  check_mask_south,
     input  logic [11:0]  fail_now,
-    input  logic [31:0]  fail_word
+    input  logic [31:0]  fail_bits
 );
 
     localparam logic [30:0] SETTINGS_BITS = 31'h731F_FFFF;
@@ -91,7 +92,7 @@ module tpg_bist_ctrl (
 
     // settings
     // The SRAM selects and the bit mask of the self-check are decoded into registers at the start, since
-    // they reach every collar's compare along the column.
+    // they reach every collar's compare along the column; the mask has one copy for each half of it.
     tpg_clock_gate u_settings_gate (
         .clk        (clk),
         .enable     (begin_run),
@@ -101,12 +102,14 @@ module tpg_bist_ctrl (
 
     always_ff @(posedge settings_clock or negedge rst_n) begin
         if (!rst_n) begin
-            control    <= '0;
-            check_mask <= '0;
-            check_sram <= '0;
+            control          <= '0;
+            check_mask_north <= '0;
+            check_mask_south <= '0;
+            check_sram       <= '0;
         end else begin
-            control    <= settings & SETTINGS_BITS;
-            check_mask <= settings[3] ? 32'hFFFF_FFFF : 32'd1 << settings[20:16];
+            control          <= settings & SETTINGS_BITS;
+            check_mask_north <= settings[3] ? 32'hFFFF_FFFF : 32'd1 << settings[20:16];
+            check_mask_south <= settings[3] ? 32'hFFFF_FFFF : 32'd1 << settings[20:16];
             for (int s = 0; s < 12; s++) begin
                 check_sram[s] <= settings[0] & (settings[1] | (settings[7:4] == 4'(s)));
             end
@@ -255,7 +258,7 @@ module tpg_bist_ctrl (
             first_address    <= 8'd0;
             first_element    <= 3'd0;
             first_background <= 1'b0;
-            first_word       <= '0;
+            first_bits       <= '0;
         end else if (begin_run) begin
             sram_fail        <= '0;
             recorded         <= 1'b0;
@@ -263,7 +266,7 @@ module tpg_bist_ctrl (
             first_address    <= 8'd0;
             first_element    <= 3'd0;
             first_background <= 1'b0;
-            first_word       <= '0;
+            first_bits       <= '0;
         end else begin
             sram_fail <= sram_fail | fail_now;
             if (!recorded) begin
@@ -272,12 +275,12 @@ module tpg_bist_ctrl (
                 first_address    <= stage4_info[7:0];
                 first_element    <= stage4_info[10:8];
                 first_background <= stage4_info[11];
-                first_word       <= fail_word;
+                first_bits       <= fail_bits;
             end
         end
     end
 
-    // failing bits of the first fail
+    // word read at the first fail
     assign first_parity   = ^first_address;
     assign first_value    = (first_element == 3'd2) | (first_element == 3'd4);
     assign first_checked  = control[0] & (control[1] | (control[7:4] == first_sram))
@@ -286,8 +289,8 @@ module tpg_bist_ctrl (
                           & ((control[30:28] == 3'd0) | (control[30:28] == first_element));
     assign first_expected = (first_background ? {16{first_parity ^ first_value, ~first_parity ^ first_value}}
                                               : {32{first_value}})
-                          ^ (check_mask & {32{first_checked}});
-    assign first_bits     = recorded ? first_word ^ first_expected : 32'd0;
+                          ^ (check_mask_north & {32{first_checked}});
+    assign first_word     = recorded ? first_bits ^ first_expected : 32'd0;
 
     // register read
     assign status = {first_address, first_background, first_element, first_sram, sram_fail, 1'b0, recorded, done, busy};

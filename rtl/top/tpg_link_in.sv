@@ -43,7 +43,7 @@ module tpg_link_in (
     input  logic        test_check_sram,
     input  logic [31:0] test_check_mask,
     output logic        test_fail,
-    output logic [31:0] test_fail_word,
+    output logic [31:0] test_fail_bits,
     output logic        reach,
     output logic        running,
     output logic        waiting_alone,
@@ -446,7 +446,7 @@ module tpg_link_in (
         .sram_data      (test_sram_data),
         .read_open      (test_read_open),
         .fail_now       (test_fail),
-        .fail_word      (test_fail_word)
+        .fail_bits      (test_fail_bits)
     );
 
 endmodule

@@ -390,8 +390,8 @@ module tpg_bist_tb;
     endfunction
 
     // March C- in both backgrounds on the model arrays with the fault in place: the flags and the
-    // first failing read, the lowest SRAM first within one read, and the word as the OR of the words of
-    // every SRAM that fails in that read
+    // first failing read, the lowest SRAM first within one read, and the failing bits as the OR of the
+    // differences of every SRAM that fails in that read
     function automatic outcome_t predict(fault_t f, int unsigned seed, logic [31:0] control);
         outcome_t    result = '{failed: 0, default: 0};
         int          first_read = -1;
@@ -423,8 +423,8 @@ module tpg_bist_tb;
                                     result.bits = word ^ expected;
                                     result.word = word;
                                 end else if (read_index == first_read) begin
-                                    result.word = result.word | word;
-                                    result.bits = result.word ^ first_expected;
+                                    result.bits = result.bits | (word ^ expected);
+                                    result.word = result.bits ^ first_expected;
                                 end
                             end
                             read_index++;
@@ -977,8 +977,8 @@ module tpg_bist_tb;
                  CHECK | CHECK_ALL_SRAMS | CHECK_ALL_ADDRESSES | CHECK_SOLID | CHECK_CHECKER | (32'd6 << 28));
         run_case("self_check_no_background", no_fault(), 0, CHECK | CHECK_ALL_SRAMS | CHECK_ALL_ADDRESSES);
 
-        // A fault and a self-check in two SRAMs: the lower one names a shared read's record, whose word is the
-        // OR of both words, and a flag stays set while only the other SRAM fails later
+        // A fault and a self-check in two SRAMs: the lower one names a shared read's record, whose failing bits
+        // are the OR of both differences, and a flag stays set while only the other SRAM fails later
         run_case("two_srams_same_read", cell_fault(FAULT_STUCK, 6, 77, 13, 1), 1,
                  CHECK | (32'd2 << 4) | (32'd77 << 8) | (32'd4 << 16) | CHECK_SOLID);
         run_case("two_srams_later_read", cell_fault(FAULT_STUCK, 9, 0, 5, 0), 1,
