@@ -93,6 +93,8 @@ module tpg_bist_collar (
     assign expected      = {16{expect_pattern}} ^ (check_mask & {32{expect_check & check_sram}});
     assign compared_word = read_word & {32{compare_open}};
     assign difference    = compared_word ^ expected;
-    assign fail_bits     = difference & {32{fail_now}};
+    // Every collar compares in the same cycle, so a collar that passed sends zeros with the failing
+    // collars' bits, and outside a compare its inputs stand still.
+    assign fail_bits     = difference;
 
 endmodule
