@@ -35,11 +35,13 @@ top-groute: $(TOP_BUILD)/4_groute.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/tpg_top.gds
 
-$(TOP_BUILD)/1_floorplan.def: $(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/link_strip.tcl flow/top/blockages.tcl \
+$(TOP_BUILD)/1_floorplan.def: $(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/link_strip.tcl \
+		flow/top/test_controller.tcl flow/top/blockages.tcl \
 		flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 	$(call top_stage,floorplan)
 
-$(TOP_BUILD)/2_place.def: $(TOP_SCRIPTS) flow/top/place.tcl flow/top/reset_nets.tcl flow/top/read_registers.tcl flow/top/scan_stitch.tcl \
+$(TOP_BUILD)/2_place.def: $(TOP_SCRIPTS) flow/top/place.tcl flow/top/reset_nets.tcl flow/top/read_registers.tcl \
+		flow/top/sram_enables.tcl flow/top/scan_stitch.tcl \
 		flow/top/port_loads.tcl $(TOP_BUILD)/1_floorplan.def
 	$(call top_stage,place)
 

@@ -89,6 +89,9 @@ source flow/common/scan_swap.tcl
 # Link strip
 source flow/top/link_strip.tcl
 
+# Memory test controller
+source flow/top/test_controller.tcl
+
 # Power grid
 source flow/top/pdn.tcl
 

@@ -8,6 +8,7 @@ foreach {layer adjustment} $groute(adjustments) {
 
 # Read data registers
 source flow/top/read_registers.tcl
+source flow/top/sram_enables.tcl
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place(density)

@@ -85,12 +85,20 @@ set floorplan(strip_cells) [setting TOP_STRIP_CELLS {u_align.g_link?*.u_link.g_i
 
 # Floorplan: spine and tiles
 # Tile t stands beside SRAMs 3t to 3t+2, and the tiles stack from the north edge. The spine between the
-# SRAM column and the tiles is 100 um wide, because at 50 um its vertical tracks overflowed at global route
-# where read data and link status turn north and south. The channels between tiles are three rows, so that
-# the stack of four tiles fits the SRAM column's height.
+# SRAM column and the tiles was 100 um wide, because at 50 um its vertical tracks overflowed at global route
+# where read data and link status turn north and south. The memory test's collars and controller need about
+# 60,000 um2 beside the SRAMs; with the spine at 100 um they did not fit in the west, the placer pushed them
+# and link logic across the tiles to the east strip, and global route failed. At 190 um they stay in the
+# spine and the east strip keeps 470 um (record "Release 1.5"). The channels between tiles are three rows, so
+# that the stack of four tiles fits the SRAM column's height.
 set tiles(count) 4
-set tiles(spine) 100.0
+set tiles(spine) [setting TOP_SPINE 190.0]
 set tiles(channel) 11.34
+
+# Floorplan: memory test controller
+# The controller's region stands at the middle of the spine (test_controller.tcl); at the spine's width it
+# holds the controller's registers and their input logic at about 60%.
+set floorplan(test_controller_height) [setting TOP_TEST_CONTROLLER_HEIGHT 260.0]
 
 # Floorplan: halo around every macro
 set floorplan(halo) 4.0
