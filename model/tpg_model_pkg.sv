@@ -14,6 +14,10 @@ package tpg_model_pkg;
     localparam logic [15:0] ADDR_DROPPED  = 16'h000C;
     localparam logic [15:0] ADDR_FINISH   = 16'h0010;
     localparam logic [15:0] ADDR_WINDOW0  = 16'h0020;
+    localparam logic [15:0] ADDR_BIST_CONTROL   = 16'h0040;
+    localparam logic [15:0] ADDR_BIST_STATUS    = 16'h0044;
+    localparam logic [15:0] ADDR_BIST_FAIL_BITS = 16'h0048;
+    localparam logic [15:0] ADDR_BIST_FAIL_WORD = 16'h004C;
     localparam logic [15:0] ADDR_CHANNELS = 16'h1000;
 
     localparam logic [31:0] ID_VALUE       = 32'h5450_4701;
@@ -23,6 +27,7 @@ package tpg_model_pkg;
     localparam logic [31:0] PEDESTAL_RESET = 32'h0404_0404;
     localparam logic [31:0] GAIN_RESET     = 32'h0008_0100;
     localparam logic [31:0] SLEW_RESET     = 32'h0000_0000;
+    localparam logic [31:0] BIST_CONTROL_RESET = 32'h0000_0000;
 
     localparam logic [31:0] CONTROL_RESYNC = 32'h0001_0000;
 
@@ -36,6 +41,7 @@ package tpg_model_pkg;
         logic [31:0] window [DEPTHS];
         logic [31:0] finish;
         logic [31:0] control;
+        logic [31:0] bist_control;
     } config_t;
 
     typedef struct packed {
@@ -68,6 +74,7 @@ package tpg_model_pkg;
             cfg.window[d] = WINDOW_RESET;
         cfg.finish  = FINISH_RESET;
         cfg.control = CONTROL_RESET;
+        cfg.bist_control = BIST_CONTROL_RESET;
         return cfg;
     endfunction
 
@@ -86,11 +93,13 @@ package tpg_model_pkg;
             return 0;
         if (is_channel_address(addr) || is_window_address(addr))
             return 1;
-        return addr inside {ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_DROPPED, ADDR_FINISH};
+        return addr inside {ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_DROPPED, ADDR_FINISH, ADDR_BIST_CONTROL,
+                            ADDR_BIST_STATUS, ADDR_BIST_FAIL_BITS, ADDR_BIST_FAIL_WORD};
     endfunction
 
     function automatic bit is_writable(logic [15:0] addr);
-        return is_mapped(addr) && !(addr inside {ADDR_ID, ADDR_STATUS, ADDR_DROPPED});
+        return is_mapped(addr) && !(addr inside {ADDR_ID, ADDR_STATUS, ADDR_DROPPED, ADDR_BIST_STATUS,
+                                                 ADDR_BIST_FAIL_BITS, ADDR_BIST_FAIL_WORD});
     endfunction
 
     // Bits that hold state, which are also the bits that read back
@@ -102,6 +111,7 @@ package tpg_model_pkg;
         case (addr)
             ADDR_CONTROL: return 32'h0000_0FFF;
             ADDR_FINISH:  return 32'h0000_FFFF;
+            ADDR_BIST_CONTROL: return 32'h031F_FFFF;
             default:      return 32'h0;
         endcase
     endfunction
@@ -115,7 +125,7 @@ package tpg_model_pkg;
         return ADDR_CHANNELS + 16'(tower * 'h40 + depth * 'h10 + word * 4);
     endfunction
 
-    // Value of a read-write register; ID, STATUS and DROPPED are the caller's
+    // Value of a read-write register; ID, STATUS, DROPPED and the memory test's status words are the caller's
     function automatic logic [31:0] register_value(config_t cfg, logic [15:0] addr);
         if (is_channel_address(addr))
             return cfg.channel[channel_of(addr)][addr[3:2]];
@@ -125,6 +135,7 @@ package tpg_model_pkg;
             ADDR_ID:      return ID_VALUE;
             ADDR_CONTROL: return cfg.control;
             ADDR_FINISH:  return cfg.finish;
+            ADDR_BIST_CONTROL: return cfg.bist_control;
             default:      return 32'h0;
         endcase
     endfunction
@@ -141,6 +152,8 @@ package tpg_model_pkg;
             cfg.control = value;
         else if (addr == ADDR_FINISH)
             cfg.finish = value;
+        else if (addr == ADDR_BIST_CONTROL)
+            cfg.bist_control = value;
     endfunction
 
     // Lane arithmetic
