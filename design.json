@@ -15,7 +15,7 @@
     "files": ["model/tpg_model_pkg.sv", "tb/*.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=idle", "+test=partial", "+test=skew", "+test=loss", "+test=lead", "+test=lanes", "+test=resets", "+test=registers"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=partial", "+test=skew", "+test=loss", "+test=lead", "+test=lanes", "+test=resets", "+test=registers", "+test=bist"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tpg_model_pkg.sv",

@@ -166,6 +166,8 @@ module tpg_tb;
 
     initial begin
         watchdog_us = 400.0;
+        if ($test$plusargs("test=bist"))
+            watchdog_us = 1200.0;
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
         #(watchdog_us * 1000.0);
         fail("watchdog expired");
@@ -176,6 +178,30 @@ module tpg_tb;
     // Register state as the bench believes it
 
     config_t cfg_model;
+
+    // Memory test as the bench believes it. After rst_tp_n every link is taken.
+    localparam int BIST_RUN_CYCLES = 5636;
+
+    // Operation k is taken at the third edge after the start edge plus k, the read data register one edge
+    // later, and the flags and record two edges after that
+    localparam int BIST_FLAG_DELAY = 6;
+
+    logic [11:0] links_taken = 12'hFFF;
+    bit          bist_busy;
+    bit          bist_ran;
+    apb_result_t bist_start;
+    realtime     bist_start_ready;
+    logic [31:0] bist_settings = '0;
+    int          bist_first_operation;
+    logic [31:0] bist_status_failed;
+    logic [31:0] bist_fail_bits;
+    logic [31:0] bist_fail_word;
+    bit          bist_seen_busy;
+    bit          bist_seen_failed;
+    int          bist_done_cycles;
+    int          memory_test_accesses [5];
+    string       memory_test_access_name [5] = '{"register reads", "starts taken", "starts refused",
+                                                 "read-only writes refused", "resyncs refused in a run"};
 
     // A write during traffic may leave two undefined output frames on the towers that it touches
     bit          window_open;
@@ -878,6 +904,156 @@ module tpg_tb;
         apb_call(0, addr, '0, '0, 1, 1, result);
     endtask
 
+    // Memory test rules
+
+    function automatic bit is_memory_test_address(logic [15:0] addr);
+        return addr inside {ADDR_BIST_CONTROL, ADDR_BIST_STATUS, ADDR_BIST_FAIL_BITS, ADDR_BIST_FAIL_WORD};
+    endfunction
+
+    // A start needs no run busy and no link taken at the last common start, and a resync needs no run busy
+    function automatic bit memory_test_refuses(bit write, logic [15:0] addr, logic [31:0] data);
+        if (!write)
+            return 0;
+        if (addr == ADDR_BIST_CONTROL)
+            return bist_busy || links_taken != '0;
+        if (addr == ADDR_CONTROL)
+            return bist_busy && data[16];
+        return 0;
+    endfunction
+
+    // clk_tp rising edges up to a time; no pclk edge ever meets one at the design clocks
+    function automatic longint tp_edges(realtime at);
+        real half = clk_period_ns / 2.0;
+        if (at < half)
+            return 0;
+        return longint'($floor((at - half) / clk_period_ns)) + 1;
+    endfunction
+
+    function automatic logic [31:0] march_word(int address, int background, bit one);
+        logic [31:0] zero = background == 0 ? 32'h0000_0000 : ($countones(8'(address)) % 2 == 0 ? 32'h5555_5555
+                                                                                                  : 32'hAAAA_AAAA);
+        return one ? ~zero : zero;
+    endfunction
+
+    function automatic logic [31:0] self_check(int sram, int address, int bit_number, bit all_bits, bit solid,
+                                               bit checkerboard, bit all_srams = 0, bit all_addresses = 0);
+        return {6'd0, checkerboard, solid, 3'd0, 5'(bit_number), 8'(address), 4'(sram), all_bits, all_addresses,
+                all_srams, 1'b1};
+    endfunction
+
+    // The first read that the self-check turns into a fail on good memories, counted in operations from
+    // the run's first, and the record that it leaves. Elements 1 to 5 read 0, 1, 0, 1, 0 and every read
+    // is followed by a cycle without one.
+    function automatic void plan_memory_test(logic [31:0] settings);
+        bit          all_srams = settings[1];
+        bit          all_addresses = settings[2];
+        int          sram = int'(settings[7:4]);
+        int          address = int'(settings[15:8]);
+        logic [31:0] mask = settings[3] ? 32'hFFFF_FFFF : 32'h1 << settings[20:16];
+        bit          selected [2] = '{settings[24], settings[25]};
+        logic [11:0] flags = all_srams ? 12'hFFF : sram < LINKS ? 12'(1 << sram) : 12'h000;
+        int          operation = 0;
+
+        bist_first_operation = -1;
+        bist_status_failed = '0;
+        bist_fail_bits = '0;
+        bist_fail_word = '0;
+        if (!settings[0] || flags == '0)
+            return;
+        for (int background = 0; background < 2; background++) begin
+            operation += 256;
+            for (int element = 1; element < 6; element++)
+                for (int step = 0; step < 256; step++) begin
+                    int a = element inside {3, 4} ? 255 - step : step;
+                    if (bist_first_operation < 0 && selected[background] && (all_addresses || a == address)) begin
+                        bist_first_operation = operation;
+                        bist_fail_bits = mask;
+                        bist_fail_word = march_word(a, background, element % 2 == 0);
+                        bist_status_failed = {8'(a), 1'(background), 3'(element), all_srams ? 4'd0 : 4'(sram), flags,
+                                              4'b0100};
+                    end
+                    operation += 2;
+                end
+        end
+    endfunction
+
+    function automatic void note_accepted_write(apb_result_t result);
+        if (request_addr == ADDR_CONTROL && request_data[16])
+            links_taken = request_data[11:0];
+        if (request_addr == ADDR_BIST_CONTROL) begin
+            bist_busy = 1;
+            bist_ran = 1;
+            bist_start = result;
+            bist_start_ready = result.finish - pclk_period_ns / 2.0;
+            bist_settings = request_data & stored_bits(ADDR_BIST_CONTROL);
+            bist_seen_busy = 0;
+            bist_seen_failed = 0;
+            bist_done_cycles = -1;
+            plan_memory_test(request_data);
+        end
+    endfunction
+
+    // A read of a memory test status word against the run. The start edge lies between the setup of the
+    // start write and its PREADY, and the read samples between its own setup and PREADY, so a read can
+    // fall on either side of an event near those bounds.
+    function automatic void check_memory_test_read(logic [15:0] addr, apb_result_t result);
+        longint earliest;
+        longint latest;
+        bit     matched = 0;
+        string  allowed = "";
+
+        if (result.aborted || result.error || tp_reset_overlap(result.start, result.finish) != 0)
+            return;
+        if (!bist_ran) begin
+            if (result.rdata != '0)
+                fail($sformatf("memory test register %04h reads %08h with no run since rst_tp_n", addr, result.rdata));
+            return;
+        end
+
+        earliest = tp_edges(result.start) - tp_edges(bist_start_ready);
+        latest = tp_edges(result.finish) - tp_edges(bist_start.start);
+        for (int done = 0; done < 2; done++)
+            for (int failed = 0; failed < 2; failed++) begin
+                logic [31:0] expected;
+                if (done ? latest < BIST_RUN_CYCLES : earliest >= BIST_RUN_CYCLES)
+                    continue;
+                if (failed && (bist_first_operation < 0 || latest < bist_first_operation + BIST_FLAG_DELAY))
+                    continue;
+                if (!failed && bist_first_operation >= 0
+                    && (done || earliest >= bist_first_operation + BIST_FLAG_DELAY))
+                    continue;
+                case (addr)
+                    ADDR_BIST_STATUS:    expected = (failed ? bist_status_failed : '0) | (done ? 32'h2 : 32'h1);
+                    ADDR_BIST_FAIL_BITS: expected = failed ? bist_fail_bits : '0;
+                    default:             expected = failed ? bist_fail_word : '0;
+                endcase
+                allowed = {allowed, allowed == "" ? "" : " or ", $sformatf("%08h", expected)};
+                if (result.rdata === expected) begin
+                    matched = 1;
+                    if (addr == ADDR_BIST_STATUS && !done) begin
+                        bist_seen_busy = 1;
+                        if (failed)
+                            bist_seen_failed = 1;
+                    end
+                end
+            end
+        if (!matched)
+            fail($sformatf("memory test register %04h reads %08h, %0d to %0d clk_tp cycles after the start edge, expected %s%s",
+                           addr, result.rdata, earliest, latest, allowed, $sformatf(" (settings %08h)", bist_settings)));
+    endfunction
+
+    function automatic int memory_test_access(bit write, logic [15:0] addr, bit refused);
+        if (!write)
+            return is_memory_test_address(addr) ? 0 : -1;
+        if (addr == ADDR_BIST_CONTROL)
+            return refused ? 2 : 1;
+        if (is_memory_test_address(addr))
+            return 3;
+        if (addr == ADDR_CONTROL && refused && request_data[16] && request_strobe == 4'b1111)
+            return 4;
+        return -1;
+    endfunction
+
     // Checks of one access against the register map, or against a reset near it
     function automatic void judge_access(apb_result_t result, bit expect_error, bit output_window);
         int overlap = tp_reset_overlap(result.start, result.finish);
@@ -907,6 +1083,8 @@ module tpg_tb;
             else if (!(tp_assert_time > result.finish))
                 register_write(cfg_model, request_addr, request_data);
         end
+        if (request_write && !result.error && !expect_error && !(tp_assert_time > result.finish))
+            note_accepted_write(result);
         if (output_window) begin
             if (result.error) begin
                 window_open = 0;
@@ -977,6 +1155,12 @@ module tpg_tb;
             kind = write ? ACCESS_GLOBAL_WRITE : ACCESS_GLOBAL_READ;
         end
 
+        // Memory test registers are read over the configuration bus as a tile's are
+        if (!refused && !write && is_memory_test_address(addr)) begin
+            kind = ACCESS_TILE_READ;
+            figure = 5;
+        end
+
         expected = figure;
         timing = TIMING_CLEAR;
         if (previous_handshake && idle < 2) begin
@@ -1022,6 +1206,8 @@ module tpg_tb;
         end
 
         wait_counts[kind][timing]++;
+        if (kind != ACCESS_IN_RESET && memory_test_access(write, addr, refused) >= 0)
+            memory_test_accesses[memory_test_access(write, addr, refused)]++;
         if (!matched) begin
             string access = write ? "write" : "read";
             string ending = "";
@@ -1052,6 +1238,15 @@ module tpg_tb;
                 end
             $display("APB wait states, %s: %s", access_kind_name[k], line == "" ? "none" : line);
         end
+        if (test_name inside {"bist", "registers"}) begin
+            string line = "";
+            foreach (memory_test_accesses[i]) begin
+                if (line != "")
+                    line = {line, ", "};
+                line = {line, $sformatf("%0d %s", memory_test_accesses[i], memory_test_access_name[i])};
+            end
+            $display("APB wait states, memory test (counted above by figure): %s", line);
+        end
         $display("APB wait states: %0d accesses checked against a figure, %0d with none stated, %0d cut by presetn",
                  total - unstated, unstated, aborted_count);
     endfunction
@@ -1068,6 +1263,8 @@ module tpg_tb;
                        ready_edge: 0};
             expect_error = request_write ? !is_writable(request_addr) || request_strobe != 4'b1111
                                          : !is_mapped(request_addr);
+            if (memory_test_refuses(request_write, request_addr, request_data))
+                expect_error = 1;
             output_window = request_checked && request_write && !expect_error && affects_output(request_addr)
                             && epoch_open;
 
@@ -1155,6 +1352,8 @@ module tpg_tb;
             register_write(cfg_model, ADDR_CONTROL, CONTROL_RESYNC | {20'd0, enable});
         close_epoch();
         open_epoch(enable, skew, false_starts);
+        if (!result.error && !result.aborted)
+            links_taken = enable;
     endtask
 
     task automatic check_status(logic [11:0] lost_expected, bit running_expected);
@@ -1187,6 +1386,9 @@ module tpg_tb;
             tp_fall_edge = pclk_edge;
             close_epoch();
             cfg_model = default_config();
+            links_taken = 12'hFFF;
+            bist_busy = 0;
+            bist_ran = 0;
         end
         if (p) begin
             presetn = 1'b0;
@@ -2312,6 +2514,10 @@ module tpg_tb;
         check_register(ADDR_ID);
         check_register(ADDR_CONTROL);
         check_register(ADDR_FINISH);
+        check_register(ADDR_BIST_CONTROL);
+        check_register(ADDR_BIST_STATUS);
+        check_register(ADDR_BIST_FAIL_BITS);
+        check_register(ADDR_BIST_FAIL_WORD);
         for (int d = 0; d < DEPTHS; d++)
             check_register(ADDR_WINDOW0 + 16'(4*d));
         read_register(ADDR_STATUS, value);
@@ -2358,6 +2564,21 @@ module tpg_tb;
         write_register(ADDR_ID, $urandom, 4'b1111);
         write_register(ADDR_STATUS, $urandom, 4'b1111);
         write_register(ADDR_DROPPED, $urandom, 4'b1111);
+        write_register(ADDR_BIST_STATUS, $urandom, 4'b1111);
+        write_register(ADDR_BIST_FAIL_BITS, $urandom, 4'b1111);
+        write_register(ADDR_BIST_FAIL_WORD, $urandom, 4'b1111);
+        write_register(16'h0050, $urandom, 4'b1111);
+        write_register(16'h0042, $urandom, 4'b1111);
+        check_register(16'h0050);
+        check_register(16'h0041);
+        check_register(16'h004E);
+
+        // Every link is taken since reset, so a start is refused and stores nothing
+        write_register(ADDR_BIST_CONTROL, 32'hFFFF_FFFF, 4'b1111);
+        check_register(ADDR_BIST_CONTROL);
+        check_register(ADDR_BIST_STATUS);
+        check_register(ADDR_BIST_FAIL_BITS);
+        check_register(ADDR_BIST_FAIL_WORD);
         check_register(ADDR_ID);
         foreach (strobes[i]) begin
             logic [15:0] addr = channel_address($urandom_range(0, TOWERS - 1), $urandom_range(0, 3), $urandom_range(0, 3));
@@ -2389,6 +2610,45 @@ module tpg_tb;
             end
         end
         back_to_back = 0;
+
+        // Memory test: a start needs a resync with no link taken, and one with a partial strobe is refused
+        random_skews(skew, 12);
+        resync(12'h000, skew, 0, 1);
+        write_register(ADDR_BIST_CONTROL, 32'hFFFF_FFFE, 4'b0111);
+        check_register(ADDR_BIST_CONTROL);
+        check_register(ADDR_BIST_STATUS);
+
+        // Each memory test access after two idle cycles, after one, and straight after the PREADY cycle.
+        // The first run, with every setting but CHECK, is waited out, and rst_tp_n aborts the others.
+        for (int idle = 2; idle >= 0; idle--) begin
+            back_to_back = idle == 0;
+            for (int step = 0; step < 6; step++) begin
+                if (idle == 2)
+                    wait_pclk(1);
+                case (step)
+                    0:       write_register(ADDR_BIST_CONTROL, idle == 2 ? 32'hFFFF_FFFE : $urandom & 32'hFFFF_FFFE);
+                    1:       check_register(ADDR_BIST_CONTROL);
+                    2:       read_memory_test(ADDR_BIST_STATUS);
+                    3:       write_register(ADDR_BIST_CONTROL, $urandom);
+                    4:       write_register(ADDR_CONTROL, CONTROL_RESYNC | 32'($urandom_range(0, 4095)));
+                    default: read_memory_test(idle == 1 ? ADDR_BIST_FAIL_BITS : ADDR_BIST_FAIL_WORD);
+                endcase
+            end
+            back_to_back = 0;
+            check_register(ADDR_CONTROL);
+            if (!bist_busy)
+                fail("memory test start after a resync with no link not taken");
+            if (idle == 2) begin
+                poll_memory_test(10);
+                check_memory_test_end("every setting but CHECK");
+            end else begin
+                pulse_resets(1, 0, 8);
+                wait_pclk(10);
+                check_memory_test_registers();
+                random_skews(skew, 12);
+                resync(12'h000, skew, 0, 1);
+            end
+        end
 
         // Accesses while rst_tp_n holds the clk_tp side
         fork
@@ -2455,6 +2715,204 @@ module tpg_tb;
         check_register(ADDR_CONTROL);
     endtask
 
+    // Memory test
+
+    task automatic read_memory_test(logic [15:0] addr);
+        apb_result_t result;
+        apb_call(0, addr, '0, '0, 1, 0, result);
+        check_memory_test_read(addr, result);
+    endtask
+
+    task automatic check_memory_test_registers();
+        read_memory_test(ADDR_BIST_STATUS);
+        read_memory_test(ADDR_BIST_FAIL_BITS);
+        read_memory_test(ADDR_BIST_FAIL_WORD);
+        check_register(ADDR_BIST_CONTROL);
+    endtask
+
+    // The PSLVERR of the start is checked against the rules as the bench follows them; `taken` is what
+    // the caller set up
+    task automatic start_memory_test(logic [31:0] settings, bit taken);
+        if (memory_test_refuses(1, ADDR_BIST_CONTROL, settings) == taken)
+            fail($sformatf("start of %08h meant to be %s, but after the steps before it busy is %0d and links %03h taken",
+                           settings, taken ? "taken" : "refused", bist_busy, links_taken));
+        write_register(ADDR_BIST_CONTROL, settings);
+        check_register(ADDR_BIST_CONTROL);
+    endtask
+
+    // Reads BIST_STATUS with setup phases every `pitch` pclk cycles from PREADY of the start, each read
+    // checked against the run, until DONE; with `stop_after`, only until that many clk_tp cycles after PREADY.
+    // With `words` each status read is followed by reads of the failing bits and word.
+    task automatic poll_memory_test(int pitch, longint stop_after = 0, bit words = 0);
+        apb_result_t result;
+        longint      target;
+        longint      deadline = bist_start.ready_edge + 2 * BIST_RUN_CYCLES * 6666 / 20000;
+
+        while (bist_busy) begin
+            @(negedge pclk);
+            target = bist_start.ready_edge + pitch * ((pclk_edge + pitch - bist_start.ready_edge) / pitch);
+            while (pclk_edge < target - 1)
+                @(negedge pclk);
+            apb_call(0, ADDR_BIST_STATUS, '0, '0, 1, 0, result);
+            check_memory_test_read(ADDR_BIST_STATUS, result);
+            if (words) begin
+                read_memory_test(ADDR_BIST_FAIL_BITS);
+                read_memory_test(ADDR_BIST_FAIL_WORD);
+            end
+            if (result.rdata[1] === 1'b1 && bist_done_cycles < 0)
+                bist_done_cycles = int'(tp_edges(result.finish - pclk_period_ns / 2.0) - tp_edges(bist_start_ready));
+            if (result.rdata[1] === 1'b1) begin
+                bist_busy = 0;
+            end else if (pclk_edge > deadline) begin
+                fail($sformatf("memory test: no DONE %0d clk_tp cycles after PREADY of the start",
+                               tp_edges($realtime) - tp_edges(bist_start_ready)));
+                bist_busy = 0;
+            end else if (stop_after > 0 && tp_edges($realtime) - tp_edges(bist_start_ready) >= stop_after) begin
+                return;
+            end
+        end
+    endtask
+
+    task automatic check_memory_test_end(string label);
+        apb_result_t status;
+        apb_result_t bits;
+        apb_result_t word;
+
+        apb_call(0, ADDR_BIST_STATUS, '0, '0, 1, 0, status);
+        check_memory_test_read(ADDR_BIST_STATUS, status);
+        apb_call(0, ADDR_BIST_FAIL_BITS, '0, '0, 1, 0, bits);
+        check_memory_test_read(ADDR_BIST_FAIL_BITS, bits);
+        apb_call(0, ADDR_BIST_FAIL_WORD, '0, '0, 1, 0, word);
+        check_memory_test_read(ADDR_BIST_FAIL_WORD, word);
+        check_register(ADDR_BIST_CONTROL);
+        if (!bist_seen_busy)
+            fail($sformatf("%s: no status read showed BUSY", label));
+        if (bist_first_operation >= 0 && !bist_seen_failed)
+            fail($sformatf("%s: no status read during the run showed the fail", label));
+        $display("memory test, %s: BIST_CONTROL %08h, BIST_STATUS %08h, BIST_FAIL_BITS %08h, BIST_FAIL_WORD %08h%s",
+                 label, bist_settings, status.rdata, bits.rdata, word.rdata,
+                 $sformatf(", DONE seen %0d clk_tp cycles after PREADY of the start", bist_done_cycles));
+    endtask
+
+    // One self-check run from start to DONE, optionally with presetn pulsed in the middle
+    task automatic memory_test_case(string label, logic [31:0] settings, bit presetn_in_run = 0);
+        start_memory_test(settings | ($urandom & 32'hFCE0_0000), 1);
+        if (presetn_in_run) begin
+            poll_memory_test(30, $urandom_range(1500, 4000), 1);
+            pulse_resets(0, 1, 8);
+        end
+        poll_memory_test(30, 0, 1);
+        check_memory_test_end(label);
+    endtask
+
+    task automatic test_bist();
+        int          skew [LINKS];
+        int          early;
+        int          late;
+        logic [31:0] settings;
+
+        randomize_constants(0, 40);
+        traffic = TRAFFIC_FULL;
+
+        // Power-on state: LINK_ENABLE is 0xFFF and every link is taken, before the links start and while they run
+        start_memory_test(32'h0000_0001, 0);
+        check_memory_test_registers();
+        random_skews(skew, 12);
+        open_epoch(12'hFFF, skew);
+        wait_first_frame();
+        wait_frames(20);
+        start_memory_test(self_check($urandom_range(0, LINKS - 1), 0, 0, 1, 1, 1), 0);
+        wait_frames(20);
+        check_status(12'h000, 1);
+        check_memory_test_registers();
+
+        // LINK_ENABLE written 0 without a resync leaves every link taken
+        write_register(ADDR_CONTROL, 32'h0000_0000);
+        wait_frames(10);
+        start_memory_test(32'h0000_0000, 0);
+        wait_frames(20);
+        check_status(12'h000, 1);
+        check_register(ADDR_CONTROL);
+        check_memory_test_registers();
+
+        // CONTROL 0 with RESYNC in one write, then a start on good memories with random settings but CHECK
+        random_skews(skew, 12);
+        resync(12'h000, skew, 0, 1);
+        wait_cycles(60);
+        check_status(12'h000, 0);
+        settings = $urandom & 32'hFFFF_FFFE;
+        start_memory_test(settings, 1);
+
+        // During the run a second start and a resync are refused, and a CONTROL write without RESYNC is taken
+        poll_memory_test(10, 300);
+        start_memory_test(32'h0300_000F, 0);
+        write_register(ADDR_CONTROL, CONTROL_RESYNC | 32'h0000_0FFF);
+        check_register(ADDR_CONTROL);
+        write_register(ADDR_CONTROL, 32'h0000_0A5A);
+        check_register(ADDR_CONTROL);
+        check_status(12'h000, 0);
+        poll_memory_test(10);
+        check_memory_test_end("good memories");
+
+        // The figure runs from PREADY of the start to PREADY of the first read that shows DONE, with reads
+        // set up every 10 pclk cycles, so it exceeds the time to DONE by one read and up to one pitch
+        $display("bist_cycles: from PREADY of the start to PREADY of the first status read with DONE, 10 pclk pitch");
+        $display("FIGURE bist_cycles %0d", bist_done_cycles);
+        if (bist_done_cycles < 0)
+            fail("memory test on good memories: DONE never seen");
+
+        // Self-check of one SRAM at one address, in the solid background, then in the checkerboard only
+        memory_test_case("solid, first address, one bit",
+                         self_check($urandom_range(0, LINKS - 1), 0, $urandom_range(0, 31), 0, 1, 0));
+        memory_test_case("solid, middle address, all bits, presetn in the run",
+                         self_check($urandom_range(0, LINKS - 1), 128, 0, 1, 1, 0), 1);
+        memory_test_case("checkerboard, last address, one bit",
+                         self_check($urandom_range(0, LINKS - 1), 255, $urandom_range(0, 31), 0, 0, 1));
+        memory_test_case("checkerboard, middle address, all bits",
+                         self_check($urandom_range(0, LINKS - 1), 128, $urandom_range(0, 31), 1, 0, 1));
+        memory_test_case("every SRAM, both backgrounds, one bit",
+                         self_check($urandom_range(0, 15), $urandom_range(0, 255), $urandom_range(0, 31), 0, 1, 1, 1));
+        memory_test_case("every address of one SRAM, checkerboard, one bit",
+                         self_check($urandom_range(0, LINKS - 1), $urandom_range(0, 255), $urandom_range(0, 31), 0, 0, 1,
+                                    0, 1));
+        memory_test_case("SRAM number above 11, every address and bit",
+                         self_check($urandom_range(LINKS, 15), $urandom_range(0, 255), 0, 1, 1, 1, 0, 1));
+
+        // Traffic after a run needs a resync with the links enabled, and is exact at a lead of 256 cycles
+        early = $urandom_range(0, LINKS - 1);
+        late = (early + $urandom_range(1, LINKS - 1)) % LINKS;
+        random_skews(skew, 1);
+        skew[early] = 0;
+        skew[late] = 256;
+        resync(12'hFFF, skew);
+        wait_first_frame(256 + 700);
+        wait_frames(100);
+        check_status(12'h000, 1);
+        start_traffic(TRAFFIC_FULL, 12);
+        wait_frames(60);
+        check_status(12'h000, 1);
+
+        // rst_tp_n in the middle of a run clears it, and the links start again as after any reset
+        random_skews(skew, 12);
+        resync(12'h000, skew, 0, 1);
+        start_memory_test(self_check($urandom_range(0, LINKS - 1), 0, $urandom_range(0, 31), 0, 1, 1), 1);
+        poll_memory_test(10, $urandom_range(1000, 4000));
+        if (!bist_seen_failed)
+            fail("memory test before the abort: the fail at address 0 was not seen");
+        wait_cycles($urandom_range(1, 40));
+        #(clk_period_ns * $urandom_range(5, 95) / 100.0);
+        pulse_resets(1, 0, 8);
+        wait_pclk(10);
+        check_memory_test_registers();
+        start_memory_test(32'h0000_0000, 0);
+        random_skews(skew, 30);
+        open_epoch(12'hFFF, skew);
+        wait_first_frame();
+        wait_frames(60);
+        check_status(12'h000, 1);
+        check_memory_test_registers();
+    endtask
+
     // Codes by the leading-one position of their charge
     function automatic void index_codes();
         for (int code = 1; code < 256; code++) begin
@@ -2505,6 +2963,7 @@ module tpg_tb;
             "lanes":     test_lanes();
             "resets":    test_resets();
             "registers": test_registers();
+            "bist":      test_bist();
             default:     fail($sformatf("unknown test %s", test_name));
         endcase
 
