@@ -170,10 +170,10 @@ package tpg_model_check_pkg;
         expect_value("fail word read-only", is_writable(16'h004C), 0);
         expect_value("fail word mapped", is_mapped(16'h004C), 1);
         expect_value("0x0050 unmapped", is_mapped(16'h0050), 0);
-        expect_value("memory test control bits", stored_bits(16'h0040), 32'h031F_FFFF);
+        expect_value("memory test control bits", stored_bits(16'h0040), 32'h731F_FFFF);
         cfg = default_config();
         register_write(cfg, 16'h0040, 32'hFFFF_FFFF);
-        expect_value("memory test control stored", register_value(cfg, 16'h0040), 32'h031F_FFFF);
+        expect_value("memory test control stored", register_value(cfg, 16'h0040), 32'h731F_FFFF);
         expect_value("memory test control reset", register_value(default_config(), 16'h0040), 0);
 
         return errors;
