@@ -936,14 +936,16 @@ module tpg_tb;
     endfunction
 
     function automatic logic [31:0] self_check(int sram, int address, int bit_number, bit all_bits, bit solid,
-                                               bit checkerboard, bit all_srams = 0, bit all_addresses = 0);
-        return {6'd0, checkerboard, solid, 3'd0, 5'(bit_number), 8'(address), 4'(sram), all_bits, all_addresses,
-                all_srams, 1'b1};
+                                               bit checkerboard, bit all_srams = 0, bit all_addresses = 0,
+                                               int element = 0);
+        return {1'b0, 3'(element), 2'd0, checkerboard, solid, 3'd0, 5'(bit_number), 8'(address), 4'(sram), all_bits,
+                all_addresses, all_srams, 1'b1};
     endfunction
 
     // The first read that the self-check turns into a fail on good memories, counted in operations from
-    // the run's first, and the record that it leaves. Elements 1 to 5 read 0, 1, 0, 1, 0 and every read
-    // is followed by a cycle without one.
+    // the run's first, and the record that it leaves. Elements 1 to 5 read 0, 1, 0, 1, 0, elements 3 and 4
+    // count down, and every read is followed by a cycle without one. A CHECK_ELEMENT of 0 selects every
+    // element, and 6 or 7 none.
     function automatic void plan_memory_test(logic [31:0] settings);
         bit          all_srams = settings[1];
         bit          all_addresses = settings[2];
@@ -951,6 +953,7 @@ module tpg_tb;
         int          address = int'(settings[15:8]);
         logic [31:0] mask = settings[3] ? 32'hFFFF_FFFF : 32'h1 << settings[20:16];
         bit          selected [2] = '{settings[24], settings[25]};
+        int          chosen_element = int'(settings[30:28]);
         logic [11:0] flags = all_srams ? 12'hFFF : sram < LINKS ? 12'(1 << sram) : 12'h000;
         int          operation = 0;
 
@@ -965,7 +968,8 @@ module tpg_tb;
             for (int element = 1; element < 6; element++)
                 for (int step = 0; step < 256; step++) begin
                     int a = element inside {3, 4} ? 255 - step : step;
-                    if (bist_first_operation < 0 && selected[background] && (all_addresses || a == address)) begin
+                    if (bist_first_operation < 0 && selected[background] && (all_addresses || a == address)
+                        && (chosen_element == 0 || chosen_element == element)) begin
                         bist_first_operation = operation;
                         bist_fail_bits = mask;
                         bist_fail_word = march_word(a, background, element % 2 == 0);
@@ -2796,7 +2800,7 @@ module tpg_tb;
 
     // One self-check run from start to DONE, optionally with presetn pulsed in the middle
     task automatic memory_test_case(string label, logic [31:0] settings, bit presetn_in_run = 0);
-        start_memory_test(settings | ($urandom & 32'hFCE0_0000), 1);
+        start_memory_test(settings | ($urandom & 32'h8CE0_0000), 1);
         if (presetn_in_run) begin
             poll_memory_test(30, $urandom_range(1500, 4000), 1);
             pulse_resets(0, 1, 8);
@@ -2809,6 +2813,7 @@ module tpg_tb;
         int          skew [LINKS];
         int          early;
         int          late;
+        int          frame;
         logic [31:0] settings;
 
         randomize_constants(0, 40);
@@ -2833,6 +2838,25 @@ module tpg_tb;
         wait_frames(20);
         check_status(12'h000, 1);
         check_register(ADDR_CONTROL);
+        check_memory_test_registers();
+
+        // The only link taken at the last common start is lost, and still counts as taken
+        random_skews(skew, 2);
+        resync(12'h010, skew);
+        wait_first_frame();
+        wait_frames(12);
+        frame = link_word[4] / 4 + 2;
+        inject_fault(4, FAULT_STOP, 4*frame + 2);
+        stop_frame = frame - 1;
+        while (fault_cycle[4] == NEVER)
+            wait_cycles(1);
+        wait_cycles(40);
+        if (!output_stopped) begin
+            fail("output did not stop after the only enabled link was lost");
+            output_stopped = 1;
+        end
+        check_status(12'h010, 0);
+        start_memory_test(32'h0000_0000, 0);
         check_memory_test_registers();
 
         // CONTROL 0 with RESYNC in one write, then a start on good memories with random settings but CHECK
@@ -2877,6 +2901,21 @@ module tpg_tb;
                                     0, 1));
         memory_test_case("SRAM number above 11, every address and bit",
                          self_check($urandom_range(LINKS, 15), $urandom_range(0, 255), 0, 1, 1, 1, 0, 1));
+
+        // CHECK_ELEMENT: the record's element, the counting direction and the words read as 1
+        memory_test_case("solid, element 4, one address, one bit",
+                         self_check($urandom_range(0, LINKS - 1), $urandom_range(0, 255), $urandom_range(0, 31), 0, 1, 0,
+                                    0, 0, 4));
+        memory_test_case("checkerboard, element 3, every address, all bits",
+                         self_check($urandom_range(0, LINKS - 1), 0, 0, 1, 0, 1, 0, 1, 3));
+        memory_test_case("every SRAM, both backgrounds, element 2, one address, one bit",
+                         self_check(0, $urandom_range(0, 255), $urandom_range(0, 31), 0, 1, 1, 1, 0, 2));
+        memory_test_case("checkerboard, element 5, one address, all bits",
+                         self_check($urandom_range(0, LINKS - 1), $urandom_range(0, 255), 0, 1, 0, 1, 0, 0, 5));
+        memory_test_case("element 6 or 7 selects none",
+                         self_check($urandom_range(0, LINKS - 1), 0, 0, 1, 1, 1, 1, 1, $urandom_range(6, 7)));
+        memory_test_case("no background selected",
+                         self_check($urandom_range(0, LINKS - 1), 0, 0, 1, 0, 0, 1, 1));
 
         // Traffic after a run needs a resync with the links enabled, and is exact at a lead of 256 cycles
         early = $urandom_range(0, LINKS - 1);
