@@ -167,7 +167,7 @@ module tpg_tb;
     initial begin
         watchdog_us = 400.0;
         if ($test$plusargs("test=bist"))
-            watchdog_us = 1200.0;
+            watchdog_us = 2000.0;
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
         #(watchdog_us * 1000.0);
         fail("watchdog expired");
@@ -981,20 +981,26 @@ module tpg_tb;
         end
     endfunction
 
+    // A run begins between the setup of its start and `ready`, the PREADY edge or a later bound
+    function automatic void begin_memory_test(logic [31:0] settings, apb_result_t start, longint ready_edge,
+                                              realtime ready);
+        bist_busy = 1;
+        bist_ran = 1;
+        bist_start = start;
+        bist_start.ready_edge = ready_edge;
+        bist_start_ready = ready;
+        bist_settings = settings & stored_bits(ADDR_BIST_CONTROL);
+        bist_seen_busy = 0;
+        bist_seen_failed = 0;
+        bist_done_cycles = -1;
+        plan_memory_test(settings);
+    endfunction
+
     function automatic void note_accepted_write(apb_result_t result);
         if (request_addr == ADDR_CONTROL && request_data[16])
             links_taken = request_data[11:0];
-        if (request_addr == ADDR_BIST_CONTROL) begin
-            bist_busy = 1;
-            bist_ran = 1;
-            bist_start = result;
-            bist_start_ready = result.finish - pclk_period_ns / 2.0;
-            bist_settings = request_data & stored_bits(ADDR_BIST_CONTROL);
-            bist_seen_busy = 0;
-            bist_seen_failed = 0;
-            bist_done_cycles = -1;
-            plan_memory_test(request_data);
-        end
+        if (request_addr == ADDR_BIST_CONTROL)
+            begin_memory_test(request_data, result, result.ready_edge, result.finish - pclk_period_ns / 2.0);
     endfunction
 
     // A read of a memory test status word against the run. The start edge lies between the setup of the
@@ -2791,7 +2797,10 @@ module tpg_tb;
         check_register(ADDR_BIST_CONTROL);
         if (!bist_seen_busy)
             fail($sformatf("%s: no status read showed BUSY", label));
-        if (bist_first_operation >= 0 && !bist_seen_failed)
+        // Polls with the failing words come about every 90 clk_tp cycles, so a fail late in element 5 may
+        // show only with DONE
+        if (bist_first_operation >= 0 && bist_first_operation + BIST_FLAG_DELAY + 200 < BIST_RUN_CYCLES
+            && !bist_seen_failed)
             fail($sformatf("%s: no status read during the run showed the fail", label));
         $display("memory test, %s: BIST_CONTROL %08h, BIST_STATUS %08h, BIST_FAIL_BITS %08h, BIST_FAIL_WORD %08h%s",
                  label, bist_settings, status.rdata, bits.rdata, word.rdata,
@@ -2807,6 +2816,44 @@ module tpg_tb;
         end
         poll_memory_test(30, 0, 1);
         check_memory_test_end(label);
+    endtask
+
+    // A start withdrawn by presetn `offset` pclk cycles into its access is performed if clk_tp had taken
+    // it. The status after presetn tells which, and the settings read back and the run must agree. The
+    // run's start edge then lies before the release of presetn.
+    task automatic withdrawn_start(int offset, logic [31:0] settings);
+        apb_result_t result;
+        apb_result_t status;
+        bit          performed;
+
+        fork
+            apb_call(1, ADDR_BIST_CONTROL, settings, 4'b1111, 0, 0, result);
+            begin
+                wait (apb_psel);
+                repeat (offset) @(negedge pclk);
+                #(pclk_period_ns * $urandom_range(10, 90) / 100.0);
+                pulse_resets(0, 1, 8);
+            end
+        join
+        if (!result.aborted)
+            fail($sformatf("start withdrawn by presetn in cycle %0d of its access: not cut, error %0d", offset,
+                           result.error));
+        wait_pclk(8);
+
+        apb_call(0, ADDR_BIST_STATUS, '0, '0, 1, 0, status);
+        performed = status.rdata[0] === 1'b1;
+        if (performed) begin
+            register_write(cfg_model, ADDR_BIST_CONTROL, settings);
+            begin_memory_test(settings, result, presetn_rise_edge, presetn_rise_time);
+        end
+        check_memory_test_read(ADDR_BIST_STATUS, status);
+        check_register(ADDR_BIST_CONTROL);
+        $display("memory test start withdrawn by presetn in cycle %0d of its access: %s", offset,
+                 performed ? "performed" : "not performed");
+        if (performed) begin
+            poll_memory_test(30, 0, 1);
+            check_memory_test_end($sformatf("start withdrawn in cycle %0d", offset));
+        end
     endtask
 
     task automatic test_bist();
@@ -2916,6 +2963,11 @@ module tpg_tb;
                          self_check($urandom_range(0, LINKS - 1), 0, 0, 1, 1, 1, 1, 1, $urandom_range(6, 7)));
         memory_test_case("no background selected",
                          self_check($urandom_range(0, LINKS - 1), 0, 0, 1, 0, 0, 1, 1));
+
+        // Starts withdrawn by presetn at each cycle of the access
+        for (int offset = 0; offset < 4; offset++)
+            withdrawn_start(offset, self_check($urandom_range(0, LINKS - 1), $urandom_range(0, 255),
+                                               $urandom_range(0, 31), 0, 1, 1, 0, 0, $urandom_range(0, 5)));
 
         // Traffic after a run needs a resync with the links enabled, and is exact at a lead of 256 cycles
         early = $urandom_range(0, LINKS - 1);
