@@ -1048,8 +1048,8 @@ module tpg_tb;
                 end
             end
         if (!matched)
-            fail($sformatf("memory test register %04h reads %08h, %0d to %0d clk_tp cycles after the start edge, expected %s%s",
-                           addr, result.rdata, earliest, latest, allowed, $sformatf(" (settings %08h)", bist_settings)));
+            fail($sformatf("memory test register %04h reads %08h, %0d to %0d %s, expected %s (settings %08h)", addr,
+                           result.rdata, earliest, latest, "clk_tp cycles after the start edge", allowed, bist_settings));
     endfunction
 
     function automatic int memory_test_access(bit write, logic [15:0] addr, bit refused);
@@ -2744,15 +2744,15 @@ module tpg_tb;
     // the caller set up
     task automatic start_memory_test(logic [31:0] settings, bit taken);
         if (memory_test_refuses(1, ADDR_BIST_CONTROL, settings) == taken)
-            fail($sformatf("start of %08h meant to be %s, but after the steps before it busy is %0d and links %03h taken",
-                           settings, taken ? "taken" : "refused", bist_busy, links_taken));
+            fail($sformatf("start of %08h meant to be %s, but after the steps before it busy is %0d and %s %03h",
+                           settings, taken ? "taken" : "refused", bist_busy, "links taken", links_taken));
         write_register(ADDR_BIST_CONTROL, settings);
         check_register(ADDR_BIST_CONTROL);
     endtask
 
     // Reads BIST_STATUS with setup phases every `pitch` pclk cycles from PREADY of the start, each read
-    // checked against the run, until DONE; with `stop_after`, only until that many clk_tp cycles after PREADY.
-    // With `words` each status read is followed by reads of the failing bits and word.
+    // checked against the run, until DONE, or with `stop_after` until that many clk_tp cycles after
+    // PREADY. With `words` each status read is followed by reads of the failing bits and word.
     task automatic poll_memory_test(int pitch, longint stop_after = 0, bit words = 0);
         apb_result_t result;
         longint      target;
@@ -2866,7 +2866,8 @@ module tpg_tb;
         randomize_constants(0, 40);
         traffic = TRAFFIC_FULL;
 
-        // Power-on state: LINK_ENABLE is 0xFFF and every link is taken, before the links start and while they run
+        // Power-on state: LINK_ENABLE is 0xFFF and every link is taken, before the links start and while
+        // they run
         start_memory_test(32'h0000_0001, 0);
         check_memory_test_registers();
         random_skews(skew, 12);
@@ -2944,15 +2945,15 @@ module tpg_tb;
         memory_test_case("every SRAM, both backgrounds, one bit",
                          self_check($urandom_range(0, 15), $urandom_range(0, 255), $urandom_range(0, 31), 0, 1, 1, 1));
         memory_test_case("every address of one SRAM, checkerboard, one bit",
-                         self_check($urandom_range(0, LINKS - 1), $urandom_range(0, 255), $urandom_range(0, 31), 0, 0, 1,
-                                    0, 1));
+                         self_check($urandom_range(0, LINKS - 1), $urandom_range(0, 255), $urandom_range(0, 31),
+                                    0, 0, 1, 0, 1));
         memory_test_case("SRAM number above 11, every address and bit",
                          self_check($urandom_range(LINKS, 15), $urandom_range(0, 255), 0, 1, 1, 1, 0, 1));
 
         // CHECK_ELEMENT: the record's element, the counting direction and the words read as 1
         memory_test_case("solid, element 4, one address, one bit",
-                         self_check($urandom_range(0, LINKS - 1), $urandom_range(0, 255), $urandom_range(0, 31), 0, 1, 0,
-                                    0, 0, 4));
+                         self_check($urandom_range(0, LINKS - 1), $urandom_range(0, 255), $urandom_range(0, 31),
+                                    0, 1, 0, 0, 0, 4));
         memory_test_case("checkerboard, element 3, every address, all bits",
                          self_check($urandom_range(0, LINKS - 1), 0, 0, 1, 0, 1, 0, 1, 3));
         memory_test_case("every SRAM, both backgrounds, element 2, one address, one bit",
