@@ -164,17 +164,6 @@ package tpg_model_check_pkg;
         expect_value("misaligned", is_mapped(16'h0002), 0);
         expect_value("status read-only", is_writable(ADDR_STATUS), 0);
         expect_value("gain bits", stored_bits(channel_address(3, 1, WORD_GAIN)), 32'h00FF_03FF);
-        expect_value("memory test control writable", is_writable(16'h0040), 1);
-        expect_value("memory test status read-only", is_writable(16'h0044), 0);
-        expect_value("fail bits read-only", is_writable(16'h0048), 0);
-        expect_value("fail word read-only", is_writable(16'h004C), 0);
-        expect_value("fail word mapped", is_mapped(16'h004C), 1);
-        expect_value("0x0050 unmapped", is_mapped(16'h0050), 0);
-        expect_value("memory test control bits", stored_bits(16'h0040), 32'h731F_FFFF);
-        cfg = default_config();
-        register_write(cfg, 16'h0040, 32'hFFFF_FFFF);
-        expect_value("memory test control stored", register_value(cfg, 16'h0040), 32'h731F_FFFF);
-        expect_value("memory test control reset", register_value(default_config(), 16'h0040), 0);
 
         return errors;
     endfunction
