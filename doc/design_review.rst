@@ -780,7 +780,7 @@ under ``runs/`` by their title.
        status in both cases.
      - medium
      - The self-check inverts the expected word of one SRAM or all, at one
-       address or all, in one bit or all, in one background or both; the
+       address or all, in one element or all, in one background or both; the
        status keeps the first fail's SRAM, address, element, background and
        failing bits, and gives the word read.
      - top bench ``test=bist`` (self-check of one SRAM at one address sets
@@ -876,9 +876,13 @@ under ``runs/`` by their title.
      - The plan's broadcast did not carry the self-check's SRAM and bit
        selections to the collars.
      - low
-     - The controller decodes the settings into twelve SRAM selects and a
-       32-bit mask, static during a run and timed as one-cycle paths from
-       its registers (plan).
+     - The controller decodes the settings into twelve SRAM selects,
+       static during a run and timed as one-cycle paths from its registers
+       (plan). A per-bit selection (a 32-bit mask to every collar) was
+       built first and dropped at layout: the record's failing bits come
+       from the collars' compares, so one self-check with the whole word
+       inverted shows every compare bit, and the mask's 64 wires along the
+       column and 768 gates crowded the spine.
      - top timing at sign-off
    * - M10
      - The outcome of a start or a resync that reaches ``clk_tp`` as the

@@ -558,12 +558,11 @@ tester runs it over APB:
    start are none.
 3. Self-check, to see each collar fail before a pass is trusted: write
    ``BIST_CONTROL`` with ``CHECK``, one SRAM (or ``CHECK_ALL_SRAMS``), one
-   address, one bit or all, one element or all, and one background bit.
+   address, one element or all, and one background bit.
    Poll ``BIST_STATUS`` until ``DONE`` (at most 5,636 ``clk_tp`` cycles
    after ``PREADY``) and check that only the chosen SRAMs' flags are set and
    that the record holds the chosen address, element, background and bits.
-   Twelve runs with one SRAM each and all bits, or 32 runs with
-   ``CHECK_ALL_SRAMS`` and one bit each, cover every collar or every bit of
+   Twelve runs with one SRAM each show every collar's flag and every bit of
    the compare.
 4. Test: write ``BIST_CONTROL`` = 0 and poll until ``DONE``. A pass has
    ``FAIL`` and every flag at 0. On a fail, ``BIST_STATUS`` names the

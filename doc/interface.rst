@@ -192,12 +192,11 @@ bits clear at ``rst_tp_n`` and are not changed by ``presetn``.
 address    name                 type  fields                                    reset
 =========  ===================  ====  ========================================  ==========
 0x0040     ``BIST_CONTROL``     RW    0 ``CHECK``; 1 ``CHECK_ALL_SRAMS``;       0x00000000
-                                      2 ``CHECK_ALL_ADDRESSES``;
-                                      3 ``CHECK_ALL_BITS``; 7:4
+                                      2 ``CHECK_ALL_ADDRESSES``; 7:4
                                       ``CHECK_SRAM``; 15:8 ``CHECK_ADDRESS``;
-                                      20:16 ``CHECK_BIT``; 24
-                                      ``CHECK_SOLID``; 25 ``CHECK_CHECKER``;
-                                      30:28 ``CHECK_ELEMENT``
+                                      24 ``CHECK_SOLID``; 25
+                                      ``CHECK_CHECKER``; 30:28
+                                      ``CHECK_ELEMENT``
 0x0044     ``BIST_STATUS``      RO    0 ``BUSY``; 1 ``DONE``; 2 ``FAIL``        0x00000000
                                       (a fail is recorded); 15:4
                                       ``SRAM_FAIL`` (bit 4 + s for SRAM s);

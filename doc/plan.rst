@@ -342,8 +342,8 @@ self-check hit) drive all twelve collars. Each collar registers them on
 arrival, so every broadcast wire is a path of one cycle from a register to
 a register of about 1 mm, and nothing crosses the column in one cycle
 between a broadcast and an SRAM pin. The self-check settings reach the
-collars as twelve SRAM selects and a 32-bit bit mask, decoded from the
-controller's settings register, which changes only at a start. The select
+collars as twelve SRAM selects, decoded into registers of the controller
+at a start. The select
 stands ahead of the macro's pins rather than using the macro's own BIST
 multiplexer, which sits behind them, so that the test covers the
 functional pins and their hold cells (review row B3). Under ``scan_mode``
@@ -367,12 +367,9 @@ stable word. At the trial placement a priority among the collars (only
 the lowest-numbered failing collar sending its bits) put a chain of
 about 1.6 mm of fail bits and 1 mm of OR into one cycle and missed setup by
 0.6 ns at global route; without it, the path is the compare (read data
-register and the collar's expected pattern and mask), an AND with the fail
-register, and the OR of twelve over up to 1 mm to the controller (review
+register and the collar's expected pattern), and the OR of twelve over up to 1 mm to the controller (review
 row M1). When several SRAMs fail in one read, the record names the
-lowest-numbered and its failing bits are the OR of their differences. The
-mask has one register for each half of the column, so that no mask wire
-runs the whole column.
+lowest-numbered and its failing bits are the OR of their differences.
 The start strobe from the configuration block is registered once more in
 the controller before it fans out to about 120 registers, and the reads
 use one strobe per register, so that the controller needs no copy of the
@@ -389,8 +386,9 @@ they are, since the select is ahead of them. The read data register's gate
 enable gains an OR with the collar's registered read, which is a register
 next to the gate. The compare path (read data register, 32 XOR, an OR of
 32 into the fail register) stays inside the collar; the record path (the
-difference AND the fail bit, OR of twelve, up to 1 mm, into the controller)
-is a one-cycle path from registers.
+collars' differences, OR of twelve, up to 1 mm, into the controller) is a
+one-cycle path from registers. Every collar compares in the same cycle, so
+a collar that passed sends zeros and needs no AND with its fail bit.
 
 Clock gates. The collars' registers are behind one gate per collar, open
 while the broadcast busy or the collar's own busy is set; the controller's

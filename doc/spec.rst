@@ -590,22 +590,23 @@ Self-check
 ----------
 
 The start write also sets the self-check. With ``CHECK`` set, the collar
-inverts bits of the word that it expects, for the SRAMs, addresses, bits,
-elements and backgrounds that the start write selects: one SRAM
-(``CHECK_SRAM``) or all (``CHECK_ALL_SRAMS``), one address
-(``CHECK_ADDRESS``) or all (``CHECK_ALL_ADDRESSES``), one bit
-(``CHECK_BIT``) or all 32 (``CHECK_ALL_BITS``), one element
-(``CHECK_ELEMENT`` 1 to 5) or all (``CHECK_ELEMENT`` 0), and the solid
-background (``CHECK_SOLID``), the checkerboard background
-(``CHECK_CHECKER``) or both. Every read that matches the selection then
-fails on a good memory, in the selected bits only. A ``CHECK_SRAM`` value
+inverts the word that it expects, for the SRAMs, addresses, elements and
+backgrounds that the start write selects: one SRAM (``CHECK_SRAM``) or all
+(``CHECK_ALL_SRAMS``), one address (``CHECK_ADDRESS``) or all
+(``CHECK_ALL_ADDRESSES``), one element (``CHECK_ELEMENT`` 1 to 5) or all
+(``CHECK_ELEMENT`` 0), and the solid background (``CHECK_SOLID``), the
+checkerboard background (``CHECK_CHECKER``) or both. Every read that
+matches the selection then fails on a good memory in all 32 bits. A
+``CHECK_SRAM`` value
 of 12 to 15 selects no SRAM unless ``CHECK_ALL_SRAMS`` is set, a
 ``CHECK_ELEMENT`` of 6 or 7 selects no element, and with neither
 background bit set no read is inverted.
 
-On a good memory the self-check therefore makes each collar's compare fail
-in any chosen bit, each fail flag rise alone, and the record take every
-value of its SRAM, address, element, background and failing-bits fields.
+On a good memory the self-check therefore makes every bit of a collar's
+compare fail, each fail flag rise alone, and the record take every value
+of its SRAM, address, element and background fields. The failing bits
+come from the collar's compare, so a record of 0xFFFFFFFF shows each bit
+of the recorded collar's compare (a compare bit stuck at 0 reads 0 there).
 It cannot make two collars fail in one read with different bits, so the
 choice of the lowest-numbered SRAM among several is seen only with a real
 fault (or a fault in a simulation model) in one SRAM and the self-check in

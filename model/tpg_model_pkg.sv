@@ -111,7 +111,7 @@ package tpg_model_pkg;
         case (addr)
             ADDR_CONTROL: return 32'h0000_0FFF;
             ADDR_FINISH:  return 32'h0000_FFFF;
-            ADDR_BIST_CONTROL: return 32'h731F_FFFF;
+            ADDR_BIST_CONTROL: return 32'h7300_FFF7;
             default:      return 32'h0;
         endcase
     endfunction

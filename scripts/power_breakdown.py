@@ -136,6 +136,8 @@ def tile_port_unit(port):
 
 def top_unit(name):
     """Unit of a top register, clock gate or macro, from its name."""
+    if ".u_collar." in name or name.startswith("u_align.u_bist."):
+        return "memory test"
     if name.startswith("u_align.g_link"):
         if ".u_sram" in name:
             return "link SRAM macros"

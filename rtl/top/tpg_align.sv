@@ -54,8 +54,6 @@ module tpg_align (
     logic [1:0]  compare_pattern;
     logic        compare_check;
     logic [11:0] check_sram;
-    logic [31:0] check_mask_north;
-    logic [31:0] check_mask_south;
     logic [11:0] fail_now;
     logic [31:0] fail_bits [12];
     logic [31:0] fail_bits_any;
@@ -102,7 +100,6 @@ module tpg_align (
             .test_expect     (compare_pattern),
             .test_check      (compare_check),
             .test_check_sram (check_sram[i]),
-            .test_check_mask (i < 6 ? check_mask_north : check_mask_south),
             .test_fail       (fail_now[i]),
             .test_fail_bits  (fail_bits[i]),
             .reach       (reach[i]),
@@ -163,8 +160,6 @@ module tpg_align (
         .compare_pattern(compare_pattern),
         .compare_check  (compare_check),
         .check_sram     (check_sram),
-        .check_mask_north(check_mask_north),
-        .check_mask_south(check_mask_south),
         .fail_now       (fail_now),
         .fail_bits      (fail_bits_any)
     );

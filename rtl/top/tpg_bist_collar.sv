@@ -16,7 +16,6 @@ module tpg_bist_collar (
     input  logic [1:0]  compare_pattern,
     input  logic        compare_check,
     input  logic        check_sram,
-    input  logic [31:0] check_mask,
     input  logic [31:0] read_word,
     output logic        select,
     output logic        sram_write,
@@ -90,7 +89,7 @@ module tpg_bist_collar (
 
     // The register enters the compare through an AND, so that its functional words switch no XOR at idle.
     assign compare_open  = compare_now | compare_after;
-    assign expected      = {16{expect_pattern}} ^ (check_mask & {32{expect_check & check_sram}});
+    assign expected      = {16{expect_pattern ^ {2{expect_check & check_sram}}}};
     assign compared_word = read_word & {32{compare_open}};
     assign difference    = compared_word ^ expected;
     // Every collar compares in the same cycle, so a collar that passed sends zeros with the failing

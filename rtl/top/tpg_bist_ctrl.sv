@@ -21,13 +21,11 @@ module tpg_bist_ctrl (
     output logic [1:0]   compare_pattern,
     output logic         compare_check,
     output logic [11:0]  check_sram,
-    output logic [31:0]  check_mask_north,
-    output logic [31:0]  check_mask_south,
     input  logic [11:0]  fail_now,
     input  logic [31:0]  fail_bits
 );
 
-    localparam logic [30:0] SETTINGS_BITS = 31'h731F_FFFF;
+    localparam logic [30:0] SETTINGS_BITS = 31'h7300_FFF7;
 
     logic        begin_run;
     logic        run_clock;
@@ -91,8 +89,8 @@ module tpg_bist_ctrl (
     end
 
     // settings
-    // The SRAM selects and the bit mask of the self-check are decoded into registers at the start, since
-    // they reach every collar's compare along the column; the mask has one copy for each half of it.
+    // The SRAM selects of the self-check are decoded into registers at the start, since they reach every
+    // collar's compare along the column.
     tpg_clock_gate u_settings_gate (
         .clk        (clk),
         .enable     (begin_run),
@@ -102,14 +100,10 @@ module tpg_bist_ctrl (
 
     always_ff @(posedge settings_clock or negedge rst_n) begin
         if (!rst_n) begin
-            control          <= '0;
-            check_mask_north <= '0;
-            check_mask_south <= '0;
-            check_sram       <= '0;
+            control    <= '0;
+            check_sram <= '0;
         end else begin
-            control          <= settings & SETTINGS_BITS;
-            check_mask_north <= settings[3] ? 32'hFFFF_FFFF : 32'd1 << settings[20:16];
-            check_mask_south <= settings[3] ? 32'hFFFF_FFFF : 32'd1 << settings[20:16];
+            control    <= settings & SETTINGS_BITS;
             for (int s = 0; s < 12; s++) begin
                 check_sram[s] <= settings[0] & (settings[1] | (settings[7:4] == 4'(s)));
             end
@@ -289,7 +283,7 @@ module tpg_bist_ctrl (
                           & ((control[30:28] == 3'd0) | (control[30:28] == first_element));
     assign first_expected = (first_background ? {16{first_parity ^ first_value, ~first_parity ^ first_value}}
                                               : {32{first_value}})
-                          ^ (check_mask_north & {32{first_checked}});
+                          ^ {32{first_checked}};
     assign first_word     = recorded ? first_bits ^ first_expected : 32'd0;
 
     // register read

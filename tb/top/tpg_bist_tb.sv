@@ -18,10 +18,9 @@ module tpg_bist_tb;
     localparam logic [31:0] CHECK               = 32'h0000_0001;
     localparam logic [31:0] CHECK_ALL_SRAMS     = 32'h0000_0002;
     localparam logic [31:0] CHECK_ALL_ADDRESSES = 32'h0000_0004;
-    localparam logic [31:0] CHECK_ALL_BITS      = 32'h0000_0008;
     localparam logic [31:0] CHECK_SOLID         = 32'h0100_0000;
     localparam logic [31:0] CHECK_CHECKER       = 32'h0200_0000;
-    localparam logic [31:0] CONTROL_BITS        = 32'h731F_FFFF;
+    localparam logic [31:0] CONTROL_BITS        = 32'h7300_FFF7;
 
     // BIST_STATUS fields
     localparam logic [31:0] BUSY = 32'h0000_0001;
@@ -365,7 +364,7 @@ module tpg_bist_tb;
         background_hit = background == 0 ? control[24] : control[25];
         if (!(sram_hit && address_hit && element_hit && background_hit))
             return '0;
-        return control[3] ? 32'hFFFF_FFFF : 32'h1 << control[20:16];
+        return 32'hFFFF_FFFF;
     endfunction
 
     scheduled_t schedule [$];
@@ -691,7 +690,7 @@ module tpg_bist_tb;
         realtime     reset_at;
         logic [31:0] status;
         logic [31:0] first = CHECK | 32'h0000_3A50 | CHECK_SOLID;
-        logic [31:0] second = CHECK | (32'd3 << 4) | CHECK_ALL_ADDRESSES | CHECK_ALL_BITS | CHECK_SOLID;
+        logic [31:0] second = CHECK | (32'd3 << 4) | CHECK_ALL_ADDRESSES | CHECK_SOLID;
 
         if (only_case != "" && only_case != "rules")
             return;
@@ -841,7 +840,7 @@ module tpg_bist_tb;
     endtask
 
     task automatic case_start_presetn();
-        logic [31:0] control = CHECK | (32'd10 << 4) | (32'd200 << 8) | (32'd13 << 16) | CHECK_CHECKER;
+        logic [31:0] control = CHECK | (32'd10 << 4) | (32'd200 << 8) | CHECK_CHECKER;
 
         if (only_case != "" && only_case != "start_presetn")
             return;
@@ -969,9 +968,9 @@ module tpg_bist_tb;
 
         // Self-check on a good memory
         run_case("self_check_one", no_fault(), 1,
-                 CHECK | 32'h0000_9C70 | (32'd22 << 16) | CHECK_CHECKER | (32'd3 << 28) | 32'h8000_0000);
+                 CHECK | 32'h0000_9C70 | CHECK_CHECKER | (32'd3 << 28) | 32'h8000_0000);
         run_case("self_check_all", no_fault(), 1,
-                 CHECK | CHECK_ALL_SRAMS | CHECK_ALL_ADDRESSES | CHECK_ALL_BITS | CHECK_SOLID | CHECK_CHECKER);
+                 CHECK | CHECK_ALL_SRAMS | CHECK_ALL_ADDRESSES | CHECK_SOLID | CHECK_CHECKER);
         run_case("self_check_no_sram", no_fault(), 0, CHECK | 32'h0000_00D0 | CHECK_ALL_ADDRESSES | CHECK_SOLID);
         run_case("self_check_no_element", no_fault(), 0,
                  CHECK | CHECK_ALL_SRAMS | CHECK_ALL_ADDRESSES | CHECK_SOLID | CHECK_CHECKER | (32'd6 << 28));
@@ -980,9 +979,9 @@ module tpg_bist_tb;
         // A fault and a self-check in two SRAMs: the lower one names a shared read's record, whose failing bits
         // are the OR of both differences, and a flag stays set while only the other SRAM fails later
         run_case("two_srams_same_read", cell_fault(FAULT_STUCK, 6, 77, 13, 1), 1,
-                 CHECK | (32'd2 << 4) | (32'd77 << 8) | (32'd4 << 16) | CHECK_SOLID);
+                 CHECK | (32'd2 << 4) | (32'd77 << 8) | CHECK_SOLID);
         run_case("two_srams_later_read", cell_fault(FAULT_STUCK, 9, 0, 5, 0), 1,
-                 CHECK | (32'd4 << 4) | (32'd255 << 8) | CHECK_ALL_BITS | CHECK_CHECKER);
+                 CHECK | (32'd4 << 4) | (32'd255 << 8) | CHECK_CHECKER);
 
         case_rules();
         case_start_presetn();
