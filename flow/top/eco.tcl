@@ -49,6 +49,7 @@ foreach round {1 2} {
     source flow/top/port_loads.tcl
     set port_loads [hold_port_loads]
     set port_cells [lock_port_diodes]
+    set_max_transition $eco(max_slew) [current_design]
     repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) \
         -max_wire_length $repair(max_wire_length)
     source flow/top/repeaters.tcl

@@ -92,13 +92,13 @@ set floorplan(strip_cells) [setting TOP_STRIP_CELLS {u_align.g_link?*.u_link.g_i
 # spine and the east strip keeps 470 um (record "Release 1.5"). The channels between tiles are three rows, so
 # that the stack of four tiles fits the SRAM column's height.
 set tiles(count) 4
-set tiles(spine) [setting TOP_SPINE 190.0]
+set tiles(spine) 190.0
 set tiles(channel) 11.34
 
 # Floorplan: memory test controller
-# The controller's region stands at the middle of the spine (test_controller.tcl); at the spine's width it
-# holds the controller's registers and their input logic at about 60%.
-set floorplan(test_controller_height) [setting TOP_TEST_CONTROLLER_HEIGHT 260.0]
+# The controller's region stands in the east half of the spine at the middle of its height
+# (test_controller.tcl), 91 x 400 um for about 700 cells of its registers and their input logic.
+set floorplan(test_controller_height) 400.0
 
 # Floorplan: halo around every macro
 set floorplan(halo) 4.0
@@ -230,10 +230,16 @@ set route(layers) {Metal2 Metal5}
 set eco(rc_slow) 1.12
 set eco(rc_fast) 0.88
 # Setup is repaired here with a margin, because the fill that follows this stage cost the worst path
-# 0.06 to 0.09 ns on extracted wires.
-set eco(setup_margin) 0.15
+# 0.06 to 0.09 ns on extracted wires (0.04 to 0.10 ns with the memory test). With the memory test the ECO
+# ended near 0 ns at a margin of 0.15 ns, and the kept layout was repaired with 0.3 ns.
+set eco(setup_margin) 0.3
 set eco(slew_margin) 10
 set eco(cap_margin) 10
+# The Liberty's slew limit is about 2.5 ns, and a read data register's output into the memory test's compare,
+# 700 um away, kept a 2.1 ns slew that cost 1.9 ns in one gate and missed setup after fill. The ECO's repair
+# holds every net to 2.0 ns (1.5 ns added so many buffers that other paths got slower); the sign-off keeps the
+# Liberty's limit.
+set eco(max_slew) 2.0
 # A wire of 0.21 pF from an inv_8 into an SRAM data pin kept a 0.67 ns slew against the pin's 0.595 ns, and
 # cutting every wire over 400 um took 2,518 buffers and broke global routing, so only an SRAM input over
 # its limit gets a buffer half way along its wire.

@@ -1,10 +1,13 @@
 # Memory test controller in the spine
 # The controller broadcasts to the twelve collars along the SRAM column and collects their fail bits, so it
 # is held at the middle of the spine. Placed freely, it went beside the configuration block in the east strip,
-# and its broadcast and the record's OR crossed the die (record "Release 1.5").
+# and its broadcast and the record's OR crossed the die. A region across the whole spine kept the read
+# controller's column-wide logic and the read data from the spine's middle, and setup missed after fill; the
+# region takes the spine's east half only (record "Release 1.5").
 set controller [odb::dbRegion_create $block test_controller]
-set controller_x0 [expr {$sram_x + $sram_width + $floorplan(halo)}]
+set spine_x0 [expr {$sram_x + $sram_width + $floorplan(halo)}]
 set controller_x1 [expr {$tile_x - $floorplan(halo)}]
+set controller_x0 [expr {($spine_x0 + $controller_x1) / 2}]
 set controller_y0 [expr {$margin_y + $core_height / 2 - $floorplan(test_controller_height) / 2}]
 set controller_y1 [expr {$controller_y0 + $floorplan(test_controller_height)}]
 odb::dbBox_create $controller [ord::microns_to_dbu $controller_x0] [ord::microns_to_dbu $controller_y0] \
