@@ -207,10 +207,13 @@ set repair(hold_margin) 0.1
 # Hold into the SRAMs came out 0.09 ns worse at sign-off than on the flow's wires, and into the registers
 # behind the input ports 0.08 ns worse, so their clock pins carry more hold uncertainty while hold is
 # repaired. At the ports 0.05 ns more took about 950 more delay cells, and 0.1 ns more took 4,200. Flat
-# timing counts the ports' delays from the mean arrival over the tiles' registers too, which is earlier,
-# and read -0.04 ns at the link inputs of the filled layout with 0.1 ns, so the ports take 0.15 ns.
+# timing counts the ports' delays from the mean arrival over the tiles' registers too, which was earlier,
+# and read -0.04 ns at the link inputs of release 1.4's filled layout with 0.1 ns, so the ports took
+# 0.15 ns. On the memory test's layouts flat timing read +0.66 ns of hold and -0.087 ns of setup at the link
+# inputs, where the 0.15 ns had put a delay cell of 0.66 ns, so the ports take 0.05 ns (record "Release
+# 1.5").
 set repair(sram_hold_uncertainty) 0.15
-set repair(port_hold_uncertainty) 0.15
+set repair(port_hold_uncertainty) 0.05
 
 # Antennas
 # The margin leaves room for the wires that detailed routing adds.
@@ -246,9 +249,10 @@ set eco(max_slew) 2.0
 set eco(sram_buffer) sg13g2_buf_8
 set eco(hold_margin) 0.03
 # With 0.15 ns at the ports flat timing still read -0.000 ns at one link's inputs, and 0.2 ns in every stage
-# took so many delay cells that the ECO's routing broke the link strip (setup -1.94 ns). The ECO alone
-# repairs the ports with 0.2 ns, which touches only the few paths still short.
-set eco(port_hold_uncertainty) 0.2
+# took so many delay cells that the ECO's routing broke the link strip (setup -1.94 ns), so release 1.4's ECO
+# repaired the ports with 0.2 ns. On the memory test's layouts flat timing read +0.66 ns of hold at the
+# ports and -0.087 ns of setup at three link inputs that carried delay cells, so the ECO uses 0.1 ns.
+set eco(port_hold_uncertainty) 0.1
 
 # Fill
 # Plain fill only, since the kit's decap cells can break M1.b.
