@@ -91,11 +91,13 @@ foreach round {1 2} {
 }
 set port_cells [lock_port_diodes]
 
-# Long wires into SRAM inputs
+# Long wires into SRAM inputs and other pins over their slew limit
 # Sizing a driver does not cut a long wire's own RC, and an SRAM data pin allows only 0.595 ns of slew. Which
 # wires end over the limit is known only once they are routed, so after the round an SRAM input over its limit
-# gets a buffer half way along its wire, and the changed nets are routed again.
-proc buffer_sram_wires {} {
+# gets a buffer half way along its wire, and the changed nets are routed again. A gate's input over the
+# Liberty's limit gets the same: with the memory test an o21ai_1 in the spine drove 375 um into a buffer in a
+# pair channel at a slew of 3.4 ns after both rounds (record "Release 1.5").
+proc buffer_long_wires {} {
     global reports sram_cell eco
     set block [ord::get_db_block]
     set slew_report $reports/5_eco_sram_slew.rpt
@@ -108,10 +110,13 @@ proc buffer_sram_wires {} {
             continue
         }
         set inst [$block findInst [string map {[ \[ ] \]} $instance_name]]
-        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $sram_cell} {
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $sram_cell} {
             continue
         }
         set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
         set box [$iterm getBBox]
         lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] x y
         set middle [list [expr {($x + ([$box xMin] + [$box xMax]) / 2) / 2.0 / $dbu}] \
@@ -127,8 +132,8 @@ proc buffer_sram_wires {} {
 
 set before [net_pins]
 global_route -start_incremental
-set sram_buffers [buffer_sram_wires]
-puts "ECO: $sram_buffers buffers on long wires into SRAM inputs"
+set sram_buffers [buffer_long_wires]
+puts "ECO: $sram_buffers buffers on long wires into SRAM inputs and other pins over their slew limit"
 if {$sram_buffers} {
     detailed_placement
     check_placement
