@@ -13,6 +13,7 @@ tpg_tile,setup_slack_ns,0.485706
 tpg_tile,synth_cells,20505
 tpg_tile,timed_endpoints,27800
 tpg_tile,wire_length_um,1.46444e+06
+tpg_top,bench_bist_cycles,5658
 tpg_top,bench_frame_cycles,4
 tpg_top,bench_idle_end_ns,20738
 tpg_top,bench_idle_start_ns,4740
@@ -23,16 +24,16 @@ tpg_top,bench_partial_end_ns,79172
 tpg_top,bench_partial_start_ns,63174
 tpg_top,bench_workload_end_ns,90371
 tpg_top,bench_workload_start_ns,63707
-tpg_top,cell_area_um2,807524
+tpg_top,cell_area_um2,857654
 tpg_top,core_area_um2,5.59e+06
 tpg_top,die_area_um2,5.69509e+06
-tpg_top,excepted_endpoints,15476
-tpg_top,exceptions,20
-tpg_top,hold_slack_ns,0.112021
+tpg_top,excepted_endpoints,31024
+tpg_top,exceptions,32
+tpg_top,hold_slack_ns,0.094643
 tpg_top,max_delays_ns,6.666
 tpg_top,period_ns,6.666
-tpg_top,power_mw,89.1882
-tpg_top,setup_slack_ns,0.336616
-tpg_top,synth_cells,32275
-tpg_top,timed_endpoints,36694
-tpg_top,wire_length_um,4.0125e+06
+tpg_top,power_mw,89.7069
+tpg_top,setup_slack_ns,0.296477
+tpg_top,synth_cells,34879
+tpg_top,timed_endpoints,59057
+tpg_top,wire_length_um,4.33448e+06
