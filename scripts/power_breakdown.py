@@ -346,6 +346,7 @@ def main():
     by_unit = {}
     by_kind = {}
     by_both = {}
+    cells_by_unit = collections.Counter()
     unmatched = 0
     for entry in arguments.power:
         workload, path = entry.split("=", 1)
@@ -369,6 +370,8 @@ def main():
                 label = ("tile: " if level is tile else "top: ") + unit
                 units[label] += power * share
                 both[(label, kind)] += power * share
+                if workload == workloads[0]:
+                    cells_by_unit[label] += share
         by_unit[workload] = units
         by_kind[workload] = kinds
         by_both[workload] = both
@@ -397,6 +400,12 @@ def main():
     pairs = sorted({pair for w in workloads for pair in by_both[w]})
     labelled = {w: {f"{u} / {k}": v for (u, k), v in by_both[w].items()} for w in workloads}
     table("Power by unit and kind, mW", [f"{u} / {k}" for u, k in pairs], labelled)
+
+    print("Cells by unit (a cell that serves several units is shared out; four tiles summed)")
+    for unit in all_units:
+        print(f"{unit:<44}{cells_by_unit[unit]:>10.1f}")
+    print(f"{'total':<44}{sum(cells_by_unit.values()):>10.1f}")
+    print()
 
     # Cells whose output reaches nothing
     dead = []
