@@ -933,3 +933,19 @@ under ``runs/`` by their title.
        SRAMs and the controller in the west strip; the buses run in the
        spine, which is widened for them (plan, record "Release 1.5").
      - top global route
+   * - M16
+     - Found by the sign-off's mutants on the memory test RTL (the team
+       build's run). Two new mutants survived the top bench: bit 6 of link
+       9's failing bits stuck at 1 on its way into the record, which the
+       bench's whole-word self-check cannot show, and the collar select of
+       link 1 without its reset. The three survivors of release 1.4 (rows
+       K15) survived again.
+     - low
+     - The first is a planted fault of the directed bench, which catches
+       it with every single-bit fault. The second changes nothing that a
+       port or an SRAM sees: the register reloads at the first collar
+       clock after reset, and until then the test's enables are low. The
+       four-state check passed with it as well, so no test of the project
+       reaches it; it stays a listed survivor. The bars are met (27 of 30
+       and 18 of 20).
+     - ``make bist-faults`` (``bist_mutant_record_bit``); sign-off mutants

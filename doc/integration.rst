@@ -166,16 +166,19 @@ or east edge.
 
 The macro's static drop budget is 2.5% per rail from its pins, shared as
 1.0% in the top's grid and 1.5% in a tile's. The sign-off runs on the final
-layouts measured 0.189% (``VDD``) and 0.140% (``VSS``) at the top and
+layouts measured 0.132% (``VDD``) and 0.178% (``VSS``) at the top and
 0.071% (``VDD``) and 0.066% (``VSS``) in the tile, with every pin shape
 held at the ideal supply. The chip should therefore land on every strap at
 many points, and its own drop down to the pins comes on top of the
 macro's.
 
-Under full load the macro draws about 264 mW at the typical corner:
-154.9 mW in cells and clock tree (36.0 mW of it in the tree) and 109.6 mW
+Under full load the macro draws about 266 mW at the typical corner:
+156.0 mW in cells and clock tree (35.4 mW of it in the tree) and 109.6 mW
 in the twelve SRAMs. With the links running and no hits (bench
-``test=idle``) the cells draw 23.1 mW and the SRAMs 107.1 mW. These
+``test=idle``) the cells draw 23.2 mW and the SRAMs 107.1 mW. The memory
+test, idle in every workload, takes 0.39 mW of it at idle and 0.78 mW at
+full load (its gates' clock pins and the tree to them, and the buffers
+beside its compares). These
 figures take the activity of every net from a simulation of the routed
 netlists (the top and its four tiles, flat, with scan, clock trees and
 repair buffers) under the top testbench, over the window that the bench
@@ -190,19 +193,19 @@ internal power tables of the SRAM's Liberty at the activity of each run.
 The cooling budget should take the worst corner. ``make power-corners``
 repeats the estimate with the slow and fast cell and SRAM views, on the
 extraction times 1.12 (slow) and 0.88 (fast), with the same activity. On
-the release 1.4 layouts, in mW (cells and clock tree; SRAMs apart):
+the release 1.5 layouts, in mW (cells and clock tree; SRAMs apart):
 
 ==========  ======  ========  =====  ========================  ==========  ==========
 corner      full    partial   idle   SRAMs (full, partial,     partial of  idle of
                                      idle)                     full        full
 ==========  ======  ========  =====  ========================  ==========  ==========
-slow        130.3   56.7      19.5   91.9, 90.9, 90.0          43.5%       15.0%
-typical     154.9   67.3      23.1   109.6, 108.2, 107.1       43.4%       14.9%
-fast        186.4   80.6      27.5   140.6, 137.8, 135.6       43.2%       14.8%
+slow        131.3   57.2      19.6   91.9, 90.9, 90.0          43.5%       15.0%
+typical     156.0   67.7      23.2   109.6, 108.2, 107.1       43.4%       14.9%
+fast        187.6   81.0      27.6   140.6, 137.8, 135.6       43.2%       14.7%
 ==========  ======  ========  =====  ========================  ==========  ==========
 
-The fast corner, at 1.32 V, gives the most: about 327 mW for the macro
-at full load, and about 355 mW if the four tiles glitch as the measured
+The fast corner, at 1.32 V, gives the most: about 328 mW for the macro
+at full load, and about 356 mW if the four tiles glitch as the measured
 one does at the typical corner (22% in the lanes). Both ratio limits of
 the specification hold at every corner (idle 16%, 25% occupancy 45%);
 idle is over this project's target of 14% (open items). Since release
@@ -221,9 +224,9 @@ and lowers both ratios:
 corner      full    partial   idle   partial of  idle of
                                      full        full
 ==========  ======  ========  =====  ==========  ==========
-slow        226.9   78.5      22.8   34.6%       10.1%
-typical     267.7   92.6      27.0   34.6%       10.1%
-fast        324.7   111.6     32.1   34.4%       9.9%
+slow        227.5   78.6      22.6   34.6%       9.9%
+typical     268.4   92.8      26.7   34.6%       10.0%
+fast        325.3   111.7     31.8   34.3%       9.8%
 ==========  ======  ========  =====  ==========  ==========
 
 Clocks and resets
@@ -443,9 +446,9 @@ chains      clock     flops                 ports
 ==========  ========  ====================  ====================================
 0 to 15     clk_tp    1,117 each            tile ``t`` chain ``c`` on
                                             ``scan_in[4t+c]``, ``scan_out[4t+c]``
-16 to 19    clk_tp    1,389, 1,390, 1,389,  ``scan_in[19:16]``, ``scan_out[19:16]``
-                      1,390 (release 1.4)
-20          pclk      102 (release 1.4)     ``scan_in[20]``, ``scan_out[20]``
+16 to 19    clk_tp    1,508, 1,509, 1,509,  ``scan_in[19:16]``, ``scan_out[19:16]``
+                      1,509 (release 1.5)
+20          pclk      102 (release 1.5)     ``scan_in[20]``, ``scan_out[20]``
 ==========  ========  ====================  ====================================
 
 No chain mixes clocks, so there is no lockup latch, and no chain ends on a
@@ -497,15 +500,16 @@ nothing while ``scan_en`` is 0 and are bounded as in ``func``. The Liberty
 views cover ``func`` only, so a chip run that times capture uses the
 netlist, the SPEF and the capture SDC.
 
-On the release 1.4 layouts the capture mode meets timing with these
-margins (record "Capture mode"):
+On the release 1.5 layouts the capture mode meets timing with these
+margins (record "Release 1.5"; the release 1.4 layouts in record "Capture
+mode"):
 
 ========================  ===========  ===========  =========================
 run                       setup, slow  hold, fast   reset ports, slow
 ========================  ===========  ===========  =========================
-sign-off timing           +0.337 ns    +0.138 ns    +1.037 ns (recovery)
-flat timing               +0.110 ns    +0.082 ns    +0.127 ns (into the tiles)
-hand-off read-back        +0.110 ns    +0.116 ns    \-
+sign-off timing           +0.296 ns    +0.095 ns    +1.683 ns (recovery)
+flat timing               +0.028 ns    +0.036 ns    +1.853 ns (into the tiles)
+hand-off read-back        +0.028 ns    +0.065 ns    \-
 ========================  ===========  ===========  =========================
 
 The sign-off times the tiles by their Liberty views, while the flat timing
@@ -665,6 +669,12 @@ Open items
   with corner rules, and crosstalk is not analysed.
 * No test patterns or fault coverage have been produced for the capture
   mode, and no capture cycle has been simulated.
+* The memory test covers the SRAMs through their functional pins; it does
+  not target data retention, an enable stuck active, or coupling between
+  bits of equal parity in one word (specification, Memory test, Faults
+  detected), and the selects' functional inputs are tested by traffic
+  only. A run has been simulated in RTL and at gate level (the sign-off's
+  gate simulation), not on silicon timing.
 * The top's routine sign-off leaves the kit's extra DRC decks out; they were
   run once on each release's filled GDS (records "Release 1.1" and
   "Release 1.2").

@@ -378,11 +378,10 @@ address.
 Budget at the slow corner. The select adds one mux, about 0.25 ns, to the
 write address and data paths (from the link's write count and holding
 registers) and to the read address path (from the read controller's
-address register across the column). Those paths end at SRAM input pins
-whose setup window is short against the clock-to-output of the read path;
-release 1.4's routed top met setup on them with more than 1 ns (record
-"Release 1.5" gives the figures before and after). The hold cells stay as
-they are, since the select is ahead of them. The read data register's gate
+address register across the column). Flat timing with fill put the paths
+into the SRAMs at +0.247 ns in release 1.4 and +0.127 ns with the selects
+(the write enable now the worst, through its OR; record "Release 1.5").
+The hold cells stay as they are, since the select is ahead of them. The read data register's gate
 enable gains an OR with the collar's registered read, which is a register
 next to the gate. The compare path (read data register, 32 XOR, an OR of
 32 into the fail register) stays inside the collar; the record path (the
@@ -398,12 +397,16 @@ compares are isolated while idle: the read data register enters the XOR
 through an AND with the collar's compare window, so its functional words
 switch no XOR.
 
-Area. About 2,300 cells at synthesis: 600 selects, about 240 collar flops
-and 170 controller flops, 384 XOR and 384 AND for the compares, the OR
-trees, the March counters and the status mux; about 40,000 um2 after the
-scan swap and the growth from tree and repair (outline rule), 5% of the
-top's cells of release 1.4. The die does not change: the own cells and
-SRAMs grow from 69.6% to about 73% of the core outside the tiles.
+Area. The change adds 2,604 cells and 46,330 um2 at synthesis (576
+selects and 24 enable ORs, 240 collar flops and 229 controller flops, four
+controller clock gates and twelve collar gates, the compares, the OR
+of the failing bits, the March counters and the status mux; ``make
+synth``), 2.8% of the top's synthesis area with its SRAMs. The collars and
+the controller did not fit beside the SRAMs in a spine of 100 um: the
+placer pushed them and link logic across the tiles into the east strip
+and global route failed. The spine is therefore 190 um wide, which moves
+the tiles 90 um east and narrows the east strip to 470 um; the die does
+not change (record "Release 1.5").
 
 Power. Idle and full load move by the collars' and controller's gates'
 clock pins, leakage, and the selects, which switch with the functional

@@ -531,3 +531,18 @@ The record named in the last column holds the paths, causes and fixes.
      - \-
      - \-
      - Capture mode
+   * - top
+     - release 1.5: memory BIST (controller in the spine's east half,
+       collars, selects and enable ORs), spine 190 um, SRAM enable
+       drivers beside their pins, port hold margins 0.05 and 0.1 ns, long
+       wires over the slew limit buffered in the ECO
+     - GDS
+     - -0.18 (global route), +0.09 (ECO), +0.028 with fill; flat +0.028
+       (func and capture)
+     - 0
+     - +0.05 (ECO), +0.065 with fill; flat +0.036
+     - 8,300 tracks on 4,268 edges after repair at global route
+     - 0
+     - simulated: full 155.96 mW, partial 43.4%, idle 14.9% (typical;
+       memory test 0.39 mW at idle)
+     - Release 1.5
