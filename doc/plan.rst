@@ -412,7 +412,10 @@ Power. Idle and full load move by the collars' and controller's gates'
 clock pins, leakage, and the selects, which switch with the functional
 address and data (the data only with hits). Expected at the typical
 corner: under 0.3 mW at idle and about 1 mW at full load, within the
-limits of 0.3 mW and 2 mW that the release gives itself.
+limits of 0.3 mW and 2 mW that the release gives itself. Measured on the
+routed layouts with simulated activity: idle +0.09 mW and full load +1.09
+mW against release 1.4, the memory test's own cells and tree 0.39 mW at
+idle and 0.78 mW at full load (record "Release 1.5").
 
 Capture mode and test protocol
 ------------------------------

@@ -377,7 +377,63 @@ gating-share``).
 Release runs
 ------------
 
-RELEASE_RUNS_PLACEHOLDER
+The layout and the sign-off record of the team build were made at
+734f82d (``signoff run --record``: top SIGNOFF PASS, 30 items, setup
++0.296 ns, hold +0.095 ns; ``runs/signoff.csv`` came in with 2a80f63). A
+clean clone of eca24c7 built both levels (``make synth tile-final
+top-final``, 13 minutes on eight threads beside other runs) with the top's
+GDS bit for bit the team build's of that commit; it was fast-forwarded to
+6c58dd9, whose flow differs only by the ECO's buffering of long wires, and
+``make signoff`` rebuilt the top from the ECO stage and ran the sign-off
+and every own check. Its GDS are the team build's bit for
+bit: top 801be5b11b57, tile d9b2d32d5a84 (release 1.2's; sha256).
+
+* Sign-off: SIGNOFF PASS ``tpg_tile`` (28 items) and ``tpg_top`` (31
+  items, lock, levels, goals and record included), excerpts in
+  ``runs/signoff/tpg_tile.txt`` and ``tpg_top.txt``. Top setup +0.296 ns,
+  hold +0.095 ns in ``func``, the same in ``capture``, +0.677 / +0.095 ns
+  in ``shift``; recovery from the reset ports in capture +1.683 ns; static
+  drop 0.178%; cell area 857,654 um2 (release 1.4: 807,524), 71.4% of the
+  core outside the tiles with the SRAMs; mutants 27 of 30 and 18 of 20;
+  coverage 100% of lines, 99.7% of branches.
+* Own checks, all run (``make -k``, 13.5 minutes after the
+  sign-off; a first pass stopped when the disk filled and was run again):
+  flat timing with fill +0.028 / +0.036 ns in ``func`` and ``capture``,
+  +0.534 / +0.036 ns in ``shift``; clock spread 0.143 / 0.229 ns (slow /
+  fast, bound 0.3); TopMetal2 spacing; the hand-off read-back in fifteen
+  sessions (tile func +0.124 / +0.093 ns, top func and capture +0.028 /
+  +0.065 ns, top shift +0.534 / +0.065 ns) and its planted faults; the LEF
+  antenna figures (480 and 748 pins); scan shift through 4 and 21 chains;
+  the four-state check; the floorplan check; gating share 98.0%; glitch
+  power (``u_tile_0`` lanes 26.24 to 32.09 mW at full load, +22.3%, 0.37 mW
+  at idle either way); the power ratios at three corners by both methods
+  (figures above, the same as the team build's); and every planted fault of
+  these checks. The simulated ratios meet both limits at every corner and
+  the check fails on the 14% idle target at all three, so ``make
+  signoff`` ends with an error, as listed.
+* ``signoff run --release``: SIGNOFF PASS ``tpg_tile`` (28 items with the
+  lock, team build at 6c58dd9) and ``tpg_top`` (31 items with the lock,
+  the die-area goal and the record; team build at a28fbf3, whose design
+  and flow are 6c58dd9's; setup +0.296 ns, hold +0.095 ns; mutants 27 of
+  30 and 18 of 20 with the same five survivors; 30 minutes on four
+  threads), excerpts in
+  ``runs/signoff/*_release.txt``.
+* The kit's extra DRC rules on the top's filled GDS (a build-folder copy
+  of the configuration with ``extra_rules`` set, ``--only drc``, three
+  cores, team build, whose GDS is the release's): pass, 862 KLayout rules
+  and density, no marker, 1,606 s; the tile and the SRAM macros are
+  black boxes in it (the tile passed its own DRC, the macros are the
+  kit's), excerpt in ``runs/signoff/tpg_top_extra_rules.txt``.
+* ``make strict-antenna`` on the same GDS: PASS, no gate on a port net
+  over 150, worst ratio on the die 199.5 (Metal3), 1,446 markers over 150,
+  all inside the tile or off port nets (18 minutes). A survey at 20
+  (``ANTENNA_SURVEY=20``, the verdict script then run with a port-net
+  limit of 20 to name the port nets) puts the worst port net at 43.0,
+  ``link_data[56]`` (Metal2, at its delay cell and diode); the release
+  1.3 survey had 59.4 on ``link_data[245]``.
+* CI (``.ci/run`` from a clean clone with an empty home folder) passed on
+  734f82d in 1,715 s, beside the clean build's sign-off on the same
+  machine.
 
 Not checked
 -----------
