@@ -61,7 +61,8 @@ module tpg_bist_tb;
     real    clk_period_ns  = 6.666;
     real    pclk_period_ns = 20.0;
     real    pclk_phase_ns  = 4.37;
-    real    watchdog_us    = 3000.0;
+    real    pclk_extra_ns  = 0.0;
+    real    watchdog_us    = 5000.0;
     int     errors_shown   = 6;
     string  only_case      = "";
     logic   clk_tp   = 1'b0;
@@ -75,9 +76,16 @@ module tpg_bist_tb;
         forever #(clk_period_ns / 2.0) clk_tp = ~clk_tp;
     end
 
+    // A stretched low phase moves every later edge of pclk
     initial begin
         #(pclk_phase_ns);
-        forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+        forever begin
+            #(pclk_period_ns / 2.0) pclk = ~pclk;
+            if (!pclk && pclk_extra_ns > 0.0) begin
+                #(pclk_extra_ns);
+                pclk_extra_ns = 0.0;
+            end
+        end
     end
 
     always @(posedge clk_tp)
@@ -480,12 +488,13 @@ module tpg_bist_tb;
     endfunction
 
     // SRAM pins against the schedule: every SRAM, every operation, in the same cycles
-    function automatic void check_operations(realtime start_ready, realtime after);
+    function automatic void check_operations(realtime start_ready, realtime after, realtime end_at = -1.0);
         operation_t by_sram [SRAMS][$];
         realtime    origin;
 
         foreach (operations[k])
-            if (operations[k].at > after && operations[k].sram >= 0 && operations[k].sram < SRAMS)
+            if (operations[k].at > after && (end_at < 0.0 || operations[k].at < end_at) &&
+                operations[k].sram >= 0 && operations[k].sram < SRAMS)
                 by_sram[operations[k].sram].push_back(operations[k]);
 
         for (int sram = 0; sram < SRAMS; sram++) begin
@@ -899,6 +908,249 @@ module tpg_bist_tb;
         end_case();
     endtask
 
+    // Requests across the end of a run
+
+    localparam logic [31:0] END_FIRST_CONTROL  = CHECK | (32'd7 << 4) | (32'd44 << 8) | CHECK_CHECKER;
+    localparam logic [31:0] END_SECOND_CONTROL = (32'd2 << 4) | (32'd181 << 8) | CHECK_SOLID | (32'd4 << 28);
+    localparam logic [31:0] END_LINK_ENABLE    = 32'h0000_05A3;
+    localparam int          END_OFFSET_FIRST   = -8;
+    localparam int          END_OFFSET_LAST    = 3;
+
+    // The request rises at the end of the first access cycle and passes two clk_tp flops, so the
+    // clk_tp side decides in the cycle after the second. With the request edge half a cycle from a
+    // clk_tp edge, that cycle starts at the fall of BUSY from offset -2 on.
+    localparam int END_FIRST_SERVED = -2;
+
+    // Lengthens one low phase of pclk so that a rising edge comes at `at`. The bus is idle, and a
+    // longer pclk cycle only gives the handshake more time.
+    task automatic pclk_rise_at(realtime at);
+        realtime lead;
+
+        @(posedge pclk);
+        lead = at - $realtime - pclk_period_ns;
+        count_check();
+        if (lead < 0.0) begin
+            fail($sformatf("pclk edge wanted %.3f ns ago", -lead));
+            return;
+        end
+        pclk_extra_ns = lead - pclk_period_ns * $rtoi(lead / pclk_period_ns);
+        while ($realtime < at - 0.0005)
+            @(posedge pclk);
+        if ($realtime > at + 0.0005)
+            fail($sformatf("pclk rose %.3f ns after the edge wanted", $realtime - at));
+    endtask
+
+    // A write whose request edge, the pclk edge that ends its first access cycle, comes `offset` and a
+    // half clk_tp cycles after `fall`
+    task automatic write_at_offset(input realtime fall, input int offset, input logic [15:0] addr,
+                                   input logic [31:0] data, output bit error, output realtime setup,
+                                   output realtime ready_at);
+        logic [31:0] rdata;
+
+        pclk_rise_at(fall + (offset + 0.5) * clk_period_ns - 4 * pclk_period_ns);
+        apb_access(1, addr, data, WAITS_GLOBAL, rdata, error, ready_at);
+        setup = setup_at;
+    endtask
+
+    // Fresh setup and a self-checked run, up to shortly before its end. BUSY falls 5,633 cycles after the
+    // first SRAM operation, and fall is negative without one.
+    task automatic run_to_end(output outcome_t expected, output realtime start_ready, output realtime after,
+                              output realtime fall);
+        logic [31:0] status;
+
+        fill_seed = case_seed++;
+        fill_generation++;
+        pulse_tp_reset();
+        after = $realtime;
+        check_violations();
+        operations.delete();
+        expected = predict(no_fault(), fill_seed, END_FIRST_CONTROL);
+        fall = -1.0;
+
+        start_run(END_FIRST_CONTROL, start_ready);
+        wait_until(start_ready + 2 * FIRST_OPERATION_EDGE * clk_period_ns);
+        foreach (operations[k])
+            if (operations[k].at > after) begin
+                fall = operations[k].at + (RUN_CYCLES - FIRST_OPERATION_EDGE) * clk_period_ns;
+                break;
+            end
+        count_check();
+        if (fall < 0.0) begin
+            fail("no SRAM operation after the first start");
+            return;
+        end
+
+        wait_until(fall - 100 * clk_period_ns);
+        read_register(ADDR_BIST_STATUS, status);
+        if (status !== status_word(expected, 1))
+            fail($sformatf("status 100 cycles before the end %08h (%s), expected %08h (%s)", status,
+                           describe_status(status), status_word(expected, 1),
+                           describe_status(status_word(expected, 1))));
+    endtask
+
+    function automatic void check_no_operation(realtime after, string label);
+        count_check();
+        foreach (operations[k])
+            if (operations[k].at > after) begin
+                fail($sformatf("%s: SRAM %0d %s of address %0d %.1f cycles after BUSY fell", label,
+                               operations[k].sram, operations[k].write ? "write" : "read", operations[k].address,
+                               (operations[k].at - after) / clk_period_ns));
+                break;
+            end
+    endfunction
+
+    // Outcomes by offset are 1 served, 0 refused and -1 with no run to end. They must change once, from
+    // refused to served, at the offset that the handshake gives.
+    function automatic void check_sweep(string request, int outcomes [$]);
+        int    first_served = END_OFFSET_LAST + 1;
+        int    last_refused = END_OFFSET_FIRST - 1;
+        string line = "";
+
+        foreach (outcomes[index]) begin
+            int offset = END_OFFSET_FIRST + index;
+            if (outcomes[index] == 1 && first_served > END_OFFSET_LAST)
+                first_served = offset;
+            if (outcomes[index] == 0)
+                last_refused = offset;
+            line = {line, outcomes[index] == 1 ? "S" : outcomes[index] == 0 ? "R" : "-"};
+        end
+        $display("figures %s: %s at offsets %0d to %0d: %s", case_names[current], request, END_OFFSET_FIRST,
+                 END_OFFSET_LAST, line);
+
+        count_check();
+        if (first_served > END_OFFSET_LAST)
+            fail($sformatf("no %s served across the end of a run", request));
+        else if (last_refused < END_OFFSET_FIRST)
+            fail($sformatf("no %s refused across the end of a run", request));
+        else if (last_refused > first_served)
+            fail($sformatf("%s served at offset %0d and refused at the later offset %0d", request, first_served,
+                           last_refused));
+        else if (first_served != END_FIRST_SERVED)
+            fail($sformatf("%s first served at offset %0d, the handshake gives %0d", request, first_served,
+                           END_FIRST_SERVED));
+    endfunction
+
+    // A second start swept across the end of a run. A refused one leaves the run's result, and a served
+    // one runs.
+    task automatic case_start_at_run_end();
+        int outcomes [$];
+
+        if (only_case != "" && only_case != "start_at_run_end")
+            return;
+        begin_case("start_at_run_end");
+        fault = no_fault();
+        for (int offset = END_OFFSET_FIRST; offset <= END_OFFSET_LAST; offset++) begin
+            outcome_t    first;
+            outcome_t    second;
+            realtime     first_ready;
+            realtime     after;
+            realtime     fall;
+            realtime     setup;
+            realtime     ready_at;
+            bit          error;
+            logic [31:0] status;
+
+            run_to_end(first, first_ready, after, fall);
+            if (fall < 0.0) begin
+                outcomes.push_back(-1);
+                continue;
+            end
+            write_at_offset(fall, offset, ADDR_BIST_CONTROL, END_SECOND_CONTROL, error, setup, ready_at);
+            outcomes.push_back(error ? 0 : 1);
+            $display("figures %s: offset %0d, request %.1f cycles from the fall of BUSY, start %s", case_names[current],
+                     offset, offset + 0.5, error ? "refused" : "served");
+
+            if (error) begin
+                check_result(first, END_FIRST_CONTROL);
+                check_no_operation(fall, "after a refused start");
+                check_operations(first_ready, after);
+            end else begin
+                realtime done_at = -1.0;
+
+                second = predict(no_fault(), fill_seed, END_SECOND_CONTROL);
+                read_register(ADDR_BIST_STATUS, status);
+                if (status !== BUSY)
+                    fail($sformatf("status after a served start %08h (%s), expected busy alone", status,
+                                   describe_status(status)));
+                poll_done(second, ready_at, fall);
+                check_result(second, END_SECOND_CONTROL);
+                check_operations(ready_at, fall);
+                check_operations(first_ready, after, fall);
+
+                // DONE against the bounds of the start write at the ports
+                foreach (operations[k])
+                    if (operations[k].at > fall) begin
+                        done_at = operations[k].at + (RUN_CYCLES - FIRST_OPERATION_EDGE) * clk_period_ns;
+                        break;
+                    end
+                count_check();
+                if (done_at >= 0.0 && (done_at < setup + RUN_CYCLES * clk_period_ns - 0.01 ||
+                                       done_at > ready_at + RUN_CYCLES * clk_period_ns + 0.01))
+                    fail($sformatf("DONE due %.1f cycles after the setup phase and %.1f after PREADY of the start",
+                                   (done_at - setup) / clk_period_ns, (done_at - ready_at) / clk_period_ns));
+            end
+            check_violations();
+        end
+        check_sweep("start", outcomes);
+        end_case();
+    endtask
+
+    // A resync swept across the end of a run. A refused one leaves LINK_ENABLE, so a start is taken, and a
+    // served one takes links, so a start is refused.
+    task automatic case_resync_at_run_end();
+        int outcomes [$];
+
+        if (only_case != "" && only_case != "resync_at_run_end")
+            return;
+        begin_case("resync_at_run_end");
+        fault = no_fault();
+        for (int offset = END_OFFSET_FIRST; offset <= END_OFFSET_LAST; offset++) begin
+            outcome_t    first;
+            realtime     first_ready;
+            realtime     after;
+            realtime     fall;
+            realtime     setup;
+            realtime     ready_at;
+            bit          error;
+            logic [31:0] status;
+
+            run_to_end(first, first_ready, after, fall);
+            if (fall < 0.0) begin
+                outcomes.push_back(-1);
+                continue;
+            end
+            write_at_offset(fall, offset, ADDR_CONTROL, RESYNC | END_LINK_ENABLE, error, setup, ready_at);
+            outcomes.push_back(error ? 0 : 1);
+            $display("figures %s: offset %0d, request %.1f cycles from the fall of BUSY, resync %s",
+                     case_names[current], offset, offset + 0.5, error ? "refused" : "served");
+
+            expect_register(ADDR_CONTROL, error ? 32'h0 : END_LINK_ENABLE,
+                            error ? "link enable after a refused resync" : "link enable after a served resync");
+            check_result(first, END_FIRST_CONTROL);
+            check_no_operation(fall, "after the resync");
+            check_operations(first_ready, after);
+
+            write_expect(ADDR_BIST_CONTROL, END_SECOND_CONTROL, !error,
+                         error ? "start after a refused resync" : "start after a served resync", ready_at);
+            read_register(ADDR_BIST_STATUS, status);
+            if (error && status !== BUSY)
+                fail($sformatf("status after a start with no link taken %08h (%s), expected busy alone", status,
+                               describe_status(status)));
+            if (!error) begin
+                if (status !== status_word(first, 0))
+                    fail($sformatf("status after a start refused for the links %08h (%s), expected %08h (%s)",
+                                   status, describe_status(status), status_word(first, 0),
+                                   describe_status(status_word(first, 0))));
+                expect_register(ADDR_BIST_CONTROL, END_FIRST_CONTROL & CONTROL_BITS,
+                                "settings after a start refused for the links");
+                check_no_operation(fall, "after a start refused for the links");
+            end
+            check_violations();
+        end
+        check_sweep("resync", outcomes);
+        end_case();
+    endtask
+
     // Sequence
 
     initial begin
@@ -986,6 +1238,8 @@ module tpg_bist_tb;
         case_rules();
         case_start_presetn();
         case_scan_mode();
+        case_start_at_run_end();
+        case_resync_at_run_end();
         finish_run("");
     end
 
