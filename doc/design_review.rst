@@ -891,8 +891,11 @@ under ``runs/`` by their title.
      - The ``clk_tp`` side decides from ``BUSY`` in the cycle in which it
        takes the access (specification, Memory test, Rules; interface,
        Where requests meet).
-     - not simulated at the boundary cycle; the rule follows from the RTL's
-       decode
+     - ``make bist``, cases ``start_at_run_end`` and ``resync_at_run_end``:
+       the request swept across the fall of ``BUSY`` in whole ``clk_tp``
+       cycles (refused up to 2.5 cycles before, served from 1.5 cycles
+       before, as the handshake gives); planted fault
+       ``bist_start_lost_at_end``
    * - M11
      - At the ports the start edge cannot be seen, and "the status shows
        which" for a withdrawn start holds only during the run.

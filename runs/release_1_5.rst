@@ -452,7 +452,8 @@ Not checked
   window; a run one cycle too long passed the top bench in its author's
   trial.
 * A start or a resync that the ``clk_tp`` side takes in the cycle in which
-  ``BUSY`` falls (review row M10) was not simulated.
+  ``BUSY`` falls (review row M10) was not simulated at the release commit.
+  The directed bench gained it afterwards (merge f9708e6, below).
 * Data retention, an enable stuck active and coupling between bits of
   equal parity in one word are not targeted (specification, Memory test).
 * The 14% idle target (``signoff/pending``): idle is 14.9% at the typical
@@ -465,3 +466,36 @@ Not checked
 * Glitch power at the top, and the full load with every glitch counted
   (``signoff/pending``).
 * A capture cycle and test patterns (integration notes, Open items).
+
+After the release
+-----------------
+
+The directed bench gained two cases for review row M10 (merge f9708e6,
+bench and planted fault only, no design or flow change). Each sets up a
+self-checked run that records a fail, and then writes a second start
+(``start_at_run_end``) or a ``CONTROL`` write with ``RESYNC`` and a new
+``LINK_ENABLE`` (``resync_at_run_end``) with its request edge swept in
+whole ``clk_tp`` cycles across the fall of ``BUSY``. A refused request
+must leave the status, the record and ``LINK_ENABLE`` as they were and
+start no SRAM operation; a served one must run in full and end in the
+specified window, or write ``LINK_ENABLE`` and then refuse a start. The
+outcome must change once, at the offset that the handshake gives.
+
+=========================  =======================  =======================
+request edge vs. the fall  ``start_at_run_end``     ``resync_at_run_end``
+=========================  =======================  =======================
+7.5 to 2.5 cycles before   refused (6 offsets)      refused (6 offsets)
+1.5 before to 3.5 after    served (6 offsets)       served (6 offsets)
+=========================  =======================  =======================
+
+``make bist`` on f9708e6: 48 cases pass in 12.3 s (four threads).
+``make bist-faults``: all ten planted faults caught in 136 s; the new
+one, ``bist_start_lost_at_end`` (the start strobe waits for a registered
+copy of ``BUSY`` while the refusal reads ``BUSY``, so a start at the
+boundary is acknowledged and lost), fails ``start_at_run_end`` alone.
+The cases use a good memory and one pair of settings; ``presetn``,
+``rst_tp_n`` and a ``CONTROL`` write without ``RESYNC`` are not swept at
+the boundary, a served resync is seen through its read-back and the
+start that follows rather than through link traffic, and the request
+edge always lies half a cycle from a ``clk_tp`` edge, so near-coincident
+edges are not simulated.
