@@ -433,7 +433,8 @@ bit: top 801be5b11b57, tile d9b2d32d5a84 (release 1.2's; sha256).
   1.3 survey had 59.4 on ``link_data[245]``.
 * CI (``.ci/run`` from a clean clone with an empty home folder) passed on
   734f82d in 1,715 s, beside the clean build's sign-off on the same
-  machine.
+  machine, and on 240f735 (the directed bench's cases of section After
+  the release) in 1,800 s.
 
 Not checked
 -----------
