@@ -34,7 +34,11 @@ mutants. For release 1.5 the plan gained a memory BIST and the capture
 mode; its own review gave rows B1 to B4, and the changed specification,
 interface and plan were reviewed before the RTL, from the requirements and
 those documents alone, by working the cases of a run, its start and its
-refusals, the resets and scan cycle by cycle (M rows). The table keeps
+refusals, the resets and scan cycle by cycle (M rows). For release 1.6
+the plan gained spare cells and a metal-only ECO stage; its own review gave
+rows S1 to S5, and the plan's section was reviewed before any layout, from
+the requirements and the physical plan alone, by working six fixes through
+the group mix and where the groups stand (T rows). The table keeps
 every finding, what was done about it, and the test or run that covers
 it.
 Bench runs are named by their plusargs (the design description lists them); records
@@ -952,3 +956,76 @@ under ``runs/`` by their title.
        reaches it; it stays a listed survivor. The bars are met (27 of 30
        and 18 of 20).
      - ``make bist-faults`` (``bist_mutant_record_bit``); sign-off mutants
+   * - S1
+     - A spare flop with its clock and reset tied needs both connected by
+       an ECO. Every leaf is built to the kit's fanout limit of eight, so
+       the used flop is the ninth sink and fails fanout; a spare buffer as
+       an extra stage shifts the other sinks against +0.036 ns of flat
+       hold. The nearest leaf in a lane is usually gated by a hit, and near
+       the APB slave the nearest reset net can be the other domain's.
+     - high
+     - Spare flops join the clock root net of their region's domain, that
+       domain's reset net and the scan enable when they are placed, before
+       the trees are built; an ECO connects only D and Q. Groups by the APB
+       slave take ``pclk`` (plan, Spare cells and metal-only ECOs).
+     - ECO trial at each level (a spare flop's D to a functional net), its
+       sign-off: fanout, slew, setup and hold; ``make spare-check`` lists
+       each spare flop's clock, reset and chain
+   * - S2
+     - An incremental route moves neighbours and clock trunks whatever
+       their wire type. A top trial in the spine can move the tiles'
+       balanced clock pins and use up the thin flat margin, and rerouted
+       neighbours can raise antenna ratios on a die whose worst net is near
+       its limit; the sign-off's extraction leaves fill out and does not
+       see antennas into the tiles.
+     - high
+     - The patch nets are routed in a scratch session from the DEF with
+       every other net held as special wiring, and spliced back; the stage
+       fails unless a wire comparison shows that only the patch nets
+       changed; fill is removed only near new wires; every ECO runs flat
+       timing with fill, clock spread, the stricter antenna check and the
+       TopMetal2 spacing check.
+     - ECO trial at each level: wire comparison, seen to fail once on a
+       moved neighbour (``make eco-compare-fault``); flat timing with fill,
+       clock spread, strict antenna and spacing against the release
+       figures
+   * - S3
+     - Spare scan flops outside the chains fail the floorplan check (every
+       cell with a scan data pin on a chain), and a flop used by an ECO
+       would be functional but on no chain, unknown in capture.
+     - medium
+     - Spare flops are stitched into the chains with the rest; the
+       floorplan check, the scan shift simulation and the chain
+       description take them as chain members.
+     - floorplan check and scan shift simulation on every chain with the
+       new lengths; the chain description lists the spare flops
+   * - S4
+     - A tile ECO writes its views to its own folder while the top reads
+       the tile from the main build, so both levels pass while the top's
+       GDS holds the unpatched tile four times and the top is never timed
+       with the patched views. A ``[frozen]`` table that keeps only base
+       layers lets the tile's pins and Metal5 fill move under the top's
+       routing.
+     - high
+     - A tile ECO reaches the block only through a top stage that reads
+       the patched tile's LEF, GDS, Liberty and parasitics and merges the
+       top again, with its own ``[frozen]`` table; a tile ECO also keeps
+       pins, pin order, outline and the layers above Metal4 with their
+       fill.
+     - tile trial signed off at both levels; the top's merged GDS checked
+       to hold the patched tile
+   * - S5
+     - The group count was low: the mix is 16 cells whose tied inputs need
+       four tie cells, about 20 cells and 245 um2 a group, so about 158
+       groups are about 3,200 cells and 0.04 mm2. Inserting at global
+       placement reruns the tree, repair and routing, so the margins of
+       release 1.5 are earned again.
+     - medium
+     - Counts corrected (plan). Insertion stays at global placement,
+       because only there can the spare flops join the clock tree and the
+       chains (S1, S3); the change is judged at global route against
+       release 1.5 rebuilt and closed by the same stages. Adding the spares
+       in filler space on the routed database, which would keep every
+       functional wire, was weighed and set aside for that reason.
+     - layout table of the record "Release 1.6": timing in every mode,
+       flat timing with fill and clock spread; utilization of each level

@@ -443,6 +443,158 @@ enables, which are constants under ``scan_mode``. The scan ports are
 bounded as in ``func``, since the chains carry nothing while ``scan_en``
 is 0. The memory test runs in ``func``.
 
+Spare cells and metal-only ECOs
+===============================
+
+Release 1.6 puts spare cells on the base layers of both levels and adds a
+scripted metal-only ECO stage, so that a fix found after the masks are made
+needs only metal and via masks. The RTL, the function, the outlines, the
+pins and the port budgets do not change. The spares are a base-layer
+change, so the layout of release 1.6 is the base of every later
+metal-only fix.
+
+Group. Every group holds the same twenty cells of the kit:
+
+=========================  =====  ==========================================
+cell                       count  use in a fix
+=========================  =====  ==========================================
+``sg13g2_inv_1``           2      an inversion, or an inverter pair
+``sg13g2_buf_4``           2      a repeater or a stronger driver
+``sg13g2_nand2_1``         2      gating, a two-input function
+``sg13g2_nor2_1``          2      gating, a two-input function
+``sg13g2_a21oi_1``         1      AND-OR, a forced value
+``sg13g2_o21ai_1``         1      OR-AND, a forced value
+``sg13g2_xor2_1``          1      an inversion under control, a compare bit
+``sg13g2_mux2_1``          1      a select
+``sg13g2_dlygate4sd3_1``   1      a hold fix (about 0.5 ns at the fast corner)
+``sg13g2_sdfrbp_1``        1      a register (scan flop with reset)
+``sg13g2_antennanp``       2      an antenna repair
+``sg13g2_tielo``           4      holds the group's inputs
+=========================  =====  ==========================================
+
+The group measures 64.8 um of row, 245 um2. Its 24 gate inputs, the
+flop's D and the two diodes' pins are 27 loads on the four tie cells
+(8, 8, 8 and 3), within the limit of eight loads a tie cell. Gate outputs
+stay open. All inputs are tied low; an ECO frees an input by cutting it
+from its tie net, which is then rerouted with the patch. The diodes sit on
+a tie net until a fix moves one onto a net with an antenna ratio over its
+limit; a diode on a low tie output draws no current.
+
+The flop is ready for use when it is placed: its clock pin joins the
+clock root net of its region's domain before the tree is built, so the
+tree builder places it on an ungated leaf built to the kit's fanout limit
+of eight; its reset pin joins the root of that domain's reset net before
+the reset tree is built (the tile's ``rst_tp_n``; at the top the net that
+most of the domain's flops trace back to through buffers, from the
+``clk_tp`` or the ``pclk`` synchronizer); its scan enable joins ``scan_en``
+and its scan pins are stitched into a chain of its clock like any other
+flop. Only D is tied low. An ECO that uses the flop connects D and Q
+only, so no clock leaf, reset net or scan-enable net gains a load after
+the trees are built, and the block stays full scan (review rows S1, S3).
+
+Grid and regions. Group anchors stand on a diamond grid of pitch 130 um
+(Manhattan radius 130 um), so that with the group's own spread of about
+20 um every functional cell is within 150 um of all twenty cells of a
+group. Anchors are snapped to the nearest placed functional cell, so that
+they fall on placeable rows; where a functional cell is still farther than
+130 um from every anchor, an anchor is added at that cell. Cells in the
+SRAM pair channels (the cells whose x lies within the SRAM column) are
+served from the link strip and the spine at either end, with a radius of
+400 um; they get no anchor of their own.
+
+=========  ====================================  ===========  ================
+level      regions (``<region>`` in the name)    groups       spare area
+=========  ====================================  ===========  ================
+tile       ``lane0`` to ``lane5`` and ``mid``,   about 27     about 6,600 um2
+           after the lane slot of the anchor's
+           y (lane 0 at the north, ``mid`` the
+           slot between lanes 2 and 3)
+top        ``link`` (west strip), ``spine``,     about 50     about 12,300 um2
+           ``east`` (east strip), ``apb`` (an
+           anchor whose nearest functional flop
+           is on ``pclk``: by the APB slave and
+           the configuration block)
+=========  ====================================  ===========  ================
+
+Groups in the ``apb`` region take their flop from ``pclk`` and the
+``presetn`` synchronizer's reset; all others from ``clk_tp``. Cell names
+are ``spare_<region>_<group>_<cell>``, the group a number over the level
+and the cell one of ``inv0 inv1 buf0 buf1 nand0 nand1 nor0 nor1 aoi oai
+xor mux dly ff dio0 dio1 tie0 tie1 tie2 tie3``, so that a metal-only check
+and the hand-off can set them apart by name. The tile's utilization rises
+from 72% to about 73% (release 1.5: 486,401 um2 of cells after fill
+cells are left out), within its frozen outline; the top gains about 0.2%
+of its core. Over the block that is about 4 x 27 + 50 = 158 groups, about
+3,200 cells and 0.04 mm2. The record "Release 1.6" gives the counted
+figures.
+
+In the flow. The spares enter after global placement and before the scan
+chains are stitched (``flow/common/spares.tcl``, called from the tile's
+global placement stage and the top's placement stage). A group is placed
+on its anchor and legalized with the rest by the detailed placement of
+the same stage. Gates, diodes and tie cells are ``dont_touch``, and so are
+the tie nets, so that electrical and timing repair neither size, buffer
+nor remove them. The flops are left free, since a ``dont_touch`` flop
+stops the clock tree builder; their clock, reset and scan nets are built
+like any other. The placement moves functional cells, so the margins of
+release 1.5 are earned again by the same closure stages, judged at global
+route against release 1.5 rebuilt (review row S5). Every later stage
+keeps them through ``dont_touch``; the project's spare check
+(``make spare-check``) reads each level's final database and fails if a
+spare is missing or resized, or if a gate input is not on a tie net. It
+reports the groups and their mix, each spare flop's clock, reset and
+chain, the worst distance from a functional cell to a full group and the
+tie fanout. Gating share counts the functional flops and gives the spare
+flops apart; the floorplan check, the scan shift simulation and the chain
+description take the spare flops as chain members.
+
+The ECO stage. One scripted stage at each level (``make eco-trial``,
+``flow/eco/``) starts from the released final database, the filled one,
+and reads a patch in ``eco/``: lines that create a net, cut a pin from
+its net, or connect a pin to a net. It may only reconnect pins of cells
+already placed: it adds, removes, moves or resizes no cell, and no
+spare's placement changes. Its steps:
+
+1. Apply the patch to the final database; the patch nets are every net
+   that gains or loses a pin, the spares' tie nets included.
+2. Write the patched design as DEF and, from it, a scratch DEF in which
+   every other net's wiring is moved into special wiring, the fill left
+   out, and the patch nets left unrouted. The router holds special wiring
+   as fixed, so global and detailed routing in a scratch session route
+   only the patch nets and can move nothing else (review row S2).
+3. Splice the patch nets' new wiring into the patched DEF, and remove the
+   fill boxes that come within the fill spacing of a new wire or via on
+   their layer; every filler and decap cell stays, and no fill is added.
+4. Compare the wiring of every net, the special nets, the components and
+   the pins of the result with the release; the stage fails unless only
+   the patch nets changed (and fill only where step 3 removed it).
+5. Check the antenna ratios of the patch nets; a net over its limit is
+   mended in the patch by a spare diode or by routing it with a layer
+   jump, and the stage fails while one remains.
+6. Extract, time, and write the GDS, netlist and parasitics into the
+   stage's own build folder; a tile stage also writes the tile's abstract
+   and timing views, and a top stage for a tile ECO reads those, times
+   the top with them and merges the top's GDS again (review row S4).
+
+Each ECO has a sign-off configuration of its own, with the level's locked
+limits and a ``[frozen]`` table whose start is the release's filled DEF:
+it keeps the base layers (the same cells in the same places, fill cells
+too); a tile ECO also keeps the pins, the pin order, the outline and the
+layers above Metal4 with their fill. Every ECO also runs flat timing with
+fill, the clock spread at the tiles' edges, the stricter antenna check and
+the TopMetal2 spacing check. The trial at each level puts a spare
+inverter pair into one non-critical net and connects one spare flop's D
+to a nearby functional net of its clock, so that the flop's input is
+timed while its Q feeds only its chain; the function does not change. The
+tile trial is signed off at both levels. Trials are recorded, not
+released.
+
+Cost. Leakage of the tied cells and the clock pins of about 160 spare
+flops, expected under 0.5 mW at idle and at full load at the typical
+corner, within the release's bound of 0.5 mW above release 1.5, so both
+power ratios stay within their bounds. Latency and throughput do not
+move.
+
 Power grid and layers
 =====================
 
