@@ -37,7 +37,7 @@ $(TILE_BUILD)/1_floorplan.odb: flow/tile/floorplan.tcl flow/common/scan_swap.tcl
 $(TILE_BUILD)/2_power_grid.odb: flow/tile/power_grid.tcl $(TILE_BUILD)/1_floorplan.odb
 	$(call tile_stage,power_grid)
 
-$(TILE_BUILD)/3_global_place.odb: flow/tile/global_place.tcl flow/common/scan_stitch.tcl $(TILE_BUILD)/2_power_grid.odb
+$(TILE_BUILD)/3_global_place.odb: flow/tile/global_place.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl $(TILE_BUILD)/2_power_grid.odb
 	$(call tile_stage,global_place)
 
 $(TILE_BUILD)/4_place.def: flow/tile/place.tcl $(TILE_BUILD)/3_global_place.odb

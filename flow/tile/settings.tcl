@@ -104,6 +104,15 @@ set abstract(blocked_layers) {Metal1 Metal2 Metal3 Metal4}
 # without overflow, and 0.75 overflowed one of them.
 set place(density) 0.70
 
+# Spare cells
+# Anchors on a diamond grid of 130 um leave 20 um of the 150 um reach to a
+# full group for the group's own spread after legalization.
+set spare(pitch) 130.0
+set spare(far) 130.0
+set spare(far_boxes) {}
+set spare(clocks) {}
+set spare(reset) {}
+
 # Repair
 # Setup is repaired at the slow corner and hold at the fast one, in one session.
 # After the tree, setup is repaired to 0.2 ns, since sign-off's extraction at
