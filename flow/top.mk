@@ -41,7 +41,7 @@ $(TOP_BUILD)/1_floorplan.def: $(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/mac
 	$(call top_stage,floorplan)
 
 $(TOP_BUILD)/2_place.def: $(TOP_SCRIPTS) flow/top/place.tcl flow/top/reset_nets.tcl flow/top/read_registers.tcl \
-		flow/top/sram_enables.tcl flow/top/scan_stitch.tcl \
+		flow/top/sram_enables.tcl flow/common/spares.tcl flow/top/scan_stitch.tcl \
 		flow/top/port_loads.tcl $(TOP_BUILD)/1_floorplan.def
 	$(call top_stage,place)
 

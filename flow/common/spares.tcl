@@ -10,6 +10,7 @@
 #   spare(clocks)     {clock_port region ...}: a group whose nearest functional flop is on
 #                     that clock takes the region's name
 #   spare(reset)      {clock_port net ...}: reset net by clock, where tracing would not find it
+#   spare(halo)       keep-out in um around macros
 #   spare(report)     file of the inserted cells
 
 set spare(mix) {
@@ -103,10 +104,19 @@ proc spare_insert {} {
     set cells [spare_functional_cells $block]
     set near {}
     set far {}
+    set outside 0
+    set placement_boxes [lmap box $spare(boxes) { lrange $box 1 4 }]
     foreach cell $cells {
         lassign $cell x y
-        if {[spare_in_boxes $x $y $spare(far_boxes)]} { lappend far $cell } else { lappend near $cell }
+        if {[spare_in_boxes $x $y $spare(far_boxes)]} {
+            lappend far $cell
+        } elseif {[spare_in_boxes $x $y $placement_boxes]} {
+            lappend near $cell
+        } else {
+            incr outside
+        }
     }
+    puts "Spares: $outside cells lie outside the boxes after global placement and are left to the legalizer"
     set core [$block getCoreArea]
     set x0 [expr {[$core xMin] / double($dbu)}]
     set y0 [expr {[$core yMin] / double($dbu)}]
@@ -135,21 +145,26 @@ proc spare_insert {} {
             }
         }
     }
-    set uncovered $near
     set far_uncovered $far
     foreach anchor $anchors {
-        set uncovered [spare_uncovered $uncovered $anchor $pitch]
         set far_uncovered [spare_uncovered $far_uncovered $anchor $spare(far)]
     }
 
-    # Cells that no box serves get an anchor of their own
-    while {[llength $uncovered]} {
-        lappend anchors [list {*}[lrange [lindex [lsort -real -index 0 $uncovered] 0] 0 1] other]
-        set uncovered [spare_uncovered $uncovered [lindex $anchors end] $pitch]
-        set far_uncovered [spare_uncovered $far_uncovered [lindex $anchors end] $spare(far)]
-    }
+    # A channel cell still out of reach gets a group in its channel, at the cell nearest the channel's middle
     while {[llength $far_uncovered]} {
-        lappend anchors [list {*}[lrange [lindex $far_uncovered 0] 0 1] other]
+        set best ""
+        set best_offset 1e30
+        foreach cell $far_uncovered {
+            lassign $cell x y
+            foreach box $spare(far_boxes) {
+                lassign $box fx1 fy1 fx2 fy2
+                if {$x >= $fx1 && $x <= $fx2 && abs($x - ($fx1 + $fx2) / 2.0) < $best_offset} {
+                    set best_offset [expr {abs($x - ($fx1 + $fx2) / 2.0)}]
+                    set best $cell
+                }
+            }
+        }
+        lappend anchors [list {*}[lrange $best 0 1] channel]
         set far_uncovered [spare_uncovered $far_uncovered [lindex $anchors end] $spare(far)]
     }
     puts "Spares: [llength $anchors] anchors on a grid of $pitch um"
@@ -190,6 +205,7 @@ proc spare_insert {} {
     set enable_net [[$block findBTerm $scan(enable_port)] getNet]
 
     # Groups
+    spare_block_setup $block
     set tie_master [$db findMaster $spare(tie_cell)]
     set report [open $spare(report) w]
     puts $report "# spare cells inserted by flow/common/spares.tcl: name cell x_um y_um region group"
@@ -222,13 +238,12 @@ proc spare_insert {} {
         }
 
         set prefix [format "spare_%s_%02d" $region $group]
-        set x [expr {round($ax * $dbu)}]
-        set y [expr {round($ay * $dbu)}]
+        set place [spare_block_place $ax $ay]
         set tied {}
+        set members {}
         foreach {label cell} $spare(mix) {
             set inst [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_$label]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
+            lappend members $inst
             puts $report "${prefix}_$label $cell $ax $ay $region $group"
             incr cell_count
             set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu) / $dbu}]
@@ -249,8 +264,7 @@ proc spare_insert {} {
         set tie 0
         for {set first 0} {$first < [llength $tied]} {incr first $spare(tie_loads)} {
             set inst [odb::dbInst_create $block $tie_master ${prefix}_tie$tie]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
+            lappend members $inst
             puts $report "${prefix}_tie$tie $spare(tie_cell) $ax $ay $region $group"
             incr cell_count
             set area [expr {$area + [$tie_master getWidth] * [$tie_master getHeight] / double($dbu) / $dbu}]
@@ -261,6 +275,7 @@ proc spare_insert {} {
             }
             incr tie
         }
+        spare_block_fix $members {*}$place
         incr group
     }
     close $report
@@ -287,4 +302,137 @@ proc spare_uncovered {cells anchor radius} {
         if {abs($x - $ax) + abs($y - $ay) > $radius} { lappend left $cell }
     }
     return $left
+}
+
+# Each group is a block of four rows, placed legal and fixed before the legalizer runs, so that the
+# functional cells move around it; stacked on one point, its cells spread up to 200 um.
+proc spare_block_setup {block} {
+    global spare spare_rows spare_obstacles spare_site spare_height spare_fences
+    set dbu [$block getDbUnitsPerMicron]
+    array unset spare_rows
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend spare_rows([$box yMin]) [list [$box xMin] [$box xMax] [$row getOrient]]
+        set spare_site [[$row getSite] getWidth]
+        set spare_height [$box dy]
+    }
+    set halo [expr {round($spare(halo) * $dbu)}]
+    set spare_obstacles {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            lappend spare_obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        } elseif {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            lappend spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set spare_fences {}
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            lappend spare_fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    # Cells by width into four rows
+    set db [ord::get_db]
+    set widths {}
+    foreach {label cell} $spare(mix) {
+        lappend widths [list $label [[$db findMaster $cell] getWidth]]
+    }
+    for {set tie 0} {$tie < 4} {incr tie} {
+        lappend widths [list tie$tie [[$db findMaster $spare(tie_cell)] getWidth]]
+    }
+    set spare(layout) {}
+    set fill {0 0 0 0}
+    foreach entry [lsort -integer -decreasing -index 1 $widths] {
+        lassign $entry label width
+        set row [lsearch -exact $fill [tcl::mathfunc::min {*}$fill]]
+        lappend spare(layout) $label [list $row [lindex $fill $row]]
+        lset fill $row [expr {[lindex $fill $row] + $width}]
+    }
+    set spare(block_width) [tcl::mathfunc::max {*}$fill]
+}
+
+proc spare_block_free {x y} {
+    global spare spare_rows spare_obstacles spare_height spare_fences
+    set x2 [expr {$x + $spare(block_width)}]
+    set y2 [expr {$y + 4 * $spare_height}]
+    for {set row 0} {$row < 4} {incr row} {
+        set row_y [expr {$y + $row * $spare_height}]
+        if {![info exists spare_rows($row_y)]} { return 0 }
+        set inside 0
+        foreach span $spare_rows($row_y) {
+            if {$x >= [lindex $span 0] && $x2 <= [lindex $span 1]} { set inside 1 }
+        }
+        if {!$inside} { return 0 }
+    }
+    foreach box $spare_obstacles {
+        lassign $box ox1 oy1 ox2 oy2
+        if {$x < $ox2 && $ox1 < $x2 && $y < $oy2 && $oy1 < $y2} { return 0 }
+    }
+
+    # A block lies wholly inside a fence or wholly outside it
+    foreach fence $spare_fences {
+        lassign $fence group fx1 fy1 fx2 fy2
+        set overlap [expr {$x < $fx2 && $fx1 < $x2 && $y < $fy2 && $fy1 < $y2}]
+        set inside [expr {$x >= $fx1 && $x2 <= $fx2 && $y >= $fy1 && $y2 <= $fy2}]
+        if {$overlap && !$inside} { return 0 }
+    }
+    return 1
+}
+
+# Nearest free block position to an anchor, searched outward in sites and rows
+proc spare_block_place {ax ay} {
+    global spare spare_rows spare_site spare_height spare_obstacles
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set row_ys [lsort -integer [array names spare_rows]]
+    set base_y [lindex $row_ys 0]
+    set center_x [expr {round($ax * $dbu - $spare(block_width) / 2.0)}]
+    set center_row [expr {int(round(($ay * $dbu - 2 * $spare_height - $base_y) / double($spare_height)))}]
+    set origin_x [lindex $spare_rows($base_y) 0 0]
+    set candidates {}
+    for {set dr -12} {$dr <= 12} {incr dr} {
+        for {set dx -60} {$dx <= 60} {incr dx 2} {
+            lappend candidates [list [expr {abs($dr) * $spare_height / double($dbu) + abs($dx)}] $dr $dx]
+        }
+    }
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate distance dr dx
+        set y [expr {$base_y + ($center_row + $dr) * $spare_height}]
+        set x [expr {$center_x + $dx * $dbu}]
+        set x [expr {$origin_x + (($x - $origin_x) / $spare_site) * $spare_site}]
+        if {[spare_block_free $x $y]} {
+            lappend spare_obstacles [list $x $y [expr {$x + $spare(block_width)}] [expr {$y + 4 * $spare_height}]]
+            return [list $x $y]
+        }
+    }
+    error "Spares: no room for a group within 60 um of $ax $ay"
+}
+
+proc spare_block_fix {members x y} {
+    global spare spare_rows spare_height spare_fences
+    foreach inst $members {
+        set label [lindex [split [$inst getName] _] end]
+        lassign [dict get $spare(layout) $label] row offset
+        set row_y [expr {$y + $row * $spare_height}]
+        foreach span $spare_rows($row_y) {
+            if {$x >= [lindex $span 0] && $x < [lindex $span 1]} { $inst setOrient [lindex $span 2] }
+        }
+        $inst setLocation [expr {$x + $offset}] $row_y
+        $inst setPlacementStatus FIRM
+        foreach fence $spare_fences {
+            lassign $fence group fx1 fy1 fx2 fy2
+            if {$x >= $fx1 && $x < $fx2 && $y >= $fy1 && $y < $fy2} {
+                $group addInst $inst
+                break
+            }
+        }
+    }
 }

@@ -109,6 +109,7 @@ set place(density) 0.70
 # full group for the group's own spread after legalization.
 set spare(pitch) 130.0
 set spare(far) 130.0
+set spare(halo) 0.0
 set spare(far_boxes) {}
 set spare(clocks) {}
 set spare(reset) {}

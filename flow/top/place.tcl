@@ -13,6 +13,35 @@ source flow/top/sram_enables.tcl
 # Global placement
 global_placement -timing_driven -routability_driven -density $place(density)
 
+# Spare groups in the west strip, the spine and the east strip
+# The pair channels between the SRAMs are served from both ends.
+set block [ord::get_db_block]
+set column {1e30 0}
+set tile_span {1e30 0}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {$master eq $sram_cell} {
+        set column [list [expr {min([lindex $column 0], [ord::dbu_to_microns [$box xMin]])}] \
+            [expr {max([lindex $column 1], [ord::dbu_to_microns [$box xMax]])}]]
+    } elseif {$master eq $tile_cell} {
+        set tile_span [list [expr {min([lindex $tile_span 0], [ord::dbu_to_microns [$box xMin]])}] \
+            [expr {max([lindex $tile_span 1], [ord::dbu_to_microns [$box xMax]])}]]
+    }
+}
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { ord::dbu_to_microns $value }]
+lassign $core_box core_x1 core_y1 core_x2 core_y2
+set spare(boxes) [list \
+    [list link $core_x1 $core_y1 [lindex $column 0] $core_y2] \
+    [list spine [lindex $column 1] $core_y1 [lindex $tile_span 0] $core_y2] \
+    [list east [lindex $tile_span 1] $core_y1 $core_x2 $core_y2]]
+set spare(far_boxes) [list [list [lindex $column 0] $core_y1 [lindex $column 1] $core_y2]]
+set spare(regions) {}
+set spare(report) $reports/spares_inserted.txt
+source flow/common/spares.tcl
+spare_insert
+
 # Scan chains by location
 source flow/top/scan_stitch.tcl
 

@@ -151,6 +151,17 @@ set scan(twins) {
 }
 set scan(chain_file) $reports/scan_chains.txt
 
+# Spare cells
+# Anchors on a diamond grid of 130 um leave 20 um of the 150 um reach to a
+# full group for the group's own spread. Cells in the pair channels are
+# served from the strip and the spine at the channel's ends, up to 400 um.
+# Groups beside the APB slave take their flop from pclk.
+set spare(pitch) 130.0
+set spare(far) 380.0
+set spare(halo) $floorplan(halo)
+set spare(clocks) {pclk apb}
+set spare(reset) {}
+
 # Global placement
 set place(density) 0.62
 
