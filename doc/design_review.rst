@@ -1029,3 +1029,108 @@ under ``runs/`` by their title.
        functional wire, was weighed and set aside for that reason.
      - layout table of the record "Release 1.6": timing in every mode,
        flat timing with fill and clock spread; utilization of each level
+   * - T1
+     - Case d, an inverted bit in the APB slave. None of the ECO stage's
+       steps compares function, and the plan did not say which RTL an
+       ECO's sign-off compares with, so a real fix would fail equivalence
+       against the frozen RTL while the trial, which keeps the function,
+       could never show it.
+     - high
+     - A functional ECO carries its RTL change, and a test change where the
+       bench must change, as patches in ``eco/`` that make applies to a
+       copy; the ECO's sign-off configuration then names the copy as its
+       design, and the ECO also runs the scan shift simulation and the
+       four-state check. The trials keep the function and are compared
+       with the frozen RTL (plan, integration notes).
+     - the trials' sign-off (equivalence with the frozen RTL). An ECO with
+       an RTL patch was not tried (record "Release 1.6", Not checked)
+   * - T2
+     - The middle of a pair channel is about 351 um from the link strip and
+       the spine, and the die-wide grid put the nearest anchor 411 to 451 um
+       from the worst channel cell. The spare check only reported distances.
+     - medium
+     - A channel cell still farther than 380 um from every group gets a
+       group in its channel, at the channel's middle; the spare check fails
+       above 150 um, and above 400 um for a channel cell. A hold fix at an
+       SRAM input in the middle of a channel is not a metal-only fix
+       (integration notes).
+     - ``make spare-check`` (worst distance in both classes, fails over the
+       limits)
+   * - T3
+     - Every spare flop takes the clock on an ungated leaf, about 3.8 uW
+       each at 150 MHz at the typical corner; with the recounted groups
+       that is 0.8 to 1.0 mW against the release's bound of 0.5 mW, and the
+       gating share left them out.
+     - medium
+     - Measured on the routed layouts with simulated activity against
+       release 1.5 (record "Release 1.6"); the gating share gives the
+       functional flops and all flops. A clock gate per region with its
+       enable tied low was weighed and set aside, since S1 wants each
+       spare flop on an ungated leaf, so that a fix connects D and Q only.
+     - ``make power-routed`` against release 1.5; ``make gating-share``
+   * - T4
+     - Case a, a new gated register of two bits in one lane. A group has one
+       flop and no clock gate, so each bit takes its own group, with the
+       group's mux feeding Q back for the enable, and the second group can
+       be about 280 um from the lane logic. The register is clocked every
+       cycle.
+     - medium
+     - No change: a register of n bits takes n groups, the enable is the
+       mux's select, and a lane fix in all six lanes of a tile is beyond
+       the spares (integration notes).
+     - none; the case is worked in the integration notes
+   * - T5
+     - Case c. A hold shortfall at a link port comes from the link's
+       input budget and hits all 34 ports of the link, while only about a
+       dozen delay elements lie within reach of one link's ports. The
+       delay cell gives 0.30 to 0.36 ns at the fast corner, not 0.5 ns, and
+       costs 0.71 to 0.74 ns of setup at the slow corner.
+     - medium
+     - Figures corrected in the plan. A fix on one port is possible behind
+       its held input buffer; a whole link is not a metal-only fix, so the
+       base layout keeps its 0.1 ns of hold margin at the link ports.
+     - top sign-off hold at the link ports (record "Release 1.6")
+   * - T6
+     - The ECO starts from a rebuild of the release and its ``[frozen]``
+       table compares with the same rebuild, so a rebuild that moved one
+       cell would still pass against masks it does not match. The top's
+       table kept neither its pins nor its outline.
+     - medium
+     - The release's filled DEF and GDS of each level are recorded by
+       digest in ``eco/release.sha256``; the ECO stage fails unless its
+       start matches. The top's ``[frozen]`` table also keeps pins, pin
+       order, outline and the TopMetal layers of its power grid.
+     - ``make eco-start-fault`` (a changed start DEF is refused); the
+       trials' sign-off with ``frozen``
+   * - T7
+     - The plan's 27 groups a tile and 50 at the top were the areas divided
+       by one diamond; the strips are narrower than two radii, and the
+       rules for lattice points over macros were missing.
+     - low
+     - Counts taken from the layout (32 a tile, 90 at the top). Lattice
+       points are clamped into the strips and the spine only, so none
+       stands over a tile or an SRAM.
+     - ``make spare-check`` counts
+   * - T8
+     - With anchor rows 130 um apart, two of the tile's seven lane regions
+       hold no group, so a fix that looks for ``spare_lane2`` cells finds
+       none.
+     - low
+     - Region names only say where a group stands; fixes pick groups by
+       distance (integration notes).
+     - ``make spare-check`` lists the groups per region
+   * - T9
+     - The plan gave the east strip as 470 um after the spine was widened;
+       it is 431 um.
+     - low
+     - Corrected in the plan.
+     - floorplan check
+   * - T10
+     - Case e. The ECO stage's antenna step named no limit, so a patch net
+       between 150 and the kit's 200 would pass the stage and fail only in
+       the stricter check.
+     - low
+     - The stage fails a patch net whose cumulative ratio is over 150, the
+       stricter check's bound, and the stricter check runs on every ECO.
+     - ECO trials (patch net ratios in the stage log); ``make
+       strict-antenna`` on each trial

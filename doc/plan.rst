@@ -405,7 +405,7 @@ synth``), 2.8% of the top's synthesis area with its SRAMs. The collars and
 the controller did not fit beside the SRAMs in a spine of 100 um: the
 placer pushed them and link logic across the tiles into the east strip
 and global route failed. The spine is therefore 190 um wide, which moves
-the tiles 90 um east and narrows the east strip to 470 um; the die does
+the tiles 90 um east and narrows the east strip to 431 um; the die does
 not change (record "Release 1.5").
 
 Power. Idle and full load move by the collars' and controller's gates'
@@ -466,7 +466,8 @@ cell                       count  use in a fix
 ``sg13g2_o21ai_1``         1      OR-AND, a forced value
 ``sg13g2_xor2_1``          1      an inversion under control, a compare bit
 ``sg13g2_mux2_1``          1      a select
-``sg13g2_dlygate4sd3_1``   1      a hold fix (about 0.5 ns at the fast corner)
+``sg13g2_dlygate4sd3_1``   1      a hold fix (0.30 to 0.36 ns at the fast corner,
+                                  0.71 to 0.74 ns of setup at the slow one)
 ``sg13g2_sdfrbp_1``        1      a register (scan flop with reset)
 ``sg13g2_antennanp``       2      an antenna repair
 ``sg13g2_tielo``           4      holds the group's inputs

@@ -7,7 +7,7 @@ include tools/flat.mk
 FLOW_CI_TARGETS += tm2-spacing tm2-spacing-negative
 SIGNOFF_CHECKS += flat-timing clock-spread tm2-spacing flat-timing-negative clock-spread-negative tm2-spacing-negative
 
-FLAT_DIR := build/flat
+FLAT_DIR ?= build/flat
 FLAT_TILE_DEF ?= build/tile/tpg_tile.def
 FLAT_TOP_DEF ?= build/top/tpg_top.def
 FLAT_TILE_NETLIST ?= build/tile/tpg_tile.v

@@ -123,6 +123,7 @@ proc spare_insert {} {
     set anchors {}
     foreach box $spare(boxes) {
         lassign $box name bx1 by1 bx2 by2
+        if {$bx2 <= $bx1 || $by2 <= $by1} continue
         for {set j [expr {int(floor(($by1 - $pitch - $y0) / $pitch))}]} {$y0 + $j * $pitch < $by2 + $pitch} {incr j} {
             for {set i [expr {int(floor(($bx1 - $pitch - $x0) / $pitch))}]} {$x0 + $i * $pitch < $bx2 + $pitch} {incr i} {
                 if {($i + $j) % 2} continue
@@ -179,7 +180,10 @@ proc spare_insert {} {
         if {$clock_pin eq "NULL" || [[$inst getMaster] isSequential] == 0} continue
         set port [spare_clock_port $clock_pin]
         if {$port eq ""} continue
-        lappend flops [list {*}[lrange $cell 0 1] $port]
+        set enable_pin [$inst findITerm SCE]
+        set enable NULL
+        if {$enable_pin ne "NULL"} { set enable [$enable_pin getNet] }
+        lappend flops [list {*}[lrange $cell 0 1] $port $enable]
         if {$reset_pin ne "NULL" && [$reset_pin getNet] ne "NULL"} {
             dict incr roots [list $port [[spare_reset_root [$reset_pin getNet]] getName]]
         }
@@ -223,14 +227,21 @@ proc spare_insert {} {
         }
 
         # The flop's domain is that of the nearest functional flop
+        # and its scan enable that of the nearest scan flop, since the port's own net can be held
         set nearest ""
         set nearest_distance 1e30
+        set local_enable $enable_net
+        set enable_distance 1e30
         foreach flop $flops {
-            lassign $flop fx fy port
+            lassign $flop fx fy port enable
             set distance [expr {abs($fx - $ax) + abs($fy - $ay)}]
             if {$distance < $nearest_distance} {
                 set nearest_distance $distance
                 set nearest $port
+            }
+            if {$enable ne "NULL" && $distance < $enable_distance} {
+                set enable_distance $distance
+                set local_enable $enable
             }
         }
         if {[dict exists $spare(clocks) $nearest]} {
@@ -250,7 +261,7 @@ proc spare_insert {} {
             if {$label eq $spare(flop)} {
                 [$inst findITerm CLK] connect [dict get $clock_net $nearest]
                 [$inst findITerm RESET_B] connect [dict get $reset_net $nearest]
-                [$inst findITerm SCE] connect $enable_net
+                [$inst findITerm SCE] connect $local_enable
                 lappend tied [$inst findITerm D]
                 continue
             }

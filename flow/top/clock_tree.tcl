@@ -8,6 +8,21 @@ hook_extraction_rules $extraction_rules
 # Clock trees of clk_tp and pclk
 clock_tree_synthesis -sink_clustering_size $cts(cluster_size) {*}$cts(tool_args)
 
+# Weak buffers on the tree's long nets
+# The builder delays branches with its smallest buffers; one sg13g2_buf_1 drove 0.17 pF of trunk at a
+# slew of 1.04 ns on the routed wires (0.31 ns in the estimate here) and put a link's write count 1.3 ns
+# late against its capture. Small buffers of the tree over the limit in this estimate are made sg13g2_buf_8.
+estimate_parasitics -placement
+set upsized 0
+foreach inst [get_cells -quiet clkbuf_*] {
+    if {[get_property $inst ref_name] ni $cts(weak_buffers)} continue
+    set output [get_pins -quiet [get_full_name $inst]/X]
+    if {$output eq "" || [get_property $output slew_max] <= $cts(max_tree_slew)} continue
+    replace_cell $inst $cts(strong_buffer)
+    incr upsized
+}
+puts "Clock tree buffers made stronger: $upsized"
+
 # A buffer at each clock port
 # The tree can leave a clock gate right on its port, where sign-off wants a buffer.
 foreach port $cts(clock_ports) {

@@ -36,7 +36,21 @@ set spare(boxes) [list \
     [list link $core_x1 $core_y1 [lindex $column 0] $core_y2] \
     [list spine [lindex $column 1] $core_y1 [lindex $tile_span 0] $core_y2] \
     [list east [lindex $tile_span 1] $core_y1 $core_x2 $core_y2]]
-set spare(far_boxes) [list [list [lindex $column 0] $core_y1 [lindex $column 1] $core_y2]]
+set sram_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_cell} {
+        lappend sram_spans [list [ord::dbu_to_microns [[$inst getBBox] yMin]] [ord::dbu_to_microns [[$inst getBBox] yMax]]]
+    }
+}
+set sram_spans [lsort -real -index 0 $sram_spans]
+set spare(far_boxes) {}
+for {set k 1} {$k < [llength $sram_spans]} {incr k} {
+    set below [lindex $sram_spans [expr {$k - 1}] 1]
+    set above [lindex $sram_spans $k 0]
+    if {$above - $below >= $sram(channel) / 2} {
+        lappend spare(far_boxes) [list [lindex $column 0] $below [lindex $column 1] $above]
+    }
+}
 set spare(regions) {}
 set spare(report) $reports/spares_inserted.txt
 source flow/common/spares.tcl

@@ -164,6 +164,10 @@ set spare(reset) {}
 
 # Global placement
 set place(density) 0.62
+set place(mouth_width) [setting TOP_MOUTH_WIDTH 30.0]
+set place(mouth_margin) 5.0
+set place(mouth_gap) 2.5
+set place(mouth_density) [setting TOP_MOUTH_DENSITY 50]
 
 # Global route
 # Metal2 carries the cells' pins and gets the largest cut to spare the detailed router.
@@ -178,6 +182,9 @@ set cts(cluster_size) 8
 set cts(tool_args) [expr {[info exists ::env(PNR_CTS_ARGS)] ? $::env(PNR_CTS_ARGS) : ""}]
 set cts(clock_ports) {clk_tp pclk}
 set cts(port_buffer) sg13g2_buf_8
+set cts(weak_buffers) {sg13g2_buf_1 sg13g2_buf_2}
+set cts(strong_buffer) sg13g2_buf_8
+set cts(max_tree_slew) 0.25
 set cts(tile_delay_cell) sg13g2_buf_4
 # On the routed top (ECO stage), buffers ahead of that one bring each tile's registers midway between the
 # latest top register launching into the tile and the earliest capturing from it (tile_clocks.tcl): at
