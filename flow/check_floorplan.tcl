@@ -288,7 +288,11 @@ proc source_through_repeaters {net} {
 }
 
 # A flop whose D comes from a tie cell or from a flop of another clock is a synchronizer's first stage
+# Spare flops hold D low until an ECO uses them, so they are none.
 proc first_stage_of_synchronizer {flop} {
+    if {[string match spare_* [$flop getName]]} {
+        return 0
+    }
     set data [[$flop findITerm D] getNet]
     if {$data eq "NULL"} {
         return 0

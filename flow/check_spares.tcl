@@ -456,6 +456,7 @@ dict for {key count} $root_clocks {
 }
 
 # Spare flops
+set flop_text [dict create]
 set enable_port $scan(enable_port)
 set flops 0
 dict for {name inst} $present {
@@ -528,6 +529,29 @@ dict for {name inst} $present {
     }
     set use [expr {[dict exists $used $name] ? ", used" : ""}]
     puts "flop $name: clock $clock_text, reset $reset_text, scan enable $enable_text, chain $chain_text$use"
+    dict set flop_text $name "clock $port reset [lindex [split $reset_text] 0] chain [lindex $chain_text 0] position [lindex $chain_text 2]"
+}
+
+# Spare list for the hand-off
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+    set listing [open $::env(SPARE_LIST) w]
+    puts $listing "# $level spare cells, written by flow/check_spares.tcl from $::env(CHECK_DEF)"
+    puts $listing "# name cell x_um y_um region, then the tie net of each input, or the flop's clock, reset and chain"
+    dict for {name inst} $present {
+        lassign [centre_um $inst] x y
+        set line [format "%s %s %.2f %.2f %s" $name [[$inst getMaster] getName] $x $y [dict get $group_region [dict get $group_of $name]]]
+        if {[dict exists $flop_text $name]} {
+            append line " " [dict get $flop_text $name]
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                    append line " [[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+                }
+            }
+        }
+        puts $listing $line
+    }
+    close $listing
 }
 
 # Distance to a full group

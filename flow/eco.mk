@@ -24,6 +24,8 @@ eco_fill_top = flow/top/fill.json
 
 .PHONY: eco-trial eco-trial-tile eco-trial-top eco-trial-checks eco-start-fault eco-compare-fault eco-digests
 
+FLOW_CI_TARGETS += eco-start-fault eco-compare-fault
+
 # Start check, patch, scratch route, splice, fill, compare and finish of one level:
 # $(call eco_stage,LEVEL,FOLDER,PATCH,START_FOLDER,TILE_LEF,TILE_LIB)
 define eco_stage
@@ -65,7 +67,7 @@ $(2)/tpg_$(1).odb: flow/eco/finish.tcl $(2)/compare.log
 endef
 
 $(eval $(call eco_stage,tile,$(ECO_TILE),$(ECO_TILE_PATCH),$(ECO_TILE_START),,))
-$(eval $(call eco_stage,top,$(ECO_TOP),$(ECO_TOP_PATCH),$(ECO_TOP_START),$(TOP_TILE_LEF),$(TOP_TILE_LIB)))
+$(eval $(call eco_stage,top,$(ECO_TOP),$(ECO_TOP_PATCH),$(ECO_TOP_START),$(ECO_TILE_START)/tpg_tile.lef,$(ECO_TILE_START)/tpg_tile_slow.lib))
 
 # Tile trial: GDS, abstract and timing views in its own folder
 $(ECO_TILE)/tpg_tile.gds: flow/common/stream_gds.py $(ECO_TILE)/tpg_tile.odb

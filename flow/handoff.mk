@@ -85,10 +85,21 @@ $(TOP_BUILD)/tpg_top_scan_chains.txt: scripts/scan_shift.py $(TOP_BUILD)/tpg_top
 	$(call scan_describe,$(TILE_BUILD)/tpg_tile.def) --level top --def $(TOP_BUILD)/tpg_top.def \
 		--report $(TOP_BUILD)/reports/scan_chains.txt --tile-lef $(TILE_BUILD)/tpg_tile.lef -o $@
 
+# Spare cells of each level, from its final database, written by the spare check
+$(TILE_BUILD)/tpg_tile_spares.txt: flow/check_spares.tcl $(TILE_BUILD)/tpg_tile.def
+	CHECK_LEVEL=tile CHECK_DEF=$(TILE_BUILD)/tpg_tile.def SPARE_REPORT=$(TILE_BUILD)/reports/spares_inserted.txt \
+	    SPARE_CHAINS=$(TILE_BUILD)/reports/scan_chains.txt SPARE_LIST=$@ $(OPENROAD) -exit -no_init flow/check_spares.tcl \
+	    > $(TILE_BUILD)/logs/spares_list.log 2>&1 || { tail -n 5 $(TILE_BUILD)/logs/spares_list.log; rm -f $@; exit 1; }
+
+$(TOP_BUILD)/tpg_top_spares.txt: flow/check_spares.tcl $(TOP_BUILD)/tpg_top.def
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_BUILD)/tpg_top.def SPARE_REPORT=$(TOP_BUILD)/reports/spares_inserted.txt \
+	    SPARE_CHAINS=$(TOP_BUILD)/reports/scan_chains.txt SPARE_LIST=$@ $(TOP_ENV) $(OPENROAD) -exit -no_init \
+	    flow/check_spares.tcl > $(TOP_BUILD)/logs/spares_list.log 2>&1 || { tail -n 5 $(TOP_BUILD)/logs/spares_list.log; rm -f $@; exit 1; }
+
 # Collected views, with a checksum list
 handoff_files = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
 	$(foreach rc,$(RC_CORNERS),$(1)_$(rc).spef) $(foreach mode,$(HANDOFF_MODES_$(notdir $(1))),$(1)_$(mode).sdc) \
-	$(1)_scan_chains.txt
+	$(1)_scan_chains.txt $(1)_spares.txt
 
 handoff: handoff-tile handoff-top
 

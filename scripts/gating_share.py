@@ -106,10 +106,13 @@ def share(module, library, blocks):
             net = inputs[0]
         raise LookupError(f"clock net {net} is a loop")
 
-    flops = gated = 0
+    flops = gated = spares = 0
     for cell, name, pins in module["instances"]:
         view = library.get(cell)
         if view is None or not view["flop"]:
+            continue
+        if name.lstrip("\\").startswith("spare_"):
+            spares += 1
             continue
         flops += 1
         clock = pins.get("CLK")
@@ -120,7 +123,7 @@ def share(module, library, blocks):
             gated += through_gate(clock)
         except LookupError as error:
             problems.append(f"{name}: {error}")
-    return flops, gated, problems
+    return flops, gated, spares, problems
 
 
 def main():
@@ -145,18 +148,21 @@ def main():
         print(f"FAIL: {error}")
         return 1
 
-    print(f"{'level':<14} {'copies':>6} {'flops':>7} {'gated':>7} {'share':>7}")
-    total = total_gated = 0
+    # Functional flops make the share; spare flops sit on ungated leaves and are given apart
+    print(f"{'level':<14} {'copies':>6} {'flops':>7} {'gated':>7} {'share':>7} {'spares':>7}")
+    total = total_gated = total_spares = 0
     problems = []
     for module_name, module in modules.items():
-        flops, gated, level_problems = share(module, library, modules)
+        flops, gated, spares, level_problems = share(module, library, modules)
         problems += [f"{module_name}: {problem}" for problem in level_problems]
         count = copies.get(module_name, 1)
         total += count * flops
         total_gated += count * gated
-        print(f"{module_name:<14} {count:>6} {flops:>7} {gated:>7} {100.0 * gated / max(flops, 1):>6.1f}%")
+        total_spares += count * spares
+        print(f"{module_name:<14} {count:>6} {flops:>7} {gated:>7} {100.0 * gated / max(flops, 1):>6.1f}% {spares:>7}")
     whole = total_gated / total if total else 0.0
-    print(f"{'whole':<14} {'':>6} {total:>7} {total_gated:>7} {100.0 * whole:>6.1f}%")
+    print(f"{'whole':<14} {'':>6} {total:>7} {total_gated:>7} {100.0 * whole:>6.1f}% {total_spares:>7}")
+    print(f"with the {total_spares} spare flops counted: {100.0 * total_gated / max(total + total_spares, 1):.1f}%")
 
     for problem in problems[:20]:
         print(f"unparsed: {problem}")

@@ -947,7 +947,15 @@ def fill_items(design):
 
 
 def generic_items(design, section):
+    if section == "GROUPS":
+        return collections.Counter(group_item(tokens) for _, _, tokens in design.statements(section))
     return collections.Counter(" ".join(tokens) for _, _, tokens in design.statements(section))
+
+
+# A group's members are a set: a DEF written again lists them in another order
+def group_item(tokens):
+    end = tokens.index("+") if "+" in tokens else len(tokens) - 1
+    return (tokens[1], " ".join(sorted(tokens[2:end])), " ".join(tokens[end:]))
 
 
 def net_items(design, wiring):
