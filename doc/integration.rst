@@ -37,6 +37,7 @@ SDC       ``tpg_top_func.sdc``,             ``tpg_tile_func.sdc``,
           ``tpg_top_shift.sdc``,            ``tpg_tile_shift.sdc``
           ``tpg_top_capture.sdc``
 scan      ``tpg_top_scan_chains.txt``       ``tpg_tile_scan_chains.txt``
+spares    ``tpg_top_spares.txt``            ``tpg_tile_spares.txt``
 ========  ================================  ================================
 
 The netlists hold every placed cell, fill included, without supply
@@ -580,6 +581,69 @@ A start or a resync during a run is refused, and ``rst_tp_n`` aborts a run
 and clears its status. A run during which ``scan_en`` or ``scan_mode`` is
 high has no result, and both resets must follow it. The BIST adds no port
 and no timing mode: its paths are timed in ``func``.
+
+Metal-only ECOs
+===============
+
+Both levels carry groups of spare cells on their base layers, so that a fix
+found after the masks are made can be done in the metal and via masks
+alone. A tile holds 32 groups and the top 90, each of twenty cells: two
+inverters, two ``sg13g2_buf_4``, two NAND2, two NOR2, an AOI21, an OAI21,
+an XOR2, a MUX2, a hold delay cell (``sg13g2_dlygate4sd3_1``), a scan flop
+with reset (``sg13g2_sdfrbp_1``), two antenna diodes and four tie-low
+cells. Every functional cell is within 150 um of a full group, or 400 um
+for a cell in an SRAM pair channel. The hand-off lists each level's
+spares (``tpg_tile_spares.txt``, ``tpg_top_spares.txt``), one cell a line:
+name, cell, x and y of its centre in um, region, then the tie net of each
+input, or for a flop its clock, reset root and scan chain with its
+position. Names are ``spare_<region>_<group>_<cell>``.
+
+Every gate input of a spare sits on its group's tie net and every output
+is open. A spare flop is already clocked from an ungated leaf of its
+domain's tree, on that domain's reset and on a scan chain, with D tied
+low; a fix connects its D and Q only, so no clock, reset or scan-enable
+net gains a load.
+
+========================  ===============================================
+a fix may                 a fix may not
+========================  ===============================================
+cut pins from nets and    add, remove, move or resize a cell, fill cell or
+put them on new or        diode; touch the pins, the outline, the power
+existing nets; reroute    grid, or (in a tile) Metal5 and its fill; change
+the nets it touches       any net it does not name
+========================  ===============================================
+
+A fix in one tile changes all four copies, so a fix that concerns one tile
+is made at the top, with the top's groups in the spine and the east strip
+beside the tiles' pins. A tile fix reaches the block only through a top
+stage that reads the patched tile's LEF, GDS, Liberty and parasitics, times
+the top with them and merges the top's GDS again; the tile's abstract must
+stay the same pin for pin.
+
+A register of n bits takes n groups, with the group's mux feeding Q back
+for an enable, and is clocked every cycle. A hold fix at one port can go
+behind its held input buffer with the group's delay cell (0.30 to 0.36 ns
+at the fast corner, 0.71 to 0.74 ns of setup at the slow one), but not
+across a whole link, and a hold fix at an SRAM input in the middle of a
+pair channel is not possible in metal.
+
+To run the stage, write the patch in ``eco/`` (lines ``net NAME``,
+``disconnect INST PIN``, ``connect INST PIN NET``) and run ``make
+eco-trial`` with ``ECO_TILE_PATCH`` or ``ECO_TOP_PATCH`` set to it, from a
+checkout whose build holds the release (the stage refuses a start whose
+DEF or GDS does not match ``eco/release.sha256``). The results land in
+``build/eco/``: ``tile_trial/`` and ``top_trial/`` for the levels and
+``tile_trial_top/`` for the top with the patched tile, each with its DEF,
+GDS, netlist, parasitics and, for the tile, its abstract and timing views.
+The stage fails on a router violation, on a wire comparison that finds
+any change outside the patch nets, and on a patch net over an antenna
+ratio of 150. Sign off each result with its own configuration
+(``signoff/tpg_tile_eco_trial.toml``, ``signoff/tpg_top_eco_trial.toml``
+and ``signoff/tpg_top_tile_eco_trial.toml`` show the form), whose
+``[frozen]`` table keeps the base layers against the release. A
+functional fix also needs its RTL change as a patch in ``eco/``, applied
+by make to a copy that its configuration names as the design; that path
+has not been tried.
 
 Threshold writes while traffic runs
 ===================================

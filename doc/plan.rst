@@ -41,6 +41,11 @@ what the fill adds to the top's late branches; pairs across a tile's edge
 then stay within 0.3 ns of skew (``make clock-spread``). The SRAM clock pins are
 clocked early against their read data registers, because the SRAM's
 slow-corner clock-to-output (5.32 ns) leaves little of the period.
+The tree builder delays branches with its smallest buffers; after the
+tree, any ``sg13g2_buf_1`` or ``sg13g2_buf_2`` of the top's tree whose
+estimated slew is over 0.25 ns is made ``sg13g2_buf_8``. In release 1.6
+one ``sg13g2_buf_1`` drove 0.17 pF of trunk at 1.04 ns of routed slew and
+put a link's write count registers 1.3 ns late against their captures.
 
 Each lane of a tile has a lane clock gate between the tile's tree and the
 part of the lane that runs on hits, the hit tags t1 to t6 and the gates of
@@ -120,6 +125,15 @@ trunk. The four tiles stack north to south with channels of three rows
 (11.34 um), each beside the three SRAMs that it reads. The east strip holds
 tower finishing, the stream registers with their pins beside the tiles that
 feed them, and the APB slave and handshake near the south edge.
+
+The strip's east edge beside each pair channel is where the channel's
+wires turn into the strip. A partial placement blockage of 30 um by the
+channel's height (plus 5 um each way) holds the strip there to half
+density, stopping 2.5 um short of the read data registers that are fixed
+across the strip's edge. In release 1.6 the tile's new timing views moved
+the top's timed placement so that 35 clock gates (12 in release 1.5) stood
+at the mouth of pair 2's channel, and the detailed route stopped there with
+5,256 violations (record "Release 1.6").
 
 Outline
 -------
@@ -481,120 +495,152 @@ from its tie net, which is then rerouted with the patch. The diodes sit on
 a tie net until a fix moves one onto a net with an antenna ratio over its
 limit; a diode on a low tie output draws no current.
 
-The flop is ready for use when it is placed: its clock pin joins the
+The flop is ready for use when it is placed. Its clock pin joins the
 clock root net of its region's domain before the tree is built, so the
-tree builder places it on an ungated leaf built to the kit's fanout limit
-of eight; its reset pin joins the root of that domain's reset net before
-the reset tree is built (the tile's ``rst_tp_n``; at the top the net that
-most of the domain's flops trace back to through buffers, from the
-``clk_tp`` or the ``pclk`` synchronizer); its scan enable joins ``scan_en``
-and its scan pins are stitched into a chain of its clock like any other
-flop. Only D is tied low. An ECO that uses the flop connects D and Q
+tree builder puts it on an ungated leaf built to the kit's fanout limit
+of eight. Its reset pin joins the root of that domain's reset net before
+the reset tree is built: the tile's ``rst_tp_n``, and at the top the net
+that most of the domain's flops trace back to through buffers, from the
+``clk_tp`` or the ``pclk`` synchronizer. Its scan enable joins the scan
+enable net of the nearest functional scan flop (the top holds the port's
+own net after its port buffer), and its scan pins are stitched into a
+chain of its clock like any other flop. Only D is tied low. An ECO that uses the flop connects D and Q
 only, so no clock leaf, reset net or scan-enable net gains a load after
 the trees are built, and the block stays full scan (review rows S1, S3).
 
-Grid and regions. Group anchors stand on a diamond grid of pitch 130 um
-(Manhattan radius 130 um), so that with the group's own spread of about
-20 um every functional cell is within 150 um of all twenty cells of a
-group. Anchors are snapped to the nearest placed functional cell, so that
-they fall on placeable rows; where a functional cell is still farther than
-130 um from every anchor, an anchor is added at that cell. Cells in the
-SRAM pair channels (the cells whose x lies within the SRAM column) are
-served from the link strip and the spine at either end, with a radius of
-400 um; they get no anchor of their own.
+Grid and regions. Group anchors stand on one diamond grid of pitch 130 um
+(Manhattan radius 130 um) over each placement box: the tile's core, and at
+the top the west strip, the spine and the east strip. A grid point whose
+diamond reaches a box is clamped into it, which brings it no farther from
+any cell of the box, and is kept if a functional cell lies within 130 um.
+No point stands over a tile or an SRAM. The 20 um left of the 150 um reach
+is for the group's own spread. Cells in the SRAM pair channels are served
+from the strip and the spine at the channel's ends; a channel cell still
+farther than 380 um from every group gets a group in its channel, at the
+channel cell nearest the channel's middle.
 
-=========  ====================================  ===========  ================
-level      regions (``<region>`` in the name)    groups       spare area
-=========  ====================================  ===========  ================
-tile       ``lane0`` to ``lane5`` and ``mid``,   about 27     about 6,600 um2
-           after the lane slot of the anchor's
-           y (lane 0 at the north, ``mid`` the
-           slot between lanes 2 and 3)
-top        ``link`` (west strip), ``spine``,     about 50     about 12,300 um2
-           ``east`` (east strip), ``apb`` (an
-           anchor whose nearest functional flop
-           is on ``pclk``: by the APB slave and
-           the configuration block)
-=========  ====================================  ===========  ================
+=========  ==========================================  ========  ============  ===============
+level      regions (``<region>`` in the name)          groups    spare area    utilization
+=========  ==========================================  ========  ============  ===============
+tile       ``lane0`` to ``lane5`` and ``mid``, after   32        7,838 um2     72.8% to 74.0%
+           the lane slot of the anchor's y (lane 0 at
+           the north); ``lane2`` and ``lane4`` hold
+           none, since the grid's rows are 130 um apart
+top        ``link`` 16, ``spine`` 24, ``east`` 43,     90        22,045 um2    85.3% to 85.7%
+           ``channel`` 5, ``apb`` 2 (an anchor whose                           with the macros
+           nearest functional flop is on ``pclk``)
+=========  ==========================================  ========  ============  ===============
 
 Groups in the ``apb`` region take their flop from ``pclk`` and the
 ``presetn`` synchronizer's reset; all others from ``clk_tp``. Cell names
 are ``spare_<region>_<group>_<cell>``, the group a number over the level
 and the cell one of ``inv0 inv1 buf0 buf1 nand0 nand1 nor0 nor1 aoi oai
 xor mux dly ff dio0 dio1 tie0 tie1 tie2 tie3``, so that a metal-only check
-and the hand-off can set them apart by name. The tile's utilization rises
-from 72% to about 73% (release 1.5: 486,401 um2 of cells after fill
-cells are left out), within its frozen outline; the top gains about 0.2%
-of its core. Over the block that is about 4 x 27 + 50 = 158 groups, about
-3,200 cells and 0.04 mm2. The record "Release 1.6" gives the counted
-figures.
+and the hand-off can set them apart by name. Region names only say where
+a group stands; a fix takes the nearest groups. Over the block that is
+4 x 32 + 90 = 218 groups, 4,360 cells and 53,397 um2 (the spare check on
+the release layouts; record "Release 1.6").
 
 In the flow. The spares enter after global placement and before the scan
 chains are stitched (``flow/common/spares.tcl``, called from the tile's
-global placement stage and the top's placement stage). A group is placed
-on its anchor and legalized with the rest by the detailed placement of
-the same stage. Gates, diodes and tie cells are ``dont_touch``, and so are
-the tie nets, so that electrical and timing repair neither size, buffer
-nor remove them. The flops are left free, since a ``dont_touch`` flop
-stops the clock tree builder; their clock, reset and scan nets are built
-like any other. The placement moves functional cells, so the margins of
-release 1.5 are earned again by the same closure stages, judged at global
-route against release 1.5 rebuilt (review row S5). Every later stage
-keeps them through ``dont_touch``; the project's spare check
+global placement stage and the top's placement stage). Each group is
+placed at once as a legal block of four rows (19.2 um wide, 15.1 um tall)
+beside its anchor, clear of macros, their halos, blockages and fixed
+cells, and wholly inside or outside a fence, and is fixed there before
+the stage's legalization, so that the functional cells move around it.
+Groups stacked on their anchor and left to the legalizer spread up to
+200 um. Gates, diodes and tie cells are ``dont_touch``, and so are the tie
+nets, so that electrical and timing repair neither size, buffer nor remove
+them. The flops are not ``dont_touch``, since that would stop the clock
+tree builder, and their clock, reset and scan nets are built like any
+other. The placement moves functional cells, so the margins of release
+1.5 are earned again by the same closure stages, judged at global route
+against release 1.5 rebuilt (review row S5). The project's spare check
 (``make spare-check``) reads each level's final database and fails if a
-spare is missing or resized, or if a gate input is not on a tie net. It
-reports the groups and their mix, each spare flop's clock, reset and
-chain, the worst distance from a functional cell to a full group and the
-tie fanout. Gating share counts the functional flops and gives the spare
+spare is missing or resized, if a gate input is not on its group's tie
+net, if a tie cell drives more than eight loads, if a spare flop is gated,
+on another domain's reset or on no chain, or if a functional cell is
+farther than 150 um from a full group (400 um for a pair channel's cell).
+It reports the groups and their mix, each spare flop's clock, reset and
+chain, the worst distances and the tie fanout, and writes the hand-off's
+spare list. Gating share counts the functional flops and gives the spare
 flops apart; the floorplan check, the scan shift simulation and the chain
 description take the spare flops as chain members.
 
-The ECO stage. One scripted stage at each level (``make eco-trial``,
-``flow/eco/``) starts from the released final database, the filled one,
-and reads a patch in ``eco/``: lines that create a net, cut a pin from
-its net, or connect a pin to a net. It may only reconnect pins of cells
-already placed: it adds, removes, moves or resizes no cell, and no
-spare's placement changes. Its steps:
+The ECO stage. One scripted stage at each level (``flow/eco.mk``,
+``flow/eco/``) starts from the released final database, the filled DEF,
+and reads a patch in ``eco/``: lines that create a net, cut a pin from its
+net, or connect a pin to a net. It only reconnects pins of cells already
+placed: it adds, removes, moves or resizes no cell. Its steps:
 
-1. Apply the patch to the final database; the patch nets are every net
-   that gains or loses a pin, the spares' tie nets included.
-2. Write the patched design as DEF and, from it, a scratch DEF in which
-   every other net's wiring is moved into special wiring, the fill left
-   out, and the patch nets left unrouted. The router holds special wiring
-   as fixed, so global and detailed routing in a scratch session route
-   only the patch nets and can move nothing else (review row S2).
-3. Splice the patch nets' new wiring into the patched DEF, and remove the
+1. Check that the start is the release: the filled DEF and GDS of the
+   level must match their digests in ``eco/release.sha256``, written when
+   the release was built (review row T6).
+2. Apply the patch; the patch nets are every net that gains or loses a
+   pin, the spares' tie nets included.
+3. Write a scratch DEF in which every other net's wiring is moved into
+   special wiring of the same metal, the fill left out and the patch nets
+   unrouted. The router holds special wiring as fixed, so global and
+   detailed routing in a scratch session route only the patch nets and
+   can move nothing else (review row S2). The stage fails on a router
+   violation.
+4. Splice the patch nets' new wiring into the patched DEF, and remove the
    fill boxes that come within the fill spacing of a new wire or via on
    their layer; every filler and decap cell stays, and no fill is added.
-4. Compare the wiring of every net, the special nets, the components and
-   the pins of the result with the release; the stage fails unless only
-   the patch nets changed (and fill only where step 3 removed it).
-5. Check the antenna ratios of the patch nets; a net over its limit is
-   mended in the patch by a spare diode or by routing it with a layer
-   jump, and the stage fails while one remains.
-6. Extract, time, and write the GDS, netlist and parasitics into the
-   stage's own build folder; a tile stage also writes the tile's abstract
-   and timing views, and a top stage for a tile ECO reads those, times
-   the top with them and merges the top's GDS again (review row S4).
+5. Compare every net's wiring, the special nets, the components, pins,
+   groups and fill with the release; the stage fails unless only the patch
+   nets changed and fill only where step 4 removed it.
+6. Check antennas: none over the kit's limit, and no patch net's
+   cumulative ratio over 150, the stricter check's bound (review row T10).
+   A net over it is mended in the patch with a spare diode or a route on
+   another layer.
+7. Extract, time, and write the GDS, netlist and parasitics into the
+   stage's own build folder; a tile stage also writes the tile's abstract,
+   which must match the release's pin for pin, and its timing views. A top
+   stage for a tile ECO reads those, times the top with them and merges
+   the top's GDS again, and the merged GDS is checked to hold the patched
+   tile (review row S4).
 
 Each ECO has a sign-off configuration of its own, with the level's locked
-limits and a ``[frozen]`` table whose start is the release's filled DEF:
-it keeps the base layers (the same cells in the same places, fill cells
-too); a tile ECO also keeps the pins, the pin order, the outline and the
-layers above Metal4 with their fill. Every ECO also runs flat timing with
-fill, the clock spread at the tiles' edges, the stricter antenna check and
-the TopMetal2 spacing check. The trial at each level puts a spare
-inverter pair into one non-critical net and connects one spare flop's D
-to a nearby functional net of its clock, so that the flop's input is
-timed while its Q feeds only its chain; the function does not change. The
-tile trial is signed off at both levels. Trials are recorded, not
+limits and a ``[frozen]`` table whose start is the release's filled DEF.
+It keeps the base layers (the same cells in the same places, fill cells
+too), the pins, the pin order and the outline; a tile ECO also keeps
+Metal5 and its vias with their fill, and a top ECO the power grid on the
+TopMetal layers. Every ECO also runs flat timing with fill, the clock
+spread at the tiles' edges, the stricter antenna check and the TopMetal2
+spacing check. A functional fix carries its RTL change, and a test change
+where the bench must change, as patches in ``eco/`` that make applies to a
+copy, and its configuration then names the copy as its design (review row
+T1); the trials keep the function and are compared with the frozen RTL.
+The trial at each level puts a spare inverter pair into one non-critical
+net and connects one spare flop's D to a nearby functional net of its
+clock, so that the flop's input is timed while its Q feeds only its chain.
+The tile trial is signed off at both levels. Trials are recorded, not
 released.
 
-Cost. Leakage of the tied cells and the clock pins of about 160 spare
-flops, expected under 0.5 mW at idle and at full load at the typical
-corner, within the release's bound of 0.5 mW above release 1.5, so both
-power ratios stay within their bounds. Latency and throughput do not
-move.
+What a fix can use. A register of n bits takes n groups, with the group's
+mux feeding Q back for an enable; the second group can be about 280 um
+from the first. A hold fix at a single port can go behind its held input
+buffer, but a shortfall across a whole link (34 ports) is more than the
+strip's groups hold, so the base layout keeps its 0.1 ns of hold margin at
+the link ports. A hold fix at an SRAM input in the middle of a channel is
+not a metal-only fix (review rows T2, T4, T5).
+
+Cost. The plan counted the leakage of the tied cells and 2.5 uW for each
+spare flop's clock pin, under 0.5 mW at idle. Measured on the routed
+layouts with simulated activity at the typical corner, the block draws
+2.06 mW more at idle and 3.02 mW more at full load than release 1.5, over
+the release's bound of 0.5 mW: the 218 spare flops take 0.73 mW and the
+ungated leaves that reach them 1.87 mW at idle, since every spare flop
+sits on an ungated leaf (review row S1) and the groups are spread over the
+whole die. Both power ratios stay under the specification's limits at
+every corner (idle 15.9% typical, 16.0% slow, 15.7% fast; 25% occupancy
+44.1%, 44.2%, 43.9%), the slow corner's idle within 0.05 points of its
+limit. A clock gate for each region's spare flops, its enable tied off and
+its test enable on ``scan_en`` (review row T3), would take most of it back;
+a fix that uses a flop would then tie the gate on from a spare inverter.
+It is not in this release (``signoff/pending``, row power-spare-clocks).
+Latency and throughput do not move.
 
 Power grid and layers
 =====================

@@ -1,18 +1,18 @@
 name,figure,value
 tpg_tile,bench_cycles,2992
-tpg_tile,cell_area_um2,486401
+tpg_tile,cell_area_um2,501379
 tpg_tile,core_area_um2,677548
 tpg_tile,die_area_um2,692647
 tpg_tile,excepted_endpoints,24
 tpg_tile,exceptions,6
-tpg_tile,hold_slack_ns,0.113452
+tpg_tile,hold_slack_ns,0.115334
 tpg_tile,max_delays_ns,6.666
 tpg_tile,period_ns,6.666
-tpg_tile,power_mw,14.3796
-tpg_tile,setup_slack_ns,0.485706
+tpg_tile,power_mw,14.9594
+tpg_tile,setup_slack_ns,0.550735
 tpg_tile,synth_cells,20505
-tpg_tile,timed_endpoints,27800
-tpg_tile,wire_length_um,1.46444e+06
+tpg_tile,timed_endpoints,27928
+tpg_tile,wire_length_um,1.47087e+06
 tpg_top,bench_bist_cycles,5658
 tpg_top,bench_frame_cycles,4
 tpg_top,bench_idle_end_ns,20738
