@@ -46,6 +46,10 @@ tree, any ``sg13g2_buf_1`` or ``sg13g2_buf_2`` of the top's tree whose
 estimated slew is over 0.25 ns is made ``sg13g2_buf_8``. In release 1.6
 one ``sg13g2_buf_1`` drove 0.17 pF of trunk at 1.04 ns of routed slew and
 put a link's write count registers 1.3 ns late against their captures.
+The top's ECO stage also puts a buffer half way along the wire to any
+register clock pin over 0.2 ns of slew at the slow corner, since the tree
+builder left the spare flop in pair 2's channel 570 um from its leaf, at
+153 ps at the typical corner against the sign-off's 150 ps.
 
 Each lane of a tile has a lane clock gate between the tile's tree and the
 part of the lane that runs on hits, the hit tags t1 to t6 and the gates of

@@ -130,10 +130,41 @@ proc buffer_long_wires {} {
     return $count
 }
 
+# Register clock pins at the end of long leaves
+# The tree builder can leave a register far from its leaf buffer: a spare flop in a pair channel hung 570 um
+# from its leaf, at 153 ps of slew at the typical corner against the sign-off's 150 ps at register clock
+# pins. A register clock pin over the bound at the slow corner gets a buffer half way along its wire.
+proc buffer_clock_pins {} {
+    global eco
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$inst findITerm D] eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set name [string map {\\ {}} "[$inst getName]/CLK"]
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        if {[get_property $pin slew_max] <= $eco(max_clock_pin_slew)} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] x y
+        set middle [list [expr {($x + ([$box xMin] + [$box xMax]) / 2) / 2.0 / $dbu}] \
+            [expr {($y + ([$box yMin] + [$box yMax]) / 2) / 2.0 / $dbu}]]
+        insert_buffer -buffer_cell $eco(clock_pin_buffer) -load_pins $pin -location $middle \
+            -buffer_name clock_pin -net_name clock_pin
+        incr count
+    }
+    return $count
+}
+
 set before [net_pins]
 global_route -start_incremental
-set sram_buffers [buffer_long_wires]
-puts "ECO: $sram_buffers buffers on long wires into SRAM inputs and other pins over their slew limit"
+set clock_buffers [buffer_clock_pins]
+puts "ECO: $clock_buffers buffers on long wires into register clock pins"
+set sram_buffers [expr {[buffer_long_wires] + $clock_buffers}]
+puts "ECO: $sram_buffers buffers on long wires into SRAM inputs, clock pins and other pins over their slew limit"
 if {$sram_buffers} {
     detailed_placement
     check_placement

@@ -265,6 +265,8 @@ set eco(max_slew) 2.0
 # cutting every wire over 400 um took 2,518 buffers and broke global routing, so only an SRAM input over
 # its limit gets a buffer half way along its wire.
 set eco(sram_buffer) sg13g2_buf_8
+set eco(clock_pin_buffer) sg13g2_buf_8
+set eco(max_clock_pin_slew) 0.2
 set eco(hold_margin) 0.03
 # With 0.15 ns at the ports flat timing still read -0.000 ns at one link's inputs, and 0.2 ns in every stage
 # took so many delay cells that the ECO's routing broke the link strip (setup -1.94 ns), so release 1.4's ECO
