@@ -13,6 +13,20 @@ tpg_tile,setup_slack_ns,0.550735
 tpg_tile,synth_cells,20505
 tpg_tile,timed_endpoints,27928
 tpg_tile,wire_length_um,1.47087e+06
+tpg_tile_eco_trial,bench_cycles,2992
+tpg_tile_eco_trial,cell_area_um2,501379
+tpg_tile_eco_trial,core_area_um2,677548
+tpg_tile_eco_trial,die_area_um2,692647
+tpg_tile_eco_trial,excepted_endpoints,24
+tpg_tile_eco_trial,exceptions,6
+tpg_tile_eco_trial,hold_slack_ns,0.115314
+tpg_tile_eco_trial,max_delays_ns,6.666
+tpg_tile_eco_trial,period_ns,6.666
+tpg_tile_eco_trial,power_mw,14.9576
+tpg_tile_eco_trial,setup_slack_ns,0.550735
+tpg_tile_eco_trial,synth_cells,20505
+tpg_tile_eco_trial,timed_endpoints,27930
+tpg_tile_eco_trial,wire_length_um,1.47092e+06
 tpg_top,bench_bist_cycles,5658
 tpg_top,bench_frame_cycles,4
 tpg_top,bench_idle_end_ns,20738
@@ -24,16 +38,16 @@ tpg_top,bench_partial_end_ns,79172
 tpg_top,bench_partial_start_ns,63174
 tpg_top,bench_workload_end_ns,90371
 tpg_top,bench_workload_start_ns,63707
-tpg_top,cell_area_um2,857654
+tpg_top,cell_area_um2,863772
 tpg_top,core_area_um2,5.59e+06
 tpg_top,die_area_um2,5.69509e+06
-tpg_top,excepted_endpoints,31024
+tpg_top,excepted_endpoints,31370
 tpg_top,exceptions,32
-tpg_top,hold_slack_ns,0.094643
+tpg_top,hold_slack_ns,0.109118
 tpg_top,max_delays_ns,6.666
 tpg_top,period_ns,6.666
-tpg_top,power_mw,89.7069
-tpg_top,setup_slack_ns,0.296477
+tpg_top,power_mw,92.3992
+tpg_top,setup_slack_ns,0.215692
 tpg_top,synth_cells,34879
-tpg_top,timed_endpoints,59057
-tpg_top,wire_length_um,4.33448e+06
+tpg_top,timed_endpoints,59588
+tpg_top,wire_length_um,4.4808e+06
