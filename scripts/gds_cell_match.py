@@ -7,9 +7,14 @@ import sys
 import klayout.db as db
 
 
+# The regions read their layout lazily, so every layout is kept for the run
+layouts = []
+
+
 def shapes(path, cell_name):
     layout = db.Layout()
     layout.read(path)
+    layouts.append(layout)
     cell = layout.cell(cell_name)
     if cell is None:
         sys.exit(f"gds_cell_match: no cell {cell_name} in {path}")
