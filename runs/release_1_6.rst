@@ -138,19 +138,20 @@ wire comparison                 26,180 nets compared, 6 changed,  55,390 nets co
 fill boxes removed              10 (Metal2 3, Metal4 7)           6 (Metal4 3, Metal5 3)
 patch net antenna ratios        27.4 at most                      48.3 at most
 flow's timing after the patch   +0.46 / +0.10 ns                  +0.07 / +0.08 ns
-frozen (sign-off)               base layers, pins, pin order,     TOPTRIAL_FROZEN
-                                outline, Via4 and Metal5: 0
-                                changes; 0 cells added, removed,
-                                resized or moved; 7 nets
-                                rerouted
-sign-off                        SIGNOFF PASS, 28 items            TOPTRIAL_SIGNOFF
+frozen (sign-off)               base layers, pins, pin order,     base layers, pins, pin order,
+                                outline, Via4 and Metal5: 0       outline, TopVia1 to TopMetal2:
+                                changes; 0 cells added, removed,  0 changes; 0 cells added,
+                                resized or moved; 7 nets          removed, resized or moved; 7
+                                rerouted                          nets rerouted
+sign-off                        SIGNOFF PASS, 28 items            SIGNOFF PASS, 31 items (setup
+                                                                  +0.215 ns, hold +0.109 ns)
 abstract                        same as the release's, pin for    \-
                                 pin (482 pins)
 ==============================  ================================  ================================
 
-The sign-off counts seven nets rerouted in the tile trial where the
-stage's comparison and a text comparison of the two DEFs find the six
-patch nets; the sign-off's count was not traced further.
+The sign-off counts seven nets rerouted in each trial where the stage's
+comparison (and, in the tile, a text comparison of the two DEFs) finds
+the six patch nets; the sign-off's count was not traced further.
 
 The tile trial reaches the block through a top stage that copies the
 released top's DEF, times it with the patched tile's views and merges its
