@@ -529,7 +529,7 @@ level      regions (``<region>`` in the name)          groups    spare area    u
 tile       ``lane0`` to ``lane5`` and ``mid``, after   32        7,838 um2     72.8% to 74.0%
            the lane slot of the anchor's y (lane 0 at
            the north); ``lane2`` and ``lane4`` hold
-           none, since the grid's rows are 130 um apart
+           none (the grid's rows are 130 um apart)
 top        ``link`` 16, ``spine`` 24, ``east`` 43,     90        22,045 um2    85.3% to 85.7%
            ``channel`` 5, ``apb`` 2 (an anchor whose                           with the macros
            nearest functional flop is on ``pclk``)
