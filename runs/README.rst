@@ -546,3 +546,52 @@ The record named in the last column holds the paths, causes and fixes.
      - simulated: full 155.96 mW, partial 43.4%, idle 14.9% (typical;
        memory test 0.39 mW at idle)
      - Release 1.5
+   * - tile
+     - release 1.6: 32 spare groups as fixed four-row blocks after global
+       placement (stacked on their anchors they spread up to 222 um)
+     - GDS
+     - +0.52 (global route), +0.46 with fill; sign-off +0.551
+     - 0
+     - +0.08 (global route), +0.10 with fill; sign-off +0.115
+     - 234 tracks on 228 edges after repair, all with free tracks
+     - 0
+     - 501,379 um2 of cells, 74.0% (72.8% without spares)
+     - Release 1.6
+   * - top
+     - release 1.6 trials 2 to 8: 90 spare groups with the tile's new
+       views (no channel groups, link strip groups off its edge, release
+       1.5's tile views, no top spares, threshold gates moved)
+     - route stopped (5,256, 2,940 and 6,182 violations) or global route
+     - -0.98 to +0.11 (global route)
+     - \-
+     - \-
+     - pair 2 channel 1,480 to 2,322 tracks
+     - 2,940 to 6,182 where routed
+     - \-
+     - Release 1.6
+   * - top
+     - release 1.6: partial blockages at the pair channel mouths, small
+       clock tree buffers over 0.25 ns made sg13g2_buf_8, a buffer on the
+       long leaf to a spare flop
+     - GDS
+     - -1.40 (global route), +0.067 with fill; flat +0.053 (func and
+       capture); sign-off +0.216
+     - 0
+     - +0.077 with fill; flat +0.077; sign-off +0.109
+     - pair 2 channel 1,459 tracks at global route
+     - 0
+     - simulated: full 158.99 mW, partial 44.1%, idle 15.9% (typical;
+       +2.06 mW at idle against release 1.5)
+     - Release 1.6
+   * - both
+     - release 1.6 ECO trials (inverter pair and a spare flop's D at each
+       level; the tile's also through the top)
+     - GDS of each trial
+     - tile +0.46, top +0.07 (flow); flat +0.052 (top trial), +0.041
+       (tile trial at the top)
+     - 0
+     - +0.08 to +0.10; flat +0.077
+     - \-
+     - 0 (scratch route)
+     - 6 patch nets a level, 0 cells added or moved
+     - Release 1.6
