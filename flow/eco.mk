@@ -93,9 +93,10 @@ $(ECO_TILE)/views.ok: $(ECO_TILE)/tpg_tile.gds $(ECO_TILE)/fill.txt $(ECO_TILE)/
 eco-trial-tile: $(ECO_TILE)/views.ok
 
 # Tile trial at the top: the released top with the patched tile's views, and its GDS merged again
-$(ECO_TILE_TOP)/tpg_top.def: $(ECO_TOP_START)/tpg_top.def $(ECO_TILE)/views.ok
+$(ECO_TILE_TOP)/tpg_top.def: flow/eco/relink.tcl $(ECO_TOP_START)/tpg_top.def $(ECO_TILE)/views.ok
 	@mkdir -p $(@D)/logs $(@D)/reports
-	cp $(ECO_TOP_START)/tpg_top.def $@
+	ECO_BUILD=$(@D) ECO_LEFS="$(eco_lefs_top) $(ECO_TILE)/tpg_tile.lef" ECO_START_DEF=$(ECO_TOP_START)/tpg_top.def \
+	    $(PNR) flow/eco/relink.tcl > $(@D)/logs/relink.log 2>&1 || { tail -n 20 $(@D)/logs/relink.log; exit 1; }
 	: > $(@D)/patch_nets.txt
 
 $(ECO_TILE_TOP)/tpg_top.odb: flow/eco/finish.tcl $(ECO_TILE_TOP)/tpg_top.def
