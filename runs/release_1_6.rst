@@ -190,7 +190,9 @@ Release runs: the team build of 84c6c6a was signed off with ``--record``
 loaded machine: SIGNOFF PASS at both levels (tile 28 items, top 31 with
 the lock, levels, goals and record), DEF and GDS of both levels equal to
 the digests in ``eco/release.sha256`` (the team build). ``signoff run
---release`` gave SIGNOFF PASS for the tile (28 items). TOP_RELEASE
+--release`` gave SIGNOFF PASS at both levels (tile 28 items, top 31; the
+top's run partly beside the last trial's sign-off, at the end of the
+session).
 
 ==========================================  ==========================  ==========================
 figure                                      release 1.5                 release 1.6

@@ -75,3 +75,27 @@ tpg_top_eco_trial,setup_slack_ns,0.215369
 tpg_top_eco_trial,synth_cells,34879
 tpg_top_eco_trial,timed_endpoints,59591
 tpg_top_eco_trial,wire_length_um,4.48092e+06
+tpg_top_tile_eco_trial,bench_bist_cycles,5658
+tpg_top_tile_eco_trial,bench_frame_cycles,4
+tpg_top_tile_eco_trial,bench_idle_end_ns,20738
+tpg_top_tile_eco_trial,bench_idle_start_ns,4740
+tpg_top_tile_eco_trial,bench_latency_cycles,21
+tpg_top_tile_eco_trial,bench_lead255_latency_cycles,22
+tpg_top_tile_eco_trial,bench_lead256_latency_cycles,23
+tpg_top_tile_eco_trial,bench_partial_end_ns,79172
+tpg_top_tile_eco_trial,bench_partial_start_ns,63174
+tpg_top_tile_eco_trial,bench_workload_end_ns,90371
+tpg_top_tile_eco_trial,bench_workload_start_ns,63707
+tpg_top_tile_eco_trial,cell_area_um2,863772
+tpg_top_tile_eco_trial,core_area_um2,5.59e+06
+tpg_top_tile_eco_trial,die_area_um2,5.69509e+06
+tpg_top_tile_eco_trial,excepted_endpoints,31370
+tpg_top_tile_eco_trial,exceptions,32
+tpg_top_tile_eco_trial,hold_slack_ns,0.109118
+tpg_top_tile_eco_trial,max_delays_ns,6.666
+tpg_top_tile_eco_trial,period_ns,6.666
+tpg_top_tile_eco_trial,power_mw,92.392
+tpg_top_tile_eco_trial,setup_slack_ns,0.215692
+tpg_top_tile_eco_trial,synth_cells,34879
+tpg_top_tile_eco_trial,timed_endpoints,59588
+tpg_top_tile_eco_trial,wire_length_um,4.4808e+06
