@@ -163,7 +163,8 @@ that script let KLayout's lazily read regions outlive their layouts, read
 them empty, and passed both ways; it was caught because the second
 comparison, which must differ, did not. Its sign-off keeps the top's netlist,
 base layers, pins, outline and every metal layer against the release:
-TILETOP_SIGNOFF.
+SIGNOFF PASS, 31 items, frozen 12 of 12 (the top's netlist, base layers, pins, pin order, outline and Metal1 to TopMetal2 unchanged against the release).
+Its first run stopped at frozen: the top stage had copied the released top's DEF byte for byte, and the sign-off refuses a start equal to the final layout. The stage now reads the released top with the patched tile's abstract and writes its own DEF (``flow/eco/relink.tcl``); this last run went partly beside the top's release run.
 
 Every trial ran flat timing with fill, the clock spread, the TopMetal2
 spacing check and the stricter antenna check on its merged GDS (``make
