@@ -7,7 +7,8 @@ FLOW_CI_TARGETS += bist bist-faults
 BIST_DIR := build/bist
 BIST_BENCH := tb/top/tpg_sram_fault_model.sv tb/top/tpg_bist_tb.sv
 BIST_FAULTS := bist_compare_pass bist_checker_never bist_address_bit_stuck bist_flag_not_sticky bist_flag_wrong_sram \
-	bist_select_functional bist_record_not_frozen bist_scan_enables_open bist_mutant_record_bit bist_start_lost_at_end
+	bist_select_functional bist_record_not_frozen bist_scan_enables_open bist_mutant_record_bit bist_start_lost_at_end \
+	bist_refused_reset
 
 # The RTL lists are set after this file is read, so they appear in recipes only.
 # A failing run exits 1, and the last line decides either way.

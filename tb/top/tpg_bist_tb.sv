@@ -1151,6 +1151,181 @@ module tpg_bist_tb;
         end_case();
     endtask
 
+    // Refused writes across rst_tp_n
+
+    localparam logic [31:0] REFUSED_CONTROL    = CHECK | (32'd6 << 4) | (32'd130 << 8) | CHECK_CHECKER;
+    localparam logic [31:0] REFUSED_RESYNC     = RESYNC | 32'h0000_0FFF;
+    localparam int          REFUSED_FALLS      = 64;
+    localparam real         REFUSED_FALL_FIRST = 1.0;
+    localparam real         REFUSED_FALL_STEP  = 2.0;
+
+    function automatic realtime refused_fall(int point);
+        return REFUSED_FALL_FIRST + REFUSED_FALL_STEP * point;
+    endfunction
+
+    // A write driven as apb_access drives it, with rst_tp_n falling `fall` ns after the pclk edge that
+    // begins its setup phase, low for eight pclk cycles and released on clk_tp. Its wait states stay out
+    // of apb_wait_states, because an access that the slave ends for the reset may be shorter than its
+    // figure.
+    task automatic write_across_tp_reset(input logic [15:0] addr, input logic [31:0] data, input realtime fall,
+                                         output bit ended, output bit error, output int waits);
+        waits = 0;
+        ended = 0;
+        error = 0;
+        repeat (2) @(negedge pclk);
+        @(posedge pclk);
+        fork
+            begin
+                #(fall);
+                rst_tp_n = 1'b0;
+                #(8 * pclk_period_ns);
+                @(negedge clk_tp);
+                rst_tp_n = 1'b1;
+            end
+            begin
+                @(negedge pclk);
+                apb_psel    = 1'b1;
+                apb_penable = 1'b0;
+                apb_pwrite  = 1'b1;
+                apb_paddr   = addr;
+                apb_pwdata  = data;
+                apb_pstrb   = 4'b1111;
+                @(negedge pclk);
+                apb_penable = 1'b1;
+                while (apb_pready !== 1'b1 && waits <= APB_WAITS_MOST) begin
+                    @(negedge pclk);
+                    waits++;
+                end
+                ended = apb_pready === 1'b1;
+                error = apb_pslverr === 1'b1;
+                @(posedge pclk);
+                @(negedge pclk);
+                apb_psel    = 1'b0;
+                apb_penable = 1'b0;
+                apb_pwrite  = 1'b0;
+                apb_paddr   = '0;
+                apb_pwdata  = '0;
+                apb_pstrb   = '0;
+            end
+        join
+        #(8 * pclk_period_ns);
+    endtask
+
+    // A refused write is never performed, so it ends with PSLVERR within its figure wherever the fall
+    // comes. Points are E with PSLVERR, A without it and - never ended.
+    function automatic string judge_refused(string request, realtime fall, bit ended, bit error, int waits);
+        count_check();
+        if (!ended) begin
+            fail($sformatf("refused %s with rst_tp_n falling %.0f ns after the setup edge never ended", request,
+                           fall));
+            return "-";
+        end
+        if (waits > WAITS_GLOBAL)
+            fail($sformatf("refused %s with rst_tp_n falling %.0f ns after the setup edge took %0d wait states, the figure is %0d",
+                           request, fall, waits, WAITS_GLOBAL));
+        if (!error) begin
+            fail($sformatf("refused %s with rst_tp_n falling %.0f ns after the setup edge ended without PSLVERR",
+                           request, fall));
+            return "A";
+        end
+        return "E";
+    endfunction
+
+    function automatic void report_refused(string request, string line);
+        int      kept = 0;
+        realtime first_lost = -1.0;
+        realtime last_lost = -1.0;
+        string   lost = "";
+
+        for (int point = 0; point < line.len(); point++) begin
+            if (line[point] == "E") begin
+                kept++;
+            end else begin
+                if (first_lost < 0.0)
+                    first_lost = refused_fall(point);
+                last_lost = refused_fall(point);
+            end
+        end
+        if (first_lost >= 0.0)
+            lost = $sformatf(", lost from %.0f to %.0f ns", first_lost, last_lost);
+        $display("figures %s: refused %s, %0d falls of rst_tp_n %.0f to %.0f ns after the setup edge, %0d with PSLVERR%s: %s",
+                 case_names[current], request, line.len(), refused_fall(0), refused_fall(line.len() - 1), kept, lost,
+                 line);
+    endfunction
+
+    // A start refused for the links that rst_tp_n takes, swept against a second rst_tp_n
+    task automatic case_refused_start_tp_reset();
+        string line = "";
+
+        if (only_case != "" && only_case != "refused_start_tp_reset")
+            return;
+        begin_case("refused_start_tp_reset");
+        fault = no_fault();
+        for (int point = 0; point < REFUSED_FALLS; point++) begin
+            realtime fall = refused_fall(point);
+            bit      ended;
+            bit      error;
+            int      waits;
+
+            pulse_tp_reset();
+            check_violations();
+            operations.delete();
+            expect_register(ADDR_BIST_STATUS, 32'h0, "status after rst_tp_n");
+
+            write_across_tp_reset(ADDR_BIST_CONTROL, REFUSED_CONTROL, fall, ended, error, waits);
+            line = {line, judge_refused("start", fall, ended, error, waits)};
+
+            expect_register(ADDR_BIST_STATUS, 32'h0, "status after a refused start and rst_tp_n");
+            expect_register(ADDR_BIST_CONTROL, 32'h0, "settings after a refused start and rst_tp_n");
+            count_check();
+            if (operations.size() != 0)
+                fail($sformatf("%0d SRAM operations after a refused start, rst_tp_n falling %.0f ns after the setup edge",
+                               operations.size(), fall));
+            check_violations();
+        end
+        report_refused("start", line);
+        end_case();
+    endtask
+
+    // A resync refused during a run, swept against rst_tp_n, which then aborts the run
+    task automatic case_refused_resync_tp_reset();
+        string line = "";
+
+        if (only_case != "" && only_case != "refused_resync_tp_reset")
+            return;
+        begin_case("refused_resync_tp_reset");
+        fault = no_fault();
+        for (int point = 0; point < REFUSED_FALLS; point++) begin
+            realtime     fall = refused_fall(point);
+            realtime     ready_at;
+            logic [31:0] status;
+            bit          ended;
+            bit          error;
+            int          waits;
+
+            fill_seed = case_seed++;
+            fill_generation++;
+            pulse_tp_reset();
+            check_violations();
+            operations.delete();
+
+            start_run(REFUSED_CONTROL, ready_at);
+            read_register(ADDR_BIST_STATUS, status);
+            if (status !== BUSY)
+                fail($sformatf("status after the start %08h (%s), expected busy alone", status,
+                               describe_status(status)));
+
+            write_across_tp_reset(ADDR_CONTROL, REFUSED_RESYNC, fall, ended, error, waits);
+            line = {line, judge_refused("resync", fall, ended, error, waits)};
+
+            expect_register(ADDR_BIST_STATUS, 32'h0, "status after rst_tp_n during a run");
+            expect_register(ADDR_BIST_CONTROL, 32'h0, "settings after rst_tp_n during a run");
+            check_violations();
+        end
+        report_refused("resync", line);
+        end_case();
+    endtask
+
     // Sequence
 
     initial begin
@@ -1240,6 +1415,8 @@ module tpg_bist_tb;
         case_scan_mode();
         case_start_at_run_end();
         case_resync_at_run_end();
+        case_refused_start_tp_reset();
+        case_refused_resync_tp_reset();
         finish_run("");
     end
 
