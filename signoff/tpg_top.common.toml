@@ -67,7 +67,7 @@ reason = "held on clk_tp until the acknowledge, and loaded into PRDATA only afte
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.refused"]
-reason = "loaded on clk_tp with the acknowledge and held until the next access, and read into PSLVERR only after the acknowledge synchronizer"
+reason = "loaded on clk_tp with the acknowledge at every access and held until the next one, with no reset, so that rst_tp_n cannot clear it while the slave may read it; read into PSLVERR only after the acknowledge synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -134,14 +134,19 @@ module tpg_config (
         end
     end
 
-    // The refusal is held beside the acknowledge until the next access, and the slave reads it after
-    // the acknowledge synchronizer.
+    // The refusal is loaded with the acknowledge at every access and held until the next one, and the slave
+    // reads it after the acknowledge synchronizer. No reset: the slave sees rst_tp_n only two or three pclk
+    // cycles after it falls, and may read this register in that time.
+    always_ff @(posedge clk) begin
+        if (start) begin
+            refused <= refuse & ~held_error;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            refused      <= 1'b0;
             reading_test <= 1'b0;
         end else if (start) begin
-            refused      <= refuse & ~held_error;
             reading_test <= test_read_start;
         end
     end
