@@ -10,8 +10,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test control
-# Shift mode: every scan flop takes its chain input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here: it is timed from its port against its budget below, to the scan enable of every flop
+# and the test enable of every clock gate. The functional paths are timed at the shift clock as well.
 
 # Port loads
 set_load 0.010 [all_outputs]

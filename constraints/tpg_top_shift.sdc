@@ -11,9 +11,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# Shift mode: every scan flop takes its chain input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-# Shift mode: the reset ports drive the reset trees directly and the SRAMs are disabled.
+# scan_en is not held here: it is timed from its port against its budget below, to the scan enable of every flop
+# and the test enable of every clock gate. The functional paths are timed at the shift clock as well.
+# scan_mode is static in every test mode, so it is held and not timed: the reset ports drive the reset trees
+# directly and the SRAMs are disabled.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port loads

@@ -315,15 +315,24 @@ ports                                    mode      clock   delay, ns        min
 ``stream_*``                             all       clk_tp  output 3.0       0
 APB4 inputs                              all       pclk    input 10.0       0
 APB4 outputs                             all       pclk    output 10.0      0
-``scan_in[19:0]``, ``scan_en``,          shift     clk_tp  input 16.0       0
-``scan_mode``
+``scan_in[19:0]``, ``scan_en``           shift     clk_tp  input 16.0       0
 ``scan_out[19:0]``                       shift     clk_tp  output 16.0      0
 ``scan_in[20]``, ``scan_out[20]``        shift     pclk    16.0 each way    0
 ``scan_in``, ``scan_out``                func,     none    6.666 at most,   none
                                          capture           no hold check
+``scan_mode``                            all       none    static, not      none
+                                                           timed
 ``rst_tp_n``, ``presetn``                all       none    6.666 at most,   none
                                                            no hold check
 =======================================  ========  ======  ===============  =====
+
+``scan_en`` is timed in shift mode only, against its budget, to the scan
+enable of every flop and the test enable of every clock gate, in the top
+and in the tiles, at the shift clock. The first capture edge must
+therefore come at least one shift period (40 ns) after the ``clk_tp`` edge
+from which ``scan_en`` falls. ``scan_mode`` is
+static in each test mode (Test modes), so every mode holds it by case
+analysis and nothing times it.
 
 Stream outputs leave their registers through one to three buffers. Each
 link input reaches its input register, or the enable of that register's
