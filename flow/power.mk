@@ -3,7 +3,8 @@
 include tools/power.mk
 
 .PHONY: power-estimate power-routed power-routed-propagated power-corners power-breakdown power-methods \
-	gate-activity-window negative-gate-activity gating-share xcheck negative-tests negative-power negative-gating negative-xcheck
+	gate-activity-window negative-gate-activity gating-share xcheck negative-tests negative-power negative-gating negative-xcheck \
+	negative-xcheck-netlist
 
 FLOW_CI_TARGETS += power-estimate gate-activity-window gating-share xcheck negative-tests
 
@@ -184,14 +185,21 @@ gating-share: $(POWER_NETLISTS)
 	python3 scripts/gating_share.py --lib $(STDCELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) --count tpg_tile=4 \
 		$(POWER_NETLISTS) | tee $(POWER_DIR)/gating_share.txt
 
-# Four-state reset check
-xcheck: $(POWER_RTL) scripts/xcheck.sv
+# Four-state reset check, on the RTL and on the synthesized netlists with the kit's cell models
+# The netlist run sees an unknown where gates keep it, which the RTL can resolve to one branch.
+XCHECK_NETLISTS := build/synth/tpg_tile/tpg_tile.v build/synth/tpg_top/tpg_top.v
+
+xcheck: $(POWER_RTL) $(XCHECK_NETLISTS) scripts/xcheck.sv
 	mkdir -p build/xcheck
-	$(XCHECK_SIM) $(POWER_RTL) scripts/xcheck.sv > build/xcheck/xcheck.log 2>&1 || { tail -20 build/xcheck/xcheck.log; exit 1; }
-	tail -1 build/xcheck/xcheck.log
+	$(XCHECK_SIM) $(POWER_RTL) scripts/xcheck.sv > build/xcheck/rtl.log 2>&1 || { tail -20 build/xcheck/rtl.log; exit 1; }
+	test "$$(tail -1 build/xcheck/rtl.log)" = "XCHECK PASS"
+	echo "xcheck rtl: $$(tail -1 build/xcheck/rtl.log)"
+	$(XCHECK_SIM) $(XCHECK_NETLISTS) scripts/xcheck.sv > build/xcheck/netlist.log 2>&1 || { tail -20 build/xcheck/netlist.log; exit 1; }
+	test "$$(tail -1 build/xcheck/netlist.log)" = "XCHECK PASS"
+	echo "xcheck synthesized netlists: $$(tail -1 build/xcheck/netlist.log)"
 
 # Cases that each check must fail
-negative-tests: negative-power negative-gate-activity negative-gating negative-xcheck
+negative-tests: negative-power negative-gate-activity negative-gating negative-xcheck negative-xcheck-netlist
 
 negative-power: $(POWER_DIR)/full.rpt $(POWER_DIR)/partial.rpt $(POWER_REPORT_NETLISTS)
 	mkdir -p build/power/negative
@@ -241,3 +249,12 @@ negative-xcheck: $(POWER_RTL) scripts/xcheck.sv tests/cases/xcheck_reset_removed
 	! $(XCHECK_SIM) $(subst rtl/,build/xcheck/reset_removed/rtl/,$(POWER_RTL)) scripts/xcheck.sv > build/xcheck/reset_removed.log 2>&1
 	grep "^XCHECK FAIL" build/xcheck/reset_removed.log
 	@echo "negative-xcheck: failed as it must"
+
+# The netlist run must fail on the top's netlist with the reset pins of both reset synchronizers tied high
+negative-xcheck-netlist: $(XCHECK_NETLISTS) scripts/xcheck.sv tests/cases/xcheck_netlist_reset_removed.py
+	mkdir -p build/xcheck
+	python3 tests/cases/xcheck_netlist_reset_removed.py build/synth/tpg_top/tpg_top.v build/xcheck/top_reset_removed.v
+	! $(XCHECK_SIM) build/synth/tpg_tile/tpg_tile.v build/xcheck/top_reset_removed.v scripts/xcheck.sv \
+		> build/xcheck/netlist_reset_removed.log 2>&1
+	grep "^XCHECK FAIL" build/xcheck/netlist_reset_removed.log
+	@echo "negative-xcheck-netlist: failed as it must"
