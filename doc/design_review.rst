@@ -366,8 +366,12 @@ under ``runs/`` by their title.
        holding register; for a new latest link 254 or 255 cycles behind, a
        cycle later gives the same outcome, for other positions it does not.
      - low
-     - Open. The bench predicts the cases of E1 only; the random 257-cycle
-       case keeps the bound of 23 cycles without an exact prediction.
+     - Specification wording added (Loss of the latest link): after a lag
+       loss at the start the first choice is made in the cycle after the
+       earliest link's word 256 is on the west ports, the cycle that the
+       bench takes. The bench still predicts the cases of E1 only; the
+       random 257-cycle case keeps the bound of 23 cycles without an exact
+       prediction.
      - bench ``test=skew`` (254 and 255 cycles, lag loss at the start)
    * - E13
      - Found while the bench cases were written. For a latest link that
@@ -375,8 +379,13 @@ under ``runs/`` by their title.
        loss reaches the read controller at the frame boundary, so the exact
        number of drops is not fixed by the text.
      - low
-     - Open. The bench checks only the lower bounds of the drops for such
-       stops, and the latency bound of every later frame.
+     - Specification wording added: a link is marked lost two cycles after
+       the breaking word is on the west ports (Rules for a started link),
+       takes no part in the choice from the cycle after it, and the choice
+       for a frame is made in the cycle in which depth 3 of the frame before
+       is in the read address register (Loss of the latest link). The bench
+       still checks only the lower bounds of the drops for such stops, and
+       the latency bound of every later frame.
      - bench ``test=loss`` (random stops of the latest link)
    * - E14
      - The first wording of E6 ("the next link is at least three words into
@@ -411,10 +420,11 @@ under ``runs/`` by their title.
        exact figures (4, and 5 for tile reads), with the rule for short idle
        gaps and around both resets, and the bench checks every access
        against its kind's figure. The mutant is caught (sign-off mutants,
-       top: 30 of 30 and 20 of 20). The text gives no figure for an access
-       after ``presetn`` rises while ``rst_tp_n`` is still low; the bench
-       counts those two accesses without a check, and no access of its runs
-       falls on the phase-dependent fourth edge after ``rst_tp_n`` rises.
+       top: 30 of 30 and 20 of 20). For an access after ``presetn`` rises
+       while ``rst_tp_n`` is still low the text now gives the figure and the
+       window in which it is served (row M7); the bench counts those two
+       accesses without a check, and no access of its runs falls on the
+       phase-dependent fourth edge after ``rst_tp_n`` rises.
      - bench ``test=registers`` (every kind after two idle cycles, one and
        none) and every access of the other runs
    * - F3
@@ -861,9 +871,15 @@ under ``runs/`` by their title.
        or rises a few cycles later, has no figure, and the specification's
        window of three cycles and the interface's five edges differ.
      - medium
-     - Not part of this change: the rules of the APB section stand as in
-       release 1.4, which give no figure there and refuse such an access;
-       listed, not changed.
+     - Both now give the RTL's behaviour: the slave first samples the
+       ``clk_tp`` reset at the fourth ``pclk`` edge after ``presetn`` rises.
+       An access begun at edge k (1 to 5) is refused after 5 - k wait
+       states, or served with the figure of an access after ``presetn``
+       when the ``clk_tp`` reset synchronizer releases before that edge
+       (always within two ``pclk`` cycles of ``presetn``, never from ten
+       ``clk_tp`` cycles). The window was found by a simulation of the RTL
+       that sweeps the release in 1 ns steps at six ``clk_tp`` phases,
+       which is not part of the project's tests.
      - top bench ``test=resets`` (as in release 1.4); not swept over the
        release offsets
    * - M8

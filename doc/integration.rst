@@ -723,14 +723,15 @@ Open items
   (``signoff/pending``), and the full load with the top's glitches counted
   is not measured.
 
-* Two points of the loss rule are open in the design review. The
-  specification does not fix the cycle of the first choice after a lag
-  loss at the start (row E12), nor the cycle in which a stop of the latest
-  link at depth 0 reaches the read controller (row E13), so in those cases
-  it does not fix how many frames are dropped and counted in ``DROPPED``.
-  The bench checks lower bounds of the drops there and the latency bound
-  of every later frame. The two cases of row E14 in which the next link
-  waits again are not run.
+* The bench predicts the drops of the loss rule exactly only in the cases
+  of design review row E1. After a random stop of the latest link and a
+  random lag loss at the start (rows E12 and E13) it checks lower bounds of
+  the drops and the latency bound of every later frame, though the
+  specification now fixes the cycles that decide them. The two cases of
+  row E14 in which the next link waits again are not run.
+* The bench counts an access after ``presetn`` while ``rst_tp_n`` is still
+  low without checking its figure, and no run sweeps the window in which
+  such an access is served (rows F2 and M7).
 * The sign-off reads the cell Liberty of the OpenROAD flow's platform
   (revision 0.1.3), while the flow, the views and the read-back read the
   kit's (revision 0.1.4). The read-back has 0.21 ns less setup slack and

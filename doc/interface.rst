@@ -150,9 +150,13 @@ After ``presetn`` rises, with ``clk_tp`` running and out of reset, an
 access whose setup phase begins at the sixth ``pclk`` rising edge or later
 has its figure. One that begins at the k-th edge, for k from 1 to 5, has
 6 - k wait states more. This rule also holds when ``rst_tp_n`` rises
-together with ``presetn``: such accesses are served, not refused. For an
-access whose setup phase begins after ``presetn`` rises while ``rst_tp_n``
-is still low, no figure is given (it is refused).
+together with ``presetn``: such accesses are served, not refused. An
+access whose setup phase begins at the k-th edge, for k from 1 to 5, while
+``rst_tp_n`` is still low is refused after 5 - k wait states, or served
+with the figure above when the ``clk_tp`` reset synchronizer releases
+before the fourth edge (specification, Resets). That is always so when
+``rst_tp_n`` rises within two ``pclk`` cycles after ``presetn``, and never
+when it rises ten ``clk_tp`` cycles or more after it.
 
 Register map
 ============
@@ -168,8 +172,12 @@ address    name          type  fields                                         re
 0x0000     ``ID``        RO    31:0 identification, 0x54504701                0x54504701
 0x0004     ``CONTROL``   RW    11:0 ``LINK_ENABLE``; 16 ``RESYNC`` (write 1    0x00000FFF
                                starts a resync, reads 0)
-0x0008     ``STATUS``    RO    11:0 ``STARTED``; 27:16 ``LOST``; 31           0x00000000
-                               ``RUNNING`` (all enabled links started)
+0x0008     ``STATUS``    RO    11:0 ``STARTED`` (the link started at the      0x00000000
+                               last common start; it stays set when the
+                               link is lost); 27:16 ``LOST``; 31
+                               ``RUNNING`` (every enabled link that is not
+                               lost has started, and at least one is not
+                               lost)
 0x000C     ``DROPPED``   RO    15:0 frames dropped since the start,           0x00000000
                                saturating at 0xFFFF
 0x0010     ``FINISH``    RW    3:0 ``PSHIFT``; 7:4 ``DSHIFT``; 15:8 ``FRAC``  0x00004022
@@ -307,6 +315,11 @@ port                      dir   top ns  reset  meaning
 ``cfg_rdata[31:0]``       out   3.5     0      read data
 ========================  ====  ======  =====  ================================================
 
+The widths are those of the block's six lanes. The parameter
+``LANES_PER_TILE`` (3 to 6) sets the lane count, and with it ``sum_hit`` is
+``LANES_PER_TILE`` bits wide, and ``in_sample`` and the three sums are
+16 x ``LANES_PER_TILE`` bits wide.
+
 The column "top ns" is the top's share of the cycle, as the tile's
 constraints set it. For an input it is the latest arrival at the pin after
 the clock edge, and for an output the time that the top needs after the
@@ -360,19 +373,19 @@ A write is one cycle with ``cfg_write`` high and a read one cycle with
 and reads may come in every cycle, back to back. A write and a read in the
 same cycle both take place.
 
-===============  ==============  ============  =============================  =====================
-``cfg_addr[7]``  ``cfg_select``  bits 6:4      write changes                  read returns
-===============  ==============  ============  =============================  =====================
-0                1               0 to 5        word ``cfg_addr[1:0]`` of      that word
-                                               depth ``cfg_addr[3:2]`` in
-                                               lane ``cfg_addr[6:4]``
-0                1               6 or 7        nothing                        0
-0                0               any           nothing                        0
-1                1               any           ``WINDOWd``, with              ``WINDOWd``
-                                               d = ``cfg_addr[1:0]``
-1                0               any           ``WINDOWd``, with              0
-                                               d = ``cfg_addr[1:0]``
-===============  ==============  ============  =============================  =====================
+===============  ==============  ========================  =============================  =====================
+``cfg_addr[7]``  ``cfg_select``  bits 6:4                  write changes                  read returns
+===============  ==============  ========================  =============================  =====================
+0                1               0 to                      word ``cfg_addr[1:0]`` of      that word
+                                 ``LANES_PER_TILE`` - 1    depth ``cfg_addr[3:2]`` in
+                                                           lane ``cfg_addr[6:4]``
+0                1               ``LANES_PER_TILE`` to 7   nothing                        0
+0                0               any                       nothing                        0
+1                1               any                       ``WINDOWd``, with              ``WINDOWd``
+                                                           d = ``cfg_addr[1:0]``
+1                0               any                       ``WINDOWd``, with              0
+                                                           d = ``cfg_addr[1:0]``
+===============  ==============  ========================  =============================  =====================
 
 With ``cfg_addr[7]`` = 1, bits 6:2 are ignored by writes and reads alike.
 Words 0 to 3 of a depth are ``PEDESTAL``, ``GAIN``, ``SLEW_LO`` and

@@ -212,7 +212,9 @@ enabled link (``CONTROL.LINK_ENABLE``, sampled at that moment) waits for a
 quiet gap, at least 8 consecutive cycles with ``link_valid`` low, and then
 starts at its first word that is valid with ``link_frame`` high. That word
 is depth 0 of frame 0. A valid word without the marker after the gap
-cancels the gap, so the link waits for a new one. The sources restart all
+cancels the gap, so the link waits for a new one. After a resync the eight
+quiet cycles count from the last cycle in which the streams can still be
+valid, and quiet cycles before it do not count. The sources restart all
 links together after a resync, so the first marked words of all links
 belong to one sample time.
 
@@ -229,10 +231,15 @@ Once a link has started, it must be valid in every cycle, with
 Any cycle with ``link_valid`` low, and any misplaced or missing marker,
 marks the link lost. This catches a link that loses whole frames: at the
 full rate there is no slot to resend a frame in, so a valid gap means that
-samples are gone.
+samples are gone. A link is marked lost (``STATUS.LOST``, the read mask and
+the ``lost`` bit) two cycles after the word that breaks a rule is on the
+west ports, so a frame reads as lost when that word arrives at least three
+cycles before the SRAM read of the frame's depth 3 (Latency table). For
+example, the latest link stopping at depth 0 of frame F still sends frame
+F - 1 with its data.
 
 A link is also lost when it falls more than 256 cycles behind the earliest
-enabled link, counting from the common start (a link that has not started
+enabled link that is not lost, counting from the common start (a link that has not started
 counts as not having delivered any word). Skews of up to 256 cycles are
 absorbed without loss.
 
@@ -273,7 +280,13 @@ each frame boundary, does one of three things:
 * It reads the frame as usual when the latest remaining link writes depth 0
   of it in this cycle.
 
-The choice is made again in every cycle of a wait. If the waiting link is
+A link that breaks a rule takes no part in the choice from the cycle after
+the breaking word is on the west ports. The choice for a frame is made in
+the cycle in which depth 3 of the frame before is in the read address
+register (the cycle before its SRAM read in the Latency table), and again
+in each cycle after a drop or a wait. After a lag loss at the start the
+first choice is made in the cycle after the earliest link's word 256 (its
+257th since its start) is on the west ports. If the waiting link is
 itself lost, the next latest remaining link decides by the same three rules:
 the frame is dropped at once if that link completes it by the next edge,
 and otherwise the controller goes on waiting for it.
@@ -281,10 +294,10 @@ and otherwise the controller goes on waiting for it.
 The read position is therefore back in step with the latest remaining link
 when reading resumes, and the latency of the next section holds again from
 that frame. For example, if the latest remaining link writes depth 1 of
-frame 40 in the cycle in which the controller would start frame 40, the
-controller waits in that cycle and the next, drops frame 40 in the cycle in
-which that link writes depth 3, and reads frame 41 from the following cycle,
-in which that link writes its depth 0. Each dropped frame is counted in
+frame 40 in the cycle in which depth 3 of frame 39 is in the read address
+register, the controller waits in that cycle and the next, drops frame 40
+in the cycle in which that link writes depth 3, and reads frame 41 from the
+following cycle, in which that link writes its depth 0. Each dropped frame is counted in
 ``DROPPED`` and advances the frame number; the next output frame has
 ``gap`` set.
 
@@ -391,7 +404,8 @@ APB transfers cross to ``clk_tp`` through a four-phase request and
 acknowledge handshake with two-flop synchronizers both ways. The address,
 the write data and the read data are held in registers that change only
 while no request is open, so they are stable whenever the other side
-samples them.
+samples them. The ``clk_tp`` traffic does not depend on ``pclk``, so
+``pclk`` may stop between accesses.
 
 Writes while traffic runs
 -------------------------
@@ -483,14 +497,23 @@ directions and the return of an open request. Both clocks run during reset.
 * The APB slave sees the reset through a synchronizer and, from then until
   two ``pclk`` cycles after it has seen the release, answers every access
   at once with ``PSLVERR`` and does nothing else. After ``presetn`` the
-  synchronizer starts from "running", so an access in the first three
-  ``pclk`` cycles after ``presetn`` is released, while ``rst_tp_n`` is
-  still low, waits for the synchronizer and then ends with ``PSLVERR``. An access that was
+  synchronizer starts from "running" and first samples the ``clk_tp``
+  side's reset at the fourth ``pclk`` rising edge after ``presetn`` rises.
+  An access whose setup phase begins at the k-th edge (k from 1 to 5) while
+  ``rst_tp_n`` is still low is refused after 5 - k wait states. It is
+  served instead, with the figure of an access after ``presetn`` (interface,
+  APB4), when the ``clk_tp`` reset synchronizer releases (at the third
+  ``clk_tp`` rising edge after ``rst_tp_n`` rises) before that fourth edge.
+  This is always so when ``rst_tp_n`` rises within two ``pclk`` cycles after
+  ``presetn``, and never when it rises ten ``clk_tp`` cycles or more after
+  it. A write served this way is performed once, after the ``clk_tp``
+  reset, and kept. An access that was
   waiting for the acknowledge is ended the same way. A write that had
   already reached ``clk_tp`` was performed before the reset and is then
   cleared by it. The slave needs up to three ``pclk`` cycles to see the
   reset, so an access that completes without error in that time was
-  performed before the reset. Because the slave acts on the synchronized reset,
+  performed before the reset, and one that the ``clk_tp`` side refused
+  still ends with ``PSLVERR``. Because the slave acts on the synchronized reset,
   ``PREADY`` and ``PSLVERR`` change only on ``pclk`` edges.
 
 ``presetn`` alone
