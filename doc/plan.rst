@@ -130,14 +130,21 @@ trunk. The four tiles stack north to south with channels of three rows
 tower finishing, the stream registers with their pins beside the tiles that
 feed them, and the APB slave and handshake near the south edge.
 
+The strip is fenced in six sections, one beside each pair, with their
+boundaries on the rows nearest the gaps between pairs, and a link's strip
+cells (its threshold copy and gates, arrival count, registered hits, input
+gates, the compares and its port buffers) stay in its pair's section. The
+read controller's gates stand in the section at the middle of the strip.
+Under one fence for the whole strip the placer drew the threshold clock
+gates of the northern links to the mouth of pair 2's channel, up to 560 um
+from their registers, and that mouth did not route (records "Release 1.6"
+and "Release 1.7").
+
 The strip's east edge beside each pair channel is where the channel's
 wires turn into the strip. A partial placement blockage of 30 um by the
-channel's height (plus 5 um each way) holds the strip there to half
-density, stopping 2.5 um short of the read data registers that are fixed
-across the strip's edge. In release 1.6 the tile's new timing views moved
-the top's timed placement so that 35 clock gates (12 in release 1.5) stood
-at the mouth of pair 2's channel, and the detailed route stopped there with
-5,256 violations (record "Release 1.6").
+channel's height (plus 5 um each way) holds the strip there to a quarter
+of its density, stopping 2.5 um short of the read data registers that are
+fixed across the strip's edge.
 
 Outline
 -------

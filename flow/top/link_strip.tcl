@@ -1,15 +1,45 @@
-# Link strip
-set strip [odb::dbRegion_create $block link_strip]
-$strip setRegionType INCLUSIVE
-odb::dbBox_create $strip [ord::microns_to_dbu $margin_x] [ord::microns_to_dbu $margin_y] \
-    [ord::microns_to_dbu [expr {$sram_x - $floorplan(halo)}]] [ord::microns_to_dbu [expr {$margin_y + $core_height}]]
-set strip_group [odb::dbGroup_create $strip link_strip]
+# Link strip, a section for each pair
+# A pair's links keep their strip cells beside that pair, between the gaps to its neighbours. Under one fence
+# for the whole strip the placer drew the threshold clock gates of the northern links to the mouth of pair 2's
+# channel, up to 560 um from their registers, with the clock branches and enables that follow them, and that
+# mouth did not route. Each boundary lies on the row nearest the middle of the gap between two pairs.
+set strip_east [expr {$sram_x - $floorplan(halo)}]
+set strip_middle [expr {$margin_y + $core_height / 2}]
+set strip_groups {}
+set shared_group ""
+for {set pair 0} {$pair < $sram(pairs)} {incr pair} {
+    set channel_middle [expr {$column_top - $pair * $pair_pitch - $sram_height - $sram(channel) / 2}]
+    set high [expr {$margin_y + round(($channel_middle + $pair_pitch / 2 - $margin_y) / $row_height) * $row_height}]
+    set low [expr {$high - $pair_pitch}]
+    if {$pair == 0} { set high [expr {$margin_y + $core_height}] }
+    if {$pair == $sram(pairs) - 1} { set low $margin_y }
+    set region [odb::dbRegion_create $block link_strip_$pair]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $margin_x] [ord::microns_to_dbu $low] \
+        [ord::microns_to_dbu $strip_east] [ord::microns_to_dbu $high]
+    set group [odb::dbGroup_create $region link_strip_$pair]
+    lappend strip_groups $group
+    if {$low <= $strip_middle && $strip_middle < $high} {
+        set shared_group $group
+    }
+    puts [format "Link strip section %d: y %.2f to %.2f um" $pair $low $high]
+}
+
+# The section of a link's cell, from the link index in its name; cells that no link owns, such as the read
+# controller's gates, stand in the section at the middle of the strip
+proc strip_group_of {name} {
+    global strip_groups shared_group
+    if {[regexp {^u_align\.g_link\\?\[(\d+)\\?\]} $name -> link]} {
+        return [lindex $strip_groups [expr {$link / 2}]]
+    }
+    return $shared_group
+}
 
 set strip_cells 0
 foreach inst [$block getInsts] {
     foreach pattern $floorplan(strip_cells) {
         if {[string match $pattern [$inst getName]]} {
-            $strip_group addInst $inst
+            [strip_group_of [$inst getName]] addInst $inst
             incr strip_cells
             break
         }
@@ -22,12 +52,15 @@ puts "Cells held in the link strip: $strip_cells"
 # compares are therefore taken into the group by walking back from the registered hits' D pins and the input
 # gates' enables through the logic, up to registers, gates and ports.
 proc strip_cone {iterms} {
-    global strip_group
     set added 0
     set seen [dict create]
-    while {[llength $iterms]} {
-        set iterm [lindex $iterms 0]
-        set iterms [lrange $iterms 1 end]
+    set pending {}
+    foreach iterm $iterms {
+        lappend pending [list $iterm [strip_group_of [[$iterm getInst] getName]]]
+    }
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] iterm group
+        set pending [lrange $pending 1 end]
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             continue
@@ -44,12 +77,12 @@ proc strip_cone {iterms} {
             }
             dict set seen [$inst getName] 1
             if {[$inst getGroup] eq "NULL"} {
-                $strip_group addInst $inst
+                $group addInst $inst
                 incr added
             }
             foreach input [$inst getITerms] {
                 if {[$input isInputSignal]} {
-                    lappend iterms $input
+                    lappend pending [list $input $group]
                 }
             }
         }

@@ -70,14 +70,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 
-# The link ports' buffers join the link strip, where the compares that they drive stand; outside the strip's
-# group they would be legalized east of it, and every link bit would cross the strip twice
-set strip_group [[ord::get_db_block] findGroup link_strip]
+# The link ports' buffers join their pair's section of the link strip, where the compares that they drive
+# stand; outside the strip's groups they would be legalized east of it, and every link bit would cross the
+# strip twice
 set strip_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || ![string match link_* [$bterm getName]]} {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^link_(data|valid|frame)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
         continue
     }
+    set link [expr {$bus eq "data" ? $bit / 32 : $bit}]
+    set strip_group [[ord::get_db_block] findGroup link_strip_[expr {$link / 2}]]
     foreach iterm [[$bterm getNet] getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [$inst getGroup] eq "NULL"} {

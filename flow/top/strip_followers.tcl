@@ -2,14 +2,21 @@
 # Buffers and delay cells that repairs and the tree add are in no group, so the fence would legalize them
 # east of the strip, and each net that they drive into it would cross its edge twice (the scan enable's
 # buffers did so, 305 nets). Before each legalization, a cell that is in no group, stands within reach of
-# the strip's east edge and drives only cells of the strip joins it. Cells further east are left where they
-# are: pulling whole chains in took the repeaters off long wires from the east and left them unbuffered.
+# the strip's east edge and drives only cells of one section of the strip joins that section. Cells further
+# east are left where they are: pulling whole chains in took the repeaters off long wires from the east and
+# left them unbuffered.
 proc hold_strip_followers {{reach 50.0}} {
     set block [ord::get_db_block]
-    set group [$block findGroup link_strip]
+    set strip_groups {}
     set east 0
-    foreach box [[$group getRegion] getBoundaries] {
-        set east [expr {max($east, [$box xMax])}]
+    foreach group [$block getGroups] {
+        if {![string match link_strip_* [$group getName]]} {
+            continue
+        }
+        lappend strip_groups $group
+        foreach box [[$group getRegion] getBoundaries] {
+            set east [expr {max($east, [$box xMax])}]
+        }
     }
     set limit [expr {$east + [ord::microns_to_dbu $reach]}]
     set added 0
@@ -23,6 +30,7 @@ proc hold_strip_followers {{reach 50.0}} {
             }
             set loads 0
             set outside 0
+            set target ""
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
                     continue
@@ -32,13 +40,18 @@ proc hold_strip_followers {{reach 50.0}} {
                         continue
                     }
                     incr loads
-                    if {[[$load getInst] getGroup] ne $group} {
+                    set load_group [[$load getInst] getGroup]
+                    if {[lsearch -exact $strip_groups $load_group] < 0} {
+                        incr outside
+                    } elseif {$target eq ""} {
+                        set target $load_group
+                    } elseif {$load_group ne $target} {
                         incr outside
                     }
                 }
             }
             if {$loads && !$outside} {
-                $group addInst $inst
+                $target addInst $inst
                 incr added
                 set more 1
             }
