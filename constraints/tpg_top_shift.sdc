@@ -67,11 +67,11 @@ set_output_delay {*}$on_pclk -min 0.0 [get_ports {scan_out[20]}]
 # scan_en also reaches the pclk chain's flops and clock gates, so it has the same budget on pclk.
 set_input_delay {*}$on_pclk -max 16.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$on_pclk -min 0.0 -add_delay [get_ports scan_en]
-# The tester moves scan_en with both shift clocks, so each arrival is timed into its own clock's registers only;
-# the crossing bounds below are for the functional crossings.
-set_false_path -from [get_clocks clk_tp] -through [get_ports scan_en] -to [get_clocks pclk]
-# As above, the pclk arrival into the clk_tp registers.
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_tp]
+# The arrival on clk_tp reaches the pclk registers as a crossing. It is bounded by one shift period, which
+# takes precedence over the functional crossings' bound below; the arrival on pclk times those registers.
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk_tp] -through [get_ports scan_en] -to [get_clocks pclk]
+# As above, the arrival on pclk into the clk_tp registers.
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_tp]
 
 # Asynchronous resets
 # The resets have no clock. Under scan_mode each port reaches its whole reset tree, and the bound keeps that within
