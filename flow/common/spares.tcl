@@ -91,15 +91,6 @@ proc spare_reset_root {net} {
     return $net
 }
 
-proc spare_tied {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 proc spare_insert {} {
     global spare scan
     set block [ord::get_db_block]
@@ -193,12 +184,8 @@ proc spare_insert {} {
         set enable NULL
         if {$enable_pin ne "NULL"} { set enable [$enable_pin getNet] }
         lappend flops [list {*}[lrange $cell 0 1] $port $enable]
-        # A flop without a reset has its pin tied high, and in the pclk domain those outnumber the reset flops
         if {$reset_pin ne "NULL" && [$reset_pin getNet] ne "NULL"} {
-            set root [spare_reset_root [$reset_pin getNet]]
-            if {![spare_tied $root]} {
-                dict incr roots [list $port [$root getName]]
-            }
+            dict incr roots [list $port [[spare_reset_root [$reset_pin getNet]] getName]]
         }
     }
     set clock_net [dict create]
