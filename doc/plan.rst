@@ -141,10 +141,10 @@ from their registers, and that mouth did not route (records "Release 1.6"
 and "Release 1.7").
 
 The strip's east edge beside each pair channel is where the channel's
-wires turn into the strip. A partial placement blockage of 30 um by the
-channel's height (plus 5 um each way) holds the strip there to a quarter
-of its density, stopping 2.5 um short of the read data registers that are
-fixed across the strip's edge.
+wires turn into the strip. A partial placement blockage of 60 um by the
+channel's height (plus 10 um each way) holds the strip there to half
+density, stopping 2.5 um short of the read data registers that are fixed
+across the strip's edge.
 
 Outline
 -------

@@ -18,9 +18,10 @@ for {set pair 1} {$pair < $sram(pairs)} {incr pair} {
 # Link strip at the mouth of each pair channel
 # The channel's wires enter the strip here, and where the placer also drew a link's threshold clock gates
 # into it (a tile view later, 35 gates against 12) the mouth no longer routed. A partial blockage keeps
-# the strip's east edge beside each channel a quarter full: at half, the layout with the strip in one
-# section per pair still left 607 violations at the mouths after detailed route. It stops short of the
-# read data registers, which are fixed across the strip's edge.
+# the east 60 um of the strip beside each channel, and 10 um beyond it, half full: 30 um left 607
+# violations at the mouths after detailed route, and a quarter density over 30 um routed but cost
+# 0.6 mW at idle in the clock tree (record "Release 1.7"). It stops short of the read data registers,
+# which are fixed across the strip's edge.
 set sram_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_cell} {

@@ -164,10 +164,10 @@ set spare(reset) {}
 
 # Global placement
 set place(density) 0.62
-set place(mouth_width) [setting TOP_MOUTH_WIDTH 30.0]
-set place(mouth_margin) 5.0
+set place(mouth_width) [setting TOP_MOUTH_WIDTH 60.0]
+set place(mouth_margin) [setting TOP_MOUTH_MARGIN 10.0]
 set place(mouth_gap) 2.5
-set place(mouth_density) [setting TOP_MOUTH_DENSITY 25]
+set place(mouth_density) [setting TOP_MOUTH_DENSITY 50]
 
 # Global route
 # Metal2 carries the cells' pins and gets the largest cut to spare the detailed router.

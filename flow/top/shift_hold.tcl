@@ -7,6 +7,12 @@ source flow/top/read_design.tcl
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 hook_extraction_rules $extraction_rules
 
+# scan_en's crossing arrivals
+# The sign-off bounds them by one shift period, and they have about 7 ns to spare. The repair leaves them out:
+# with them in, it took other choices on the same slacks, and those layouts did not route (record "Release 1.7").
+set_false_path -from [get_clocks clk_tp] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_tp]
+
 # More hold at the SRAMs and the port registers
 source flow/top/hold_margins.tcl
 
