@@ -288,7 +288,21 @@ proc source_through_repeaters {net} {
 }
 
 # A flop whose D comes from a tie cell or from a flop of another clock is a synchronizer's first stage
-# Spare flops hold D low until an ECO uses them, so they are none.
+# Spare flops hold D low until an ECO uses them, so they are none, and neither is the load of a register that
+# the sign-off names as a qualified crossing (held while the other side samples it).
+set qualified_sources [expr {[info exists ::env(CHECK_QUALIFIED)] ? $::env(CHECK_QUALIFIED) : {}}]
+
+proc qualified_source {name} {
+    global qualified_sources
+    set name [string map {\\ {}} $name]
+    foreach source $qualified_sources {
+        if {[string match "$source*" $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc first_stage_of_synchronizer {flop} {
     if {[string match spare_* [$flop getName]]} {
         return 0
@@ -306,6 +320,9 @@ proc first_stage_of_synchronizer {flop} {
         return 1
     }
     if {[$source findITerm CLK] ne "NULL" && [$source findITerm D] ne "NULL"} {
+        if {[qualified_source [$source getName]]} {
+            return 0
+        }
         return [expr {[clock_root [[$source findITerm CLK] getNet]] ne [clock_root [[$flop findITerm CLK] getNet]]}]
     }
     return 0

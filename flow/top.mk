@@ -108,16 +108,21 @@ top-routed-image: $(TOP_BUILD)/tpg_top.def
 
 # Floorplan and scan targets on both placed levels
 CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
+# Registers that the sign-off's configuration names as qualified crossings, whose loads are no synchronizers
+CHECK_QUALIFIED := $(shell python3 -c 'import tomllib; print(" ".join(name for entry in tomllib.load(open("signoff/tpg_top.common.toml", "rb")).get("crossing", []) if entry.get("scheme") == "qualified" for name in entry["from"]))')
 
 check-floorplan: $(TOP_PLACED_DEF) $(TILE_PLACED_DEF)
 	@mkdir -p $(TOP_BUILD)/logs
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE_PLACED_DEF) $(TOP_ENV) $(CHECK_FLOORPLAN) 2>&1 | tee $(TOP_BUILD)/logs/check_floorplan_tile.log
-	CHECK_LEVEL=top CHECK_DEF=$(TOP_PLACED_DEF) $(TOP_ENV) $(CHECK_FLOORPLAN) 2>&1 | tee $(TOP_BUILD)/logs/check_floorplan_top.log
+	test -n "$(CHECK_QUALIFIED)"
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_PLACED_DEF) CHECK_QUALIFIED="$(CHECK_QUALIFIED)" $(TOP_ENV) $(CHECK_FLOORPLAN) 2>&1 \
+		| tee $(TOP_BUILD)/logs/check_floorplan_top.log
 
 # The check must reject a top with known faults, and name each of them
 check-floorplan-faults: $(TOP_PLACED_DEF)
 	@mkdir -p $(TOP_BUILD)/logs
-	@if CHECK_LEVEL=top CHECK_DEF=$(TOP_PLACED_DEF) CHECK_EDITS=tests/cases/top_floorplan_faults.tcl $(TOP_ENV) \
+	@if CHECK_LEVEL=top CHECK_DEF=$(TOP_PLACED_DEF) CHECK_EDITS=tests/cases/top_floorplan_faults.tcl \
+		CHECK_QUALIFIED="$(CHECK_QUALIFIED)" $(TOP_ENV) \
 		$(CHECK_FLOORPLAN) > $(TOP_BUILD)/logs/check_floorplan_faults.log 2>&1; then \
 	    echo "check-floorplan passed a top with planted faults"; exit 1; fi
 	@for fault in $$(sed -n 's/^# expect: //p' tests/cases/top_floorplan_faults.tcl); do \

@@ -4,6 +4,7 @@
 # expect: pins/sides
 # expect: keepouts/halo
 # expect: scan/chain_18
+# expect: scan/chain_16
 
 set block [ord::get_db_block]
 set memories {}
@@ -55,3 +56,19 @@ foreach inst [$block getInsts] {
 
 # Chain 18 cut from its output port
 [$block findBTerm {scan_out[18]}] disconnect
+
+# Chain 16 ending on a flop whose data comes from the APB slave's PREADY register, a pclk flop that no
+# qualified crossing names, so the flop reads as a synchronizer's first stage
+set last_net [[$block findBTerm {scan_out[16]}] getNet]
+for {set step 0} {$step < 32} {incr step} {
+    set driver NULL
+    foreach iterm [$last_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    set last [$driver getInst]
+    if {[$last findITerm SCD] ne "NULL"} { break }
+    set last_net [[$last findITerm A] getNet]
+}
+set pready [$block findInst {u_apb.pready$_DFF_PN0_}]
+[$last findITerm D] disconnect
+[$last findITerm D] connect [[$pready findITerm Q] getNet]
