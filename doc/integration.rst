@@ -718,10 +718,17 @@ and 255 (bench ``test=lead``).
 Open items
 ==========
 
-* Idle power is 14.9% of full load at the typical corner (15.0% slow),
+* Idle power is 15.8% of full load at the typical corner (15.9% slow),
   under the specification's 16% but over this project's target of 14%
   (``signoff/pending``), and the full load with the top's glitches counted
   is not measured.
+* Three spare flops of the ``pclk`` domain (``spare_apb_40_ff``,
+  ``spare_apb_41_ff``, ``spare_apb_54_ff``) have their reset pins tied
+  high. A metal-only ECO that uses one of them must also join its reset
+  pin to the ``pclk`` reset tree.
+* ``scan_en`` reaches the scan enables through a long series chain of
+  small buffers. It meets its budget in shift mode, with 0.34 ns to spare
+  in flat timing with fill at the slow corner.
 
 * The bench predicts the drops of the loss rule exactly only in the cases
   of design review row E1. After a random stop of the latest link and a

@@ -595,3 +595,49 @@ The record named in the last column holds the paths, causes and fixes.
      - 0 (scratch route)
      - 6 patch nets a level, 0 cells added or moved
      - Release 1.6
+   * - tile
+     - release 1.7: shift constraints with ``scan_en`` free, views with
+       its arcs
+     - GDS
+     - sign-off +0.461; shift +15.68 (``scan_en``)
+     - 0
+     - sign-off +0.093
+     - \-
+     - 0
+     - 502,803 um2 of cells, 74.2% (73.05% without spares)
+     - Release 1.7
+   * - top
+     - release 1.7 trials 1 to 3 and 6 to 8: release 1.6's flow, the mouth
+       over the strip's width, strip sections at half density, the spare
+       reset fix, bounded ``scan_en`` crossings
+     - route stopped or left 20 to 1,417 violations, or global route
+     - -1.09 to -0.09 (global route)
+     - \-
+     - \-
+     - pair 2 channel 1,707 to 2,046 tracks
+     - 20 to 22,910 where routed
+     - \-
+     - Release 1.7
+   * - top
+     - release 1.7 trial 5: strip sections, mouth 30 x 5 um at a quarter
+       density
+     - GDS
+     - -0.15 (global route); sign-off +0.293
+     - 0
+     - sign-off +0.103
+     - pair 2 channel 1,767 tracks
+     - 0
+     - simulated idle 25.84 mW, 16.2% (over the specification's 16%)
+     - Release 1.7
+   * - top
+     - release 1.7: strip sections, mouth 60 x 10 um at half density,
+       shift repair without ``scan_en``'s crossing arrivals
+     - GDS
+     - -0.59 (global route), +0.21 after the ECO stage; flat +0.140 with
+       fill (shift +0.343, ``scan_en``); sign-off +0.418
+     - 0
+     - flat +0.004 with fill; sign-off +0.096
+     - pair 2 channel 1,756 tracks at global route
+     - 0
+     - simulated: full 159.28 mW, partial 44.1%, idle 15.8% (typical)
+     - Release 1.7
