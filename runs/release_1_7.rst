@@ -203,7 +203,9 @@ Not checked, dropped, open
 * The spare flops' reset fix is withdrawn (spare-apb-reset), so the
   spare check and the hand-off fail at the top in this release.
 * The hand-off read-back, the kit's extra DRC rules and the stricter
-  antenna survey at 20 were not run on the release 1.7 GDS.
+  antenna survey at 20 were not run on the release 1.7 GDS. ``make
+  strict-antenna`` passed on it (no port net over 150, worst ratio on the
+  die 199.4, 1,742 markers over 150 inside the tile or off port nets).
 * ``scan_en``'s series buffer chain meets its budget with 0.34 ns in
   flat timing; a buffer tree would give it room.
 * The flow's shift-mode repair leaves ``scan_en``'s crossing arrivals out,
