@@ -284,12 +284,15 @@ A link that breaks a rule takes no part in the choice from the cycle after
 the breaking word is on the west ports. The choice for a frame is made in
 the cycle in which depth 3 of the frame before is in the read address
 register (the cycle before its SRAM read in the Latency table), and again
-in each cycle after a drop or a wait. After a lag loss at the start the
-first choice is made in the cycle after the earliest link's word 256 (its
-257th since its start) is on the west ports. If the waiting link is
-itself lost, the next latest remaining link decides by the same three rules:
-the frame is dropped at once if that link completes it by the next edge,
-and otherwise the controller goes on waiting for it.
+in each cycle after a drop or a wait. In these rules a link writes a word
+in the cycle in which the word is on SRAM port A (from the link input
+register or the holding register), the cycle before its SRAM write in the
+Latency table. After a lag loss at the start the first choice is made in
+the cycle after the earliest link's word 256 (its 257th since its start) is
+on the west ports. If the waiting link is itself lost, the next latest
+remaining link decides by the same three rules: the frame is dropped at
+once if that link completes it by the next edge, and otherwise the
+controller goes on waiting for it.
 
 The read position is therefore back in step with the latest remaining link
 when reading resumes, and the latency of the next section holds again from
@@ -344,7 +347,7 @@ event                                             cycle
 compare at arrival, depth 0 / depth 3             0 / 3
 link input register, depth 0 / depth 3            1 / 4
 SRAM write of depth 3                             5
-SRAM read of depth 3 (port B address)             6
+SRAM read of depth 3 (port B data)                6
 read data register                                7
 tile L0                                           8
 tile L7, tower sums final                         15
